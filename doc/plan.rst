@@ -1,0 +1,276 @@
+Muang-MPC plan
+==============
+
+Muang-MPC closes the carrier loops of a four-antenna survey GNSS receiver with
+the multipath error removed. Each antenna has a partition (``mpc_part``,
+instances ``u_part0`` to ``u_part3``) that correlates every correlator dump
+with 64 stored correlation shapes, fits a direct and a reflected path to it,
+turns the fit into the phase error that the reflected path adds, and runs a
+second-order loop filter that emits a corrected NCO word. The top
+(``muang_mpc``) holds the multipath models, the merges toward the correlator
+and the navigation processor, the register ring, the TAP and the memory BIST.
+The process is IHP SG13G2 with its single-port SRAMs with BIST ports. Ports,
+registers and formats are in the interface description (Muang-MPC interface).
+
+Datapath arithmetic
+-------------------
+
+Every quantity below is an exact integer unless a shift or a limit is stated.
+``>>>`` is an arithmetic right shift, which rounds toward minus infinity.
+Angles are 16-bit binary angles (a full turn is 2^16) and wrap.
+
+Shapes
+~~~~~~
+
+Shape memory word 128 x type + 2 x shape + half holds taps 8 x half + i
+(i = 0 to 7) of that shape, tap i in bits 8i+7 : 8i with the real part
+``a`` in bits 8i+3 : 8i and the imaginary part ``b`` in bits 8i+7 : 8i+4,
+both signed 4-bit. Shape 0 of a type is the direct path; shapes 1 to 63 are
+the reflected-path delays.
+
+Projection
+~~~~~~~~~~
+
+For a dump with taps x_t = I_t + jQ_t (t = 0 to 15) and shapes s_k,t =
+a_k,t + j b_k,t of its type, the lanes compute for k = 0 to 63:
+
+* C_k = sum over t of x_t conj(s_k,t), so Re C_k = sum(I a + Q b) and
+  Im C_k = sum(Q a - I b); |Re C_k| and |Im C_k| are at most 2^17.
+* E_k = sum over t of (a_k,t^2 + b_k,t^2), at most 2048.
+* R_k = sum over t of s_0,t conj(s_k,t), so Re R_k = sum(a_0 a_k + b_0 b_k)
+  and Im R_k = sum(b_0 a_k - a_0 b_k).
+
+Round r of a dump gives lane j shape r x LANES + j. A lane whose shape would
+be 64 or more is idle and makes no entry.
+
+Two-path fit
+~~~~~~~~~~~~
+
+The dump is fitted as y = alpha s_0 + beta s_k for each reflected shape k.
+With C_0, E_0 from shape 0:
+
+* D_k = E_0 E_k - |R_k|^2
+* A_k = E_k C_0 - conj(R_k) C_k, so Re A = E_k Re C_0 - (Re R Re C_k +
+  Im R Im C_k) and Im A = E_k Im C_0 - (Re R Im C_k - Im R Re C_k)
+* B_k = E_0 C_k - R_k C_0, so Re B = E_0 Re C_k - (Re R Re C_0 - Im R Im C_0)
+  and Im B = E_0 Im C_k - (Re R Im C_0 + Im R Re C_0)
+* N_k = Re A Re C_0 + Im A Im C_0 + Re B Re C_k + Im B Im C_k
+
+alpha = A_k / D_k and beta = B_k / D_k, and N_k / D_k is the dump's power
+that the fit captures, so the shape with the largest N_k / D_k leaves the
+smallest residual. Shapes with D_k = 0 are not eligible. The selector takes k
+= 1 to 63 in increasing order; an eligible k replaces the best b when N_k D_b
+> N_b D_k (the first eligible k is taken as it is), so ties keep the lower
+index. This comparison is exact: the products reach 73 bits.
+
+With no eligible shape the estimate is flagged "no fit", the delay index is
+0, A = C_0 and B = 0.
+
+Fitting both paths together matters because neighbouring shapes overlap. With
+taps a quarter chip apart, a triangular shape and a reflection of 0.5j half a
+chip late, the shape of the largest single correlation is the quarter-chip
+one and its phase error is 3.5 degrees against a true 14.0; the two-path fit
+selects the half-chip shape and returns the true error.
+
+Phase and amplitude
+~~~~~~~~~~~~~~~~~~~
+
+A and B share one normalizing shift: with m the largest of |Re A|, |Im A|,
+|Re B| and |Im B|, s is the smallest s >= 0 with m < 2^(15+s), and each
+component is shifted by ``>>> s``. The prompt tap enters as (I << 5, Q << 5).
+
+The vectoring CORDIC takes (x, y) with |x|, |y| <= 2^15 in an 18-bit
+datapath. If x < 0 it starts from (-x, -y) with z = 0x8000, else from (x, y)
+with z = 0. Iteration i = 0 to 15 uses the old x and y:
+
+* y >= 0: x += y >>> i, y -= x >>> i, z += T_i
+* y < 0: x -= y >>> i, y += x >>> i, z -= T_i
+
+with T = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0
+(atan 2^-i as a binary angle, rounded). The magnitude is the final x (1.6468
+times the length) and the angle is z.
+
+* theta_A, mag_A: CORDIC of normalized A; mag_B: CORDIC of normalized B;
+  theta_P: CORDIC of the prompt tap.
+* Relative amplitude: min(floor(1024 mag_B / mag_A), 4095), and 4095 when
+  mag_A is 0.
+* Measured error: err_m = theta_P - theta_A.
+* Weak: max(|Re C_0|, |Im C_0|) is below the weak threshold (``BLEND``
+  35:16).
+
+Multipath state
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+   * - 2c
+     - 11:0
+     - smoothed amplitude amp_s, 1/1024 units
+   * - 2c
+     - 23:12
+     - smoothed delay delay_s, 6 integer and 6 fraction bits
+   * - 2c
+     - 39:24
+     - smoothed error err_s, binary angle
+   * - 2c + 1
+     - 31:0
+     - dumps of the channel, wraps
+   * - 2c + 1
+     - 47:32
+     - last measured error
+   * - 2c + 1
+     - 59:48
+     - last relative amplitude
+
+Other bits are written as 0. For each dump the channel's two words are read,
+updated and written back as one atomic step. Word 2c + 1 always counts the
+dump and takes the last measurement. Word 2c changes only when the dump is
+not weak: with w_m and w_p the weights in ``BLEND``, each field becomes
+
+``s' = s + ((w_m (meas - s) + w_p (prior - s)) >>> 8)``
+
+where the measurement is the relative amplitude, the delay index << 6 and
+err_m, and the prior is the model's amplitude, delay and phase. Amplitude and
+delay differences are plain signed differences, and the result is limited to
+0 to 4095. Error differences are taken modulo 2^16 as signed 16-bit values,
+and the result wraps.
+
+Model interpolation
+~~~~~~~~~~~~~~~~~~~
+
+Elevation e gives row r = e[7:4] and fraction f_e = e[3:0]; azimuth a gives
+column c = a[8:4] and f_a = a[3:0]. With r1 = min(r + 1, 15) and c1 = (c + 1)
+mod 32, the words are v00 at (r, c), v01 at (r, c1), v10 at (r1, c) and v11
+at (r1, c1), with weights g00 = (16 - f_e)(16 - f_a), g01 = (16 - f_e) f_a,
+g10 = f_e (16 - f_a) and g11 = f_e f_a.
+
+* Amplitude prior: (sum g amp) >> 8, 12 bits.
+* Delay prior: (sum g delay) >> 4, 6 integer and 6 fraction bits.
+* Phase prior: with d_ij = (p_ij - p_00) taken modulo 2^12 as a signed 12-bit
+  value, (p_00 << 4) + ((sum g d) >>> 4), modulo 2^16.
+
+The response on ``mdl_rsp_data`` is amplitude in 11:0, delay in 23:12 and
+phase in 39:24.
+
+Loop filter
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+   * - 2c
+     - 31:0
+     - frequency integrator F, signed, wraps
+   * - 2c
+     - 63:32
+     - base NCO word N0
+   * - 2c + 1
+     - 31:0
+     - last NCO word
+   * - 2c + 1
+     - 47:32
+     - last corrected phase
+
+The correction is err_s after this dump's update, or 0 when the dump is weak.
+The corrected phase is phi = theta_P - correction. If the signal type's
+``FOLD`` bit is set and bits 15 and 14 of phi differ (phi at least a quarter
+turn from 0), bit 15 of phi is inverted, so data bits of either sign give the
+same phase. With the type's signed gains Kp and Ki:
+
+* F' = F + ((Ki phi) >>> 6), modulo 2^32
+* NCO word = N0 + F' + ((Kp phi) >>> 2), modulo 2^32
+
+Words 2c and 2c + 1 are written back with F', N0, the NCO word and phi, as
+one atomic step. The NCO word, the estimate and the state follow the dump's
+channel and signal type.
+
+Partition ports
+---------------
+
+Every data port of ``mpc_part`` is registered on both sides of the boundary,
+so a boundary path is one flop-to-flop hop. The clock, reset, ``test_mode``,
+``scan_en`` and scan ports are the exceptions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - function
+   * - ``clk_core``
+     - in
+     - 1
+     - core clock
+   * - ``rst_core_n``
+     - in
+     - 1
+     - core reset, already synchronous to ``clk_core``; retimed by two flops
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1, 1
+     - test controls
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - 4, 4
+     - scan chains; each ends in a lockup latch, and the outputs are 0 while
+       ``test_mode`` is 0
+   * - ``dump_valid``, ``dump_data[95:0]``, ``dump_ready``
+     - in, in, out
+     - 1, 96, 1
+     - dump stream, as at the block's ports
+   * - ``nco_valid``, ``nco_data[45:0]``, ``nco_ready``
+     - out, out, in
+     - 1, 46, 1
+     - NCO words, bits 45:0 of the block's format
+   * - ``est_valid``, ``est_data[61:0]``, ``est_ready``
+     - out, out, in
+     - 1, 62, 1
+     - estimates, bits 61:0 of the block's format
+   * - ``mdl_slot``
+     - in
+     - 1
+     - high one cycle in four: this partition's slot
+   * - ``mdl_req_valid``, ``mdl_req_data[16:0]``
+     - out
+     - 1, 17
+     - lookup request, one cycle; 16:9 elevation, 8:0 azimuth
+   * - ``mdl_rsp_valid``, ``mdl_rsp_data[39:0]``
+     - in
+     - 1, 40
+     - lookup response, one cycle, 8 cycles after the request at the ports
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr[10:0]``, ``cfg_wdata[63:0]``
+     - in
+     - 1, 1, 11, 64
+     - register access, one cycle; the next comes only after ``cfg_done``
+   * - ``cfg_done``, ``cfg_rdata[63:0]``
+     - out
+     - 1, 64
+     - end of the access, one cycle, with the read data
+   * - ``bist_en``, ``bist_men``, ``bist_wen``, ``bist_ren``,
+       ``bist_addr[8:0]``, ``bist_inv``, ``bist_bg[1:0]``, ``bist_clear``
+     - in
+     - 1 each, 9, 1, 2, 1
+     - BIST command, the same to every macro; ``bist_inv`` selects the
+       complement of the background
+   * - ``bist_sig_sel[1:0]``
+     - in
+     - 2
+     - which macro's signature is on ``bist_sig``
+   * - ``bist_pass[2:0]``, ``bist_sig[63:0]``, ``bist_idle``
+     - out
+     - 3, 64, 1
+     - pass flag of each macro, the selected signature, and no dump in
+       progress and no output waiting
+
+A request appears at ``mdl_req_valid`` two cycles after a cycle with
+``mdl_slot`` high, because the partition registers ``mdl_slot`` and then loads
+its request register. The top answers 8 cycles after the request appears,
+and the partition's response register loads on the following edge.
