@@ -199,8 +199,10 @@ Framing follows the header mark alone. After any core reset the partition
 discards beats until a header arrives. A tap beat where a header is expected
 is discarded. A header that arrives where a tap beat is expected ends the
 unfinished dump, which is discarded, and starts a new dump. Each discarded
-beat adds one to the partition's frame error count. A dump whose channel is
-disabled is accepted and discarded with no output.
+beat adds one to the partition's frame error count, so a dump cut short after
+its header and two tap beats adds three. A dump whose channel is disabled, as
+``CHAN_EN`` reads when its last beat is accepted, is discarded with no output
+and no frame error.
 
 A stalled NCO output stalls the partition and then its dump input. A stalled
 estimate output never stalls it (see Estimate drops).
@@ -426,8 +428,9 @@ registers are ignored.
      - 31:0 estimate drops, 47:32 frame errors, 63:48 dumps processed; each
        wraps
 
-All partition registers reset to 0, so every channel is disabled after a
-core reset. The memories are not cleared by a reset.
+All partition registers and ``SCRATCH`` reset to 0, so every channel is
+disabled after a core reset. The memories are not cleared by a reset.
+Registers keep only the bits listed, and read 0 elsewhere.
 
 .. list-table:: Top registers
    :header-rows: 1

@@ -178,7 +178,8 @@ Loop filter
      - 47:32
      - last corrected phase
 
-The correction is err_s after this dump's update, or 0 when the dump is weak.
+Other bits are written as 0, and N0 is written back as it was read. The
+correction is err_s after this dump's update, or 0 when the dump is weak.
 The corrected phase is phi = theta_P - correction. If the signal type's
 ``FOLD`` bit is set and bits 15 and 14 of phi differ (phi at least a quarter
 turn from 0), bit 15 of phi is inverted, so data bits of either sign give the

@@ -1,0 +1,216 @@
+Design review
+=============
+
+The plan was reviewed in two rounds by reviewers who had no part in it and
+worked from the requirements and the plan alone. Each row is a fault that
+they showed with a failing case, the fix now in the specification, and the
+test or run that covers it. R1 to R18 come from the first round, N1 to N6
+from the second. The status column gives the latest result and the run that
+gave it; "open" means that the covering test or run has not passed yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by, status
+   * - R1
+     - Four partitions request a model lookup in the same cycle; with one
+       shared interpolator the round trip reaches 11 cycles, over the limit
+       of 10.
+     - serious
+     - Fixed four-cycle slot frame (``mdl_slot``); a partition loads its
+       request register only in its slot, so the round trip is 9 for every
+       lookup.
+     - Assertions in the partition and the lookup block; testbench run
+       ``test=lookup`` with all four dumps arriving in one cycle. Open.
+   * - R2
+     - Back-to-back dumps behind a registered ready: the top hands over
+       beats after the partition's last free slot, so beats are lost and
+       framing is lost for good.
+     - serious
+     - Every stage on a valid/ready path is a two-entry slice or is covered
+       by credit; the ingress FIFO absorbs the ready round trip.
+     - Testbench runs ``test=workload`` and ``test=backpressure`` (random
+       gaps, ready toggling). Open.
+   * - R3
+     - At two lanes a bank is refilled before the post-processing of its
+       dump has read the prompt tap and header.
+     - serious
+     - A per-dump context (header and prompt tap, captured in round 0)
+       travels with post-processing; no bank is read after projection.
+     - Testbench run ``test=back_to_back`` with distinct channels and prompt
+       phases. Open.
+   * - R4
+     - At three lanes the last round gives shapes 64 and 65, whose addresses
+       fall on the next type's shapes and can win the selector.
+     - serious
+     - A lane whose shape would be 64 or more is idle, with no read and no
+       selector entry.
+     - Partition simulation at ``LANES`` = 3 with a type-3 dump whose best
+       fit is shape 63. Open.
+   * - R5
+     - A scan flop driving an SRAM data input through one delay cell misses
+       the macro's hold by 0.15 ns at the slow corner.
+     - serious
+     - About 0.9 ns of added delay a pin, launching flops on the macro's
+       clock branch; SRAM pins driven straight from flops.
+     - Hold at both corners in every mode at sign-off; hold-buffer area
+       against 10% of cell area. Open (no routed layout yet).
+   * - R6
+     - Two models stacked in one column of the 420 um band leave no room for
+       the boundary registers and the westbound wires.
+     - serious
+     - Models 0 and 2 side by side on either side of the centre pin group,
+       each facing its own partition across its strip; models 1 and 3
+       likewise.
+     - Top floorplan and placement, global routing without overflow in the
+       band, layout picture. Open.
+   * - R7
+     - A faded direct path or a reflection opposite the direct path makes
+       the angle and the amplitude meaningless, and the products overflow.
+     - moderate
+     - Normalized CORDIC inputs with guard bits and quadrant pre-rotation;
+       below a set C0 magnitude no correction is applied and the estimate is
+       flagged.
+     - Testbench run ``test=arith`` (full-scale and zero taps, Cbest = -C0,
+       weak C0). Open.
+   * - R8
+     - A BIST started during traffic breaks the macros' rule of no access in
+       the cycle before and after ``A_BIST_EN`` changes.
+     - moderate
+     - The sequencer drains the datapath first; the collar keeps ``A_MEN``
+       and ``A_BIST_MEN`` low around each change.
+     - Assertion in each SRAM wrapper; testbench run ``test=bist`` starts a
+       run during traffic. Open.
+   * - R9
+     - The ring has no back-pressure, and a pending access replays after a
+       one-sided core reset.
+     - moderate
+     - A packet that meets a pending access or a core domain in reset is
+       passed on not accepted; a pending start is dropped by the reset.
+     - Testbench runs ``test=ring`` and ``test=resets`` (reset in each cycle
+       of a ring-to-core transfer). Open.
+   * - R10
+     - The top leaves reset before the partitions and could accept beats
+       that no partition can take.
+     - moderate
+     - Each ingress holds ready low until its partition is out of reset.
+     - Testbench run ``test=resets`` (dumps offered during and right after
+       each reset). Open.
+   * - R11
+     - With ``est_ready`` low each partition stops its NCO words after two
+       estimates.
+     - moderate
+     - A full estimate buffer drops the new estimate and counts it.
+     - Testbench run ``test=backpressure`` (``est_ready`` low for ten dumps).
+       Open.
+   * - R12
+     - A register write between a channel's state read and write-back is
+       lost; a ring access to a model can meet a lookup.
+     - moderate
+     - The update of a channel is atomic and the access waits; lookups have
+       priority over register accesses to a model (Muang-MPC interface,
+       section Races on one resource).
+     - Testbench run ``test=ring``. Open.
+   * - R13
+     - Azimuth 31 + 1 reads the next row, elevation 15 + 1 wraps to row 0,
+       and a stored phase wraps at half a turn.
+     - moderate
+     - Azimuth wraps within its row, elevation clamps, phase is interpolated
+       across the wrap.
+     - Testbench run ``test=lookup`` at the grid edges. Open.
+   * - R14
+     - The partition's centre lies inside the shape memory, so a tree rooted
+       there starts inside a macro.
+     - moderate
+     - The root buffer sits below the shape memory's strip and the branches
+       pass around the macro column.
+     - Clock insertion and skew script on the partition. Open (no clock tree
+       yet).
+   * - R15
+     - Sign-off holds port registers to 300 ps of their mean, tighter than
+       the skew budget between the west and east ends.
+     - moderate
+     - The top's tree balances its port registers to that.
+     - Sign-off's clocks check. Open (no clock tree yet).
+   * - R16
+     - TopMetal2 straps laid over the partitions' TopMetal1 straps inherit
+       their spacing, and both run against their routing direction.
+     - moderate
+     - The partitions' TopMetal1 keeps the TM2.bR spacing; straps that the
+       grid tool cannot draw are drawn by script.
+     - Own TopMetal2 spacing measurement on the block's GDS. Open (no GDS
+       yet).
+   * - R17
+     - A chain ends in a falling-edge lockup latch, so ``scan_out`` has half
+       a cycle in func and capture.
+     - moderate
+     - Scan outputs are gated by ``test_mode``; in capture a written false
+       path covers them, because the tester strobes them only in shift.
+     - Sign-off timing in every mode. Open.
+   * - R18
+     - Lesser points: top chain count, one signature read at a time,
+       memories reloaded after BIST, models loaded through the ring, cell
+       area up to 410,000 um2 a partition, ``LANES`` within its range.
+     - minor
+     - Folded into the plan and the specification.
+     - First synthesis and placement (cell counts, outline from placed
+       area). Open.
+   * - N1
+     - Neighbouring shapes overlap, so the shape of the largest single
+       correlation is not the reflection's: with taps a quarter chip apart,
+       a triangular shape and a reflection of 0.5j half a chip late, the
+       quarter-chip shape wins and the error is 3.5 degrees against a true
+       14.0; with no reflection the amplitude is still 0.91.
+     - serious
+     - Two-path least-squares fit for each delay, selected by captured power
+       (smallest residual) with exact integer comparison; the error is the
+       prompt phase against the fitted direct path (Muang-MPC plan, section
+       Two-path fit).
+     - Testbench run ``test=arith`` (the hand case) and the model's own
+       check. Open.
+   * - N2
+     - An asynchronous core reset near a clock edge cuts an SRAM write short
+       and can write another channel's state, which is kept afterwards.
+     - serious
+     - The core reset's assertion is synchronized too; macro enables fall
+       through flops without asynchronous clear one cycle before the rest
+       of the core domain is cleared.
+     - Reset synchronizer structure in the top and the partitions; testbench
+       run ``test=resets`` checks that state kept across a core reset is
+       intact. Open.
+   * - N3
+     - After a core reset in mid-dump the correlator still holds a tap beat,
+       which the block takes as a header; the stream stays misframed.
+     - serious
+     - Bit 95 marks the header; after reset beats are discarded until a
+       header, and a dump cut by a new header is discarded.
+     - Testbench run ``test=resets`` (core reset with a tap beat held).
+       Open.
+   * - N4
+     - With BPSK data the prompt phase flips by half a turn at each data
+       bit, and the loop follows it.
+     - serious
+     - A setting per signal type (``FOLD``) folds the corrected phase into
+       plus or minus a quarter turn for data-bearing signals.
+     - Testbench run ``test=arith`` (prompt flip on a folded type). Open.
+   * - N5
+     - A synchronizer on the release of ``trst_n`` makes the TAP miss its
+       first TMS values, so Shift-IR is not reached.
+     - moderate
+     - ``trst_n`` clears the TAP state and instruction registers directly;
+       ``tms`` is held high while it rises.
+     - Testbench run ``test=bist`` goes to Shift-IR right after release.
+       Open.
+   * - N6
+     - An accepted ring access has no defined completion, so read data or a
+       dropped access can be lost, and the master can hang.
+     - moderate
+     - The node keeps the last access's status and data in ``clk_ring``
+       registers; a collect packet reads them in place, so nothing is
+       inserted into the ring.
+     - Testbench run ``test=ring`` (collect: pending, done, lost). Open.
