@@ -1,0 +1,188 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+NUM_THREADS ?= 8
+BUILD ?= build
+
+include flow/config.mk
+include tools/tools.mk
+
+FLOW_DIR = flow
+export FLOW_DIR PLATFORM_DIR TECH_LEF SC_LEF LIB_SLOW LIB_FAST MODE NUM_THREADS PNR_DONT_USE_CELLS
+
+# content stamps
+# a stage runs again when the hashes of its inputs and settings change, not when
+# only file dates do, because the build folder can come back with old dates
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $@ changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# levels
+
+PART = $(BUILD)/part
+TOP = $(BUILD)/top
+
+PART_ENV = LEVEL=part SDC_FILE=$(SDC_PART) \
+  MACRO_LEFS="$(call macro_lefs,$(PART_MACROS))" \
+  MACRO_LIBS_SLOW="$(call macro_libs_slow,$(PART_MACROS))" \
+  MACRO_LIBS_FAST="$(call macro_libs_fast,$(PART_MACROS))" \
+  BLOCK_LEFS= BLOCK_LIBS_SLOW= BLOCK_LIBS_FAST=
+
+TOP_ENV = LEVEL=top SDC_FILE=$(SDC_TOP) \
+  MACRO_LEFS="$(call macro_lefs,$(TOP_MACROS))" \
+  MACRO_LIBS_SLOW="$(call macro_libs_slow,$(TOP_MACROS))" \
+  MACRO_LIBS_FAST="$(call macro_libs_fast,$(TOP_MACROS))" \
+  BLOCK_LEFS=$(PART)/abstract/mpc_part.lef \
+  BLOCK_LIBS_SLOW=$(PART)/abstract/mpc_part_slow.lib \
+  BLOCK_LIBS_FAST=$(PART)/abstract/mpc_part_fast.lib
+
+FLOW_COMMON = flow/load.tcl flow/settings.tcl flow/config.mk $(TECH_LEF) $(SC_LEF) $(LIB_SLOW)
+FLOW_SETTINGS = $(MODE) $(DONT_USE_CELLS) $(PNR_DONT_USE_CELLS)
+
+# synthesis
+
+# $(call synthesize,level,design,rtl,sdc,macros,black boxes)
+define synthesize
+	@mkdir -p $(BUILD)/$(1)/logs
+	@start=$$(date +%s); \
+	TOP=$(2) RESULT_DIR=$(BUILD)/$(1)/synth REPORT_DIR=$(BUILD)/$(1)/synth \
+	RTL_FILES="$(3)" SDC_FILE=$(4) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
+	MACRO_LIBS_SLOW="$(call macro_libs_slow,$(5))" MACRO_LEFS="$(call macro_lefs,$(5))" \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)" BLACKBOXES="$(6)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	$(SYNTH) 2>&1 | tee $(BUILD)/$(1)/logs/synth.log; status=$$?; \
+	echo "stage time $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/$(1)/logs/synth.log; exit $$status
+	@cat $(BUILD)/$(1)/synth/cell_count.txt
+endef
+
+PART_RTL = $(RTL_COMMON) $(RTL_PART)
+TOP_RTL = $(RTL_COMMON) $(RTL_PART) $(RTL_TOP)
+
+$(PART)/synth.stamp: FORCE
+	$(call stamp,$(PART_RTL) $(SDC_PART) tools/synth.tcl $(LIB_SLOW) $(call macro_libs_slow,$(PART_MACROS)),$(FLOW_SETTINGS) $(SYNTH_EFFORT))
+
+$(PART)/synth/mpc_part.v: $(PART)/synth.stamp
+	$(call synthesize,part,mpc_part,$(PART_RTL),$(SDC_PART),$(PART_MACROS),)
+
+$(TOP)/synth.stamp: FORCE
+	$(call stamp,$(TOP_RTL) $(SDC_TOP) tools/synth.tcl $(LIB_SLOW) $(call macro_libs_slow,$(TOP_MACROS)),$(FLOW_SETTINGS) $(SYNTH_EFFORT))
+
+$(TOP)/synth/muang_mpc.v: $(TOP)/synth.stamp
+	$(call synthesize,top,muang_mpc,$(TOP_RTL),$(SDC_TOP),$(TOP_MACROS),mpc_part)
+
+# place and route stages
+
+# $(call pnr_stage,level,stage,input,other inputs,output): one script per stage
+define pnr_stage
+$(BUILD)/$(1)/$(2).stamp: FORCE | $(3) $(4)
+	$$(call stamp,$(3) $(4) flow/$(2).tcl flow/settings_$(1).tcl $$(FLOW_COMMON) $$(SDC_$(call upper,$(1))),$$(FLOW_SETTINGS))
+
+$(5): $(BUILD)/$(1)/$(2).stamp
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports $$(@D)
+	@start=$$$$(date +%s); \
+	$$($(call upper,$(1))_ENV) STAGE_INPUT=$(3) STAGE_OUTPUT=$$@ REPORT_DIR=$(BUILD)/$(1)/reports \
+	$$(PNR) flow/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/logs/$(2).log; status=$$$$?; \
+	echo "stage time $$$$(( $$$$(date +%s) - start )) s" | tee -a $(BUILD)/$(1)/logs/$(2).log; exit $$$$status
+endef
+
+upper = $(if $(filter part,$(1)),PART,TOP)
+
+$(eval $(call pnr_stage,part,floorplan,$(PART)/synth/mpc_part.v,,$(PART)/floorplan.odb))
+$(eval $(call pnr_stage,part,pdn,$(PART)/floorplan.odb,,$(PART)/pdn.odb))
+$(eval $(call pnr_stage,part,scan,$(PART)/pdn.odb,,$(PART)/scan.odb))
+$(eval $(call pnr_stage,part,place,$(PART)/scan.odb,,$(PART)/place.odb))
+
+PART_VIEWS = $(PART)/abstract/mpc_part.lef $(PART)/abstract/mpc_part_slow.lib
+
+$(eval $(call pnr_stage,top,floorplan,$(TOP)/synth/muang_mpc.v,$(PART_VIEWS),$(TOP)/floorplan.odb))
+$(eval $(call pnr_stage,top,pdn,$(TOP)/floorplan.odb,$(PART_VIEWS),$(TOP)/pdn.odb))
+$(eval $(call pnr_stage,top,scan,$(TOP)/pdn.odb,$(PART_VIEWS),$(TOP)/scan.odb))
+$(eval $(call pnr_stage,top,place,$(TOP)/scan.odb,$(PART_VIEWS),$(TOP)/place.odb))
+
+# abstract of the placed partition, one corner a session
+$(PART)/abstract.stamp: FORCE | $(PART)/place.odb
+	$(call stamp,$(PART)/place.odb flow/abstract.tcl flow/settings_part.tcl $(FLOW_COMMON) $(LIB_FAST) $(SDC_PART),$(FLOW_SETTINGS))
+
+$(PART)/abstract/mpc_part.lef: $(PART)/abstract.stamp
+	@mkdir -p $(PART)/logs $(@D)
+	@start=$$(date +%s); \
+	for corner in slow fast; do \
+	  $(PART_ENV) CORNER=$$corner STAGE_INPUT=$(PART)/place.odb STAGE_OUTPUT=$(PART)/abstract/mpc_part \
+	  $(PNR) flow/abstract.tcl 2>&1 | tee $(PART)/logs/abstract_$$corner.log || exit 1; \
+	done; \
+	echo "stage time $$(( $$(date +%s) - start )) s" | tee -a $(PART)/logs/abstract_fast.log
+
+$(PART)/abstract/mpc_part_slow.lib $(PART)/abstract/mpc_part_fast.lib: $(PART)/abstract/mpc_part.lef
+
+# checks and pictures
+
+CHECK = $(PNR) flow/check_floorplan.tcl
+
+# $(call check_floorplan,level,def,chain report)
+define check_floorplan
+	$($(call upper,$(1))_ENV) CHECK_DEF=$(2) CHECK_CHAINS=$(3) $(CHECK) 2>&1 | tee $(BUILD)/$(1)/logs/check_floorplan.log
+endef
+
+.PHONY: check-floorplan check-floorplan-part check-floorplan-top check-floorplan-case
+check-floorplan: check-floorplan-part check-floorplan-top
+
+check-floorplan-part: $(PART)/place.odb
+	$(call check_floorplan,part,$(PART)/place.def,$(PART)/reports/scan_chains.txt)
+
+check-floorplan-top: $(TOP)/place.odb
+	$(call check_floorplan,top,$(TOP)/place.def,$(TOP)/reports/scan_chains.txt)
+
+# the case must fail
+check-floorplan-case:
+	@mkdir -p $(BUILD)/cases
+	@if $(PART_ENV) CHECK_DEF=tests/cases/floorplan_rotated_macro/place.def \
+	  CHECK_CHAINS=tests/cases/floorplan_rotated_macro/scan_chains.txt \
+	  CHECK_LEFS=tests/cases/floorplan_rotated_macro/macros.lef \
+	  CHECK_SETTINGS=tests/cases/floorplan_rotated_macro/settings.tcl \
+	  $(CHECK) > $(BUILD)/cases/floorplan_rotated_macro.log 2>&1; then \
+	  echo "floorplan_rotated_macro: check passed a bad floorplan"; exit 1; \
+	else \
+	  grep '^FAIL' $(BUILD)/cases/floorplan_rotated_macro.log; echo "floorplan_rotated_macro: failed as expected"; \
+	fi
+
+.PHONY: picture
+picture: $(PART)/place.png $(TOP)/place.png
+
+$(PART)/place.png: $(PART)/place.odb flow/picture.tcl
+	$(PART_ENV) PICTURE_DEF=$(PART)/place.def PICTURE=$@ $(VIEWER) flow/picture.tcl
+
+$(TOP)/place.png: $(TOP)/place.odb flow/picture.tcl
+	$(TOP_ENV) PICTURE_DEF=$(TOP)/place.def PICTURE=$@ $(VIEWER) flow/picture.tcl
+
+# stage targets
+
+.PHONY: synth-part synth-top floorplan-part pdn-part scan-part place-part abstract-part
+.PHONY: floorplan-top pdn-top scan-top place-top versions clean-part clean-top
+
+synth-part: $(PART)/synth/mpc_part.v
+floorplan-part: $(PART)/floorplan.odb
+pdn-part: $(PART)/pdn.odb
+scan-part: $(PART)/scan.odb
+place-part: $(PART)/place.odb
+abstract-part: $(PART)/abstract/mpc_part.lef
+
+synth-top: $(TOP)/synth/muang_mpc.v
+floorplan-top: $(TOP)/floorplan.odb
+pdn-top: $(TOP)/pdn.odb
+scan-top: $(TOP)/scan.odb
+place-top: $(TOP)/place.odb
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean-part:
+	rm -rf $(PART)
+
+clean-top:
+	rm -rf $(TOP)
