@@ -1,0 +1,111 @@
+{
+  "top": "mpc_part",
+  "files": [
+    "rtl/common/mpc_bist_collar.sv",
+    "rtl/common/mpc_cg.sv",
+    "rtl/common/mpc_lockup.sv",
+    "rtl/common/mpc_skid.sv",
+    "rtl/common/mpc_sram_256x64.sv",
+    "rtl/common/mpc_sram_512x32.sv",
+    "rtl/common/mpc_sram_512x64.sv",
+    "rtl/common/mpc_sync2.sv",
+    "rtl/part/mpc_back.sv",
+    "rtl/part/mpc_cordic.sv",
+    "rtl/part/mpc_divider.sv",
+    "rtl/part/mpc_dump_banks.sv",
+    "rtl/part/mpc_dump_fifo.sv",
+    "rtl/part/mpc_fit_select.sv",
+    "rtl/part/mpc_front.sv",
+    "rtl/part/mpc_lane.sv",
+    "rtl/part/mpc_loop_filter.sv",
+    "rtl/part/mpc_mp_state.sv",
+    "rtl/part/mpc_part.sv",
+    "rtl/part/mpc_part_regs.sv",
+    "rtl/part/mpc_part_reset.sv",
+    "rtl/part/mpc_post.sv",
+    "rtl/part/mpc_sequencer.sv",
+    "rtl/part/mpc_shape_reader.sv",
+    "rtl/part/mpc_tap_mux.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "muang_mpc_tb",
+    "files": [
+      "rtl/common/mpc_bist_collar.sv",
+      "rtl/common/mpc_cg.sv",
+      "rtl/common/mpc_lockup.sv",
+      "rtl/common/mpc_skid.sv",
+      "rtl/common/mpc_sram_256x64.sv",
+      "rtl/common/mpc_sram_512x32.sv",
+      "rtl/common/mpc_sram_512x64.sv",
+      "rtl/common/mpc_sync2.sv",
+      "rtl/top/mpc_bist_seq.sv",
+      "rtl/top/mpc_ctrl.sv",
+      "rtl/top/mpc_dump_slice.sv",
+      "rtl/top/mpc_est_merge.sv",
+      "rtl/top/mpc_interp.sv",
+      "rtl/top/mpc_merge.sv",
+      "rtl/top/mpc_model_lookup.sv",
+      "rtl/top/mpc_nco_merge.sv",
+      "rtl/top/mpc_reg_access.sv",
+      "rtl/top/mpc_ring_bridge.sv",
+      "rtl/top/mpc_ring_node.sv",
+      "rtl/top/mpc_tap.sv",
+      "rtl/top/mpc_top_reset.sv",
+      "rtl/top/muang_mpc.sv",
+      "model/mpc_model_pkg.sv",
+      "tb/mpc_tb_pkg.sv",
+      "tb/muang_mpc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=resets",
+      "+test=lookups",
+      "+test=ring",
+      "+test=bist",
+      "+test=arith",
+      "+test=b2b",
+      "+test=random_start",
+      "+test=framing",
+      "+test=stress"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/mpc_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/mpc_part.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_dump_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

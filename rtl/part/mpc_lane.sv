@@ -1,0 +1,165 @@
+module mpc_lane (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        coef_load,
+  input  logic [63:0] coef_word,
+  input  logic        coef_step,
+  input  logic [2:0]  tap_index_b,
+  input  logic [19:0] tap,
+  input  logic [7:0]  first_coef,
+  input  logic        product_en,
+  input  logic        product_first,
+  input  logic        sum_en,
+  output logic [19:0] c_re,
+  output logic [19:0] c_im,
+  output logic [11:0] e,
+  output logic [12:0] r_re,
+  output logic [12:0] r_im
+);
+
+  logic               next_clk;
+  logic [63:0]        next_q;
+  logic               coef_clk;
+  logic [63:0]        coef_q;
+  logic [7:0]         select_q;
+  logic signed [9:0]  tap_i;
+  logic signed [9:0]  tap_q;
+  logic signed [3:0]  a;
+  logic signed [3:0]  b;
+  logic signed [3:0]  a0;
+  logic signed [3:0]  b0;
+  logic signed [14:0] c_re_term;
+  logic signed [14:0] c_im_term;
+  logic [7:0]         e_term;
+  logic signed [8:0]  r_re_term;
+  logic signed [7:0]  r_im_term;
+  logic               product_clk;
+  logic signed [14:0] c_re_product_q;
+  logic signed [14:0] c_im_product_q;
+  logic [7:0]         e_product_q;
+  logic signed [8:0]  r_re_product_q;
+  logic signed [7:0]  r_im_product_q;
+  logic               first_product_q;
+  logic               sum_clk;
+  logic signed [19:0] c_re_q;
+  logic signed [19:0] c_im_q;
+  logic [11:0]        e_q;
+  logic signed [12:0] r_re_q;
+  logic signed [12:0] r_im_q;
+
+  // coefficient words, the next one prefetched
+  mpc_cg u_next_gate (
+    .clk    (clk),
+    .en     (coef_load),
+    .test_en(scan_en),
+    .gclk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_q <= '0;
+    end else begin
+      next_q <= coef_word;
+    end
+  end
+
+  mpc_cg u_coef_gate (
+    .clk    (clk),
+    .en     (coef_step),
+    .test_en(scan_en),
+    .gclk   (coef_clk)
+  );
+
+  always_ff @(posedge coef_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_q <= '0;
+    end else begin
+      coef_q <= next_q;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_q <= '0;
+    end else begin
+      select_q <= coef_q[8*tap_index_b +: 8];
+    end
+  end
+
+  // products
+  assign tap_i = tap[9:0];
+  assign tap_q = tap[19:10];
+  assign a = select_q[3:0];
+  assign b = select_q[7:4];
+  assign a0 = first_coef[3:0];
+  assign b0 = first_coef[7:4];
+
+  assign c_re_term = tap_i * a + tap_q * b;
+  assign c_im_term = tap_q * a - tap_i * b;
+  assign e_term = 8'(a * a + b * b);
+  assign r_re_term = a0 * a + b0 * b;
+  assign r_im_term = b0 * a - a0 * b;
+
+  mpc_cg u_product_gate (
+    .clk    (clk),
+    .en     (product_en),
+    .test_en(scan_en),
+    .gclk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      c_re_product_q <= '0;
+      c_im_product_q <= '0;
+      e_product_q <= '0;
+      r_re_product_q <= '0;
+      r_im_product_q <= '0;
+      first_product_q <= 1'b0;
+    end else begin
+      c_re_product_q <= c_re_term;
+      c_im_product_q <= c_im_term;
+      e_product_q <= e_term;
+      r_re_product_q <= r_re_term;
+      r_im_product_q <= r_im_term;
+      first_product_q <= product_first;
+    end
+  end
+
+  // sums, restarted by the first tap of a round
+  mpc_cg u_sum_gate (
+    .clk    (clk),
+    .en     (sum_en),
+    .test_en(scan_en),
+    .gclk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      c_re_q <= '0;
+      c_im_q <= '0;
+      e_q <= '0;
+      r_re_q <= '0;
+      r_im_q <= '0;
+    end else if (first_product_q) begin
+      c_re_q <= 20'(c_re_product_q);
+      c_im_q <= 20'(c_im_product_q);
+      e_q <= 12'(e_product_q);
+      r_re_q <= 13'(r_re_product_q);
+      r_im_q <= 13'(r_im_product_q);
+    end else begin
+      c_re_q <= c_re_q + 20'(c_re_product_q);
+      c_im_q <= c_im_q + 20'(c_im_product_q);
+      e_q <= e_q + 12'(e_product_q);
+      r_re_q <= r_re_q + 13'(r_re_product_q);
+      r_im_q <= r_im_q + 13'(r_im_product_q);
+    end
+  end
+
+  assign c_re = c_re_q;
+  assign c_im = c_im_q;
+  assign e = e_q;
+  assign r_re = r_re_q;
+  assign r_im = r_im_q;
+
+endmodule
