@@ -113,7 +113,7 @@ $(PART)/abstract/mpc_part.lef: $(PART)/abstract.stamp
 	@mkdir -p $(PART)/logs $(@D)
 	@start=$$(date +%s); \
 	for corner in slow fast; do \
-	  $(PART_ENV) CORNER=$$corner STAGE_INPUT=$(PART)/place.odb STAGE_OUTPUT=$(PART)/abstract/mpc_part \
+	  $(PART_ENV) MODE=abstract CORNER=$$corner STAGE_INPUT=$(PART)/place.odb STAGE_OUTPUT=$(PART)/abstract/mpc_part \
 	  $(PNR) flow/abstract.tcl 2>&1 | tee $(PART)/logs/abstract_$$corner.log || exit 1; \
 	done; \
 	echo "stage time $$(( $$(date +%s) - start )) s" | tee -a $(PART)/logs/abstract_fast.log
@@ -186,3 +186,104 @@ clean-part:
 
 clean-top:
 	rm -rf $(TOP)
+
+# equivalence of the placed partition and its RTL
+# synthesis runs once more only to write its stages, which guide the check
+
+PART_EQUIV = $(PART)/equiv
+EQUIV_LIBS = $(LIB_SLOW) $(call macro_libs_slow,$(PART_MACROS))
+EQUIV_BUDGET ?= 600
+
+.PHONY: equiv-part
+equiv-part: $(PART)/place.odb
+	@rm -rf $(PART_EQUIV)
+	@mkdir -p $(PART_EQUIV)/in $(PART)/logs
+	@start=$$(date +%s); \
+	$(PART_ENV) STAGE_INPUT=$(PART)/place.odb STAGE_OUTPUT=$(PART)/place.v NETLIST_COPY=$(PART_EQUIV)/in/net.v \
+	$(PNR) flow/netlist.tcl > $(PART)/logs/netlist.log 2>&1 || { tail -20 $(PART)/logs/netlist.log; exit 1; }; \
+	TOP=mpc_part RESULT_DIR=$(PART_EQUIV)/synth REPORT_DIR=$(PART_EQUIV)/synth STAGES_DIR=$(PART_EQUIV)/in/stages \
+	RTL_FILES="$(PART_RTL)" SDC_FILE=$(SDC_PART) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
+	MACRO_LIBS_SLOW="$(call macro_libs_slow,$(PART_MACROS))" MACRO_LEFS="$(call macro_lefs,$(PART_MACROS))" \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)" BLACKBOXES= SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	$(SYNTH_STAGES) > $(PART)/logs/equiv_synth.log 2>&1 || { tail -20 $(PART)/logs/equiv_synth.log; exit 1; }; \
+	cmp -s $(PART_EQUIV)/synth/mpc_part.v $(PART)/synth/mpc_part.v || \
+	  echo "note: synthesis gave another netlist this time, so the stages guide the check less"; \
+	$(call equiv_reference,mpc_part,$(EQUIV_LIBS),scan_out,$(PART_EQUIV)/in/ref.v,$(PART_EQUIV)/ref_findings.txt,$(PART_RTL)) \
+	  > $(PART)/logs/equiv_ref.log 2>&1 || { tail -20 $(PART)/logs/equiv_ref.log; exit 1; }; \
+	$(call equiv_job,mpc_part,$(EQUIV_LIBS),clk_core,scan_en=0 test_mode=0,$(NUM_THREADS),$(EQUIV_BUDGET)) > $(PART_EQUIV)/job.yaml; \
+	echo "inputs ready in $$(( $$(date +%s) - start )) s"
+	@# the check refuses a path through a link, and inputs in its own folder
+	cd $$(realpath $(PART_EQUIV)) && $(EQUIV) job.yaml 2>&1 | tee $(abspath $(PART)/logs/equiv.log)
+
+# early sign-off: constraints and taps on the placed layouts
+# signoff's configurations name build/, so the top's run reads the partition's
+# views from there
+
+.PHONY: early-part early-top
+early-part: $(PART)/place.odb
+	signoff run signoff/mpc_part.toml --early $(PART)/place.def -j $(NUM_THREADS) --out $(BUILD)/signoff/mpc_part.early
+
+early-top: $(TOP)/place.odb
+	@if [ "$$(realpath $(BUILD))" != "$$(realpath -m build)" ]; then \
+	  echo "early-top: signoff/muang_mpc.toml reads the partition's views from build/, not from $(BUILD)"; exit 1; \
+	fi
+	signoff run signoff/muang_mpc.toml --early $(TOP)/place.def -j $(NUM_THREADS) --out $(BUILD)/signoff/muang_mpc.early
+
+# continuous integration
+# the steps run in order and stop at the first failure, or go on under make -k;
+# a step that does not run counts as failed
+
+CI_STEPS = function flow-part equiv-part early flow-top
+CI_THREADS = 8
+keep_going = $(findstring k,$(firstword -$(MAKEFLAGS)))
+
+.PHONY: ci tools-check $(addprefix ci-,$(CI_STEPS))
+ci:
+	@passed=0; failed=0; stopped=; \
+	for step in $(CI_STEPS); do \
+	  if [ -n "$$stopped" ]; then \
+	    echo "ci: $$step not run"; failed=$$((failed + 1)); continue; \
+	  fi; \
+	  echo "ci: $$step"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory ci-$$step NUM_THREADS=$(CI_THREADS); then \
+	    passed=$$((passed + 1)); result=passed; \
+	  else \
+	    failed=$$((failed + 1)); result=failed; stopped=$(if $(keep_going),,$$step); \
+	  fi; \
+	  echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-function:
+	signoff run signoff/muang_mpc.toml --only lock,design,bench -j $(NUM_THREADS) --out $(BUILD)/signoff/muang_mpc
+	signoff run signoff/mpc_part.toml --only lock,design -j $(NUM_THREADS) --out $(BUILD)/signoff/mpc_part
+
+ci-flow-part: place-part check-floorplan-part
+
+ci-equiv-part: equiv-part
+
+ci-early: early-part early-top
+
+ci-flow-top: check-floorplan-top
+
+# tools on the path, and the kit files that the flow reads
+CHECKED_TOOLS = $(TOOL_PROGRAMS) yosys verilator signoff klayout
+KIT_FILES = $(TECH_LEF) $(SC_LEF) $(LIB_SLOW) $(LIB_FAST) $(PLATFORM_DIR)/setRC.tcl \
+  $(call macro_lefs,$(PART_MACROS) $(TOP_MACROS)) \
+  $(call macro_libs_slow,$(PART_MACROS) $(TOP_MACROS)) \
+  $(call macro_libs_fast,$(PART_MACROS) $(TOP_MACROS)) \
+  $(SDC_HELPER_DIR)/sdc.tcl
+
+tools-check:
+	@missing=0; \
+	for tool in $(CHECKED_TOOLS); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; missing=1; }; \
+	done; \
+	for variable in PDK_ROOT FLOW_HOME; do \
+	  [ -n "$${!variable}" ] || { echo "missing variable: $$variable"; missing=1; }; \
+	done; \
+	for file in $(KIT_FILES); do \
+	  [ -f $$file ] || { echo "missing kit file: $$file"; missing=1; }; \
+	done; \
+	[ $$missing -eq 0 ]

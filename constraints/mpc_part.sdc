@@ -1,4 +1,6 @@
-# mode: func, shift, capture or bist; flow times all modes at once with the test controls free
+# mode: func, shift, capture or bist; flow and abstract are the implementation's own modes
+# flow times the functional paths at full speed and leaves scan_en free, so that shift paths get hold repair
+# abstract leaves both test controls free, so that the partition's timing views hold the arcs of every mode
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
@@ -32,6 +34,13 @@ switch -- $mode {
     set_case_analysis 1 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
   }
+  abstract {
+  }
+  default {
+    set_case_analysis 0 [get_ports test_mode]
+    # flow mode only: scan_en changes only in shift, at 40 ns, where the shift mode times it; its hold paths stay timed here
+    set_false_path -setup -from [get_ports scan_en]
+  }
 }
 
 # on-chip variation
@@ -57,9 +66,11 @@ set_output_delay {*}$outside -min 0.0 $data_outputs
 set scan_budget 3.0
 if {$mode eq "shift"} {
   set scan_budget 18.0
+} elseif {$mode ni {func bist capture}} {
+  set scan_budget 1.0
 }
-set_input_delay {*}$outside -max $scan_budget [get_ports {scan_in[*] scan_en}]
-set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*] scan_en}]
+set_input_delay {*}$outside -max $scan_budget [get_ports {scan_in[*] scan_en test_mode}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*] scan_en test_mode}]
 set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 

@@ -1,4 +1,5 @@
-# mode: func, shift, capture or bist; flow times all modes at once with the test controls free
+# mode: func, shift, capture or bist; flow is the implementation's own mode
+# flow times the functional paths at full speed and leaves scan_en free, so that shift paths get hold repair
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
@@ -33,6 +34,11 @@ switch -- $mode {
   capture {
     set_case_analysis 1 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
+  }
+  default {
+    set_case_analysis 0 [get_ports test_mode]
+    # flow mode only: scan_en changes only in shift, at 40 ns, where the shift mode times it; its hold paths stay timed here
+    set_false_path -setup -from [get_ports scan_en]
   }
 }
 
@@ -81,15 +87,21 @@ set_output_delay {*}$tap_outside -min 0.0 [get_ports tdo]
 set scan_budget 3.9
 if {$mode eq "shift"} {
   set scan_budget 16.0
+} elseif {$mode ni {func bist capture}} {
+  set scan_budget 1.0
 }
 set_input_delay {*}$core_outside -max $scan_budget [get_ports {scan_in[*] scan_en}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[*] scan_en}]
 set_output_delay {*}$core_outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
 
-# scan outputs in capture
+# scan outputs outside shift
 # each chain ends in a latch open in the low phase; the tester strobes scan_out only in shift cycles, so an at-speed capture cycle never reads it
 if {$mode eq "capture"} {
+  set_false_path -to [get_ports {scan_out[*]}]
+}
+# with test_mode at 0 every scan output is held at 0 by its gate inside the partition, which the partition's timing view cannot show
+if {$mode ni {shift capture}} {
   set_false_path -to [get_ports {scan_out[*]}]
 }
 
@@ -109,14 +121,18 @@ foreach pair $pairs {
 }
 
 # asynchronous reset inputs
-# each reset is released through a synchronizer (trst_n: tms is held high while it rises, so the TAP stays in Test-Logic-Reset whichever edge sees it)
+# rst_core_n and rst_ring_n pass synchronizers; trst_n clears the TAP directly, and tms is held high while it rises, so the TAP stays in Test-Logic-Reset whichever edge sees the release
+# in shift and capture the tester drives rst_core_n as a timed input that reaches every core flop
 set async_resets [get_ports {rst_ring_n trst_n}]
-if {$mode in {func bist}} {
-  set async_resets [get_ports {rst_core_n rst_ring_n trst_n}]
-} else {
+if {$mode in {shift capture}} {
   set_input_delay {*}$core_outside -max $scan_budget [get_ports rst_core_n]
   set_input_delay {*}$core_outside -min 0.0 [get_ports rst_core_n]
+} else {
+  set async_resets [get_ports {rst_core_n rst_ring_n trst_n}]
+  set_input_delay -clock clk_core 0.0 [get_ports rst_core_n]
 }
+set_input_delay -clock clk_ring 0.0 [get_ports rst_ring_n]
+set_input_delay -clock tck 0.0 [get_ports trst_n]
 set_max_delay $crossing_bound -ignore_clock_latency -from $async_resets
 # no hold relation exists to an asynchronous source; the maximum delay above keeps the bound
 set_false_path -hold -from $async_resets

@@ -25,5 +25,6 @@ set pin_groups [list \
 # scan
 set scan_chains 4
 set scan_first_chain 0
-set scan_excluded {}
+# the reset retiming flops stay out of the chains, so that shifting never drives the partition's resets
+set scan_excluded {u_reset/*}
 set scan_domains {clk_core}

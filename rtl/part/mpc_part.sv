@@ -114,7 +114,6 @@ module mpc_part #(
   mpc_part_reset u_reset (
     .clk       (clk),
     .rst_core_n(rst_core_n),
-    .test_mode (test_mode),
     .mem_rst_n (mem_rst_n),
     .rst_n     (rst_n)
   );

@@ -3,7 +3,6 @@ module mpc_dump_slice (
   input  logic        rst_n,
   input  logic        rst_core_n,
   input  logic        part_rst_n,
-  input  logic        test_mode,
   input  logic        bist_hold,
   input  logic        in_valid,
   input  logic [95:0] in_data,
@@ -31,7 +30,7 @@ module mpc_dump_slice (
   logic [95:0] spare_data_q;
   logic        middle_ready;
 
-  // copy of the partition's reset retiming, plain flops as there
+  // copy of the partition's reset retiming, plain flops as there, with no test bypass
   always_ff @(posedge clk) begin
     stage1_q <= part_rst_n;
     stage2_q <= stage1_q;
@@ -39,7 +38,7 @@ module mpc_dump_slice (
     stage4_q <= stage3_q;
   end
 
-  assign part_ready = test_mode ? part_rst_n : stage4_q;
+  assign part_ready = stage4_q;
 
   // input register at the pins
   // the reset pin itself closes the ready flop, so the ready is low from the
