@@ -16,3 +16,25 @@ PNR = $(LAYPNR) -no_splash -threads $(NUM_THREADS) -exit
 VIEWER = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads $(NUM_THREADS) -exit
 
 TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) --version; $(POPPY) --version; $(EQCHECK) --version; $(OPENROAD) -version
+
+# equivalence check: synthesis once more for the hints, the RTL as reference,
+# and a job from tools/equiv.yaml, run in the folder that holds in/
+SYNTH_STAGES = $(GATESYN) tools/stages.tcl
+EQUIV = $(EQCHECK) --config
+
+# $(call equiv_reference,top,liberty files,outputs the netlist lacks,reference,findings,rtl)
+equiv_reference = $(GATESYN) ref --top $(1) $(addprefix --lib ,$(2)) \
+  $(addprefix --remove-port ,$(3)) --findings $(5) -o $(4) $(6)
+
+# $(call equiv_job,top,liberty files,clocks,inputs held as name=value,threads,budget in s)
+comma = ,
+empty =
+space = $(empty) $(empty)
+yaml_list = $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(strip $(1))))
+equiv_job = sed -e "s|@TOP@|$(1)|" -e "s|@LIBERTY@|$(call yaml_list,$(2))|" \
+  -e "s|@CLOCKS@|$(call yaml_list,$(3))|" \
+  -e "s|@CONSTANTS@|$(subst =,: ,$(subst $(space),$(comma)$(space),$(strip $(4))))|" \
+  -e "s|@THREADS@|$(5)|" -e "s|@BUDGET@|$(6)|" tools/equiv.yaml
+
+# programs that the flow and its checks run
+TOOL_PROGRAMS = $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK) $(OPENROAD)
