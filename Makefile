@@ -10,7 +10,7 @@ include flow/config.mk
 include tools/tools.mk
 
 FLOW_DIR = flow
-export FLOW_DIR PLATFORM_DIR TECH_LEF SC_LEF LIB_SLOW LIB_FAST MODE NUM_THREADS PNR_DONT_USE_CELLS
+export FLOW_DIR PLATFORM_DIR TECH_LEF SC_LEF LIB_SLOW LIB_FAST LIB_TYP MODE NUM_THREADS PNR_DONT_USE_CELLS
 
 # content stamps
 # a stage runs again when the hashes of its inputs and settings change, not when
@@ -33,15 +33,18 @@ PART_ENV = LEVEL=part SDC_FILE=$(SDC_PART) \
   MACRO_LEFS="$(call macro_lefs,$(PART_MACROS))" \
   MACRO_LIBS_SLOW="$(call macro_libs_slow,$(PART_MACROS))" \
   MACRO_LIBS_FAST="$(call macro_libs_fast,$(PART_MACROS))" \
-  BLOCK_LEFS= BLOCK_LIBS_SLOW= BLOCK_LIBS_FAST=
+  MACRO_LIBS_TYP="$(call macro_libs_typ,$(PART_MACROS))" \
+  BLOCK_LEFS= BLOCK_LIBS_SLOW= BLOCK_LIBS_FAST= BLOCK_LIBS_TYP=
 
 TOP_ENV = LEVEL=top SDC_FILE=$(SDC_TOP) \
   MACRO_LEFS="$(call macro_lefs,$(TOP_MACROS))" \
   MACRO_LIBS_SLOW="$(call macro_libs_slow,$(TOP_MACROS))" \
   MACRO_LIBS_FAST="$(call macro_libs_fast,$(TOP_MACROS))" \
+  MACRO_LIBS_TYP="$(call macro_libs_typ,$(TOP_MACROS))" \
   BLOCK_LEFS=$(PART)/abstract/mpc_part.lef \
   BLOCK_LIBS_SLOW=$(PART)/abstract/mpc_part_slow.lib \
-  BLOCK_LIBS_FAST=$(PART)/abstract/mpc_part_fast.lib
+  BLOCK_LIBS_FAST=$(PART)/abstract/mpc_part_fast.lib \
+  BLOCK_LIBS_TYP=$(PART)/abstract/mpc_part_typ.lib
 
 FLOW_COMMON = flow/load.tcl flow/settings.tcl flow/config.mk $(TECH_LEF) $(SC_LEF) $(LIB_SLOW)
 FLOW_SETTINGS = $(MODE) $(DONT_USE_CELLS) $(PNR_DONT_USE_CELLS)
@@ -107,18 +110,18 @@ $(eval $(call pnr_stage,top,place,$(TOP)/scan.odb,$(PART_VIEWS),$(TOP)/place.odb
 
 # abstract of the placed partition, one corner a session
 $(PART)/abstract.stamp: FORCE | $(PART)/place.odb
-	$(call stamp,$(PART)/place.odb flow/abstract.tcl flow/settings_part.tcl $(FLOW_COMMON) $(LIB_FAST) $(SDC_PART),$(FLOW_SETTINGS))
+	$(call stamp,$(PART)/place.odb flow/abstract.tcl flow/settings_part.tcl $(FLOW_COMMON) $(LIB_FAST) $(LIB_TYP) $(SDC_PART),$(FLOW_SETTINGS))
 
 $(PART)/abstract/mpc_part.lef: $(PART)/abstract.stamp
 	@mkdir -p $(PART)/logs $(@D)
 	@start=$$(date +%s); \
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 	  $(PART_ENV) MODE=abstract CORNER=$$corner STAGE_INPUT=$(PART)/place.odb STAGE_OUTPUT=$(PART)/abstract/mpc_part \
 	  $(PNR) flow/abstract.tcl 2>&1 | tee $(PART)/logs/abstract_$$corner.log || exit 1; \
 	done; \
 	echo "stage time $$(( $$(date +%s) - start )) s" | tee -a $(PART)/logs/abstract_fast.log
 
-$(PART)/abstract/mpc_part_slow.lib $(PART)/abstract/mpc_part_fast.lib: $(PART)/abstract/mpc_part.lef
+$(PART)/abstract/mpc_part_slow.lib $(PART)/abstract/mpc_part_typ.lib $(PART)/abstract/mpc_part_fast.lib: $(PART)/abstract/mpc_part.lef
 
 # checks and pictures
 
@@ -187,8 +190,55 @@ clean-part:
 clean-top:
 	rm -rf $(TOP)
 
+# continuous integration and its checks
+# ci runs the steps in order and stops at the first failure, or goes on under
+# make -k, and a step that does not run counts as failed
+
+CI_STEPS = function flow-part equiv-part early flow-top
+CI_THREADS = 8
+keep_going = $(findstring k,$(firstword -$(MAKEFLAGS)))
+
+.PHONY: ci tools-check ci-function ci-flow-part ci-equiv-part ci-early ci-flow-top
+ci:
+	@passed=0; failed=0; stopped=; \
+	for step in $(CI_STEPS); do \
+	  if [ -n "$$stopped" ]; then \
+	    echo "ci: $$step not run"; failed=$$((failed + 1)); continue; \
+	  fi; \
+	  echo "ci: $$step"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory ci-$$step NUM_THREADS=$(CI_THREADS); then \
+	    passed=$$((passed + 1)); result=passed; \
+	  else \
+	    failed=$$((failed + 1)); result=failed; stopped=$(if $(keep_going),,$$step); \
+	  fi; \
+	  echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-function: function-top function-part
+
+ci-flow-part: place-part check-floorplan-part
+
+ci-equiv-part: equiv-part
+
+ci-early: early-part early-top
+
+ci-flow-top: check-floorplan-top
+
+# sources and bench
+# the top's bench tests the partition too, so the partition's run leaves it out
+
+.PHONY: function-top function-part
+function-top:
+	signoff run signoff/muang_mpc.toml --only lock,design,bench -j $(NUM_THREADS) --out $(BUILD)/signoff/muang_mpc
+
+function-part:
+	signoff run signoff/mpc_part.toml --only lock,design -j $(NUM_THREADS) --out $(BUILD)/signoff/mpc_part
+
 # equivalence of the placed partition and its RTL
-# synthesis runs once more only to write its stages, which guide the check
+# synthesis runs once more only to write its stages, which guide the check, and
+# the check runs in the real folder, since it refuses a path through a link
 
 PART_EQUIV = $(PART)/equiv
 EQUIV_LIBS = $(LIB_SLOW) $(call macro_libs_slow,$(PART_MACROS))
@@ -211,13 +261,12 @@ equiv-part: $(PART)/place.odb
 	$(call equiv_reference,mpc_part,$(EQUIV_LIBS),scan_out,$(PART_EQUIV)/in/ref.v,$(PART_EQUIV)/ref_findings.txt,$(PART_RTL)) \
 	  > $(PART)/logs/equiv_ref.log 2>&1 || { tail -20 $(PART)/logs/equiv_ref.log; exit 1; }; \
 	$(call equiv_job,mpc_part,$(EQUIV_LIBS),clk_core,scan_en=0 test_mode=0,$(NUM_THREADS),$(EQUIV_BUDGET)) > $(PART_EQUIV)/job.yaml; \
-	echo "inputs ready in $$(( $$(date +%s) - start )) s"
-	@# the check refuses a path through a link, and inputs in its own folder
+	echo "equivalence inputs ready in $$(( $$(date +%s) - start )) s"
 	cd $$(realpath $(PART_EQUIV)) && $(EQUIV) job.yaml 2>&1 | tee $(abspath $(PART)/logs/equiv.log)
 
 # early sign-off: constraints and taps on the placed layouts
 # signoff's configurations name build/, so the top's run reads the partition's
-# views from there
+# views from there and refuses another build folder
 
 .PHONY: early-part early-top
 early-part: $(PART)/place.odb
@@ -229,45 +278,8 @@ early-top: $(TOP)/place.odb
 	fi
 	signoff run signoff/muang_mpc.toml --early $(TOP)/place.def -j $(NUM_THREADS) --out $(BUILD)/signoff/muang_mpc.early
 
-# continuous integration
-# the steps run in order and stop at the first failure, or go on under make -k;
-# a step that does not run counts as failed
-
-CI_STEPS = function flow-part equiv-part early flow-top
-CI_THREADS = 8
-keep_going = $(findstring k,$(firstword -$(MAKEFLAGS)))
-
-.PHONY: ci tools-check $(addprefix ci-,$(CI_STEPS))
-ci:
-	@passed=0; failed=0; stopped=; \
-	for step in $(CI_STEPS); do \
-	  if [ -n "$$stopped" ]; then \
-	    echo "ci: $$step not run"; failed=$$((failed + 1)); continue; \
-	  fi; \
-	  echo "ci: $$step"; start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory ci-$$step NUM_THREADS=$(CI_THREADS); then \
-	    passed=$$((passed + 1)); result=passed; \
-	  else \
-	    failed=$$((failed + 1)); result=failed; stopped=$(if $(keep_going),,$$step); \
-	  fi; \
-	  echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s"; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
-
-ci-function:
-	signoff run signoff/muang_mpc.toml --only lock,design,bench -j $(NUM_THREADS) --out $(BUILD)/signoff/muang_mpc
-	signoff run signoff/mpc_part.toml --only lock,design -j $(NUM_THREADS) --out $(BUILD)/signoff/mpc_part
-
-ci-flow-part: place-part check-floorplan-part
-
-ci-equiv-part: equiv-part
-
-ci-early: early-part early-top
-
-ci-flow-top: check-floorplan-top
-
 # tools on the path, and the kit files that the flow reads
+
 CHECKED_TOOLS = $(TOOL_PROGRAMS) yosys verilator signoff klayout
 KIT_FILES = $(TECH_LEF) $(SC_LEF) $(LIB_SLOW) $(LIB_FAST) $(PLATFORM_DIR)/setRC.tcl \
   $(call macro_lefs,$(PART_MACROS) $(TOP_MACROS)) \

@@ -614,10 +614,13 @@ Resets
      - TAP controller to Test-Logic-Reset, instruction to IDCODE,
        MBIST_CTRL to 0; a BIST run in progress continues
 
-The core reset's assertion is taken through a synchronizer: the macros'
-enables fall on the second ``clk_core`` edge after ``rst_core_n`` falls, and
-the rest of the core domain is cleared one cycle later, so that no write is
-cut short. The ring reset is asserted at once and released through a
+The core reset's assertion is taken through a synchronizer of plain flops.
+Flops without asynchronous clear take the macros' enables low on a clock edge,
+and the address and data flops in front of the macros are cleared one full
+cycle later, so that no access is cut short and no macro input changes under
+an access. Each partition retimes the top's copy of the reset through its own
+flops, so all four leave reset on the same cycle, four cycles after the top's
+synchronizer releases. The ring reset is asserted at once and released through a
 synchronizer. In shift and capture (``test_mode`` high) every reset acts
 directly.
 

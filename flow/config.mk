@@ -7,6 +7,7 @@ TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 LIB_SLOW = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 LIB_FAST = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+LIB_TYP = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 PART_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 TOP_MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist
@@ -14,6 +15,7 @@ TOP_MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist
 macro_lefs = $(foreach m,$(1),$(SRAM_DIR)/lef/$(m).lef)
 macro_libs_slow = $(foreach m,$(1),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 macro_libs_fast = $(foreach m,$(1),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+macro_libs_typ = $(foreach m,$(1),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 
 # clock gates and latches only where the RTL instantiates them, scan flops only
 # from the swap after the floorplan

@@ -20,7 +20,16 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 name = "mpc_part"
 lef = "build/part/abstract/mpc_part.lef"
 gds = "build/part/final.gds"
-lib = { slow = "build/part/abstract/mpc_part_slow.lib", fast = "build/part/abstract/mpc_part_fast.lib" }
+lib = { slow = "build/part/abstract/mpc_part_slow.lib", typical = "build/part/abstract/mpc_part_typ.lib", fast = "build/part/abstract/mpc_part_fast.lib" }
+
+# drivers and loads of every port, and budgets where the locked limits name none (scan inputs outside shift, correlator and
+# navigation ports in shift, the reset in test modes)
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+driver = "sg13g2_buf_4"
+load_ff = 10
 
 [[mode]]
 name = "func"
