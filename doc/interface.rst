@@ -132,20 +132,24 @@ inside the block.
      - ``clk_core``
      - south
      - scan shift enable
-   * - ``scan_in[19:0]``
+   * - ``scan_in[23:0]``
      - in
-     - 20
+     - 24
      - ``clk_core``
      - south
      - scan chain inputs
-   * - ``scan_out[19:0]``
+   * - ``scan_out[23:0]``
      - out
-     - 20
+     - 24
      - ``clk_core``
      - south
      - scan chain outputs, 0 while ``test_mode`` is 0
 
 The ring ports have no ready. The ring is a pipeline and never stalls.
+
+Scan chains 5p to 5p + 4 run through partition p, and chains 20 to 23 through
+the top's own flops. The chain description for test is written by the flow
+(``scan_chains.txt`` of each level's placement reports).
 
 Dump stream
 -----------

@@ -218,9 +218,9 @@ so a boundary path is one flop-to-flop hop. The clock, reset, ``test_mode``,
      - in
      - 1, 1
      - test controls
-   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+   * - ``scan_in[4:0]``, ``scan_out[4:0]``
      - in, out
-     - 4, 4
+     - 5, 5
      - scan chains; each ends in a lockup latch, and the outputs are 0 while
        ``test_mode`` is 0
    * - ``dump_valid``, ``dump_data[95:0]``, ``dump_ready``

@@ -131,8 +131,8 @@ module mpc_bist_collar #(
     end
   end
 
-  // read data is registered at the macro's pins, because its clock-to-output
-  // leaves too little of the cycle for the compare
+  // Read data is registered at the macro's pins, with no enable in front, because
+  // the macro's clock-to-output leaves too little of the cycle for a mux and the compare.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       captured_q <= 1'b0;
@@ -141,8 +141,8 @@ module mpc_bist_collar #(
       captured_odd_q <= 1'b0;
     end else begin
       captured_q <= read_q;
+      dout_q <= macro_dout;
       if (read_q) begin
-        dout_q <= macro_dout;
         captured_even_q <= expect_even_q;
         captured_odd_q <= expect_odd_q;
       end

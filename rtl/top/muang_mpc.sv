@@ -32,8 +32,8 @@ module muang_mpc (
   output logic         tdo,
   input  logic         test_mode,
   input  logic         scan_en,
-  input  logic [19:0]  scan_in,
-  output logic [19:0]  scan_out
+  input  logic [23:0]  scan_in,
+  output logic [23:0]  scan_out
 );
 
   logic         core_mem_rst_n;
@@ -181,8 +181,8 @@ module muang_mpc (
     .rst_core_n   (part_rst_n),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[3:0]),
-    .scan_out     (scan_out[3:0]),
+    .scan_in      (scan_in[4:0]),
+    .scan_out     (scan_out[4:0]),
     .dump_valid   (slice_valid[0]),
     .dump_data    (slice_data[95:0]),
     .dump_ready   (slice_ready[0]),
@@ -222,8 +222,8 @@ module muang_mpc (
     .rst_core_n   (part_rst_n),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[7:4]),
-    .scan_out     (scan_out[7:4]),
+    .scan_in      (scan_in[9:5]),
+    .scan_out     (scan_out[9:5]),
     .dump_valid   (slice_valid[1]),
     .dump_data    (slice_data[191:96]),
     .dump_ready   (slice_ready[1]),
@@ -263,8 +263,8 @@ module muang_mpc (
     .rst_core_n   (part_rst_n),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[11:8]),
-    .scan_out     (scan_out[11:8]),
+    .scan_in      (scan_in[14:10]),
+    .scan_out     (scan_out[14:10]),
     .dump_valid   (slice_valid[2]),
     .dump_data    (slice_data[287:192]),
     .dump_ready   (slice_ready[2]),
@@ -304,8 +304,8 @@ module muang_mpc (
     .rst_core_n   (part_rst_n),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[15:12]),
-    .scan_out     (scan_out[15:12]),
+    .scan_in      (scan_in[19:15]),
+    .scan_out     (scan_out[19:15]),
     .dump_valid   (slice_valid[3]),
     .dump_data    (slice_data[383:288]),
     .dump_ready   (slice_ready[3]),
@@ -451,12 +451,12 @@ module muang_mpc (
   // lockup latches closing the top's own scan chains
   for (genvar i = 0; i < 4; i++) begin : g_top_chain
     mpc_lockup u_scan_lockup (
-      .d  (scan_in[16+i]),
+      .d  (scan_in[20+i]),
       .clk(clk_core),
       .q  (lockup_q[i])
     );
   end
 
-  assign scan_out[19:16] = {4{test_mode}} & lockup_q;
+  assign scan_out[23:20] = {4{test_mode}} & lockup_q;
 
 endmodule

@@ -1,0 +1,42 @@
+Runs
+====
+
+Each row is one run of the flow, named by the folder it ran in. Slack is at
+the slow corner (1.08 V, 125 C) with the SDC's uncertainty and 5% derates;
+before the clock tree it uses ideal clocks and placement estimates of the
+wires. Hold is not listed before the clock tree, where it means nothing.
+A record of each run that decided something stands beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - standard-cell area (um2)
+   * - r1
+     - ea4e2c1
+     - ``mpc_part``
+     - placement
+     - -0.036
+     - -0.131
+     - not measured
+     - not run
+     - not run
+     - 670,541 (43.2% of the free core, 53% with macros)
+   * - r1
+     - ea4e2c1
+     - ``muang_mpc``
+     - placement
+     - +0.179
+     - 0.000
+     - not measured
+     - not run
+     - not run
+     - 531,191 (45.9% of the free core)
