@@ -26,7 +26,8 @@ gave it; "open" means that the covering test or run has not passed yet.
        request register only in its slot, so the round trip is 9 for every
        lookup.
      - Assertions in the partition and the lookup block; testbench run
-       ``test=lookup`` with all four dumps arriving in one cycle. Open.
+       ``test=lookups`` with all four dumps arriving in one cycle. Passes on
+       the RTL (sign-off bench check, commit 7700f2d).
    * - R2
      - Back-to-back dumps behind a registered ready: the top hands over
        beats after the partition's last free slot, so beats are lost and
@@ -35,23 +36,24 @@ gave it; "open" means that the covering test or run has not passed yet.
      - Every stage on a valid/ready path is a two-entry slice or is covered
        by credit; the ingress FIFO absorbs the ready round trip.
      - Testbench runs ``test=workload`` and ``test=backpressure`` (random
-       gaps, ready toggling). Open.
+       gaps, ready toggling). Pass on the RTL (commit 7700f2d).
    * - R3
      - At two lanes a bank is refilled before the post-processing of its
        dump has read the prompt tap and header.
      - serious
      - A per-dump context (header and prompt tap, captured in round 0)
        travels with post-processing; no bank is read after projection.
-     - Testbench run ``test=back_to_back`` with distinct channels and prompt
-       phases. Open.
+     - Testbench run ``test=b2b`` with distinct channels and prompt phases.
+       Passes on the RTL (commit 7700f2d).
    * - R4
      - At three lanes the last round gives shapes 64 and 65, whose addresses
        fall on the next type's shapes and can win the selector.
      - serious
      - A lane whose shape would be 64 or more is idle, with no read and no
        selector entry.
-     - Partition simulation at ``LANES`` = 3 with a type-3 dump whose best
-       fit is shape 63. Open.
+     - Partition simulation at ``LANES`` = 3 (tb/mpc_part_lanes3_tb.sv) with
+       type-3 dumps whose best fit is shape 63 and 62 while shapes 64 and 65
+       would fit exactly. Passes (commit 7700f2d).
    * - R5
      - A scan flop driving an SRAM data input through one delay cell misses
        the macro's hold by 0.15 ns at the slow corner.
@@ -68,7 +70,8 @@ gave it; "open" means that the covering test or run has not passed yet.
        each facing its own partition across its strip; models 1 and 3
        likewise.
      - Top floorplan and placement, global routing without overflow in the
-       band, layout picture. Open.
+       band, layout picture. Placed in run r2 (layout picture in the README);
+       global routing of the top not run yet. Open.
    * - R7
      - A faded direct path or a reflection opposite the direct path makes
        the angle and the amplitude meaningless, and the products overflow.
@@ -77,7 +80,7 @@ gave it; "open" means that the covering test or run has not passed yet.
        below a set C0 magnitude no correction is applied and the estimate is
        flagged.
      - Testbench run ``test=arith`` (full-scale and zero taps, Cbest = -C0,
-       weak C0). Open.
+       weak C0). Passes on the RTL (commit 7700f2d).
    * - R8
      - A BIST started during traffic breaks the macros' rule of no access in
        the cycle before and after ``A_BIST_EN`` changes.
@@ -85,7 +88,7 @@ gave it; "open" means that the covering test or run has not passed yet.
      - The sequencer drains the datapath first; the collar keeps ``A_MEN``
        and ``A_BIST_MEN`` low around each change.
      - Assertion in each SRAM wrapper; testbench run ``test=bist`` starts a
-       run during traffic. Open.
+       run during traffic. Passes on the RTL (commit 7700f2d).
    * - R9
      - The ring has no back-pressure, and a pending access replays after a
        one-sided core reset.
@@ -93,21 +96,21 @@ gave it; "open" means that the covering test or run has not passed yet.
      - A packet that meets a pending access or a core domain in reset is
        passed on not accepted; a pending start is dropped by the reset.
      - Testbench runs ``test=ring`` and ``test=resets`` (reset in each cycle
-       of a ring-to-core transfer). Open.
+       of a ring-to-core transfer). Pass on the RTL (commit 7700f2d).
    * - R10
      - The top leaves reset before the partitions and could accept beats
        that no partition can take.
      - moderate
      - Each ingress holds ready low until its partition is out of reset.
      - Testbench run ``test=resets`` (dumps offered during and right after
-       each reset). Open.
+       each reset). Passes on the RTL (commit 7700f2d).
    * - R11
      - With ``est_ready`` low each partition stops its NCO words after two
        estimates.
      - moderate
      - A full estimate buffer drops the new estimate and counts it.
      - Testbench run ``test=backpressure`` (``est_ready`` low for ten dumps).
-       Open.
+       Passes on the RTL (commit 7700f2d).
    * - R12
      - A register write between a channel's state read and write-back is
        lost; a ring access to a model can meet a lookup.
@@ -115,14 +118,15 @@ gave it; "open" means that the covering test or run has not passed yet.
      - The update of a channel is atomic and the access waits; lookups have
        priority over register accesses to a model (Muang-MPC interface,
        section Races on one resource).
-     - Testbench run ``test=ring``. Open.
+     - Testbench run ``test=ring``. Passes on the RTL (commit 7700f2d).
    * - R13
      - Azimuth 31 + 1 reads the next row, elevation 15 + 1 wraps to row 0,
        and a stored phase wraps at half a turn.
      - moderate
      - Azimuth wraps within its row, elevation clamps, phase is interpolated
        across the wrap.
-     - Testbench run ``test=lookup`` at the grid edges. Open.
+     - Testbench run ``test=lookups`` at the grid edges. Passes on the RTL
+       (commit 7700f2d).
    * - R14
      - The partition's centre lies inside the shape memory, so a tree rooted
        there starts inside a macro.
@@ -159,7 +163,7 @@ gave it; "open" means that the covering test or run has not passed yet.
      - minor
      - Folded into the plan and the specification.
      - First synthesis and placement (cell counts, outline from placed
-       area). Open.
+       area). Placed in runs r1 and r2; the outline is not frozen yet.
    * - N1
      - Neighbouring shapes overlap, so the shape of the largest single
        correlation is not the reflection's: with taps a quarter chip apart,
@@ -172,7 +176,7 @@ gave it; "open" means that the covering test or run has not passed yet.
        prompt phase against the fitted direct path (Muang-MPC plan, section
        Two-path fit).
      - Testbench run ``test=arith`` (the hand case) and the model's own
-       check. Open.
+       check. Passes on the RTL (commit 7700f2d).
    * - N2
      - An asynchronous core reset near a clock edge cuts an SRAM write short
        and can write another channel's state, which is kept afterwards.
@@ -182,7 +186,10 @@ gave it; "open" means that the covering test or run has not passed yet.
        of the core domain is cleared.
      - Reset synchronizer structure in the top and the partitions; testbench
        run ``test=resets`` checks that state kept across a core reset is
-       intact. Open.
+       intact. Passes on the RTL (commit 7700f2d); the ordering of the
+       reset edges is in rtl/part/mpc_part_reset.sv and
+       rtl/top/mpc_top_reset.sv, and no timing check covers the assertion
+       edge, which static timing cannot see.
    * - N3
      - After a core reset in mid-dump the correlator still holds a tap beat,
        which the block takes as a header; the stream stays misframed.
@@ -190,14 +197,15 @@ gave it; "open" means that the covering test or run has not passed yet.
      - Bit 95 marks the header; after reset beats are discarded until a
        header, and a dump cut by a new header is discarded.
      - Testbench run ``test=resets`` (core reset with a tap beat held).
-       Open.
+       Passes on the RTL (commit 7700f2d).
    * - N4
      - With BPSK data the prompt phase flips by half a turn at each data
        bit, and the loop follows it.
      - serious
      - A setting per signal type (``FOLD``) folds the corrected phase into
        plus or minus a quarter turn for data-bearing signals.
-     - Testbench run ``test=arith`` (prompt flip on a folded type). Open.
+     - Testbench run ``test=arith`` (prompt flip on a folded type). Passes
+       on the RTL (commit 7700f2d).
    * - N5
      - A synchronizer on the release of ``trst_n`` makes the TAP miss its
        first TMS values, so Shift-IR is not reached.
@@ -205,7 +213,7 @@ gave it; "open" means that the covering test or run has not passed yet.
      - ``trst_n`` clears the TAP state and instruction registers directly;
        ``tms`` is held high while it rises.
      - Testbench run ``test=bist`` goes to Shift-IR right after release.
-       Open.
+       Passes on the RTL (commit 7700f2d).
    * - N6
      - An accepted ring access has no defined completion, so read data or a
        dropped access can be lost, and the master can hang.
@@ -213,4 +221,5 @@ gave it; "open" means that the covering test or run has not passed yet.
      - The node keeps the last access's status and data in ``clk_ring``
        registers; a collect packet reads them in place, so nothing is
        inserted into the ring.
-     - Testbench run ``test=ring`` (collect: pending, done, lost). Open.
+     - Testbench run ``test=ring`` (collect: pending, done, lost). Passes on
+       the RTL (commit 7700f2d).
