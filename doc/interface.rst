@@ -215,8 +215,12 @@ NCO words
 ---------
 
 One NCO word leaves for every processed dump, in the order of the dumps of one
-antenna. The merge takes the four partitions round-robin, so the order between
-antennas is free.
+antenna. The merge takes the four partitions round-robin: after a word of
+antenna a it takes the first antenna that has a word waiting, in the order
+a + 1, a + 2, a + 3, a (modulo 4), and after a core reset it starts as if
+antenna 0 had been taken last. Which antenna's word comes first therefore
+depends on when each is ready, and only the order of one antenna's words is
+fixed by the dumps.
 
 .. list-table::
    :header-rows: 1
@@ -240,7 +244,8 @@ Estimates
 ---------
 
 One estimate is made for every processed dump, in the order of the dumps of
-one antenna. The order between antennas is free.
+one antenna. The estimate merge takes the antennas round-robin, as the NCO
+merge does.
 
 .. list-table::
    :header-rows: 1
@@ -487,8 +492,10 @@ Races on one resource
      - not accepted; the master retries
    * - a BIST start and traffic
      - the BIST sequencer holds every ``dumpN_ready`` low, waits until each
-       partition has no dump in progress and no output waiting, then
-       starts; register accesses to memories wait until BIST ends
+       partition has no complete dump waiting or in progress and no output
+       waiting, then starts; a dump that the hold cuts between beats waits
+       in its bank and is completed after the run; register accesses to
+       memories wait until BIST ends
 
 Test access port
 ----------------
@@ -604,8 +611,8 @@ Resets
      - what it does alone
    * - ``rst_core_n``
      - 32 ``clk_core`` cycles, with ``clk_core`` running
-     - clears the datapath, the partitions' registers, the merges, the
-       model arbiter and the BIST sequencer; memories keep their contents;
+     - clears the datapath, the partitions' registers, the top registers
+       and counts, the merges, the model arbiter and the BIST sequencer; memories keep their contents;
        every ``dumpN_ready`` is low from the first edge that sees the reset
        until the partition of that antenna is out of reset; a pending ring
        access becomes lost; a BIST start that is pending is dropped

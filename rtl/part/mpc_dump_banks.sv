@@ -29,7 +29,8 @@ module mpc_dump_banks (
   logic [2:0]  discarded;
   logic [3:0]  error_total;
   logic [2:0]  expect_q;
-  logic        keep_q;
+  logic [6:0]  channel_q;
+  logic        keep;
   logic        fill_sel_q;
   logic        project_sel_q;
   logic [1:0]  full_q;
@@ -46,8 +47,11 @@ module mpc_dump_banks (
   assign take = head_valid && (!is_header || !full_q[fill_sel_q]);
   assign head_pop = take;
   assign write_header = take && is_header;
-  assign write_taps = take && !is_header && (expect_q != 3'd0) && keep_q;
+  assign write_taps = take && !is_header && (expect_q != 3'd0);
   assign complete = take && !is_header && (expect_q == 3'd4);
+
+  // the channel enable counts as it reads when the last beat is taken
+  assign keep = chan_en[channel_q];
 
   always_comb begin
     discarded = 3'd0;
@@ -61,10 +65,10 @@ module mpc_dump_banks (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       expect_q <= '0;
-      keep_q <= 1'b0;
+      channel_q <= '0;
     end else if (write_header) begin
       expect_q <= 3'd1;
-      keep_q <= chan_en[head_data[6:0]];
+      channel_q <= head_data[6:0];
     end else if (take && (expect_q != 3'd0)) begin
       expect_q <= complete ? 3'd0 : expect_q + 3'd1;
     end
@@ -78,13 +82,13 @@ module mpc_dump_banks (
       project_sel_q <= 1'b0;
     end else begin
       for (int k = 0; k < 2; k++) begin
-        if (complete && keep_q && (fill_sel_q == k[0])) begin
+        if (complete && keep && (fill_sel_q == k[0])) begin
           full_q[k] <= 1'b1;
         end else if (release_bank && (project_sel_q == k[0])) begin
           full_q[k] <= 1'b0;
         end
       end
-      if (complete && keep_q) begin
+      if (complete && keep) begin
         fill_sel_q <= !fill_sel_q;
       end
       if (release_bank) begin
