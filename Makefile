@@ -8,6 +8,7 @@ BUILD ?= build
 
 include flow/config.mk
 include tools/tools.mk
+include flow/backend.mk
 
 FLOW_DIR = flow
 export FLOW_DIR PLATFORM_DIR TECH_LEF SC_LEF LIB_SLOW LIB_FAST LIB_TYP MODE NUM_THREADS PNR_DONT_USE_CELLS
@@ -231,7 +232,7 @@ ci-flow-top: check-floorplan-top
 
 .PHONY: function-top function-part
 function-top:
-	signoff run signoff/muang_mpc.toml --only lock,design,bench -j $(NUM_THREADS) --out $(BUILD)/signoff/muang_mpc
+	signoff run signoff/muang_mpc.toml --only lock,design,bench,mutants -j $(NUM_THREADS) --out $(BUILD)/signoff/muang_mpc
 
 function-part:
 	signoff run signoff/mpc_part.toml --only lock,design -j $(NUM_THREADS) --out $(BUILD)/signoff/mpc_part

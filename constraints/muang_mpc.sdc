@@ -122,11 +122,14 @@ foreach pair $pairs {
 
 # asynchronous reset inputs
 # rst_core_n and rst_ring_n pass synchronizers; trst_n clears the TAP directly, and tms is held high while it rises, so the TAP stays in Test-Logic-Reset whichever edge sees the release
-# in shift and capture the tester drives rst_core_n as a timed input that reaches every core flop
+# in shift the tester drives rst_core_n as a timed input that reaches every core flop
+# in capture the tester holds rst_core_n high, because reset patterns are applied at shift speed
 set async_resets [get_ports {rst_ring_n trst_n}]
-if {$mode in {shift capture}} {
+if {$mode eq "shift"} {
   set_input_delay {*}$core_outside -max $scan_budget [get_ports rst_core_n]
   set_input_delay {*}$core_outside -min 0.0 [get_ports rst_core_n]
+} elseif {$mode eq "capture"} {
+  set_case_analysis 1 [get_ports rst_core_n]
 } else {
   set async_resets [get_ports {rst_core_n rst_ring_n trst_n}]
   set_input_delay -clock clk_core 0.0 [get_ports rst_core_n]

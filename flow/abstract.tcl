@@ -20,7 +20,18 @@ source $::env(FLOW_DIR)/load.tcl
 
 set_timing_derate -early [expr {1 - $timing_derate}]
 set_timing_derate -late [expr {1 + $timing_derate}]
-estimate_parasitics -placement
+
+# a routed block is timed on its own tree and extracted wires, its port
+# budgets counting from that tree
+if {[design_is_routed]} {
+  set clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+} else {
+  estimate_parasitics -placement
+}
+
 # one corner per session, or the fast view takes the slow clock-to-output
 write_timing_model -library_name ${design}_$corner -cell_name $design ${output}_$corner.lib
 

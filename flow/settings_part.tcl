@@ -23,8 +23,48 @@ set pin_groups [list \
   [list [expr {[lindex $centre_pins 1] + 0.03}] 0.98 {est_*}]]
 
 # scan
-set scan_chains 4
+set scan_chains 5
 set scan_first_chain 0
 # the reset retiming flops stay out of the chains, so that shifting never drives the partition's resets
 set scan_excluded {u_reset/*}
 set scan_domains {clk_core}
+
+# clock tree
+# the root stands below the strip of the lowest macro, on the column's centre line
+set clock_root_cell sg13g2_buf_16
+set clock_root_macro {*u_shape_mem/u_macro}
+set clock_root_gap 10.0
+set clock_cluster_size 8
+set clock_tree_skew 0.4
+set clock_insertion_limit 2.7
+set clock_skew_limit 0.6
+set macro_clock_pin A_CLK
+set macro_bist_clock_pin A_BIST_CLK
+
+# port buffers
+set port_buffer_cell sg13g2_buf_2
+set port_buffer_pattern sg13g2_buf_*
+
+# timing repair after the tree
+# setup keeps some slack for the routes, and the SRAM inputs want 0.1 ns of hold
+set setup_margin 0.2
+set hold_margin 0.1
+set hold_area_limit 0.10
+
+# global route
+# no capacity is held back, because every net of the macro channels leaves by
+# their west mouths, which overflow with the usual shares of 0.65 on Metal2,
+# 0.5 on Metal3 and 0.15 above, while detailed routing here takes seconds
+set route_adjustments {}
+
+# slew and capacitance kept this far under their limits on the routes, in percent
+set limit_margin 20
+
+# detailed route
+set route_time_limit 3600
+
+# antennas and fill
+set antenna_cell sg13g2_antennanp
+set antenna_pin A
+set antenna_margin 30
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

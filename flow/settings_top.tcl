@@ -29,6 +29,48 @@ set channel_pin_width 60.0
 
 # scan
 set scan_chains 4
-set scan_first_chain 16
+set scan_first_chain 20
 set scan_excluded {*u_ctrl/u_tap/*}
 set scan_domains {clk_ring clk_core}
+
+# clock tree
+# clk_core runs from the west pin to the centre of an H whose arms feed the
+# partitions, and the top's own registers hang on the centre behind delay cells
+set trunk_cell sg13g2_buf_16
+set trunk_root_offset 20.0
+set trunk_delay_cell sg13g2_buf_2
+set trunk_delay_step 0.1
+set trunk_delay_limit 30
+set phase_clocks {clk_ring}
+set partition_clock_pin clk_core
+set clock_cluster_size 8
+set clock_tree_skew 0.4
+set clock_insertion_limit 5.1
+set clock_skew_limit 0.8
+set macro_clock_pin A_CLK
+set macro_bist_clock_pin A_BIST_CLK
+
+# port buffers
+set port_buffer_cell sg13g2_buf_2
+set port_buffer_pattern sg13g2_buf_*
+
+# timing repair after the tree
+# setup keeps some slack for the routes, and the SRAM inputs want 0.1 ns of hold
+set setup_margin 0.2
+set hold_margin 0.1
+set hold_area_limit 0.10
+
+# global route
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# slew and capacitance kept this far under their limits on the routes, in percent
+set limit_margin 20
+
+# detailed route
+set route_time_limit 3600
+
+# antennas and fill
+set antenna_cell sg13g2_antennanp
+set antenna_pin A
+set antenna_margin 30
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

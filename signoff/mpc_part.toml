@@ -4,7 +4,7 @@ patience = 3
 
 [files]
 synth = "build/part/synth/mpc_part.v"
-def = "build/part/place.def"
+def = "build/part/final.def"
 gds = "build/part/final.gds"
 
 [[macro]]
@@ -12,6 +12,20 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# the top's models, which the top's bench instantiates around the partition
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[allow]]
+what = "latch"
+names = ["g_scan*.u_lockup.u_latch"]
+reason = "each scan chain ends in a lockup latch before its scan output"
+
+[[allow]]
+what = "unread_input"
+names = ["dump_data[80]", "dump_data[81]", "dump_data[82]", "dump_data[83]", "dump_data[84]", "dump_data[85]", "dump_data[86]", "dump_data[87]", "dump_data[88]", "dump_data[89]", "dump_data[90]", "dump_data[91]", "dump_data[92]", "dump_data[93]", "dump_data[94]"]
+reason = "bits 94:80 of a dump beat carry nothing in either beat format (Muang-MPC interface, section Dump stream)"
 
 # port budgets of the partition: a flop of the top and its wire on the other side
 [[timing.port]]
