@@ -300,3 +300,8 @@ tools-check:
 	  [ -f $$file ] || { echo "missing kit file: $$file"; missing=1; }; \
 	done; \
 	[ $$missing -eq 0 ]
+
+# the README's picture: the placed top, scaled and reduced to 64 colours
+.PHONY: layout-image
+layout-image: picture
+	convert $(TOP)/place.png -resize 720x720 -colors 64 doc/images/layout.png

@@ -12,6 +12,51 @@ and the navigation processor, the register ring, the TAP and the memory BIST.
 The process is IHP SG13G2 with its single-port SRAMs with BIST ports. Ports,
 registers and formats are in the interface description (Muang-MPC interface).
 
+Partition datapath
+------------------
+
+A dump is one header beat and four beats of four taps on a 96-bit
+valid/ready stream. Every dump passes these units in order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ingress FIFO and framing
+     - six beats deep, ready only while it can absorb every beat still in
+       flight behind the registered ready; frames on the header mark
+   * - dump banks
+     - two banks of 16 taps, one filling while the other is projected; the
+       header and the prompt tap travel on as the dump's context
+   * - tap mux
+     - 16:1 of the projecting bank, registered twice before it reaches the
+       lanes
+   * - shape reader
+     - 512x64 shape memory, read data registered at the macro, coefficients
+       for the next 8 taps prefetched
+   * - lanes (``LANES`` = 2)
+     - complex multiply of tap by conjugate coefficient, registered, then a
+       single-cycle 20-bit accumulate; each lane also accumulates the shape's
+       energy and its inner product with shape 0
+   * - fit selector
+     - the exact two-path comparison below, pipelined over five cycles a
+       shape
+   * - post-processing
+     - A and B of the best fit, the common normalizing shift, three CORDIC
+       passes and the divider
+   * - multipath state and loop filter
+     - one atomic read-modify-write each in their 256x64 memories, with the
+       model prior from the top
+   * - outputs
+     - two-entry NCO and estimate buffers; a full estimate buffer drops the
+       new estimate and counts it
+
+A dump takes 16 x ceil(64 / ``LANES``) cycles, 512 at two lanes, and the
+next dump follows with at most 7 cycles of turnaround, against the 898
+cycles that 128 channels in a 1 ms epoch allow. ``LANES`` is 2, the accepted
+value nearest 17,000 cells a partition (32,704 at two lanes in run r3).
+
 Datapath arithmetic
 -------------------
 
@@ -191,6 +236,167 @@ same phase. With the type's signed gains Kp and Ki:
 Words 2c and 2c + 1 are written back with F', N0, the NCO word and phi, as
 one atomic step. The NCO word, the estimate and the state follow the dump's
 channel and signal type.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - domain
+   * - ``clk_core``
+     - ``clk_core``
+     - 8.695 ns (115 MHz); 40 ns in scan shift
+     - partitions, models, merges, register access, BIST
+   * - ``clk_ring``
+     - ``clk_ring``
+     - 40 ns (25 MHz)
+     - ring node, top only
+   * - ``tck``
+     - ``tck``
+     - 50 ns (20 MHz)
+     - TAP, top only
+
+The three clocks are asynchronous in every mode but shift, where the tester
+runs ``clk_core`` and ``clk_ring`` in phase at 25 MHz, so that chains cross
+between them behind lockup latches. Every crossing is a two-flop synchronizer
+or a handshake built on them, and the constraints bound it with
+``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``clk_core``
+     - timed
+   * - func
+     - 0
+     - 0
+     - 8.695 ns
+     - normal operation
+   * - shift
+     - 1
+     - free
+     - 40 ns
+     - scan shift and the functional paths at 25 MHz
+   * - capture
+     - 1
+     - 0
+     - 8.695 ns
+     - at-speed capture, with ``rst_core_n`` held high
+   * - bist
+     - 0
+     - 0
+     - 8.695 ns
+     - memory BIST through the macros' BIST ports
+
+The implementation adds two modes of its own: flow, which times the
+functional paths with ``scan_en`` free so that shift paths get hold repair,
+and abstract, which leaves both test controls free so that the partition's
+timing views hold the arcs of every mode.
+
+Budgets
+~~~~~~~
+
+A cycle of 8.695 ns less 0.26 ns of uncertainty leaves 8.435 ns. The slowest
+macro read, the 512x64 shape memory, takes 6.4 ns from clock to data at the
+slow corner and 6.7 ns with the 5% derate, which leaves about 1.4 ns for the
+wire and the setup of a capture register that stands in the macro's strip,
+so read data is registered there with no logic in front. A partition's data
+port is one flop-to-flop hop, split as 5.0 ns outside the partition (the
+top's flop and its wire) and the rest inside. The four models are read in a
+fixed four-cycle frame, which gives the model lookup a constant round trip
+of 9 cycles against a limit of 10.
+
+Reset
+~~~~~
+
+Each domain's reset is asserted and released through flops of that domain,
+except ``trst_n``, which clears the TAP directly. In the core domain the
+top's synchronizer gives the macros' enables a reset one cycle before the
+address and data flops in front of the macros are cleared, so an access is
+never cut short. Each partition retimes the top's copy through four flops of
+its own, kept out of the scan chains, so all four leave reset on the same
+cycle and shifting never drives their resets.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition's outline follows its placed cell area at 54% utilization with
+its macros, kept at 1.5:1: in run r3 it is 1,710.0 x 1,126.4 um, with
+705,700 um2 of cells after the tree and repair and 336,500 um2 of macros.
+Its ports stand on the south edge: dump and NCO ports on the west part,
+estimate ports on the east part, and clock, configuration, model, BIST, scan
+and test ports in the middle. The three macros stand in one column centred
+on the north edge, with their pin edges facing the ports: the loop-filter
+memory against the north edge, then the multipath-state memory, then the
+shape memory, each followed by a 50 um strip that holds the registers on its
+pins. The lanes and the projection logic spread south of the shape memory's
+strip.
+
+Top
+~~~
+
+The top's die follows the partitions: in run r2 it is 3,530.6 x 2,763.2 um.
+``u_part0`` and ``u_part1`` stand in the north half with their ports facing
+south, ``u_part2`` and ``u_part3`` in the south half mirrored about the x
+axis with their ports facing north, and each pair is 30 um apart. The band
+between the two rows is 419.6 um high and runs from the west edge to the east
+edge. Its west end holds the dump slices, the NCO merge and the clock entry,
+its east end the estimate merge. Each model stands in the band beside the
+centre pin group of its partition, facing it across a 50 um strip: models 0
+and 2 on either side of the pin group of ``u_part0`` and ``u_part2``, models
+1 and 3 likewise. The channel between ``u_part0`` and ``u_part1`` carries the
+ring and TAP pins down from the north edge, and the channel between
+``u_part2`` and ``u_part3`` the scan pins up from the south edge.
+
+Clock trees
+-----------
+
+The partition's tree starts at its clock pin on the port edge. Its root
+buffer stands on the row below the shape memory's strip, on the macro
+column's centre line, and its branches reach around the column; each macro's
+``A_CLK`` and ``A_BIST_CLK`` share one leaf, and the lockup latches are in
+the tree. The top's trunk runs from the west pin along the band to a root at
+its centre, which drives two arms, each feeding a column of two partition
+pins at equal delay. The top's own registers are delayed to the partitions'
+internal latency. Insertion is capped at 2.7 ns from a partition's pin and
+5.1 ns from ``clk_core``, and skew at 0.6 ns within a partition and 0.8 ns
+across the block.
+
+Power grid
+----------
+
+A partition has Metal1 rails, Metal5 straps over its macros crossing their
+Metal4 supply pins, and TopMetal1 straps running north to south, which are
+its supply pins. Its width is chosen so that width plus the 30 um channel is
+a multiple of the 60 um strap pitch, so its straps line up across all four
+placements. The top has TopMetal2 straps running north to south over the
+die, each above a TopMetal1 strap and joined to it by TopVia2 arrays, and
+TopMetal1 bars along the north and south edges joining the straps to three
+supply taps a rail on each of those edges. TopMetal2 lines keep 5 um apart
+where either is wider than 5 um over a run of more than 50 um, and the
+partitions' TopMetal1 straps keep the same spacing. The 2% IR-drop limit at
+1.25 times full load is 1.6% at full load, shared as 0.6% in a partition and
+0.9% in the top.
+
+Scan
+----
+
+Every flop is scanned except those of the TAP and the partitions' reset
+retiming. Each partition has five chains and the top four, about 1,230 flops
+each (run r2), so that every chain lies within 5% of the others. Chains are
+ordered by placement. Each chain ends in a lockup latch before its scan
+output, and a lockup latch sits wherever a top chain changes clock domain.
+Scan outputs are held at 0 while ``test_mode`` is 0.
 
 Partition ports
 ---------------

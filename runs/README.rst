@@ -40,3 +40,43 @@ A record of each run that decided something stands beside this table.
      - not run
      - not run
      - 531,191 (45.9% of the free core)
+   * - r2
+     - 7700f2d
+     - ``mpc_part``
+     - placement
+     - -0.203
+     - -0.487
+     - not measured
+     - not run
+     - not run
+     - 672,447 (43.3% of the free core)
+   * - r2
+     - 7700f2d
+     - ``muang_mpc``
+     - placement
+     - +0.396
+     - 0.000
+     - not measured
+     - not run
+     - not run
+     - 531,612 (45.9% of the free core)
+   * - r3
+     - 517bfdf
+     - ``mpc_part``
+     - GDS
+     - +0.930 (fast +2.550)
+     - 0.000
+     - +0.099 (fast), +0.298 (slow)
+     - 0
+     - 0 router markers
+     - 705,709 with the tree and repair (38,826 cells)
+   * - hb2f
+     - 517bfdf (top flow)
+     - ``muang_mpc``
+     - global route, stopped
+     - +1.061 after the tree
+     - 0.000
+     - +0.101 (fast)
+     - 33,256 tracks
+     - not run
+     - 548,074 with the tree and repair
