@@ -2,9 +2,8 @@ Sign-off of the partition, run so_part3
 =======================================
 
 The whole sign-off command ran on ``mpc_part`` as built by ``make back-part``
-from commit 517bfdf (RTL of commit 97ccb31, with the testbench of the
-working tree that became commit 4cf32a5), with ``-j 12 --record``, in 17
-minutes. Every check passed but mutants, so the partition is not signed off.
+from commit 517bfdf (RTL and testbench of commit 97ccb31), with ``-j 12
+--record``, in 17 minutes. Every check passed but mutants, so the partition is not signed off.
 Its figures are in runs/signoff.csv.
 
 .. code-block:: text
