@@ -61,7 +61,9 @@ gave it; "open" means that the covering test or run has not passed yet.
      - About 0.9 ns of added delay a pin, launching flops on the macro's
        clock branch; SRAM pins driven straight from flops.
      - Hold at both corners in every mode at sign-off; hold-buffer area
-       against 10% of cell area. Open (no routed layout yet).
+       against 10% of cell area. Partition: hold met in every mode at both
+       corners at sign-off (+0.086 ns), hold cells 0.95% of cell area (run
+       r3, sign-off so_part3). Top open.
    * - R6
      - Two models stacked in one column of the 420 um band leave no room for
        the boundary registers and the westbound wires.
@@ -71,7 +73,8 @@ gave it; "open" means that the covering test or run has not passed yet.
        likewise.
      - Top floorplan and placement, global routing without overflow in the
        band, layout picture. Placed in run r2 (layout picture in the README);
-       global routing of the top not run yet. Open.
+       global routing fails with 33,256 tracks of overflow in the band (run
+       hb2f, runs/r3.rst). Open: the band's east-west wiring must shrink.
    * - R7
      - A faded direct path or a reflection opposite the direct path makes
        the angle and the amplitude meaningless, and the products overflow.
@@ -133,14 +136,16 @@ gave it; "open" means that the covering test or run has not passed yet.
      - moderate
      - The root buffer sits below the shape memory's strip and the branches
        pass around the macro column.
-     - Clock insertion and skew script on the partition. Open (no clock tree
-       yet).
+     - Clock insertion and skew script on the partition. The flow's tree
+       report gives 1.58 ns and 0.14 ns (run r3) and sign-off 1.52 ns and
+       0.16 ns; the project's own script is not written yet. Open.
    * - R15
      - Sign-off holds port registers to 300 ps of their mean, tighter than
        the skew budget between the west and east ends.
      - moderate
      - The top's tree balances its port registers to that.
-     - Sign-off's clocks check. Open (no clock tree yet).
+     - Sign-off's clocks check. Passes on the partition (so_part3); the top
+       is not routed. Open.
    * - R16
      - TopMetal2 straps laid over the partitions' TopMetal1 straps inherit
        their spacing, and both run against their routing direction.
@@ -155,7 +160,8 @@ gave it; "open" means that the covering test or run has not passed yet.
      - moderate
      - Scan outputs are gated by ``test_mode``; in capture a written false
        path covers them, because the tester strobes them only in shift.
-     - Sign-off timing in every mode. Open.
+     - Sign-off timing in every mode. Passes on the partition (so_part3);
+       the top is not routed. Open.
    * - R18
      - Lesser points: top chain count, one signature read at a time,
        memories reloaded after BIST, models loaded through the ring, cell
