@@ -38,3 +38,6 @@ equiv_job = sed -e "s|@TOP@|$(1)|" -e "s|@LIBERTY@|$(call yaml_list,$(2))|" \
 
 # programs that the flow and its checks run
 TOOL_PROGRAMS = $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK) $(OPENROAD)
+
+# the simulator's own runs: $(call simulate,FILES,TOP)
+simulate = $(POPPY) sim -DFUNCTIONAL $(1) --top $(2)
