@@ -217,7 +217,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-ci-function: function-top function-part
+ci-function: function-top function-part sim-lanes3
 
 ci-flow-part: place-part check-floorplan-part
 
@@ -305,3 +305,14 @@ tools-check:
 .PHONY: layout-image
 layout-image: picture
 	convert $(TOP)/place.png -resize 720x720 -colors 64 doc/images/layout.png
+
+# the partition at three lanes (review case R4), in the simulator's own run
+SRAM_MODELS = $(SRAM_DIR)/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(SRAM_DIR)/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+.PHONY: sim-lanes3
+sim-lanes3:
+	@mkdir -p $(BUILD)/sim
+	$(call simulate,rtl/common/*.sv rtl/part/*.sv tb/cells/*.v $(SRAM_MODELS) model/mpc_model_pkg.sv tb/mpc_tb_pkg.sv tb/mpc_part_lanes3_tb.sv,mpc_part_lanes3_tb) \
+	  > $(BUILD)/sim/lanes3.log 2>&1; \
+	  status=$$?; tail -n 2 $(BUILD)/sim/lanes3.log; \
+	  if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(BUILD)/sim/lanes3.log)" != "BENCH PASS" ]; then exit 1; fi
