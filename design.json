@@ -34,6 +34,7 @@
     "rtl/top/mpc_merge.sv",
     "rtl/top/mpc_model_lookup.sv",
     "rtl/top/mpc_nco_merge.sv",
+    "rtl/top/mpc_readback.sv",
     "rtl/top/mpc_reg_access.sv",
     "rtl/top/mpc_ring_bridge.sv",
     "rtl/top/mpc_ring_node.sv",

@@ -7,7 +7,6 @@ module mpc_ctrl (
   input  logic         tck,
   input  logic         trst_n,
   input  logic         test_mode,
-  input  logic         scan_en,
   input  logic         ring_in_valid,
   input  logic [15:0]  ring_in_data,
   output logic         ring_out_valid,
@@ -21,13 +20,17 @@ module mpc_ctrl (
   output logic [10:0]  cfg_addr,
   output logic [63:0]  cfg_wdata,
   input  logic [3:0]   cfg_done,
-  input  logic [255:0] cfg_rdata,
+  output logic [1:0]   part_capture,
+  output logic         part_upper,
+  input  logic [127:0] part_rdata,
   output logic [3:0]   mdl_acc_valid,
   output logic         mdl_acc_write,
   output logic [8:0]   mdl_acc_addr,
   output logic [31:0]  mdl_acc_wdata,
   input  logic [3:0]   mdl_acc_done,
-  input  logic [127:0] mdl_acc_rdata,
+  output logic [1:0]   model_capture,
+  output logic         model_upper,
+  input  logic [63:0]  model_rdata,
   input  logic         nco_sent,
   input  logic         est_sent,
   output logic         bist_en,
@@ -40,9 +43,10 @@ module mpc_ctrl (
   output logic         bist_clear,
   output logic [1:0]   bist_sig_sel,
   input  logic [11:0]  bist_pass_part,
-  input  logic [255:0] bist_sig_part,
   input  logic [3:0]   bist_pass_model,
-  input  logic [127:0] bist_sig_model,
+  output logic         sig_model,
+  output logic         sig_upper,
+  input  logic [127:0] column_signature,
   output logic         bist_hold,
   input  logic         bist_drained
 );
@@ -67,7 +71,6 @@ module mpc_ctrl (
   logic        bist_busy;
   logic        bist_done;
   logic        bist_pass;
-  logic        sig_model;
   logic [1:0]  sig_index;
   logic [15:0] pass_flags;
   logic [63:0] signature;
@@ -109,7 +112,6 @@ module mpc_ctrl (
   mpc_reg_access u_reg_access (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
     .access_start (access_start),
     .access_write (access_write),
     .access_addr  (access_addr),
@@ -122,13 +124,17 @@ module mpc_ctrl (
     .cfg_addr     (cfg_addr),
     .cfg_wdata    (cfg_wdata),
     .cfg_done     (cfg_done),
-    .cfg_rdata    (cfg_rdata),
+    .part_capture (part_capture),
+    .part_upper   (part_upper),
+    .part_rdata   (part_rdata),
     .mdl_acc_valid(mdl_acc_valid),
     .mdl_acc_write(mdl_acc_write),
     .mdl_acc_addr (mdl_acc_addr),
     .mdl_acc_wdata(mdl_acc_wdata),
     .mdl_acc_done (mdl_acc_done),
-    .mdl_acc_rdata(mdl_acc_rdata),
+    .model_capture(model_capture),
+    .model_upper  (model_upper),
+    .model_rdata  (model_rdata),
     .nco_sent     (nco_sent),
     .est_sent     (est_sent),
     .bist_busy    (bist_busy),
@@ -188,6 +194,8 @@ module mpc_ctrl (
 
   // macro 3p + k is pass flag 3p + k, and model m is flag 12 + m
   assign pass_flags = {bist_pass_model, bist_pass_part};
-  assign signature = sig_model ? {32'd0, bist_sig_model[32*sig_index +: 32]} : bist_sig_part[64*sig_index +: 64];
+  // each column registers the signature of its partitions and models
+  assign sig_upper = sig_index[1];
+  assign signature = column_signature[64*sig_index[0] +: 64];
 
 endmodule

@@ -1,7 +1,6 @@
 module mpc_reg_access (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         scan_en,
   input  logic         access_start,
   input  logic         access_write,
   input  logic [15:0]  access_addr,
@@ -14,13 +13,17 @@ module mpc_reg_access (
   output logic [10:0]  cfg_addr,
   output logic [63:0]  cfg_wdata,
   input  logic [3:0]   cfg_done,
-  input  logic [255:0] cfg_rdata,
+  output logic [1:0]   part_capture,
+  output logic         part_upper,
+  input  logic [127:0] part_rdata,
   output logic [3:0]   mdl_acc_valid,
   output logic         mdl_acc_write,
   output logic [8:0]   mdl_acc_addr,
   output logic [31:0]  mdl_acc_wdata,
   input  logic [3:0]   mdl_acc_done,
-  input  logic [127:0] mdl_acc_rdata,
+  output logic [1:0]   model_capture,
+  output logic         model_upper,
+  input  logic [63:0]  model_rdata,
   input  logic         nco_sent,
   input  logic         est_sent,
   input  logic         bist_busy,
@@ -41,16 +44,12 @@ module mpc_reg_access (
   logic [3:0]  part_wait_q;
   logic        model_wait_q;
   logic [3:0]  cfg_done_q;
-  logic [255:0] part_rdata;
   logic [3:0]  mdl_done_q;
-  logic [127:0] model_rdata_q;
   logic        nco_sent_q;
   logic        est_sent_q;
   logic [31:0] nco_count_q;
   logic [31:0] est_count_q;
   logic [63:0] scratch_q;
-  logic [3:0]  part_clk;
-  logic        model_clk;
   logic [1:0]  part;
   logic [1:0]  model;
   logic        offset_used;
@@ -169,41 +168,14 @@ module mpc_reg_access (
     end
   end
 
-  for (genvar p = 0; p < 4; p++) begin : g_part
-    mpc_cg u_gate (
-      .clk    (clk),
-      .en     (part_wait_q[p]),
-      .test_en(scan_en),
-      .gclk   (part_clk[p])
-    );
-
-    logic [63:0] rdata_q;
-
-    always_ff @(posedge part_clk[p] or negedge rst_n) begin
-      if (!rst_n) begin
-        rdata_q <= '0;
-      end else begin
-        rdata_q <= cfg_rdata[64*p +: 64];
-      end
-    end
-
-    assign part_rdata[64*p +: 64] = rdata_q;
-  end
-
-  mpc_cg u_model_gate (
-    .clk    (clk),
-    .en     (model_wait_q),
-    .test_en(scan_en),
-    .gclk   (model_clk)
-  );
-
-  always_ff @(posedge model_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      model_rdata_q <= '0;
-    end else begin
-      model_rdata_q <= mdl_acc_rdata;
-    end
-  end
+  // each column of partitions and models captures its own read data, next to
+  // its pins, so that one bus a column runs to this block
+  assign part_capture[0] = part_wait_q[0] || part_wait_q[2];
+  assign part_capture[1] = part_wait_q[1] || part_wait_q[3];
+  assign part_upper = part[1];
+  assign model_capture[0] = model_wait_q && !model[0];
+  assign model_capture[1] = model_wait_q && model[0];
+  assign model_upper = model[1];
 
   // top registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -246,9 +218,9 @@ module mpc_reg_access (
 
   always_comb begin
     if (wait_q && model_wait_q) begin
-      access_rdata = {32'd0, model_rdata_q[32*model +: 32]};
+      access_rdata = {32'd0, model_rdata[32*model[0] +: 32]};
     end else if (wait_q && cfg_done_q[part]) begin
-      access_rdata = part_rdata[64*part +: 64];
+      access_rdata = part_rdata[64*part[0] +: 64];
     end else if (!wait_q && to_top) begin
       access_rdata = top_rdata;
     end else begin

@@ -95,6 +95,16 @@ module muang_mpc (
   logic         bist_hold;
   logic         bist_drained;
 
+  logic [1:0]   part_capture;
+  logic         part_upper;
+  logic [127:0] column_rdata;
+  logic [1:0]   model_capture;
+  logic         model_upper;
+  logic [63:0]  column_model_rdata;
+  logic         sig_model;
+  logic         sig_upper;
+  logic [127:0] column_signature;
+
   logic [3:0]   lockup_q;
 
   // resets
@@ -408,7 +418,6 @@ module muang_mpc (
     .tck            (tck),
     .trst_n         (trst_n),
     .test_mode      (test_mode),
-    .scan_en        (scan_en),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),
@@ -422,13 +431,17 @@ module muang_mpc (
     .cfg_addr       (cfg_addr),
     .cfg_wdata      (cfg_wdata),
     .cfg_done       (cfg_done),
-    .cfg_rdata      (cfg_rdata),
+    .part_capture   (part_capture),
+    .part_upper     (part_upper),
+    .part_rdata     (column_rdata),
     .mdl_acc_valid  (mdl_acc_valid),
     .mdl_acc_write  (mdl_acc_write),
     .mdl_acc_addr   (mdl_acc_addr),
     .mdl_acc_wdata  (mdl_acc_wdata),
     .mdl_acc_done   (mdl_acc_done),
-    .mdl_acc_rdata  (mdl_acc_rdata),
+    .model_capture  (model_capture),
+    .model_upper    (model_upper),
+    .model_rdata    (column_model_rdata),
     .nco_sent       (nco_sent),
     .est_sent       (est_sent),
     .bist_en        (bist_en),
@@ -441,12 +454,39 @@ module muang_mpc (
     .bist_clear     (bist_clear),
     .bist_sig_sel   (bist_sig_sel),
     .bist_pass_part (bist_pass_part),
-    .bist_sig_part  (bist_sig_part),
     .bist_pass_model(bist_pass_model),
-    .bist_sig_model (bist_sig_model),
+    .sig_model      (sig_model),
+    .sig_upper      (sig_upper),
+    .column_signature(column_signature),
     .bist_hold      (bist_hold),
     .bist_drained   (bist_drained)
   );
+
+  // read-back, one column of two partitions and two models each
+  for (genvar c = 0; c < 2; c++) begin : g_column
+    mpc_readback u_readback (
+      .clk              (clk_core),
+      .rst_n            (core_rst_n),
+      .scan_en          (scan_en),
+      .part_capture     (part_capture[c]),
+      .part_upper       (part_upper),
+      .part_rdata_lower (cfg_rdata[64*c +: 64]),
+      .part_rdata_upper (cfg_rdata[64*(c+2) +: 64]),
+      .part_rdata       (column_rdata[64*c +: 64]),
+      .model_capture    (model_capture[c]),
+      .model_upper      (model_upper),
+      .model_rdata_lower(mdl_acc_rdata[32*c +: 32]),
+      .model_rdata_upper(mdl_acc_rdata[32*(c+2) +: 32]),
+      .model_rdata      (column_model_rdata[32*c +: 32]),
+      .sig_model        (sig_model),
+      .sig_upper        (sig_upper),
+      .sig_part_lower   (bist_sig_part[64*c +: 64]),
+      .sig_part_upper   (bist_sig_part[64*(c+2) +: 64]),
+      .sig_model_lower  (bist_sig_model[32*c +: 32]),
+      .sig_model_upper  (bist_sig_model[32*(c+2) +: 32]),
+      .signature        (column_signature[64*c +: 64])
+    );
+  end
 
   // lockup latches closing the top's own scan chains
   for (genvar i = 0; i < 4; i++) begin : g_top_chain
