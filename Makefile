@@ -42,10 +42,7 @@ TOP_ENV = LEVEL=top SDC_FILE=$(SDC_TOP) \
   MACRO_LIBS_SLOW="$(call macro_libs_slow,$(TOP_MACROS))" \
   MACRO_LIBS_FAST="$(call macro_libs_fast,$(TOP_MACROS))" \
   MACRO_LIBS_TYP="$(call macro_libs_typ,$(TOP_MACROS))" \
-  BLOCK_LEFS=$(PART)/abstract/mpc_part.lef \
-  BLOCK_LIBS_SLOW=$(PART)/abstract/mpc_part_slow.lib \
-  BLOCK_LIBS_FAST=$(PART)/abstract/mpc_part_fast.lib \
-  BLOCK_LIBS_TYP=$(PART)/abstract/mpc_part_typ.lib
+  $(ROUTED_VIEWS_ENV)
 
 FLOW_COMMON = flow/load.tcl flow/settings.tcl flow/config.mk $(TECH_LEF) $(SC_LEF) $(LIB_SLOW)
 FLOW_SETTINGS = $(MODE) $(DONT_USE_CELLS) $(PNR_DONT_USE_CELLS)
@@ -102,27 +99,13 @@ $(eval $(call pnr_stage,part,pdn,$(PART)/floorplan.odb,,$(PART)/pdn.odb))
 $(eval $(call pnr_stage,part,scan,$(PART)/pdn.odb,,$(PART)/scan.odb))
 $(eval $(call pnr_stage,part,place,$(PART)/scan.odb,,$(PART)/place.odb))
 
-PART_VIEWS = $(PART)/abstract/mpc_part.lef $(PART)/abstract/mpc_part_slow.lib
+# the top is placed against the routed partition's views
+PART_VIEWS = $(ROUTED_VIEWS)
 
 $(eval $(call pnr_stage,top,floorplan,$(TOP)/synth/muang_mpc.v,$(PART_VIEWS),$(TOP)/floorplan.odb))
 $(eval $(call pnr_stage,top,pdn,$(TOP)/floorplan.odb,$(PART_VIEWS),$(TOP)/pdn.odb))
 $(eval $(call pnr_stage,top,scan,$(TOP)/pdn.odb,$(PART_VIEWS),$(TOP)/scan.odb))
 $(eval $(call pnr_stage,top,place,$(TOP)/scan.odb,$(PART_VIEWS),$(TOP)/place.odb))
-
-# abstract of the placed partition, one corner a session
-$(PART)/abstract.stamp: FORCE | $(PART)/place.odb
-	$(call stamp,$(PART)/place.odb flow/abstract.tcl flow/settings_part.tcl $(FLOW_COMMON) $(LIB_FAST) $(LIB_TYP) $(SDC_PART),$(FLOW_SETTINGS))
-
-$(PART)/abstract/mpc_part.lef: $(PART)/abstract.stamp
-	@mkdir -p $(PART)/logs $(@D)
-	@start=$$(date +%s); \
-	for corner in slow typ fast; do \
-	  $(PART_ENV) MODE=abstract CORNER=$$corner STAGE_INPUT=$(PART)/place.odb STAGE_OUTPUT=$(PART)/abstract/mpc_part \
-	  $(PNR) flow/abstract.tcl 2>&1 | tee $(PART)/logs/abstract_$$corner.log || exit 1; \
-	done; \
-	echo "stage time $$(( $$(date +%s) - start )) s" | tee -a $(PART)/logs/abstract_fast.log
-
-$(PART)/abstract/mpc_part_slow.lib $(PART)/abstract/mpc_part_typ.lib $(PART)/abstract/mpc_part_fast.lib: $(PART)/abstract/mpc_part.lef
 
 # checks and pictures
 
@@ -166,7 +149,7 @@ $(TOP)/place.png: $(TOP)/place.odb flow/picture.tcl
 
 # stage targets
 
-.PHONY: synth-part synth-top floorplan-part pdn-part scan-part place-part abstract-part
+.PHONY: synth-part synth-top floorplan-part pdn-part scan-part place-part
 .PHONY: floorplan-top pdn-top scan-top place-top versions clean-part clean-top
 
 synth-part: $(PART)/synth/mpc_part.v
@@ -174,7 +157,6 @@ floorplan-part: $(PART)/floorplan.odb
 pdn-part: $(PART)/pdn.odb
 scan-part: $(PART)/scan.odb
 place-part: $(PART)/place.odb
-abstract-part: $(PART)/abstract/mpc_part.lef
 
 synth-top: $(TOP)/synth/muang_mpc.v
 floorplan-top: $(TOP)/floorplan.odb
@@ -219,7 +201,7 @@ ci:
 
 ci-function: function-top function-part sim-lanes3
 
-ci-flow-part: place-part check-floorplan-part
+ci-flow-part: back-part check-floorplan-part
 
 ci-equiv-part: equiv-part
 

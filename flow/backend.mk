@@ -71,7 +71,7 @@ define stream
 	@mkdir -p $(BUILD)/$(1)/logs
 	@start=$$(date +%s); \
 	$(KLAYOUT) -b -r flow/gds.py -rd def_file=$(BUILD)/$(1)/final.def -rd gds_file=$@ \
-	  -rd lef_files="$(2)" -rd cell_gds="$(3)" -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd lef_files="$(abspath $(2))" -rd cell_gds="$(abspath $(3))" -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
 	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' 2>&1 | tee $(BUILD)/$(1)/logs/gds.log; status=$$?; \
 	echo "stage time $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/$(1)/logs/gds.log; exit $$status
 endef

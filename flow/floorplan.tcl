@@ -181,6 +181,12 @@ if {$level eq "part"} {
   }
 
   # models beside the centre pin group, pins toward their partition
+  set strap_origin [expr {$edge_margin_x + $strap_offset}]
+  set strap_pair [expr {2 * $strap_width + $strap_spacing}]
+  proc clear_of_straps {x} {
+    set position [expr {fmod($x - $::strap_origin + 100 * $::strap_pitch, $::strap_pitch)}]
+    return [expr {$position > $::strap_pair + $::macro_halo && $position < $::strap_pitch - $::macro_halo}]
+  }
   set centre_from [expr {$part_width * [lindex $centre_pins 0]}]
   set centre_to [expr {$part_width * [lindex $centre_pins 1]}]
   set strip_index 0
@@ -194,16 +200,24 @@ if {$level eq "part"} {
     set part_x0 [expr {[$part_box xMin] / double($dbu)}]
     if {$side eq "west"} {
       set x [expr {$part_x0 + $centre_from - $model_gap - $width}]
+      set step [expr {-$site_width}]
     } else {
       set x [expr {$part_x0 + $centre_to + $model_gap}]
+      set step $site_width
     }
     set x [snap $x $site_width $core_x0]
+    # the macro grid's Metal5 straps end at the macro's sides, and where a
+    # TopMetal1 strap pair covers such an end its vias are cut short, so the
+    # sides move outward until they clear the pairs
+    while {![clear_of_straps [expr {$x - $macro_halo}]] || ![clear_of_straps [expr {$x + $width + $macro_halo}]]} {
+      set x [expr {$x + $step}]
+    }
     if {[$part_box yMin] / double($dbu) > $band_bottom} {
-      set y [snap [expr {$band_top - $macro_strip - $height}] $row_height $core_y0]
+      set y [snap [expr {$band_top - $model_channel - $macro_strip - $height}] $row_height $core_y0]
       place_fixed $macro $x $y MX
       set strip [list $x [expr {$y + $height}] [expr {$x + $width}] [expr {$y + $height + $macro_strip}]]
     } else {
-      set y [expr {$core_y0 + ceil(($band_bottom + $macro_strip - $core_y0) / $row_height - 1e-9) * $row_height}]
+      set y [expr {$core_y0 + ceil(($band_bottom + $model_channel + $macro_strip - $core_y0) / $row_height - 1e-9) * $row_height}]
       place_fixed $macro $x $y R0
       set strip [list $x [expr {$y - $macro_strip}] [expr {$x + $width}] $y]
     }
@@ -238,7 +252,7 @@ foreach port [port_names *] {
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 0.96 -corner_avoidance 20
 
 # rows clear of the macros
-cut_rows -halo_width_x 2 -halo_width_y 2
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 write_db $::env(STAGE_OUTPUT)
 write_def [file rootname $::env(STAGE_OUTPUT)].def

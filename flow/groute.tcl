@@ -73,7 +73,7 @@ if {$routed != 0} {
 # a route that ends over capacity does not go on to detailed routing
 set overflow 0
 regexp {(\d+) gcell edges exceed the adjusted capacity by (\d+) tracks} $route_log -> edges overflow
-if {$overflow > 0} {
+if {$overflow > $overflow_limit} {
   lappend failures "global route ends with an overflow of $overflow tracks, see $report_dir/congestion.rpt"
 }
 if {[string match *GRT-9013* $route_log]} {

@@ -45,7 +45,7 @@ foreach inst [$block getInsts] {
     lappend sram_masters [$master getName]
   }
 }
-define_pdn_grid -macro -name sram -cells [lsort -unique $sram_masters] -halo {2 2 2 2} -grid_over_boundary
+define_pdn_grid -macro -name sram -cells [lsort -unique $sram_masters] -halo [lrepeat 4 $macro_halo] -grid_over_boundary
 add_pdn_stripe -grid sram -layer Metal5 -width $macro_strap_width -pitch $macro_strap_pitch \
   -spacing [expr {$macro_strap_pitch / 2 - $macro_strap_width}] -offset $macro_strap_offset -starts_with POWER
 add_pdn_connect -grid sram -layers {Metal4 Metal5}

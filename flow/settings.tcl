@@ -35,7 +35,8 @@ set channel 30.0
 
 # macros and the partition's centre pin group, as shares of its south edge
 set macro_strip 50.0
-set centre_pins {0.35 0.65}
+set macro_halo 2.0
+set centre_pins {0.42 0.58}
 
 # scan
 set scan_flops {

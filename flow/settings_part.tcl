@@ -18,9 +18,9 @@ set macro_column {
 # pin groups on the south edge, by share of its length
 set pin_edge bottom
 set pin_groups [list \
-  [list 0.02 [expr {[lindex $centre_pins 0] - 0.03}] {dump_* nco_*}] \
+  [list 0.01 0.14 {dump_* nco_*}] \
   [list {*}$centre_pins {clk_core rst_core_n test_mode scan_* cfg_* mdl_* bist_*}] \
-  [list [expr {[lindex $centre_pins 1] + 0.03}] 0.98 {est_*}]]
+  [list 0.86 0.99 {est_*}]]
 
 # scan
 set scan_chains 5
@@ -56,6 +56,7 @@ set hold_area_limit 0.10
 # their west mouths, which overflow with the usual shares of 0.65 on Metal2,
 # 0.5 on Metal3 and 0.15 above, while detailed routing here takes seconds
 set route_adjustments {}
+set overflow_limit 0
 
 # slew and capacitance kept this far under their limits on the routes, in percent
 set limit_margin 20

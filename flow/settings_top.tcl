@@ -4,13 +4,16 @@ set design muang_mpc
 # the top's tracks and rows
 set edge_margin_x 40.32
 set edge_margin_y 45.36
-set band_height 420.0
+set band_height 504.0
 set core_margin 4.8
 set partitions {u_part0 u_part1 u_part2 u_part3}
 set partition_cell mpc_part
 
 # models beside the centre pin group of the partition above or below
-set model_gap 20.0
+set model_gap 40.0
+# a routing channel along the partition's edge, outside each model's strip, so
+# that the strip's wires leave along it and not only round the macro's ends
+set model_channel 20.0
 set models {
   {*u_model0/u_macro u_part0 west}
   {*u_model2/u_macro u_part2 east}
@@ -32,6 +35,11 @@ set scan_chains 4
 set scan_first_chain 20
 set scan_excluded {*u_ctrl/u_tap/*}
 set scan_domains {clk_ring clk_core}
+
+# power grid
+# the models' Metal5 straps at twice the partitions' pitch, which leaves more of
+# Metal5 over them to the band's east-west buses
+set macro_strap_pitch 40.0
 
 # clock tree
 # clk_core runs from the west pin to the centre of an H whose arms feed the
@@ -61,7 +69,9 @@ set hold_margin 0.1
 set hold_area_limit 0.10
 
 # global route
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.15 Metal5 0.15}
+# single tracks over at the model macros' corners, which the detailed router clears
+set overflow_limit 10
 
 # slew and capacitance kept this far under their limits on the routes, in percent
 set limit_margin 20

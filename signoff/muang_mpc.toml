@@ -4,7 +4,7 @@ patience = 4
 
 [files]
 synth = "build/top/synth/muang_mpc.v"
-def = "build/top/place.def"
+def = "build/top/final.def"
 gds = "build/top/final.gds"
 
 [[macro]]
@@ -28,9 +28,9 @@ reason = "bits 94:80 of a dump beat carry nothing in either beat format (Muang-M
 
 [[macro]]
 name = "mpc_part"
-lef = "build/part/abstract/mpc_part.lef"
+lef = "build/part/views/mpc_part.lef"
 gds = "build/part/final.gds"
-lib = { slow = "build/part/abstract/mpc_part_slow.lib", typical = "build/part/abstract/mpc_part_typ.lib", fast = "build/part/abstract/mpc_part_fast.lib" }
+lib = { slow = "build/part/views/mpc_part_slow.lib", typical = "build/part/views/mpc_part_typ.lib", fast = "build/part/views/mpc_part_fast.lib" }
 
 # drivers and loads of every port, and budgets where the locked limits name none (scan inputs outside shift, correlator and
 # navigation ports in shift, the reset in test modes)
