@@ -1,0 +1,192 @@
+#!/usr/bin/env python3
+"""Read the flow's scan chain reports and write what the scan benches expect:
+the chain lengths as a package, and a module that reads every chain's
+registers in the report's order."""
+
+import argparse
+import fnmatch
+import re
+import sys
+
+HEADER = "# chain scan_in scan_out length"
+CHAIN = re.compile(r"^chain (\d+) (\S+)\[(\d+)\] (\S+)\[(\d+)\] (\d+)$")
+ELEMENT = re.compile(r"^  (\d+) (flop|lockup) (\S+) (\S+)$")
+EXCLUDED = re.compile(r"^# not scanned: (\S+) (\S+)$")
+
+# scan ports of each level's own chains; at the top, port 5p + c runs
+# through chain c of partition p
+OWN_PORTS = {"part": range(0, 5), "top": range(20, 24)}
+
+# every flop is scanned but the partitions' reset retiming and the TAP
+LEFT_OUT = {"part": ("u_reset/stage*", "the partition's reset retiming"),
+            "top": ("u_ctrl/u_tap/*", "the TAP")}
+PARTITIONS = 4
+PART_CHAINS = 5
+
+
+class ReportError(Exception):
+    pass
+
+
+def read_report(path):
+    chains = {}
+    excluded = []
+    current = None
+    try:
+        with open(path) as report:
+            lines = report.read().splitlines()
+    except OSError as error:
+        raise ReportError(f"{path}: {error.strerror}")
+    if not lines or lines[0] != HEADER:
+        raise ReportError(f"{path}:1: no header line '{HEADER}'")
+
+    for number, line in enumerate(lines[1:], start=2):
+        where = f"{path}:{number}"
+        match = CHAIN.match(line)
+        if match:
+            port = int(match.group(1))
+            if int(match.group(3)) != port or int(match.group(5)) != port:
+                raise ReportError(f"{where}: chain {port} names other ports: {line}")
+            if port in chains:
+                raise ReportError(f"{where}: chain {port} listed twice")
+            current = {"port": port, "length": int(match.group(6)), "elements": [], "line": number}
+            chains[port] = current
+            continue
+        match = ELEMENT.match(line)
+        if match:
+            if current is None:
+                raise ReportError(f"{where}: element before any chain: {line}")
+            position = int(match.group(1))
+            if position != len(current["elements"]):
+                raise ReportError(f"{where}: position {position}, expected {len(current['elements'])}")
+            current["elements"].append((match.group(2), match.group(3), match.group(4)))
+            continue
+        match = EXCLUDED.match(line)
+        if match:
+            excluded.append((match.group(1), match.group(2)))
+            current = None
+            continue
+        raise ReportError(f"{where}: line not understood: {line!r}")
+
+    for port, chain in chains.items():
+        elements = chain["elements"]
+        where = f"{path}:{chain['line']}"
+        flops = [element for element in elements if element[0] == "flop"]
+        if len(flops) != chain["length"]:
+            raise ReportError(f"{where}: chain {port} gives length {chain['length']} but lists {len(flops)} flops")
+        if not elements or elements[-1][0] != "lockup" or elements[-1][2] != "end":
+            raise ReportError(f"{where}: chain {port} does not end in its lockup latch")
+        # a lockup latch inside a chain stands exactly where the clock changes
+        previous = None
+        for index, (kind, name, domain) in enumerate(elements[:-1]):
+            if kind == "lockup":
+                following = elements[index + 1]
+                if previous is None or following[0] != "flop" or domain != previous or following[2] == domain:
+                    raise ReportError(f"{where}: chain {port} has lockup latch {name} where the clock does not change")
+            elif previous is not None and domain != previous and elements[index - 1][0] != "lockup":
+                raise ReportError(f"{where}: chain {port} changes clock at {name} with no lockup latch")
+            if kind == "flop":
+                previous = domain
+    return chains, excluded
+
+
+def flop_paths(scope, chain):
+    return [f"{scope}.\\{name} .Q" for kind, name, domain in chain["elements"] if kind == "flop"]
+
+
+def left_out(path, level, excluded):
+    pattern, owner = LEFT_OUT[level]
+    strays = [f"{name} ({domain})" for name, domain in excluded if not fnmatch.fnmatchcase(name, pattern)]
+    if strays:
+        print(f"FAIL left out of the chains: {len(strays)} of {len(excluded)} registers are not of {owner}, "
+              f"such as {', '.join(strays[:3])} ({path})")
+        return True
+    print(f"PASS left out of the chains: {len(excluded)} registers, all of {owner} ({path})")
+    return False
+
+
+def expect_ports(path, chains, ports):
+    found = sorted(chains)
+    if found != list(ports):
+        raise ReportError(f"{path}: chains {found}, expected scan ports {list(ports)}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", choices=["part", "top"], required=True)
+    parser.add_argument("--part-report", required=True)
+    parser.add_argument("--top-report")
+    parser.add_argument("--scope", required=True, help="hierarchical name of the level in the bench")
+    parser.add_argument("--output", required=True)
+    arguments = parser.parse_args()
+
+    try:
+        part_chains, part_excluded = read_report(arguments.part_report)
+        expect_ports(arguments.part_report, part_chains, OWN_PORTS["part"])
+        lengths = {}
+        origins = {}
+        registers = {}
+        if arguments.level == "part":
+            for port, chain in part_chains.items():
+                lengths[port] = chain["length"]
+                origins[port] = f"chain {port} of {arguments.part_report}"
+                registers[port] = flop_paths(arguments.scope, chain)
+        else:
+            if not arguments.top_report:
+                raise ReportError("the top needs --top-report")
+            top_chains, top_excluded = read_report(arguments.top_report)
+            expect_ports(arguments.top_report, top_chains, OWN_PORTS["top"])
+            for partition in range(PARTITIONS):
+                for chain in range(PART_CHAINS):
+                    port = PART_CHAINS * partition + chain
+                    lengths[port] = part_chains[chain]["length"]
+                    origins[port] = f"u_part{partition}, chain {chain} of {arguments.part_report}"
+                    registers[port] = flop_paths(f"{arguments.scope}.u_part{partition}", part_chains[chain])
+            for port, chain in top_chains.items():
+                lengths[port] = chain["length"]
+                origins[port] = f"chain {port} of {arguments.top_report}"
+                registers[port] = flop_paths(arguments.scope, chain)
+    except ReportError as error:
+        print(f"FAIL chain report: {error}")
+        return 1
+
+    ports = sorted(lengths)
+    if ports != list(range(len(ports))):
+        print(f"FAIL chain report: scan ports {ports} are not 0 to {len(ports) - 1}")
+        return 1
+
+    for port in ports:
+        print(f"read scan port {port}: {lengths[port]} flops ({origins[port]})")
+    failed = left_out(arguments.part_report, "part", part_excluded)
+    if arguments.level == "top":
+        failed |= left_out(arguments.top_report, "top", top_excluded)
+    if failed:
+        return 1
+
+    sources = arguments.part_report + (f" {arguments.top_report}" if arguments.level == "top" else "")
+    with open(arguments.output, "w") as package:
+        package.write(f"// written by checks/sim/chain_lengths.py from {sources}\n")
+        package.write("package chain_lengths_pkg;\n")
+        package.write(f"  localparam int PORTS = {len(ports)};\n")
+        package.write("  localparam int LENGTH [PORTS] = '{" + ", ".join(str(lengths[port]) for port in ports) + "};\n")
+        package.write("  localparam string ORIGIN [PORTS] = '{\n")
+        package.write(",\n".join(f'    "{origins[port]}"' for port in ports))
+        package.write("\n  };\nendpackage\n\n")
+
+        # every chain's registers by position, counted in flops
+        package.write("module chain_order;\n\n")
+        for port in ports:
+            items = ["1'b0"] + list(reversed(registers[port]))
+            package.write(f"  wire [{len(registers[port])}:0] port{port} = {{\n")
+            package.write(",\n".join(f"    {item}" for item in items))
+            package.write("\n  };\n\n")
+        package.write("  function automatic logic register_value(int port, int position);\n")
+        package.write("    case (port)\n")
+        for port in ports:
+            package.write(f"      {port}: return port{port}[position];\n")
+        package.write("      default: return 1'bx;\n    endcase\n  endfunction\n\nendmodule\n")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,230 @@
+module top_bist_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import mpc_model_pkg::*;
+  import mpc_tb_pkg::*;
+
+  // even data bits 1, odd bits 0, so neighbouring bits always differ
+  localparam bit [15:0] CONTROL = 16'h0002;
+  localparam int POLL_LIMIT = 200;
+  localparam int MACROS = 16;
+
+  logic        clk_core = 1'b0;
+  logic        clk_ring = 1'b0;
+  logic        tck = 1'b0;
+  logic        rst_core_n = 1'b0;
+  logic        rst_ring_n = 1'b0;
+  logic        trst_n = 1'b0;
+  logic        tms = 1'b1;
+  logic        tdi = 1'b0;
+  logic        tdo;
+  logic [23:0] scan_out;
+
+  always begin
+    #4.347 clk_core = 1'b1;
+    #4.348 clk_core = 1'b0;
+  end
+
+  initial begin
+    #3.1;
+    forever begin
+      clk_ring = 1'b1;
+      #20.0 clk_ring = 1'b0;
+      #20.0;
+    end
+  end
+
+  initial begin
+    #7.3;
+    forever begin
+      tck = 1'b1;
+      #25.0 tck = 1'b0;
+      #25.0;
+    end
+  end
+
+  muang_mpc dut (
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .clk_ring      (clk_ring),
+    .rst_ring_n    (rst_ring_n),
+    .tck           (tck),
+    .trst_n        (trst_n),
+    .dump0_valid   (1'b0),
+    .dump0_data    ('0),
+    .dump0_ready   (),
+    .dump1_valid   (1'b0),
+    .dump1_data    ('0),
+    .dump1_ready   (),
+    .dump2_valid   (1'b0),
+    .dump2_data    ('0),
+    .dump2_ready   (),
+    .dump3_valid   (1'b0),
+    .dump3_data    ('0),
+    .dump3_ready   (),
+    .nco_valid     (),
+    .nco_data      (),
+    .nco_ready     (1'b1),
+    .est_valid     (),
+    .est_data      (),
+    .est_ready     (1'b1),
+    .ring_in_valid (1'b0),
+    .ring_in_data  ('0),
+    .ring_out_valid(),
+    .ring_out_data (),
+    .tms           (tms),
+    .tdi           (tdi),
+    .tdo           (tdo),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       ('0),
+    .scan_out      (scan_out)
+  );
+
+  // test access port, tms and tdi changed on the falling edge of tck and
+  // tdo taken on the rising edge
+
+  task automatic tap_moves(bit [7:0] moves, int count);
+    for (int i = 0; i < count; i++) begin
+      @(negedge tck);
+      tms = moves[i];
+      tdi = 1'b0;
+    end
+  endtask
+
+  // from Run-Test/Idle through a shift state and back
+  task automatic tap_shift(input int length, input logic [63:0] value, output logic [63:0] captured);
+    captured = '0;
+    for (int i = 0; i < length; i++) begin
+      @(negedge tck);
+      tms = (i == length - 1);
+      tdi = value[i];
+      @(posedge tck);
+      captured[i] = tdo;
+    end
+    tap_moves(8'b01, 2);
+    @(posedge tck);
+  endtask
+
+  task automatic tap_ir(input bit [3:0] code);
+    logic [63:0] captured;
+    tap_moves(8'b0011, 4);
+    tap_shift(4, 64'(code), captured);
+    if (captured[3:0] !== 4'b0001) fail($sformatf("instruction register captured %b, not 0001", captured[3:0]));
+  endtask
+
+  task automatic tap_dr(input int length, input logic [63:0] value, output logic [63:0] captured);
+    tap_moves(8'b001, 3);
+    tap_shift(length, value, captured);
+  endtask
+
+  int failures = 0;
+
+  function automatic void fail(string message);
+    failures++;
+    $display("FAIL %s", message);
+  endfunction
+
+  // one run through the TAP
+  initial begin
+    logic [63:0] data;
+    logic [63:0] expected;
+    bit busy_seen;
+    int polls;
+    int width;
+    int depth;
+    string name;
+    realtime started;
+
+    // all three resets for their minimum lengths, tms high while trst_n rises
+    fork
+      begin
+        repeat (32) @(posedge clk_core);
+        #1 rst_core_n = 1'b1;
+        repeat (2) @(posedge clk_core);
+      end
+      begin
+        repeat (8) @(posedge clk_ring);
+        #1 rst_ring_n = 1'b1;
+        repeat (2) @(posedge clk_ring);
+      end
+      begin
+        repeat (2) @(posedge tck);
+        #1 trst_n = 1'b1;
+        repeat (2) @(posedge tck);
+      end
+    join
+
+    // Test-Logic-Reset to Run-Test/Idle, and the identification code
+    tap_moves(8'b0, 1);
+    tap_dr(32, '0, data);
+    if (data[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE read %h, expected %h", data[31:0], IDCODE_VALUE));
+    else $display("PASS IDCODE: %h", data[31:0]);
+
+    // start, then poll MBIST_STATUS until the run was seen busy and then done
+    tap_ir(IR_MBIST_CTRL);
+    tap_dr(16, 64'(CONTROL | 16'h0001), data);
+    started = $realtime;
+    tap_ir(IR_MBIST_STATUS);
+    busy_seen = 1'b0;
+    polls = 0;
+    do begin
+      repeat (20) @(posedge tck);
+      tap_dr(32, '0, data);
+      polls++;
+      if ($isunknown(data[18:0])) begin
+        fail($sformatf("MBIST_STATUS unknown: %b", data[18:0]));
+        break;
+      end
+      busy_seen |= data[0];
+    end while (!(busy_seen && data[1] && !data[0]) && polls < POLL_LIMIT);
+
+    if (!(busy_seen && data[1] && !data[0])) begin
+      fail($sformatf("MBIST_STATUS %h: run not done %0.1f us after its start, %0d polls", data[31:0],
+                     ($realtime - started) / 1us, polls));
+    end else if (data[2] !== 1'b1) begin
+      fail($sformatf("MBIST_STATUS %h: all-pass bit %b, run done within %0.1f us", data[31:0], data[2], ($realtime - started) / 1us));
+    end else begin
+      $display("PASS MBIST_STATUS %h: done and all pass within %0.1f us of the start, %0d polls", data[31:0],
+               ($realtime - started) / 1us, polls);
+    end
+
+    // pass flag and signature of every macro, macro 3p + k in partition p
+    // and 12 + m for model m
+    for (int macro = 0; macro < MACROS; macro++) begin
+      width = stimulus::macro_width(macro);
+      depth = stimulus::macro_depth(macro);
+      name = (macro >= 12) ? $sformatf("model %0d", macro - 12) : $sformatf("u_part%0d memory %0d", macro / 3, macro % 3);
+      expected = mpc_model::bist_signature(width, depth, CONTROL[1], CONTROL[2]);
+      tap_ir(IR_MBIST_CTRL);
+      tap_dr(16, 64'(CONTROL & 16'h0006) | 64'(macro << 8), data);
+      tap_ir(IR_MBIST_SIG);
+      tap_dr(64, '0, data);
+      if (data !== expected) begin
+        fail($sformatf("macro %0d (%s, %0dx%0d): signature %h, expected %h", macro, name, depth, width, data, expected));
+      end else begin
+        $display("PASS macro %0d (%s, %0dx%0d): signature %h", macro, name, depth, width, data);
+      end
+    end
+    tap_ir(IR_MBIST_STATUS);
+    tap_dr(32, '0, data);
+    for (int macro = 0; macro < MACROS; macro++) begin
+      if (data[3 + macro] !== 1'b1) fail($sformatf("macro %0d: pass flag %b", macro, data[3 + macro]));
+    end
+    if (data[18:3] === 16'hFFFF) $display("PASS pass flags %h: all %0d macros", data[18:3], MACROS);
+
+    if (failures == 0) $display("PASS bist: %0d macros, background %04h, signatures from mpc_model::bist_signature", MACROS, CONTROL);
+    else $display("FAIL bist: %0d failures", failures);
+    $finish;
+  end
+
+  // no run may hang the check
+  initial begin
+    #2ms;
+    fail("bist: no end within 2 ms");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,3 @@
+# netlist of a stage's database, without fill, decap and antenna cells
+read_db $::env(NETLIST_DB)
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_decap_4 sg13g2_decap_8 sg13g2_antennanp} $::env(NETLIST_OUT)
