@@ -285,10 +285,10 @@ tools-check:
 	done; \
 	[ $$missing -eq 0 ]
 
-# the README's picture: the placed top, scaled and reduced to 64 colours
+# the README's picture: the routed top, scaled and reduced to 64 colours
 .PHONY: layout-image
-layout-image: picture
-	convert $(TOP)/place.png -resize 720x720 -colors 64 doc/images/layout.png
+layout-image: picture-final
+	convert $(TOP)/final.png -resize 720x720 -colors 64 doc/images/layout.png
 
 # the partition at three lanes (review case R4), in the simulator's own run
 SRAM_MODELS = $(SRAM_DIR)/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(SRAM_DIR)/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \

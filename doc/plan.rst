@@ -331,11 +331,12 @@ Partition
 ~~~~~~~~~
 
 The partition's outline follows its placed cell area at 54% utilization with
-its macros, kept at 1.5:1: in run r3 it is 1,710.0 x 1,126.4 um, with
-705,700 um2 of cells after the tree and repair and 336,500 um2 of macros.
+its macros, kept at 1.5:1: in run r4 it is 1,710.0 x 1,126.4 um, with
+702,100 um2 of cells after the tree and repair and 336,500 um2 of macros.
 Its ports stand on the south edge: dump and NCO ports on the west part,
 estimate ports on the east part, and clock, configuration, model, BIST, scan
-and test ports in the middle. The three macros stand in one column centred
+and test ports in the middle, with free stretches between the groups for the
+top's models. The three macros stand in one column centred
 on the north edge, with their pin edges facing the ports: the loop-filter
 memory against the north edge, then the multipath-state memory, then the
 shape memory, each followed by a 50 um strip that holds the registers on its
@@ -345,18 +346,28 @@ strip.
 Top
 ~~~
 
-The top's die follows the partitions: in run r2 it is 3,530.6 x 2,763.2 um.
+The top's die follows the partitions: in run r4 it is 3,530.6 x 2,853.9 um.
 ``u_part0`` and ``u_part1`` stand in the north half with their ports facing
 south, ``u_part2`` and ``u_part3`` in the south half mirrored about the x
 axis with their ports facing north, and each pair is 30 um apart. The band
-between the two rows is 419.6 um high and runs from the west edge to the east
+between the two rows is 502.7 um high and runs from the west edge to the east
 edge. Its west end holds the dump slices, the NCO merge and the clock entry,
 its east end the estimate merge. Each model stands in the band beside the
-centre pin group of its partition, facing it across a 50 um strip: models 0
-and 2 on either side of the pin group of ``u_part0`` and ``u_part2``, models
-1 and 3 likewise. The channel between ``u_part0`` and ``u_part1`` carries the
-ring and TAP pins down from the north edge, and the channel between
-``u_part2`` and ``u_part3`` the scan pins up from the south edge.
+centre pin group of its partition, facing it across its 50 um strip: models
+0 and 2 on either side of the pin group of ``u_part0`` and ``u_part2``, 40 um
+from it, models 1 and 3 likewise. A 20 um routing channel runs between each
+strip and its partition, and a model's sides keep clear of the TopMetal1
+strap pairs. The channel between ``u_part0`` and ``u_part1`` carries the ring
+and TAP pins down from the north edge, and the channel between ``u_part2``
+and ``u_part3`` the scan pins up from the south edge.
+
+The band's height and the pin windows come from global routing (run r4). A
+strip between a macro and a partition has exits only at its ends, so a
+partition's port edge keeps two pin-free windows where the models stand:
+dump and NCO pins take 1 to 14% of the edge from the west, the centre group
+42 to 58%, and estimate pins 86 to 99%. Read data and BIST signatures are
+captured next to each column of two partitions and two models, so one bus a
+column runs to the control block in the middle of the band.
 
 Clock trees
 -----------
@@ -377,7 +388,9 @@ Power grid
 
 A partition has Metal1 rails, Metal5 straps over its macros crossing their
 Metal4 supply pins, and TopMetal1 straps running north to south, which are
-its supply pins. Its width is chosen so that width plus the 30 um channel is
+its supply pins. The top's models have their Metal5 straps at a 40 um
+pitch, twice the partitions', which leaves more of Metal5 to the band's
+buses. A partition's width is chosen so that width plus the 30 um channel is
 a multiple of the 60 um strap pitch, so its straps line up across all four
 placements. The top has TopMetal2 straps running north to south over the
 die, each above a TopMetal1 strap and joined to it by TopVia2 arrays, and

@@ -80,3 +80,23 @@ A record of each run that decided something stands beside this table.
      - 33,256 tracks
      - not run
      - 548,074 with the tree and repair
+   * - r4
+     - 67fb819
+     - ``mpc_part``
+     - GDS, views
+     - +1.100 (fast +2.492)
+     - 0.000
+     - +0.069 (fast), +0.163 (slow)
+     - 0
+     - 0 router markers
+     - 702,051 with the tree and repair (38,636 cells)
+   * - r4
+     - 67fb819
+     - ``muang_mpc``
+     - GDS
+     - +1.443 (fast +3.126)
+     - 0.000
+     - +0.059 (fast), +0.167 (slow)
+     - 5 tracks
+     - 0 router markers
+     - 545,162 with the tree and repair (31,693 cells)

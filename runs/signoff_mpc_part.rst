@@ -1,33 +1,31 @@
-Sign-off of the partition, run so_part3
+Sign-off of the partition, run so_part4
 =======================================
 
-The whole sign-off command ran on ``mpc_part`` as built by ``make back-part``
-from commit 517bfdf (RTL and testbench of commit 97ccb31), with ``-j 12
---record``, in 17 minutes. Every check passed but mutants, so the partition is not signed off.
-Its figures are in runs/signoff.csv.
+The whole sign-off command ran on ``mpc_part`` as built in run r4 (flow of
+commit c54cbad, RTL of commit 27d6705, whose partition is that of commit
+97ccb31), with ``-j 8 --record``, in 23 minutes. Every check passed but
+mutants, which stands open in signoff/pending, so the partition is not
+signed off. Its figures are in runs/signoff.csv.
 
 .. code-block:: text
 
-   PASS  lock, design, size, structure, placement, equiv, grid, antenna, bench,
-         parasitics, corners, electrical, slack, crossings, clocks, exceptions,
-         constrained, macros, sdc, coverage, routing, gatesim, power, ir, lvs,
-         rtl, drc
-   FAIL  mutants      1 of 2 items passed, 481 s
+   PASS  lock, design, size, structure, placement, grid, equiv, antenna,
+         crossings, routing, parasitics, electrical, corners, slack, bench,
+         coverage, lvs, macros, exceptions, clocks, constrained, sdc, power,
+         gatesim, ir, rtl, drc
            fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent, 1 set aside)
-   figures: setup_slack_ns=0.85807 hold_slack_ns=0.08595 power_mw=16.255 cell_area_um2=7.0571e+05
-   SIGNOFF FAIL mpc_part (not signed off): 27 passed; failed: mutants
+   figures: ... power_mw=16.002 period_ns=8.695 setup_slack_ns=0.81472 hold_slack_ns=0.044453
+   SIGNOFF OPEN mpc_part (not signed off): 27 passed; open: mutants; not applicable: frozen, rebuilt, levels, goals, faults, record
 
 Slack holds in all four modes at the slow and fast corners with max and min
-RC (84 items). The rtl check proved 19,181 of 19,557 compare points and left
-376 registers of the fit selector's pipelined determinant to 20,000 random
-cycles, as its note says. Static IR drop was read with ideal supplies at the
-29 TopMetal1 pin shapes of each rail; the top's share is not in that figure.
+RC (84 items): setup +0.815 ns, hold +0.044 ns. Static IR drop is 0.111%
+(1.34 mV), read with ideal supplies at the 29 TopMetal1 pin shapes of each
+rail; the top's share is not in that figure. DRC and LVS are clean.
 
-Before this run two runs stopped early. The first found that the top's
-bench needs the model macro declared at the partition level too, and that the
-lockup latches and the unread bits 94:80 of a dump beat must be listed under
-``[[allow]]``; the second found the model macro missing from the partition's
-design description. Both were configuration faults and were mended.
+The run before, so_part3 on the layout of run r3 (commit 517bfdf), had the
+same result with setup +0.858 ns, hold +0.086 ns and 16.3 mW. Run r4 moved
+the partition's pins into three groups with free stretches between them for
+the top's models, which the figures above include.
 
 Surviving mutants
 -----------------
