@@ -300,3 +300,41 @@ sim-lanes3:
 	  > $(BUILD)/sim/lanes3.log 2>&1; \
 	  status=$$?; tail -n 2 $(BUILD)/sim/lanes3.log; \
 	  if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(BUILD)/sim/lanes3.log)" != "BENCH PASS" ]; then exit 1; fi
+
+# sign-off: both levels from the RTL to GDS, the sign-off command on each, and
+# the project's own checks; every step runs, and any failure fails the target
+# signoff's configurations name build/, so this runs only there
+
+SIGNOFF_JOBS ?= 8
+SIGNOFF_STEPS = signoff-part signoff-top sim-netlist sim-netlist-cases check-static check-static-cases
+
+.PHONY: signoff signoff-part signoff-top
+signoff:
+	@if [ "$$(realpath $(BUILD))" != "$$(realpath -m build)" ]; then \
+	  echo "signoff: the sign-off configurations read build/, not $(BUILD)"; exit 1; \
+	fi
+	@failed=; start=$$(date +%s); \
+	echo "signoff: build"; \
+	$(MAKE) --no-print-directory back-top || failed="$$failed build"; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if [ -n "$$failed" ] && [ "$${failed# build}" != "$$failed" ]; then \
+	    echo "signoff: $$step not run, the build failed"; failed="$$failed $$step"; continue; \
+	  fi; \
+	  echo "signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	echo "signoff: $$(( $$(date +%s) - start )) s"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+signoff-part: back-part
+	signoff run signoff/mpc_part.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mpc_part
+
+signoff-top: back-top
+	signoff run signoff/muang_mpc.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/muang_mpc
+
+# scan chain description for hand-off, from the scan reports of the last build
+CHAIN_RUN ?= $(notdir $(realpath $(BUILD)))
+.PHONY: chain-doc
+chain-doc: $(PART)/place.odb $(TOP)/place.odb
+	python3 flow/chain_doc.py $(PART)/reports/scan_chains.txt $(TOP)/reports/scan_chains.txt $(CHAIN_RUN) doc/scan_chains.rst doc/scan
