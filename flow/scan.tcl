@@ -93,7 +93,7 @@ proc output_net {inst pin} {
 proc insert_lockup {source data_net name} {
   set latch [odb::dbInst_create $::block [$::db findMaster $::lockup_cell] $name]
   set tie [odb::dbInst_create $::block [$::db findMaster $::tie_high_cell] ${name}_tie]
-  set tie_net [odb::dbNet_create $::block ${name}_tie]
+  set tie_net [odb::dbNet_create $::block ${name}_high]
   [$tie findITerm L_HI] connect $tie_net
   [$latch findITerm RESET_B] connect $tie_net
   [$latch findITerm D] connect $data_net

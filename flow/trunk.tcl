@@ -45,7 +45,7 @@ foreach column $columns side {west east} {
   $arm setLocation [um $column] [um $centre_y]
   $arm setPlacementStatus PLACED
   [$arm findITerm A] connect $centre_net
-  set net [odb::dbNet_create $block clock_arm_$side]
+  set net [odb::dbNet_create $block clock_arm_${side}_out]
   $net setSigType CLOCK
   [$arm findITerm X] connect $net
   foreach iterm $partition_pins {
