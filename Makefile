@@ -11,6 +11,7 @@ include tools/tools.mk
 include flow/backend.mk
 include tools/netsim.mk
 include checks/netlist.mk
+include checks/static.mk
 
 FLOW_DIR = flow
 export FLOW_DIR PLATFORM_DIR TECH_LEF SC_LEF LIB_SLOW LIB_FAST LIB_TYP MODE NUM_THREADS PNR_DONT_USE_CELLS

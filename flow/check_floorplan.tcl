@@ -18,6 +18,9 @@ set dbu [$block getDbUnitsPerMicron]
 set level $::env(LEVEL)
 set failed 0
 
+# after the tree the strips lose their fences and the rows gain fill
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place"}]
+
 proc result {rule ok detail} {
   if {$ok} {
     puts "PASS $rule: $detail"
@@ -26,6 +29,8 @@ proc result {rule ok detail} {
     set ::failed 1
   }
 }
+
+result input 1 "read $::env(CHECK_DEF) at the $stage stage, [llength [$block getInsts]] instances"
 
 proc um {value} {
   return [expr {$value / double($::dbu)}]
@@ -99,7 +104,7 @@ lassign [box_list [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
 set die_width [expr {$die_x1 - $die_x0}]
 set die_height [expr {$die_y1 - $die_y0}]
 
-# area and shape
+# area and shape, without fill
 set std_area 0.0
 set macro_area 0.0
 set macros {}
@@ -109,7 +114,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
-  } else {
+  } elseif {[$master getType] ne "CORE_SPACER"} {
     set std_area [expr {$std_area + $area}]
   }
 }
@@ -182,7 +187,9 @@ if {$level eq "part"} {
       set gap [expr {$y0 - $py1}]
     }
     result macro_orientation [expr {[pin_side $macro] eq $facing}] "$pattern ([$macro getOrient]) has its pins on the [pin_side $macro] edge, $partition on the $facing"
-    result model_strip [expr {abs($gap - $macro_strip) <= $row_height}] [format "%s is %.2f um from %s" $pattern $gap $partition]
+    # the strip, then a routing channel along the partition's edge
+    set wanted [expr {$macro_strip + $model_channel}]
+    result model_strip [expr {abs($gap - $wanted) <= $row_height}] [format "%s is %.2f um from %s, %.1f wanted" $pattern $gap $partition $wanted]
     set centre_from [expr {$px0 + [lindex $centre_pins 0] * ($px1 - $px0)}]
     set centre_to [expr {$px0 + [lindex $centre_pins 1] * ($px1 - $px0)}]
     set beside [expr {$side eq "west" ? $x1 <= $centre_from : $x0 >= $centre_to}]
@@ -200,10 +207,21 @@ if {$level eq "part"} {
   }
   lassign $boxes north_west north_east south_west south_east
   result partition_quadrants [expr {[lindex $north_west 1] > [lindex $south_west 3] && [lindex $north_east 0] > [lindex $north_west 2] && [lindex $south_east 0] > [lindex $south_west 2]}] "u_part0 NW, u_part1 NE, u_part2 SW, u_part3 SE"
+  # each pair side by side, no more than a channel apart, and on one strap grid
+  set channel_centres {}
   foreach pair {{0 1} {2 3}} {
     lassign $pair west east
-    set gap [expr {[lindex $boxes $east 0] - [lindex $boxes $west 2]}]
-    result channel [expr {abs($gap - $channel) < 0.01}] [format "%s to %s: %.2f um" [lindex $partitions $west] [lindex $partitions $east] $gap]
+    lassign [lindex $boxes $west] wx0 wy0 wx1 wy1
+    lassign [lindex $boxes $east] ex0 ey0 ex1 ey1
+    set names "[lindex $partitions $west] to [lindex $partitions $east]"
+    set gap [expr {$ex0 - $wx1}]
+    result channel [expr {$gap > 0 && $gap <= $channel + 0.01}] [format "%s: %.2f um, limit %.1f" $names $gap $channel]
+    result channel_rows [expr {abs($wy0 - $ey0) < 0.01 && abs($wy1 - $ey1) < 0.01}] \
+      [format "%s: bottoms at %.2f and %.2f um, tops at %.2f and %.2f um" $names $wy0 $ey0 $wy1 $ey1]
+    set offset [expr {fmod($ex0 - $wx0, $strap_pitch)}]
+    result channel_straps [expr {min($offset, $strap_pitch - $offset) < 0.01}] \
+      [format "%s: %.2f um from west edge to west edge, strap pitch %.1f" $names [expr {$ex0 - $wx0}] $strap_pitch]
+    lappend channel_centres [expr {($wx1 + $ex0) / 2}]
   }
   set band [expr {[lindex $north_west 1] - [lindex $south_west 3]}]
   result band [expr {abs($band - $band_height) <= $row_height}] [format "%.2f um between the partition rows" $band]
@@ -227,7 +245,11 @@ foreach entry $strips {
       }
     }
   }
-  result macro_keepout [expr {$clear && $reserved}] [format "%s strip %.1f x %.1f um clear and fenced" $pattern [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+  if {$stage eq "final"} {
+    result macro_keepout $clear [format "%s strip %.1f x %.1f um clear of macros, its fence taken off before the tree" $pattern [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+  } else {
+    result macro_keepout [expr {$clear && $reserved}] [format "%s strip %.1f x %.1f um clear and fenced" $pattern [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+  }
 }
 
 # block pins by edge and layer
@@ -260,8 +282,13 @@ foreach bterm [$block getBTerms] {
       set group_edge $pin_edge
       set inside [expr {$x >= $from * $die_width - 1 && $x <= $to * $die_width + 1}]
     } else {
+      # north and south pins stand at the mouth of the channel on their edge
       lassign $group group_edge patterns
       set inside 1
+      if {$group_edge in {top bottom}} {
+        set centre [lindex $channel_centres [expr {$group_edge eq "top" ? 0 : 1}]]
+        set inside [expr {abs($x - $centre) <= $channel_pin_width / 2 + 0.01}]
+      }
     }
     foreach pattern $patterns {
       if {[string match $pattern $name]} {
@@ -284,7 +311,8 @@ result pin_layers [expr {[llength $wrong_layer] == 0}] \
 result routing_layers [expr {$signal_layers eq {Metal2 Metal5}}] "signal routing on [join $signal_layers -]"
 
 # scan chains, traced through the netlist and held to the report
-# the next scan pin behind a net, through the buffers and inverter pairs that repair added
+# the next scan pin behind a net, through the buffers, delay cells and inverter
+# pairs that repair added
 proc sink_of {net} {
   set frontier [list [list $net 0]]
   for {set depth 0} {$depth < 16 && [llength $frontier] > 0} {incr depth} {
@@ -297,7 +325,7 @@ proc sink_of {net} {
         if {!$inverted && ($pin eq $::scan_data_pin || ($pin eq "D" && [$master getName] eq $::lockup_cell))} {
           return $iterm
         }
-        if {[$iterm isInputSignal] && [regexp {_(buf|inv)_} [$master getName] -> kind]} {
+        if {[$iterm isInputSignal] && [regexp {_(buf|inv|dlygate[0-9a-z]+)_} [$master getName] -> kind]} {
           foreach out [[$iterm getInst] getITerms] {
             if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
               lappend next [list [$out getNet] [expr {$kind eq "inv" ? !$inverted : $inverted}]]

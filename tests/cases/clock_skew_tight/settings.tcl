@@ -1,0 +1,1 @@
+set clock_skew_limit 0.05
