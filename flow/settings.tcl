@@ -36,6 +36,10 @@ set channel 30.0
 # macros and the partition's centre pin group, as shares of its south edge
 set macro_strip 50.0
 set macro_halo 2.0
+# rows start 8 um above and below a macro: the power grid gave the first rail
+# 6 um from a macro no via stack across the macro's width, so that rail was
+# fed only at its ends and dropped 2.3% in scan shift
+set macro_row_gap 8.0
 set centre_pins {0.42 0.58}
 
 # scan
