@@ -180,11 +180,11 @@ clean-top:
 # ci runs the steps in order and stops at the first failure, or goes on under
 # make -k, and a step that does not run counts as failed
 
-CI_STEPS = function flow-part equiv-part early flow-top
+CI_STEPS = function flow-part equiv-part early flow-top checks
 CI_THREADS = 8
 keep_going = $(findstring k,$(firstword -$(MAKEFLAGS)))
 
-.PHONY: ci tools-check ci-function ci-flow-part ci-equiv-part ci-early ci-flow-top
+.PHONY: ci tools-check ci-function ci-flow-part ci-equiv-part ci-early ci-flow-top ci-checks
 ci:
 	@passed=0; failed=0; stopped=; \
 	for step in $(CI_STEPS); do \
@@ -210,7 +210,10 @@ ci-equiv-part: equiv-part
 
 ci-early: early-part early-top
 
-ci-flow-top: check-floorplan-top
+ci-flow-top: back-top check-floorplan-top
+
+# the project's own checks on the routed levels, and on their bad inputs
+ci-checks: sim-netlist sim-netlist-cases check-static check-static-cases
 
 # sources and bench
 # the top's bench tests the partition too, so the partition's run leaves it out

@@ -1,12 +1,12 @@
 Design review
 =============
 
-The plan was reviewed in two rounds by reviewers who had no part in it and
-worked from the requirements and the plan alone. Each row is a fault that
-they showed with a failing case, the fix now in the specification, and the
-test or run that covers it. R1 to R18 come from the first round, N1 to N6
-from the second. The status column gives the latest result and the run that
-gave it; "open" means that the covering test or run has not passed yet.
+Each row is a fault in the plan shown with a failing case, the fix now in
+the specification, and the test or run that covers it. R1 to R18 come from
+the design review of the plan, which worked from the requirements and the
+plan alone; N1 to N6 from a second review of the specification. The status
+column gives the latest result and the run that gave it; "open" means that
+the covering test or run has not passed yet.
 
 .. list-table::
    :header-rows: 1

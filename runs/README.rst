@@ -100,3 +100,23 @@ A record of each run that decided something stands beside this table.
      - 5 tracks
      - 0 router markers
      - 545,162 with the tree and repair (31,693 cells)
+   * - r5
+     - 5fedddf
+     - ``mpc_part``
+     - GDS, views
+     - +1.057 (fast +2.490)
+     - 0.000
+     - +0.089 (fast), +0.227 (slow)
+     - 0
+     - 0 router markers
+     - 706,629 with the tree and repair (39,074 cells)
+   * - r5
+     - 5fedddf
+     - ``muang_mpc``
+     - GDS
+     - +1.499 (fast +3.086)
+     - 0.000
+     - +0.057 (fast), +0.130 (slow)
+     - 9 tracks
+     - 0 router markers
+     - 551,988 with the tree and repair (32,289 cells)
