@@ -27,7 +27,8 @@ the covering test or run has not passed yet.
        lookup.
      - Assertions in the partition and the lookup block; testbench run
        ``test=lookups`` with all four dumps arriving in one cycle. Passes on
-       the RTL (sign-off bench check, commit 7700f2d).
+       the RTL and on the routed netlists (sign-off bench and gatesim
+       checks, runs so_part5 and so_top3, RTL of commit 27d6705).
    * - R2
      - Back-to-back dumps behind a registered ready: the top hands over
        beats after the partition's last free slot, so beats are lost and
@@ -36,7 +37,8 @@ the covering test or run has not passed yet.
      - Every stage on a valid/ready path is a two-entry slice or is covered
        by credit; the ingress FIFO absorbs the ready round trip.
      - Testbench runs ``test=workload`` and ``test=backpressure`` (random
-       gaps, ready toggling). Pass on the RTL (commit 7700f2d).
+       gaps, ready toggling). Pass on the RTL and the routed netlists
+       (runs so_part5 and so_top3).
    * - R3
      - At two lanes a bank is refilled before the post-processing of its
        dump has read the prompt tap and header.
@@ -44,7 +46,8 @@ the covering test or run has not passed yet.
      - A per-dump context (header and prompt tap, captured in round 0)
        travels with post-processing; no bank is read after projection.
      - Testbench run ``test=b2b`` with distinct channels and prompt phases.
-       Passes on the RTL (commit 7700f2d).
+       Passes on the RTL and the routed netlists (runs so_part5 and
+       so_top3).
    * - R4
      - At three lanes the last round gives shapes 64 and 65, whose addresses
        fall on the next type's shapes and can win the selector.
@@ -53,7 +56,8 @@ the covering test or run has not passed yet.
        selector entry.
      - Partition simulation at ``LANES`` = 3 (tb/mpc_part_lanes3_tb.sv) with
        type-3 dumps whose best fit is shape 63 and 62 while shapes 64 and 65
-       would fit exactly. Passes (commit 7700f2d).
+       would fit exactly. Passes (``make sim-lanes3`` in CI, commit
+       bdc2fe5).
    * - R5
      - A scan flop driving an SRAM data input through one delay cell misses
        the macro's hold by 0.15 ns at the slow corner.
@@ -61,9 +65,11 @@ the covering test or run has not passed yet.
      - About 0.9 ns of added delay a pin, launching flops on the macro's
        clock branch; SRAM pins driven straight from flops.
      - Hold at both corners in every mode at sign-off; hold-buffer area
-       against 10% of cell area. Partition: hold met in every mode at both
-       corners at sign-off (+0.086 ns), hold cells 0.95% of cell area (run
-       r3, sign-off so_part3). Top open.
+       against 10% of cell area. Hold met in every mode at both corners:
+       partition +0.071 ns (so_part5), top +0.051 ns (so_top3), flat across
+       the hierarchy +0.040 ns (``make check-timing``, run r5). Hold cells
+       1.68% of cell area in the partition and 2.08% in the top
+       (``make check-hold-area``, run r5). Closed.
    * - R6
      - Two models stacked in one column of the 420 um band leave no room for
        the boundary registers and the westbound wires.
@@ -72,9 +78,12 @@ the covering test or run has not passed yet.
        each facing its own partition across its strip; models 1 and 3
        likewise.
      - Top floorplan and placement, global routing without overflow in the
-       band, layout picture. Placed in run r2 (layout picture in the README);
-       global routing fails with 33,256 tracks of overflow in the band (run
-       hb2f, runs/r3.rst). Open: the band's east-west wiring must shrink.
+       band, layout picture. Run r5: 9 tracks of overflow, single tracks at
+       the models' corners within the stage's limit of 10, and detailed
+       routing with no marker; layout picture in the README. The band is
+       502.7 um high, not 420, and each partition's pins leave windows for
+       the models, with the read-back buses gathered by column (runs/r4.rst).
+       Closed at a taller band.
    * - R7
      - A faded direct path or a reflection opposite the direct path makes
        the angle and the amplitude meaningless, and the products overflow.
@@ -83,7 +92,7 @@ the covering test or run has not passed yet.
        below a set C0 magnitude no correction is applied and the estimate is
        flagged.
      - Testbench run ``test=arith`` (full-scale and zero taps, Cbest = -C0,
-       weak C0). Passes on the RTL (commit 7700f2d).
+       weak C0). Passes on the RTL and the routed netlists (so_part5, so_top3).
    * - R8
      - A BIST started during traffic breaks the macros' rule of no access in
        the cycle before and after ``A_BIST_EN`` changes.
@@ -91,7 +100,7 @@ the covering test or run has not passed yet.
      - The sequencer drains the datapath first; the collar keeps ``A_MEN``
        and ``A_BIST_MEN`` low around each change.
      - Assertion in each SRAM wrapper; testbench run ``test=bist`` starts a
-       run during traffic. Passes on the RTL (commit 7700f2d).
+       run during traffic. Passes on the RTL and the routed netlists (so_part5, so_top3).
    * - R9
      - The ring has no back-pressure, and a pending access replays after a
        one-sided core reset.
@@ -99,21 +108,21 @@ the covering test or run has not passed yet.
      - A packet that meets a pending access or a core domain in reset is
        passed on not accepted; a pending start is dropped by the reset.
      - Testbench runs ``test=ring`` and ``test=resets`` (reset in each cycle
-       of a ring-to-core transfer). Pass on the RTL (commit 7700f2d).
+       of a ring-to-core transfer). Pass on the RTL and the routed netlists (so_part5, so_top3).
    * - R10
      - The top leaves reset before the partitions and could accept beats
        that no partition can take.
      - moderate
      - Each ingress holds ready low until its partition is out of reset.
      - Testbench run ``test=resets`` (dumps offered during and right after
-       each reset). Passes on the RTL (commit 7700f2d).
+       each reset). Passes on the RTL and the routed netlists (so_part5, so_top3).
    * - R11
      - With ``est_ready`` low each partition stops its NCO words after two
        estimates.
      - moderate
      - A full estimate buffer drops the new estimate and counts it.
      - Testbench run ``test=backpressure`` (``est_ready`` low for ten dumps).
-       Passes on the RTL (commit 7700f2d).
+       Passes on the RTL and the routed netlists (so_part5, so_top3).
    * - R12
      - A register write between a channel's state read and write-back is
        lost; a ring access to a model can meet a lookup.
@@ -121,7 +130,7 @@ the covering test or run has not passed yet.
      - The update of a channel is atomic and the access waits; lookups have
        priority over register accesses to a model (Muang-MPC interface,
        section Races on one resource).
-     - Testbench run ``test=ring``. Passes on the RTL (commit 7700f2d).
+     - Testbench run ``test=ring``. Passes on the RTL and the routed netlists (so_part5, so_top3).
    * - R13
      - Azimuth 31 + 1 reads the next row, elevation 15 + 1 wraps to row 0,
        and a stored phase wraps at half a turn.
@@ -129,39 +138,41 @@ the covering test or run has not passed yet.
      - Azimuth wraps within its row, elevation clamps, phase is interpolated
        across the wrap.
      - Testbench run ``test=lookups`` at the grid edges. Passes on the RTL
-       (commit 7700f2d).
+       and the routed netlists (so_part5, so_top3).
    * - R14
      - The partition's centre lies inside the shape memory, so a tree rooted
        there starts inside a macro.
      - moderate
      - The root buffer sits below the shape memory's strip and the branches
        pass around the macro column.
-     - Clock insertion and skew script on the partition. The flow's tree
-       report gives 1.58 ns and 0.14 ns (run r3) and sign-off 1.52 ns and
-       0.16 ns; the project's own script is not written yet. Open.
+     - Clock insertion and skew script on the partition. ``make
+       check-clocks`` on run r5: 2.011 ns and 0.238 ns at the slow corner
+       from the partition's pin, in every mode (limits 2.7 ns, 0.6 ns).
+       Closed.
    * - R15
      - Sign-off holds port registers to 300 ps of their mean, tighter than
        the skew budget between the west and east ends.
      - moderate
      - The top's tree balances its port registers to that.
-     - Sign-off's clocks check. Passes on the partition (so_part3); the top
-       is not routed. Open.
+     - Sign-off's clocks check. Passes at both levels (so_part5, so_top3):
+       the top's port registers lie within 0.067 ns of their mean. Closed.
    * - R16
      - TopMetal2 straps laid over the partitions' TopMetal1 straps inherit
        their spacing, and both run against their routing direction.
      - moderate
      - The partitions' TopMetal1 keeps the TM2.bR spacing; straps that the
        grid tool cannot draw are drawn by script.
-     - Own TopMetal2 spacing measurement on the block's GDS. Open (no GDS
-       yet).
+     - Own TopMetal2 spacing measurement on the block's GDS. ``make
+       check-tm2`` on run r5: no pair closer than 5 um on either GDS, with
+       TopMetal1 measured too. Closed.
    * - R17
      - A chain ends in a falling-edge lockup latch, so ``scan_out`` has half
        a cycle in func and capture.
      - moderate
      - Scan outputs are gated by ``test_mode``; in capture a written false
        path covers them, because the tester strobes them only in shift.
-     - Sign-off timing in every mode. Passes on the partition (so_part3);
-       the top is not routed. Open.
+     - Sign-off timing in every mode. Passes at both levels (so_part5,
+       so_top3). Closed.
    * - R18
      - Lesser points: top chain count, one signature read at a time,
        memories reloaded after BIST, models loaded through the ring, cell
@@ -169,7 +180,9 @@ the covering test or run has not passed yet.
      - minor
      - Folded into the plan and the specification.
      - First synthesis and placement (cell counts, outline from placed
-       area). Placed in runs r1 and r2; the outline is not frozen yet.
+       area). The outline follows the placed area at 54% (55.0% of the
+       final layout, run r5) and is fixed with the RTL freeze; the cell
+       counts are near twice the plan (README).
    * - N1
      - Neighbouring shapes overlap, so the shape of the largest single
        correlation is not the reflection's: with taps a quarter chip apart,
@@ -182,7 +195,7 @@ the covering test or run has not passed yet.
        prompt phase against the fitted direct path (Muang-MPC plan, section
        Two-path fit).
      - Testbench run ``test=arith`` (the hand case) and the model's own
-       check. Passes on the RTL (commit 7700f2d).
+       check. Passes on the RTL and the routed netlists (so_part5, so_top3).
    * - N2
      - An asynchronous core reset near a clock edge cuts an SRAM write short
        and can write another channel's state, which is kept afterwards.
@@ -192,7 +205,7 @@ the covering test or run has not passed yet.
        of the core domain is cleared.
      - Reset synchronizer structure in the top and the partitions; testbench
        run ``test=resets`` checks that state kept across a core reset is
-       intact. Passes on the RTL (commit 7700f2d); the ordering of the
+       intact. Passes on the RTL and the routed netlists (so_part5, so_top3); the ordering of the
        reset edges is in rtl/part/mpc_part_reset.sv and
        rtl/top/mpc_top_reset.sv, and no timing check covers the assertion
        edge, which static timing cannot see.
@@ -203,7 +216,7 @@ the covering test or run has not passed yet.
      - Bit 95 marks the header; after reset beats are discarded until a
        header, and a dump cut by a new header is discarded.
      - Testbench run ``test=resets`` (core reset with a tap beat held).
-       Passes on the RTL (commit 7700f2d).
+       Passes on the RTL and the routed netlists (so_part5, so_top3).
    * - N4
      - With BPSK data the prompt phase flips by half a turn at each data
        bit, and the loop follows it.
@@ -211,7 +224,7 @@ the covering test or run has not passed yet.
      - A setting per signal type (``FOLD``) folds the corrected phase into
        plus or minus a quarter turn for data-bearing signals.
      - Testbench run ``test=arith`` (prompt flip on a folded type). Passes
-       on the RTL (commit 7700f2d).
+       on the RTL and the routed netlists (so_part5, so_top3).
    * - N5
      - A synchronizer on the release of ``trst_n`` makes the TAP miss its
        first TMS values, so Shift-IR is not reached.
@@ -219,7 +232,7 @@ the covering test or run has not passed yet.
      - ``trst_n`` clears the TAP state and instruction registers directly;
        ``tms`` is held high while it rises.
      - Testbench run ``test=bist`` goes to Shift-IR right after release.
-       Passes on the RTL (commit 7700f2d).
+       Passes on the RTL and the routed netlists (so_part5, so_top3).
    * - N6
      - An accepted ring access has no defined completion, so read data or a
        dropped access can be lost, and the master can hang.
@@ -228,4 +241,4 @@ the covering test or run has not passed yet.
        registers; a collect packet reads them in place, so nothing is
        inserted into the ring.
      - Testbench run ``test=ring`` (collect: pending, done, lost). Passes on
-       the RTL (commit 7700f2d).
+       the RTL and the routed netlists (so_part5, so_top3).

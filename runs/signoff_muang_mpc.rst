@@ -1,0 +1,66 @@
+Sign-off of the top, run so_top3
+================================
+
+The whole sign-off command ran on ``muang_mpc`` as built in run r5 (flow of
+commit 5fedddf, RTL of commit 27d6705, testbench of commit 7e7bd33), with
+the configuration of commit bdc2fe5, ``-j 12 --record``, in 26 minutes,
+after the partition's run so_part5 had passed on the same GDS and RTL. Every
+check passed: the top is signed off. Its figures are in runs/signoff.csv.
+
+.. code-block:: text
+
+   PASS  lock, design, size, placement, structure, antenna, grid, equiv,
+         bench, parasitics, electrical, crossings, corners, slack, coverage,
+         exceptions, constrained, sdc, macros, gatesim, routing, power, ir,
+         rtl, lvs, mutants, drc, levels, goals
+   size: 22473 cells (at most 36000), buffers and ties aside; 24000 planned
+   clocks: port registers within 0.067 ns of their mean (at most 0.5)
+   ir: 0.544 % (VDD), 0.578 % (VSS), at most 0.9
+   mutants all: 86.667 % (at least 85), 26 of 30 caught
+   coverage: lines 99.51 % (2032 of 2042), branches 99.299 % (850 of 856)
+   figures: ... power_mw=94.911 period_ns=8.695 setup_slack_ns=0.044713 hold_slack_ns=0.051202
+   SIGNOFF PASS muang_mpc: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The worst setup slack, +0.045 ns, is from ``scan_in[22]`` to a scan input of
+a ring-node register, timed with the port budget that the configuration
+gives every port in every mode; the worst register-to-register path has far
+more (+0.271 ns in the project's own flat timing, see below). The worst hold
+slack, +0.051 ns, is from ``ring_in_data[6]`` to the ring node's input
+register at the fast corner. The top's slack does not cover paths inside
+the partitions, which sign-off times at their own level.
+
+Two runs came before it. so_top1 (on run r4's layout) stopped its netlist
+reader on three nets that had the names of instances (mended in run r5) and
+failed every pending row that no longer failed. so_top2 (on run r5's
+layout, beside the partition's run) found the top's crossings unlisted and
+the partition's unread dump bits listed at a level where the partition
+reads all of its inputs; its LVS waited on the partition's own pass. The
+configuration of commit bdc2fe5 lists every crossing with its scheme;
+sign-off verifies the synchronizers, the reset synchronizer and the
+qualified words, and prints the resets' test-mode entries, trst_n and the
+BIST results read through the TAP as taken on their reasons.
+
+Own checks on the same layouts
+------------------------------
+
+``make sim-netlist check-static`` at commit bdc2fe5 on run r5's layouts,
+on 4 threads beside the sign-off run, passed every check:
+
+.. code-block:: text
+
+   PASS sim-scan-part, sim-reset-part, sim-scan-top, sim-reset-top, sim-bist-top
+   flat timing, worst of the four modes: setup +0.271 ns slow, hold +0.040 ns fast
+   partition clock, slow: insertion 2.011 ns from its pin, skew 0.238 ns (limits 2.7, 0.6)
+   block clock, slow: insertion 3.014 ns from clk_core, skew 0.343 ns (limits 5.1, 0.8)
+   hold cells: partition 1.68 %, top 2.08 % of cell area (limit 10 %)
+   IR drop in scan shift: partition 0.085 %, top 0.846 % (limits 0.6 %, 0.9 %)
+   TM2.bR: no pair closer than 5 um on either GDS
+   static: 11 passed, 0 failed
+
+Surviving mutants
+-----------------
+
+The top's draw catches 26 of 30, exactly its bar. The survivors are 0, 12,
+27 and 29 (29 is the signature's upper or lower select in the column
+read-back), and 99 and 102 in the control draw. Each still needs a better
+test.
