@@ -17,6 +17,13 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# the partition alone at its default width, with its NCO buffer full through
+# a core reset, which the top's bench cannot reach
+[[extra_bench]]
+top = "mpc_part_tb"
+files = ["model/mpc_model_pkg.sv", "tb/mpc_tb_pkg.sv", "tb/mpc_part_tb.sv"]
+plusargs = ["+seed=5"]
+
 [[allow]]
 what = "latch"
 names = ["g_scan*.u_lockup.u_latch"]
