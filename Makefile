@@ -202,7 +202,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-ci-function: function-top function-part sim-lanes3
+ci-function: function-top function-part sim-lanes3 sim-part
 
 ci-flow-part: back-part check-floorplan-part
 
@@ -293,6 +293,15 @@ tools-check:
 .PHONY: layout-image
 layout-image: picture-final
 	convert $(TOP)/final.png -resize 720x720 -colors 64 doc/images/layout.png
+
+# the partition alone at its default two lanes, NCO buffer full through a core reset
+.PHONY: sim-part
+sim-part:
+	@mkdir -p $(BUILD)/sim
+	$(call simulate,rtl/common/*.sv rtl/part/*.sv tb/cells/*.v $(SRAM_MODELS) model/mpc_model_pkg.sv tb/mpc_tb_pkg.sv tb/mpc_part_tb.sv,mpc_part_tb) +seed=5 \
+	  > $(BUILD)/sim/part.log 2>&1; \
+	  status=$$?; tail -n 2 $(BUILD)/sim/part.log; \
+	  if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(BUILD)/sim/part.log)" != "BENCH PASS" ]; then exit 1; fi
 
 # the partition at three lanes (review case R4), in the simulator's own run
 SRAM_MODELS = $(SRAM_DIR)/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(SRAM_DIR)/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
