@@ -57,10 +57,41 @@ on 4 threads beside the sign-off run, passed every check:
    TM2.bR: no pair closer than 5 um on either GDS
    static: 11 passed, 0 failed
 
+Release runs
+------------
+
+``make signoff`` from clean checkouts rebuilt the top and passed its whole
+sign-off again, with the same figures: at commit 22cd1e7 (run release1) and
+at commit e2777f8 (run release2), whose new tests took the draw to 28 of 30
+(93.3%) and the control draw to 19 of 20.
+
 Surviving mutants
 -----------------
 
-The top's draw catches 26 of 30, exactly its bar. The survivors are 0, 12,
-27 and 29 (29 is the signature's upper or lower select in the column
-read-back), and 99 and 102 in the control draw. Each still needs a better
-test.
+The tests of commit e2777f8 catch 0 (a BIST start during one partition's
+post-processing), 27 (an address bit of a loop memory, by a BIST run cut
+twice by a core reset and read back through the ring) and 102 (stray tap
+beats behind two full banks). These remain, each still in need of a test:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - what it changes
+     - why no test catches it yet
+   * - 12
+     - the register access's memory-idle term stuck at 1
+     - the partitions' and the model arbiter's own idle flags hold the BIST
+       start until every memory access has reached its macro; 40 timings
+       of reads and writes to every memory kind gave results equal to the
+       RTL's
+   * - 29
+     - the signature's upper or lower select in the column read-back
+     - with fault-free memories every partition's signature for the same
+       macro is equal, so the TAP cannot tell partition 1 from partition 3;
+       it needs a memory with a fault
+   * - 99
+     - the model request flag without reset (control draw)
+     - its input is 0 from the same reset, so it could differ only between
+       a reset's assertion and the next clock edge, when what it feeds is
+       in reset
