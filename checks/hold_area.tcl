@@ -3,15 +3,7 @@ if {[info exists ::env(CHECK_SETTINGS)] && $::env(CHECK_SETTINGS) ne ""} {
   source $::env(CHECK_SETTINGS)
 }
 
-set failed 0
-proc result {rule ok detail} {
-  if {$ok} {
-    puts "PASS $rule: $detail"
-  } else {
-    puts "FAIL $rule: $detail"
-    set ::failed 1
-  }
-}
+source [file join [file dirname [info script]] result.tcl]
 
 foreach file [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(MACRO_LEFS) $::env(BLOCK_LEFS) $::env(CHECK_DEF)] {
   if {![file readable $file]} {

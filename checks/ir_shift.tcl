@@ -1,14 +1,6 @@
 source $::env(FLOW_DIR)/settings.tcl
 
-set failed 0
-proc result {rule ok detail} {
-  if {$ok} {
-    puts "PASS $rule: $detail"
-  } else {
-    puts "FAIL $rule: $detail"
-    set ::failed 1
-  }
-}
+source [file join [file dirname [info script]] result.tcl]
 
 proc stop {} {
   puts "ir check failed"

@@ -4,21 +4,7 @@ set level $::env(LEVEL)
 set corner $::env(CORNER)
 set mode $::env(SIGNOFF_MODE)
 set key [string toupper $corner]
-set failed 0
-
-# each result names the files that were read
-set read_note ""
-proc result {rule ok detail} {
-  if {$::read_note ne ""} {
-    append detail "; read $::read_note"
-  }
-  if {$ok} {
-    puts "PASS $rule: $detail"
-  } else {
-    puts "FAIL $rule: $detail"
-    set ::failed 1
-  }
-}
+source [file join [file dirname [info script]] result.tcl]
 
 proc finish {name} {
   if {$::failed} {

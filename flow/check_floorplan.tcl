@@ -16,19 +16,10 @@ read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set level $::env(LEVEL)
-set failed 0
+source [file join [file dirname [info script]] .. checks result.tcl]
 
 # after the tree the strips lose their fences and the rows gain fill
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place"}]
-
-proc result {rule ok detail} {
-  if {$ok} {
-    puts "PASS $rule: $detail"
-  } else {
-    puts "FAIL $rule: $detail"
-    set ::failed 1
-  }
-}
 
 result input 1 "read $::env(CHECK_DEF) at the $stage stage, [llength [$block getInsts]] instances"
 
