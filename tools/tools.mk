@@ -9,6 +9,9 @@ SYNTH_EFFORT ?= medium
 # synthesis: the project's script, driven by the variables that the Makefile exports
 SYNTH = $(GATESYN) tools/synth.tcl
 
+# the same synthesis with every module kept, for the cell counts by unit
+SYNTH_UNITS = $(GATESYN) tools/units.tcl
+
 # place and route stages: OpenROAD scripts, run to the end
 PNR = $(LAYPNR) -no_splash -threads $(NUM_THREADS) -exit
 
