@@ -67,10 +67,19 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   result parasitics 0 "no count of unannotated drivers in the timer's report"
   finish $::check_name
 }
+# outputs on no net, such as the spare cells', have no wire to extract
 set bare {}
+set open 0
 foreach line [split $annotation \n] {
   set pin [string trim $line]
-  if {[regexp {^\S+/\S+$} $pin] && ![regexp {/L_(HI|LO)$} $pin]} {
+  if {![regexp {^\S+/\S+$} $pin] || [regexp {/L_(HI|LO)$} $pin]} {
+    continue
+  }
+  set object [get_pins -quiet $pin]
+  set nets [expr {$object eq "" ? "" : [get_nets -quiet -of_objects $object]}]
+  if {$object ne "" && $nets in {"" NULL}} {
+    incr open
+  } else {
     lappend bare $pin
   }
 }
@@ -81,7 +90,7 @@ foreach spef [lsort -unique [dict values $spefs]] {
     lappend estimated $spef
   }
 }
-set detail [format "%d drivers without parasitics, %d of them not tie cells, from %s" \
+set detail [format "%d drivers without parasitics, %d of them not tie cells or outputs on no net, from %s" \
   $unannotated [llength $bare] [join [lsort -unique [dict values $spefs]] {, }]]
 if {[llength $bare] > 0} {
   append detail ", such as [lrange $bare 0 2]"

@@ -98,6 +98,8 @@ set die_height [expr {$die_y1 - $die_y0}]
 # area and shape, without fill
 set std_area 0.0
 set macro_area 0.0
+set spare_area 0.0
+set spare_cells 0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -108,12 +110,16 @@ foreach inst [$block getInsts] {
   } elseif {[$master getType] ne "CORE_SPACER"} {
     set std_area [expr {$std_area + $area}]
   }
+  if {[regexp {^spare_[0-9]+_} [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_cells
+  }
 }
 if {$level eq "part"} {
   set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
   set utilization [expr {($std_area + $macro_area) / $core_area}]
   result utilization [expr {abs($utilization - $target_utilization) <= 0.03}] \
-    [format "%.1f%%, target %.0f%% +-3" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+    [format "%.1f%%, target %.0f%% +-3, with %d spare cells and their ties (%.0f um2)" [expr {100 * $utilization}] [expr {100 * $target_utilization}] $spare_cells $spare_area]
   set aspect [expr {$die_width / $die_height}]
   result aspect [expr {abs($aspect - $aspect_ratio) <= 0.1}] \
     [format "%.3f (%.2f x %.2f um), target %.2f +-0.1" $aspect $die_width $die_height $aspect_ratio]

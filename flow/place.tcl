@@ -9,6 +9,7 @@ set_routing_layers -signal [join $signal_layers -]
 
 # placement
 global_placement -timing_driven -density $place_density
+source $::env(FLOW_DIR)/spares.tcl
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -64,3 +64,28 @@ set place_density 0.62
 set timing_derate 0.05
 
 source $::env(FLOW_DIR)/settings_$::env(LEVEL).tcl
+
+# spare cells, about 0.5% of the cells, in clusters of these kinds
+# inputs go to the cluster's low tie, and the pins named here to its high one
+set spare_share 0.005
+set spare_cluster {
+  nand2_a {sg13g2_nand2_1 {}}
+  nand2_b {sg13g2_nand2_1 {}}
+  nor2_a {sg13g2_nor2_1 {}}
+  nor2_b {sg13g2_nor2_1 {}}
+  inv_a {sg13g2_inv_1 {}}
+  inv_b {sg13g2_inv_1 {}}
+  mux2 {sg13g2_mux2_1 {}}
+  ao21 {sg13g2_a21o_1 {}}
+  buf {sg13g2_buf_1 {}}
+  flop {sg13g2_sdfrbpq_1 {RESET_B}}
+}
+# the flop stays free for the tree builder
+set spare_free_kinds {flop}
+set spare_tie_low {sg13g2_tielo L_LO}
+set spare_tie_high {sg13g2_tiehi L_HI}
+set spare_clock_port clk_core
+set spare_clock_pin CLK
+set spare_grid 30.0
+set spare_cluster_width 45.0
+set spare_keepout 10.0
