@@ -1,0 +1,396 @@
+Muang-MPC integration
+=====================
+
+Muang-MPC is delivered as one hard block, ``muang_mpc``, for IHP SG13G2 with a
+single supply (``VDD``, ``VSS``, 1.20 V nominal). Four hardened partitions
+stand in the corners of the block, and the top's own logic and the four
+model memories fill the band between them. The block's ports and their
+behaviour are in the interface description (Muang-MPC interface, section
+Ports of the block). A figure that comes from a run of the flow or of
+sign-off names that run in parentheses: r5 for the layouts, so_part5
+and so_top3 for the sign-off of the partition and the top on them.
+
+Outline and placement
+---------------------
+
+The die is |die_width| wide and |die_height| high, with its origin at the
+south-west corner. It was signed off as drawn, in orientation N, and each
+interface has its pins on one edge: the correlator on the west edge, the
+navigation processor on the east edge, the register ring and the TAP on the
+north edge, and the test ports on the south edge. The block is placed with
+each of these edges toward its partner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use in the block
+     - chip wires over the block
+   * - Metal1
+     - cell rails, cells
+     - none
+   * - Metal2 to Metal5
+     - signal routing, the macros' supply pins and straps
+     - none
+   * - TopMetal1
+     - the partitions' supply straps (north to south), the band's straps, and
+       two bars of each rail along the north and south edges
+     - none
+   * - TopMetal2
+     - supply straps, north to south over the full height, above the
+       TopMetal1 straps
+     - north to south only, in the gaps between strap pairs
+
+The TopMetal2 straps come in pairs 10 um apart at a 60 um pitch, which
+leaves gaps of 46 um between pairs and 6 um inside a pair. A chip wire in a
+gap keeps the kit's TopMetal2 spacing to the straps (5 um next to a line
+wider than 5 um, TM2.bR). Because the straps span the whole height, no chip
+wire can cross the block from west to east on any layer. TopMetal2 is the
+kit's horizontal layer, so the chip's own TopMetal2 grid stops at the
+block's edges and feeds it through the taps (section Power).
+
+The block has no halo of its own. Its pins, its TopMetal1 bars and its
+TopMetal2 taps reach the die edge, so the chip keeps its cells and its own
+supply shapes far enough from the pin windows below to route into them on
+the pins' layers.
+
+Pins
+----
+
+The block has |pin_count| signal pins, each a 0.20 um wide shape that
+reaches 0.72 um into the die on Metal2 to Metal5. The floorplan places them
+within windows, and the bits of a bus are not in order along the edge. The tables give each bus with its span along the edge (run
+|pin_run|), and doc/pins/muang_mpc_pins.txt lists every pin in order along
+its edge with its layer and coordinates.
+
+.. include:: pins/edges.rst
+
+Power
+-----
+
+Supply taps
+~~~~~~~~~~~
+
+Each rail has six taps on TopMetal2, three on the north edge and three on
+the south edge. A tap is the end of a TopMetal2 strap, 4 um
+wide, reaching 35 um into the die over the two TopMetal1 bars of the rails,
+which join every strap of their rail. The straps are joined by TopVia2 arrays
+to the TopMetal1 straps below them, and through those to the partitions'
+supply pins and the band's grid. The chip connects its grid to all twelve
+taps, as the IR figures below assume.
+
+.. include:: pins/taps.rst
+
+Power and current
+~~~~~~~~~~~~~~~~~
+
+Power is that of the typical corner (1.20 V, 25 C) with extracted wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - block
+     - each partition
+     - the top's own logic
+     - current a rail
+   * - full load
+     - |power_load|
+     - |power_load_part|
+     - |power_load_top|
+     - |current_load|
+   * - 1.25 times full load
+     - |power_margin|
+     -
+     -
+     - |current_margin|
+   * - scan shift
+     - |power_shift|
+     - |power_shift_part|
+     - |power_shift_top|
+     - |current_shift|
+
+Full load is sign-off's figure for the testbench's workload run, in which
+every antenna receives 40 dumps back to back. The figure is the mean over
+the whole run, in which dumps flow for |traffic_share| (section Not run or
+not verified). The row at 1.25 times full load is full load scaled by 1.25.
+Scan shift is the project's own IR check (``make
+check-ir``), in which every register output and scan input toggles once in
+every 40 ns cycle.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The specification allows a static drop of 2% a rail (24 mV) from the chip's
+supply to any cell, at 1.25 times full load and in scan shift (Muang-MPC
+plan, section Power grid). Within the block each level is checked on its
+own, the partition from its TopMetal1 pins and the top from its taps, both
+with ideal supplies, and the top's analysis draws each partition's power at
+the partition's pins. The block's drop is therefore given as the sum of the
+partition's and the top's worst drops. The sum is pessimistic, because the
+two worst points need not lie on one path. The figures at 1.25 times full
+load are those at full load scaled by 1.25, as a static drop scales with the
+current.
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - rail
+     - partition
+     - top
+     - block (sum)
+     - left to the chip up to the taps
+   * - full load
+     - ``VDD``
+     - |ir_load_part_vdd|
+     - |ir_load_top_vdd|
+     - |ir_load_vdd|
+     -
+   * - full load
+     - ``VSS``
+     - |ir_load_part_vss|
+     - |ir_load_top_vss|
+     - |ir_load_vss|
+     -
+   * - 1.25 times full load
+     - ``VDD``
+     - |ir_margin_part_vdd|
+     - |ir_margin_top_vdd|
+     - |ir_margin_vdd|
+     - |ir_margin_left_vdd|
+   * - 1.25 times full load
+     - ``VSS``
+     - |ir_margin_part_vss|
+     - |ir_margin_top_vss|
+     - |ir_margin_vss|
+     - |ir_margin_left_vss|
+   * - scan shift
+     - ``VDD``
+     - |ir_shift_part_vdd|
+     - |ir_shift_top_vdd|
+     - |ir_shift_vdd|
+     - |ir_shift_left_vdd|
+   * - scan shift
+     - ``VSS``
+     - |ir_shift_part_vss|
+     - |ir_shift_top_vss|
+     - |ir_shift_vss|
+     - |ir_shift_left_vss|
+
+Scan shift on ``VSS`` leaves the chip the least: its grid from the supply
+to the taps may drop at most |ir_chip_share|. The project's split of the
+limit is 0.6% for a partition and 0.9% for the top at full load, 1.875%
+together at 1.25 times full load (Muang-MPC plan, section Power grid). A block at those limits
+would leave the chip 0.125% at 1.25 times full load and 0.5% in scan shift,
+where the own check holds each level to the same two limits. The present
+layouts use much less, as the table shows.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - period
+     - domain
+   * - ``clk_core``
+     - |pin_clk_core|
+     - 8.695 ns (115 MHz), 40 ns in scan shift
+     - partitions, models, merges, register access, BIST
+   * - ``clk_ring``
+     - |pin_clk_ring|
+     - 40 ns (25 MHz)
+     - ring node
+   * - ``tck``
+     - |pin_tck|
+     - 50 ns (20 MHz)
+     - TAP
+
+The three clocks are asynchronous except in scan shift (Scan chains, section
+Shift). ``clk_core`` runs from its pin along the band to a root at its
+centre, whose two arms feed the partitions at equal delay, and the top's own
+registers are delayed to the partitions' internal latency.
+
+The chip balances its own interface registers against the mean clock
+arrival at the block's port registers, which the port budgets below count
+from. The arrival is measured from the block's clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mean arrival at the port registers, slow / typical / fast
+     - port registers
+     - spread about the mean, slow
+   * - ``clk_core``
+     - |arrival_core|
+     - |ports_core|
+     - |spread_core|
+   * - ``clk_ring``
+     - |arrival_ring|
+     - |ports_ring|
+     - |spread_ring|
+   * - ``tck``
+     - |arrival_tck|
+     - |ports_tck|
+     - |spread_tck|
+
+Inside the block, ``clk_core`` reaches its registers with at most
+|insertion_block| from the pin and |skew_block| of skew at the slow corner
+in every mode. Of that, a partition's own tree takes at most
+|insertion_part| from the partition's pin, with |skew_part| of skew.
+
+Port budgets
+------------
+
+The constraints (constraints/muang_mpc.sdc) give every data port a budget
+outside the block, counted from the clock edge at the register whose
+arrival is nearest the mean arrival of its clock's port registers. An input
+budget is the most that the chip's launching register and wire may take
+after that edge, and an output budget is the most that the chip's wire and
+the setup of its capturing register may take. The minimum of 0 ns is the
+hold side. An input from the chip must not change before that edge, and on
+an output the chip's wire must cover the hold time of its capturing
+register. The inputs are driven by ``sg13g2_buf_4``, and each output carries 10 fF.
+Uncertainty is 0.26 ns for setup and 0.05 ns for hold, with 5% derates on
+cells and wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - budget
+   * - correlator, west
+     - ``dumpN_valid``, ``dumpN_data``, ``nco_ready`` in, ``dumpN_ready``,
+       ``nco_valid``, ``nco_data`` out
+     - ``clk_core``
+     - 3.9 ns of 8.695 ns
+   * - navigation processor, east
+     - ``est_ready`` in, ``est_valid``, ``est_data`` out
+     - ``clk_core``
+     - 4.3 ns of 8.695 ns
+   * - register ring, north
+     - ``ring_in_valid``, ``ring_in_data`` in, ``ring_out_valid``,
+       ``ring_out_data`` out
+     - ``clk_ring``
+     - 16.0 ns of 40 ns
+   * - TAP, north
+     - ``tms``, ``tdi`` in, ``tdo`` out
+     - ``tck``
+     - 20.0 ns of 50 ns, ``tdo`` launched on the falling edge
+   * - test, south
+     - ``scan_in``, ``scan_en`` in, ``scan_out`` out
+     - ``clk_core``
+     - 16.0 ns of 40 ns in shift, 3.9 ns otherwise, ``scan_out`` not timed
+       outside shift
+   * - resets
+     - ``rst_core_n``
+     - ``clk_core``
+     - asynchronous, bounded at 8 ns, a timed input of 16.0 ns in shift, held
+       high in capture
+   * - resets
+     - ``rst_ring_n``, ``trst_n``
+     -
+     - asynchronous, bounded at 8 ns
+   * - test
+     - ``test_mode``
+     -
+     - static
+
+No chip-level path crosses between the block's clocks. Sign-off timed the
+top with these budgets in all four modes. Its worst setup slack,
+|slack_port|, is on a path from ``scan_in[22]``, so the budgets hold with
+little to spare and the chip must keep within them.
+
+Resets
+------
+
+The three resets, their minimum lengths and what each does alone are in
+the interface description (Muang-MPC interface, section Resets). They are
+independent of each other. ``rst_core_n`` needs ``clk_core`` running for its
+whole length. The block retimes both of its edges through its own
+synchronizer, and the constraints treat it as asynchronous with an 8 ns
+bound. ``trst_n`` acts
+directly, with ``tms`` high while it rises. A memory BIST started through the
+TAP needs the core domain out of reset (Muang-MPC TAP procedures). In test
+mode every reset acts directly (Scan chains, section Shift).
+
+Not run or not verified
+-----------------------
+
+* Full-load power is the mean of the workload run, in which dumps flow for
+  |traffic_share|. Power while every antenna receives dumps without a
+  break was not measured, so the full-load power and its IR drop are low
+  by an unknown amount.
+* Only static IR drop was analysed. No dynamic drop, and no current density
+  in the taps, straps or vias, was checked, and sign-off does not judge
+  current density.
+* The power and IR drop of at-speed capture cycles were not analysed. The
+  shift figures are at 40 ns.
+* The chip's grid and the block's were never solved together, and the
+  block's share is the sum of two separately computed worst drops.
+* The port budgets are assumptions of the block. Nothing here checks that
+  the chip meets them.
+* No antenna figures for the pins are given here, so the chip's antenna
+  check of its wires into the block's pins rests on its own data.
+* The figures come from run r5. A later run of the flow changes the
+  placement, the routing and every figure that names a run, and the pin
+  and tap tables are written again by ``make pin-doc``.
+
+.. figures of the layouts, with the run each comes from
+
+.. |power_load| replace:: 94.91 mW (so_top3)
+.. |power_load_part| replace:: 16.35 mW (so_part5)
+.. |power_load_top| replace:: 29.53 mW (so_top3 less four partitions)
+.. |current_load| replace:: 79.1 mA
+.. |power_margin| replace:: 118.64 mW
+.. |current_margin| replace:: 98.9 mA
+.. |power_shift| replace:: 153.10 mW (``check-ir``, r5)
+.. |power_shift_part| replace:: 30.90 mW (``check-ir``, r5)
+.. |power_shift_top| replace:: 29.50 mW (``check-ir``, r5)
+.. |current_shift| replace:: 127.6 mA
+.. |traffic_share| replace:: 180.0 us of 495.7 us (36%, so_top3)
+
+.. |ir_load_part_vdd| replace:: 0.022% (so_part5)
+.. |ir_load_part_vss| replace:: 0.024% (so_part5)
+.. |ir_load_top_vdd| replace:: 0.544% (so_top3)
+.. |ir_load_top_vss| replace:: 0.578% (so_top3)
+.. |ir_load_vdd| replace:: 0.566%
+.. |ir_load_vss| replace:: 0.601%
+.. |ir_margin_part_vdd| replace:: 0.028%
+.. |ir_margin_part_vss| replace:: 0.030%
+.. |ir_margin_top_vdd| replace:: 0.680%
+.. |ir_margin_top_vss| replace:: 0.722%
+.. |ir_margin_vdd| replace:: 0.707%
+.. |ir_margin_vss| replace:: 0.752%
+.. |ir_margin_left_vdd| replace:: 1.293% (15.5 mV)
+.. |ir_margin_left_vss| replace:: 1.248% (15.0 mV)
+.. |ir_shift_part_vdd| replace:: 0.079% (``check-ir``, r5)
+.. |ir_shift_part_vss| replace:: 0.085% (``check-ir``, r5)
+.. |ir_shift_top_vdd| replace:: 0.798% (``check-ir``, r5)
+.. |ir_shift_top_vss| replace:: 0.846% (``check-ir``, r5)
+.. |ir_shift_vdd| replace:: 0.877%
+.. |ir_shift_vss| replace:: 0.931%
+.. |ir_shift_left_vdd| replace:: 1.123% (13.5 mV)
+.. |ir_shift_left_vss| replace:: 1.069% (12.8 mV)
+.. |ir_chip_share| replace:: 1.069%, 12.8 mV (r5)
+
+.. |arrival_core| replace:: 2.816 / 1.778 / 1.204 ns (so_top3)
+.. |arrival_ring| replace:: 2.719 / 1.685 / 1.126 ns (so_top3)
+.. |arrival_tck| replace:: 0.902 / 0.558 / 0.359 ns (so_top3)
+.. |ports_core| replace:: 1,012 (so_top3)
+.. |ports_ring| replace:: 37 (so_top3)
+.. |ports_tck| replace:: 10 (so_top3)
+.. |spread_core| replace:: 0.067 ns (so_top3)
+.. |spread_ring| replace:: 0.005 ns (so_top3)
+.. |spread_tck| replace:: 0.004 ns (so_top3)
+.. |insertion_block| replace:: 3.014 ns (``check-clocks``, r5)
+.. |skew_block| replace:: 0.343 ns (``check-clocks``, r5)
+.. |insertion_part| replace:: 2.011 ns (``check-clocks``, r5)
+.. |skew_part| replace:: 0.238 ns (``check-clocks``, r5)
+.. |slack_port| replace:: +0.045 ns (so_top3)
