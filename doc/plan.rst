@@ -55,7 +55,7 @@ valid/ready stream. Every dump passes these units in order:
 A dump takes 16 x ceil(64 / ``LANES``) cycles, 512 at two lanes, and the
 next dump follows with at most 7 cycles of turnaround, against the 898
 cycles that 128 channels in a 1 ms epoch allow. ``LANES`` is 2, the accepted
-value nearest 17,000 cells a partition (32,704 at two lanes in run r3).
+value nearest 17,000 cells a partition (32,704 at two lanes, section Size).
 
 Datapath arithmetic
 -------------------
@@ -80,7 +80,7 @@ For a dump with taps x_t = I_t + jQ_t (t = 0 to 15) and shapes s_k,t =
 a_k,t + j b_k,t of its type, the lanes compute for k = 0 to 63:
 
 * C_k = sum over t of x_t conj(s_k,t), so Re C_k = sum(I a + Q b) and
-  Im C_k = sum(Q a - I b); |Re C_k| and |Im C_k| are at most 2^17.
+  Im C_k = sum(Q a - I b); abs(Re C_k) and abs(Im C_k) are at most 2^17.
 * E_k = sum over t of (a_k,t^2 + b_k,t^2), at most 2048.
 * R_k = sum over t of s_0,t conj(s_k,t), so Re R_k = sum(a_0 a_k + b_0 b_k)
   and Im R_k = sum(b_0 a_k - a_0 b_k).
@@ -94,7 +94,7 @@ Two-path fit
 The dump is fitted as y = alpha s_0 + beta s_k for each reflected shape k.
 With C_0, E_0 from shape 0:
 
-* D_k = E_0 E_k - |R_k|^2
+* D_k = E_0 E_k - abs(R_k)^2
 * A_k = E_k C_0 - conj(R_k) C_k, so Re A = E_k Re C_0 - (Re R Re C_k +
   Im R Im C_k) and Im A = E_k Im C_0 - (Re R Im C_k - Im R Re C_k)
 * B_k = E_0 C_k - R_k C_0, so Re B = E_0 Re C_k - (Re R Re C_0 - Im R Im C_0)
@@ -120,11 +120,11 @@ selects the half-chip shape and returns the true error.
 Phase and amplitude
 ~~~~~~~~~~~~~~~~~~~
 
-A and B share one normalizing shift: with m the largest of |Re A|, |Im A|,
-|Re B| and |Im B|, s is the smallest s >= 0 with m < 2^(15+s), and each
+A and B share one normalizing shift: with m the largest of abs(Re A), abs(Im A),
+abs(Re B) and abs(Im B), s is the smallest s >= 0 with m < 2^(15+s), and each
 component is shifted by ``>>> s``. The prompt tap enters as (I << 5, Q << 5).
 
-The vectoring CORDIC takes (x, y) with |x|, |y| <= 2^15 in an 18-bit
+The vectoring CORDIC takes (x, y) with abs(x), abs(y) <= 2^15 in an 18-bit
 datapath. If x < 0 it starts from (-x, -y) with z = 0x8000, else from (x, y)
 with z = 0. Iteration i = 0 to 15 uses the old x and y:
 
@@ -140,7 +140,7 @@ times the length) and the angle is z.
 * Relative amplitude: min(floor(1024 mag_B / mag_A), 4095), and 4095 when
   mag_A is 0.
 * Measured error: err_m = theta_P - theta_A.
-* Weak: max(|Re C_0|, |Im C_0|) is below the weak threshold (``BLEND``
+* Weak: max(abs(Re C_0), abs(Im C_0)) is below the weak threshold (``BLEND``
   35:16).
 
 Multipath state
@@ -324,6 +324,55 @@ never cut short. Each partition retimes the top's copy through four flops of
 its own, kept out of the scan chains, so all four leave reset on the same
 cycle and shifting never drives their resets.
 
+Size
+----
+
+The requirements estimate about 17,000 cells a partition and 12,000 of the
+top's own, about 80,000 placed in all. Synthesis gives twice that, and the
+plan follows synthesis: nothing is padded or cut. The exact two-path fit
+(``mpc_fit_select``, 73-bit products) is a third of a partition on its own,
+and the registered datapath, which the 8.695 ns clock and the one-hop
+partition ports ask for, puts a sixth of the cells in flops. The tables
+come from the synthesis that keeps every module (``make unit-doc``); the
+layout is built from the flat synthesis, whose totals stand in the last row
+of each.
+
+.. include:: plan_units.rst
+
+.. list-table:: Planned sizes, corrected (run r6)
+   :header-rows: 1
+
+   * - level
+     - requirements
+     - synthesis
+     - placed and routed
+   * - partition
+     - 17,000 cells
+     - 32,704 cells, 556,300 um2
+     - 39,595 cells, 715,900 um2 with scan, tree, repair and spares
+   * - top's own logic
+     - 12,000 cells
+     - 23,882 cells, 411,800 um2
+     - 31,751 cells, 547,100 um2
+   * - block
+     - about 80,000 cells
+     - 154,698 cells
+     - 190,131 cells
+
+Scan, the clock trees, timing repair and the spare cells add 21% to the
+partition's cells and 29% to their area, and 33% to the top's cells.
+
+The outlines follow from these sizes. The partition's core holds 715,900 um2
+of cells and 336,500 um2 of macros at the specification's 54%, which is
+1,948,000 um2; at 1.5:1 and with the 4.8 um core margin this gives 1,710.0 x
+1,130.2 um (55.1% in the final layout). The top's die is two partitions wide
+with the 30 um channel between them and 40.3 um margins, 3,530.6 um, and two
+partitions high with the band and 45.4 um margins, 2,853.9 um. The band holds
+the top's 547,100 um2 of cells and the four models' 318,900 um2 over the
+core's width of 3,521 um; at 54% that alone is 455 um. The models' strips and
+channels and the buses that cross the band (run r4) take it to 502.7 um, at
+47.3% after placement.
+
 Floorplan
 ---------
 
@@ -331,8 +380,7 @@ Partition
 ~~~~~~~~~
 
 The partition's outline follows its placed cell area at 54% utilization with
-its macros, kept at 1.5:1: in run r4 it is 1,710.0 x 1,126.4 um, with
-702,100 um2 of cells after the tree and repair and 336,500 um2 of macros.
+its macros, kept at 1.5:1 (section Size): 1,710.0 x 1,130.2 um in run r6.
 Its ports stand on the south edge: dump and NCO ports on the west part,
 estimate ports on the east part, and clock, configuration, model, BIST, scan
 and test ports in the middle, with free stretches between the groups for the
@@ -343,10 +391,17 @@ shape memory, each followed by a 50 um strip that holds the registers on its
 pins. The lanes and the projection logic spread south of the shape memory's
 strip.
 
+.. image:: images/partition.png
+   :width: 600
+   :alt: routed partition, the macro column at the north edge
+
+The picture is the partition's GDS of run r6, made by ``make layout-image``,
+with the supply straps drawn faint.
+
 Top
 ~~~
 
-The top's die follows the partitions: in run r4 it is 3,530.6 x 2,853.9 um.
+The top's die follows the partitions: 3,530.6 x 2,853.9 um in run r6.
 ``u_part0`` and ``u_part1`` stand in the north half with their ports facing
 south, ``u_part2`` and ``u_part3`` in the south half mirrored about the x
 axis with their ports facing north, and each pair is 30 um apart. The band
@@ -367,7 +422,66 @@ partition's port edge keeps two pin-free windows where the models stand:
 dump and NCO pins take 1 to 14% of the edge from the west, the centre group
 42 to 58%, and estimate pins 86 to 99%. Read data and BIST signatures are
 captured next to each column of two partitions and two models, so one bus a
-column runs to the control block in the middle of the band.
+column runs to the control block in the middle of the band. Global routing
+of run r6 overflows on 5 tracks at the models' corners, which detailed
+routing clears.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells for metal-only changes, placed after global
+placement in clusters spread evenly over the free rows, at least 10 um from
+a macro or partition. A cluster holds the cells below, named
+``spare_NN_KIND`` (for example ``spare_07_mux2``), with its own low and high
+tie cells (``spare_NN_tielo``, ``spare_NN_tiehi``) on nets ``spare_NN_low`` and
+``spare_NN_high``. Every input is tied low but the flop's ``RESET_B``, which
+is tied high, and the flop's ``CLK``, which is on ``clk_core`` so that the
+clock tree reaches it. The gates, ties and tie nets are ``dont_touch``; the
+flop is not, so the tree builder can buffer its clock.
+
+.. list-table:: Spare cells (run r6)
+   :header-rows: 1
+
+   * - cell
+     - kinds in a cluster
+     - partition (18 clusters)
+     - top (14 clusters)
+   * - ``sg13g2_nand2_1``
+     - ``nand2_a``, ``nand2_b``
+     - 36
+     - 28
+   * - ``sg13g2_nor2_1``
+     - ``nor2_a``, ``nor2_b``
+     - 36
+     - 28
+   * - ``sg13g2_inv_1``
+     - ``inv_a``, ``inv_b``
+     - 36
+     - 28
+   * - ``sg13g2_mux2_1``
+     - ``mux2``
+     - 18
+     - 14
+   * - ``sg13g2_a21o_1``
+     - ``ao21``
+     - 18
+     - 14
+   * - ``sg13g2_buf_1``
+     - ``buf``
+     - 18
+     - 14
+   * - ``sg13g2_sdfrbpq_1``
+     - ``flop``
+     - 18
+     - 14
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - ``tielo``, ``tiehi``
+     - 36
+     - 28
+   * - all
+     -
+     - 216 (0.55% of the cells)
+     - 168 (0.53%)
 
 Clock trees
 -----------

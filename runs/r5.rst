@@ -62,7 +62,7 @@ by the flow's own trunk and scan scripts. They are now ``*_out`` and
      - 0, 0
      - 0, 0
 
-The flow's figures come from its stage reports (build/*/reports); the IR
+The flow's figures come from its stage reports (``build/*/reports``); the IR
 figures from ``make check-ir``. The top's overflow stays within the 10 tracks
 that its global-route stage accepts, and detailed routing closed again with
 no marker.
