@@ -12,6 +12,7 @@ include flow/backend.mk
 include tools/netsim.mk
 include checks/netlist.mk
 include checks/static.mk
+include doc/doc.mk
 
 FLOW_DIR = flow
 export FLOW_DIR PLATFORM_DIR TECH_LEF SC_LEF LIB_SLOW LIB_FAST LIB_TYP MODE NUM_THREADS PNR_DONT_USE_CELLS
@@ -52,17 +53,16 @@ FLOW_SETTINGS = $(MODE) $(DONT_USE_CELLS) $(PNR_DONT_USE_CELLS)
 
 # synthesis
 
-# $(call synthesize,level,design,rtl,sdc,macros,black boxes)
+# $(call synthesize,level,design,rtl,sdc,macros,black boxes[,script,folder])
 define synthesize
 	@mkdir -p $(BUILD)/$(1)/logs
 	@start=$$(date +%s); \
-	TOP=$(2) RESULT_DIR=$(BUILD)/$(1)/synth REPORT_DIR=$(BUILD)/$(1)/synth \
+	TOP=$(2) RESULT_DIR=$(BUILD)/$(1)/$(or $(8),synth) REPORT_DIR=$(BUILD)/$(1)/$(or $(8),synth) \
 	RTL_FILES="$(3)" SDC_FILE=$(4) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
 	MACRO_LIBS_SLOW="$(call macro_libs_slow,$(5))" MACRO_LEFS="$(call macro_lefs,$(5))" \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)" BLACKBOXES="$(6)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	$(SYNTH) 2>&1 | tee $(BUILD)/$(1)/logs/synth.log; status=$$?; \
-	echo "stage time $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/$(1)/logs/synth.log; exit $$status
-	@cat $(BUILD)/$(1)/synth/cell_count.txt
+	$(or $(7),$(SYNTH)) 2>&1 | tee $(BUILD)/$(1)/logs/$(or $(8),synth).log; status=$$?; \
+	echo "stage time $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/$(1)/logs/$(or $(8),synth).log; exit $$status
 endef
 
 PART_RTL = $(RTL_COMMON) $(RTL_PART)
@@ -73,12 +73,25 @@ $(PART)/synth.stamp: FORCE
 
 $(PART)/synth/mpc_part.v: $(PART)/synth.stamp
 	$(call synthesize,part,mpc_part,$(PART_RTL),$(SDC_PART),$(PART_MACROS),)
+	@cat $(PART)/synth/cell_count.txt
 
 $(TOP)/synth.stamp: FORCE
 	$(call stamp,$(TOP_RTL) $(SDC_TOP) tools/synth.tcl $(LIB_SLOW) $(call macro_libs_slow,$(TOP_MACROS)),$(FLOW_SETTINGS) $(SYNTH_EFFORT))
 
 $(TOP)/synth/muang_mpc.v: $(TOP)/synth.stamp
 	$(call synthesize,top,muang_mpc,$(TOP_RTL),$(SDC_TOP),$(TOP_MACROS),mpc_part)
+	@cat $(TOP)/synth/cell_count.txt
+
+# cells and area by unit, from a synthesis that keeps every module
+$(PART)/units/unit_cells.txt: $(PART)/synth.stamp
+	$(call synthesize,part,mpc_part,$(PART_RTL),$(SDC_PART),$(PART_MACROS),,$(SYNTH_UNITS),units)
+
+$(TOP)/units/unit_cells.txt: $(TOP)/synth.stamp
+	$(call synthesize,top,muang_mpc,$(TOP_RTL),$(SDC_TOP),$(TOP_MACROS),mpc_part,$(SYNTH_UNITS),units)
+
+.PHONY: unit-doc
+unit-doc: $(PART)/units/unit_cells.txt $(TOP)/units/unit_cells.txt $(PART)/synth/mpc_part.v $(TOP)/synth/muang_mpc.v
+	python3 flow/unit_doc.py --part $(PART) --top $(TOP) --output doc/plan_units.rst
 
 # place and route stages
 
@@ -100,7 +113,7 @@ upper = $(if $(filter part,$(1)),PART,TOP)
 $(eval $(call pnr_stage,part,floorplan,$(PART)/synth/mpc_part.v,,$(PART)/floorplan.odb))
 $(eval $(call pnr_stage,part,pdn,$(PART)/floorplan.odb,,$(PART)/pdn.odb))
 $(eval $(call pnr_stage,part,scan,$(PART)/pdn.odb,,$(PART)/scan.odb))
-$(eval $(call pnr_stage,part,place,$(PART)/scan.odb,,$(PART)/place.odb))
+$(eval $(call pnr_stage,part,place,$(PART)/scan.odb,flow/spares.tcl,$(PART)/place.odb))
 
 # the top is placed against the routed partition's views
 PART_VIEWS = $(ROUTED_VIEWS)
@@ -108,7 +121,7 @@ PART_VIEWS = $(ROUTED_VIEWS)
 $(eval $(call pnr_stage,top,floorplan,$(TOP)/synth/muang_mpc.v,$(PART_VIEWS),$(TOP)/floorplan.odb))
 $(eval $(call pnr_stage,top,pdn,$(TOP)/floorplan.odb,$(PART_VIEWS),$(TOP)/pdn.odb))
 $(eval $(call pnr_stage,top,scan,$(TOP)/pdn.odb,$(PART_VIEWS),$(TOP)/scan.odb))
-$(eval $(call pnr_stage,top,place,$(TOP)/scan.odb,$(PART_VIEWS),$(TOP)/place.odb))
+$(eval $(call pnr_stage,top,place,$(TOP)/scan.odb,$(PART_VIEWS) flow/spares.tcl,$(TOP)/place.odb))
 
 # checks and pictures
 
@@ -289,10 +302,16 @@ tools-check:
 	done; \
 	[ $$missing -eq 0 ]
 
-# the README's picture: the routed top, scaled and reduced to 64 colours
+# the README's picture and the plan's: the streamed top with its partitions,
+# and the partition alone, from their GDS, reduced to 64 colours
+GDS_PICTURE = QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/gds_picture.py \
+  -rd lyp=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp -rd width=1400
 .PHONY: layout-image
-layout-image: picture-final
-	convert $(TOP)/final.png -resize 720x720 -colors 64 doc/images/layout.png
+layout-image: $(TOP)/final.gds $(PART)/final.gds flow/gds_picture.py
+	$(GDS_PICTURE) -rd gds=$(TOP)/final.gds -rd png=$(TOP)/layout.png
+	$(GDS_PICTURE) -rd gds=$(PART)/final.gds -rd png=$(PART)/layout.png
+	convert $(TOP)/layout.png -resize 720x720 -colors 64 doc/images/layout.png
+	convert $(PART)/layout.png -resize 720x720 -colors 64 doc/images/partition.png
 
 # the partition alone at its default two lanes, NCO buffer full through a core reset
 .PHONY: sim-part
@@ -345,9 +364,3 @@ signoff-part: back-part
 
 signoff-top: back-top
 	signoff run signoff/muang_mpc.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/muang_mpc
-
-# scan chain description for hand-off, from the scan reports of the last build
-CHAIN_RUN ?= $(notdir $(realpath $(BUILD)))
-.PHONY: chain-doc
-chain-doc: $(PART)/place.odb $(TOP)/place.odb
-	python3 flow/chain_doc.py $(PART)/reports/scan_chains.txt $(TOP)/reports/scan_chains.txt $(CHAIN_RUN) doc/scan_chains.rst doc/scan
