@@ -7,6 +7,9 @@ set source [open $::env(SDC_FILE)]
 set text [read $source]
 close $source
 set views_sdc [file dirname $output]/views.sdc
+if {[info exists ::env(VIEWS_SDC)]} {
+  set views_sdc $::env(VIEWS_SDC)
+}
 set target [open $views_sdc w]
 foreach line [split $text \n] {
   if {![string match *set_driving_cell* $line]} {
@@ -27,7 +30,11 @@ if {[design_is_routed]} {
   set clock_tree_built 1
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+  set rules $platform_dir/rcx_patterns.rules
+  if {[info exists ::env(EXTRACTION_RULES)]} {
+    set rules $::env(EXTRACTION_RULES)
+  }
+  extract_parasitics -ext_model_file $rules -for_timing
 } else {
   estimate_parasitics -placement
 }

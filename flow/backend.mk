@@ -47,15 +47,19 @@ $(eval $(call back_stage,top,finish,$(BACK_TOP)/route.odb,$(TOP_BACK_INPUTS),$(B
 $(BACK_PART)/final.def $(BACK_PART)/final.v: $(BACK_PART)/final.odb
 $(BACK_TOP)/final.def $(BACK_TOP)/final.v: $(BACK_TOP)/final.odb
 
-# views of the routed partition, one corner a session
-$(BACK_PART)/views.stamp: FORCE | $(BACK_PART)/final.odb
-	$(call stamp,$(BACK_PART)/final.odb flow/abstract.tcl flow/settings_part.tcl $(FLOW_COMMON) $(LIB_FAST) $(LIB_TYP) $(SDC_PART),$(FLOW_SETTINGS))
+# views of the routed partition, one corner a session, each extracted with
+# its corner's rules as sign-off times it: slow with max RC, fast with min RC
+VIEW_RULES = $(BUILD)/checks/rules/slow.rules $(BUILD)/checks/rules/fast.rules
+$(BACK_PART)/views.stamp: FORCE | $(BACK_PART)/final.odb $(VIEW_RULES)
+	$(call stamp,$(BACK_PART)/final.odb $(VIEW_RULES) flow/abstract.tcl flow/settings_part.tcl $(FLOW_COMMON) $(LIB_FAST) $(LIB_TYP) $(SDC_PART),$(FLOW_SETTINGS))
 
 $(BACK_PART)/views/mpc_part.lef: $(BACK_PART)/views.stamp
 	@mkdir -p $(BACK_PART)/logs $(@D)
 	@start=$$(date +%s); \
 	for corner in slow typ fast; do \
-	  $(PART_ENV) MODE=abstract CORNER=$$corner STAGE_INPUT=$(BACK_PART)/final.odb STAGE_OUTPUT=$(BACK_PART)/views/mpc_part \
+	  rules=$(PLATFORM_DIR)/rcx_patterns.rules; \
+	  if [ $$corner != typ ]; then rules=$(BUILD)/checks/rules/$$corner.rules; fi; \
+	  $(PART_ENV) MODE=abstract CORNER=$$corner EXTRACTION_RULES=$$rules STAGE_INPUT=$(BACK_PART)/final.odb STAGE_OUTPUT=$(BACK_PART)/views/mpc_part \
 	  $(PNR) flow/abstract.tcl 2>&1 | tee $(BACK_PART)/logs/views_$$corner.log || exit 1; \
 	done; \
 	echo "stage time $$(( $$(date +%s) - start )) s" | tee -a $(BACK_PART)/logs/views_fast.log
