@@ -1,0 +1,376 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import json
+import os
+import re
+import shlex
+import subprocess
+import sys
+
+DESIGNS = {"part": "mpc_part", "top": "muang_mpc"}
+CORNERS = ["slow", "typ", "fast"]
+MODES = ["func", "shift", "capture", "bist"]
+
+MESSAGE = re.compile(r"^\s*(\[(WARNING|ERROR|CRITICAL)\b|(Error|ERROR|Warning|WARNING)\b)")
+
+# clock pin arcs describe the clock, not a port path
+CLOCK_ARCS = {"min_pulse_width", "minimum_period", "max_clock_tree_path", "min_clock_tree_path"}
+PORT_ARCS = {
+    "setup_rising": ("max", "rise"), "setup_falling": ("max", "fall"),
+    "hold_rising": ("min", "rise"), "hold_falling": ("min", "fall"),
+    "recovery_rising": ("max", "rise"), "recovery_falling": ("max", "fall"),
+    "removal_rising": ("min", "rise"), "removal_falling": ("min", "fall"),
+    "rising_edge": (None, "rise"), "falling_edge": (None, "fall"),
+}
+TOLERANCE_NS = 0.010
+TOLERANCE_SHARE = 0.02
+
+
+class Check:
+    def __init__(self, args):
+        self.args = args
+        self.pnr = shlex.split(args.pnr)
+        self.klayout = shlex.split(args.klayout)
+        self.results = []
+        self.comparison = {}
+        self.allowed = {}
+        self.expected = []
+        for line in open(args.expected):
+            if line.strip() and not line.startswith("#"):
+                pattern, reason = line.rstrip("\n").split("\t")
+                self.expected.append((pattern, reason))
+        os.makedirs(os.path.join(args.work, "logs"), exist_ok=True)
+
+    def result(self, rule, ok, detail):
+        print("%s %s: %s" % ("PASS" if ok else "FAIL", rule, detail))
+        self.results.append({"rule": rule, "passed": bool(ok), "detail": detail})
+
+    def view(self, level, name):
+        relative = "%s/%s" % (DESIGNS[level], name)
+        return self.args.replace.get(relative, os.path.join(self.args.folder, relative))
+
+    def run(self, name, command, environment):
+        log = os.path.join(self.args.work, "logs", name + ".log")
+        env = dict(os.environ)
+        env.update(environment)
+        with open(log, "w") as handle:
+            status = subprocess.run(command, env=env, stdout=handle, stderr=subprocess.STDOUT).returncode
+        text = open(log).read()
+        for line in dict.fromkeys(text.splitlines()):
+            if not MESSAGE.match(line):
+                continue
+            reasons = [reason for pattern, reason in self.expected if re.search(pattern, line)]
+            if reasons:
+                self.allowed.setdefault(reasons[0], 0)
+                self.allowed[reasons[0]] += 1
+            else:
+                self.result("messages " + name, False, "unexpected: " + line.strip())
+        if status != 0 and not re.search(r"^(PASS|FAIL) ", text, re.M):
+            self.result("session " + name, False, "ended with status %d and no result, see %s" % (status, log))
+        return status, text
+
+    def libs(self, level, corner):
+        key = corner.upper()
+        libs = os.environ["LIB_" + key].split() + os.environ["%s_MACRO_LIBS_%s" % (level.upper(), key)].split()
+        if level == "top":
+            libs.append(self.view("part", "mpc_part_%s.lib" % corner))
+        return libs
+
+    # outline, pins and layers
+    def layout(self, level):
+        design = DESIGNS[level]
+        lefs = os.environ[level.upper() + "_MACRO_LEFS"].split()
+        if level == "top":
+            lefs.append(self.view("part", "mpc_part.lef"))
+        status, text = self.run("layout_" + design, self.pnr + ["checks/handoff_layout.tcl"], {
+            "CHECK_DESIGN": design, "CHECK_LEFS": " ".join(lefs),
+            "CHECK_ABSTRACT": self.view(level, design + ".lef"),
+            "CHECK_DEF": os.path.join(self.args.layouts, level, "final.def")})
+        self.echo(text)
+        return re.search(r"^size: (\S+) (\S+)$", text, re.M)
+
+    def gds(self, level, size, part_size):
+        design = DESIGNS[level]
+        blocks = "mpc_part=%sx%s" % part_size if level == "top" else ""
+        status, text = self.run("gds_" + design, self.klayout + [
+            "-b", "-r", "checks/handoff_gds.py", "-rd", "gds=" + self.view(level, design + ".gds"),
+            "-rd", "design=" + design, "-rd", "size=%sx%s" % size, "-rd", "blocks=" + blocks,
+            "-rd", "allow_empty=" + self.args.allow_empty], {})
+        self.echo(text)
+        if status != 0 and "FAIL" not in text:
+            self.result("gds " + design, False, "the GDS check ended with status %d" % status)
+
+    def echo(self, text):
+        for line in text.splitlines():
+            match = re.match(r"^(PASS|FAIL) (.+?): (.*)$", line)
+            if match:
+                self.result(match.group(2), match.group(1) == "PASS", match.group(3))
+            elif line.startswith("NOTE "):
+                print(line)
+
+    # ports of the netlists and the timing views
+    def ports(self, level):
+        design = DESIGNS[level]
+        logical = open(self.view(level, design + ".v")).read()
+        supplied = open(self.view(level, design + "_pg.v")).read()
+        netlist_ports = module_ports(logical, design)
+        supply_ports = module_ports(supplied, design)
+        extra = sorted(set(supply_ports) - set(netlist_ports))
+        self.result("netlists %s" % design, extra == ["VDD", "VSS"] and not re.search(r"\bsg13g2_(fill|decap)_\d", logical)
+                    and re.search(r"\bsg13g2_fill_\d", supplied) is not None,
+                    "%d ports, the supply netlist adds %s, fill and decap cells only in the supply netlist"
+                    % (len(netlist_ports), " ".join(extra)))
+        for corner in CORNERS:
+            lib_ports = liberty_ports(open(self.view(level, "%s_%s.lib" % (design, corner))).read(), design)
+            differ = sorted(name for name in set(lib_ports) | set(netlist_ports)
+                            if lib_ports.get(name) != netlist_ports.get(name))
+            self.result("liberty pins %s %s" % (design, corner), not differ,
+                        "%d pins, %d differ from the netlist's ports %s" % (len(lib_ports), len(differ), " ".join(differ[:5])))
+
+    def constraints(self, level, corner, mode):
+        design = DESIGNS[level]
+        sdc = self.view(level, "%s_%s_%s.sdc" % (design, mode, corner))
+        text = open(sdc).read()
+        outside = re.findall(r"^\s*(source\b.*|.*(/opt/|constraints/|at_mean_arrival|-reference_pin).*)$", text, re.M)
+        self.result("self-contained %s %s %s" % (design, mode, corner), not outside,
+                    "%d lines read other files or the sign-off helper %s" % (len(outside), " ".join(o[0] for o in outside[:2])))
+        status, output = self.run("timing_%s_%s_%s" % (design, mode, corner), self.pnr + ["checks/handoff_timing.tcl"], {
+            "CHECK_DESIGN": design, "CHECK_MODE": mode, "CHECK_CORNER": corner,
+            "CHECK_LIBS": " ".join(self.libs(level, corner)), "CHECK_NETLIST": self.view(level, design + ".v"),
+            "CHECK_SPEF": self.view(level, "%s_%s.spef" % (design, corner)), "CHECK_SDC": sdc})
+        self.echo(output)
+
+    # the top's timing view against its routed netlist, under the same constraints
+    def compare(self, corner):
+        design = DESIGNS["top"]
+        work = os.path.join(self.args.work, "compare")
+        os.makedirs(work, exist_ok=True)
+        sdc_text = open(self.view("top", "%s_func_%s.sdc" % (design, corner))).read()
+        sdc = os.path.join(work, "%s_%s.sdc" % (design, corner))
+        open(sdc, "w").write(comparison_constraints(sdc_text))
+        wrapper = os.path.join(work, design + "_model.v")
+        open(wrapper, "w").write(model_wrapper(open(self.view("top", design + ".v")).read(), design))
+        library = self.view("top", "%s_%s.lib" % (design, corner))
+
+        records = {}
+        for side, environment in (
+                ("routed", {"CHECK_LIBS": " ".join(self.libs("top", corner)),
+                            "CHECK_NETLISTS": self.view("top", design + ".v"), "CHECK_TOP": design,
+                            "CHECK_SPEF": self.view("top", "%s_%s.spef" % (design, corner))}),
+                ("model", {"CHECK_LIBS": " ".join(os.environ["LIB_" + corner.upper()].split() + [library]),
+                           "CHECK_NETLISTS": wrapper, "CHECK_TOP": design + "_model", "CHECK_SPEF": ""})):
+            table = os.path.join(work, "%s_%s.tsv" % (side, corner))
+            environment.update({"CHECK_SDC": sdc, "CHECK_PORTS_OUT": table})
+            if os.path.exists(table):
+                os.remove(table)
+            status, text = self.run("compare_%s_%s" % (side, corner), self.pnr + ["checks/handoff_ports.tcl"], environment)
+            if status != 0 or not os.path.exists(table):
+                self.result("compare %s %s" % (design, corner), False, "the %s session wrote no table" % side)
+                return
+            records[side] = {(row["port"], row["side"], row["clock"], row["edge"]): row
+                             for row in csv.DictReader(open(table), delimiter="\t")}
+
+        arcs, clock_arcs, other = liberty_arcs(open(library).read(), design)
+        rule = "compare %s %s" % (design, corner)
+        problems = []
+        odd = [key for key in records["routed"] if records["routed"][key]["value_ns"] in ("through", "unclocked")]
+        odd += [key for key in records["model"] if records["model"][key]["value_ns"] in ("through", "unclocked")]
+        for key in sorted(set(odd)):
+            problems.append("%s %s: a path that no setup, hold or clock-to-output arc describes" % (key[0], key[1]))
+        for name, kind in other:
+            problems.append("%s: a %s arc, which this comparison cannot time exactly" % (name, kind))
+        only_routed = sorted(set(records["routed"]) - set(records["model"]) - set(odd))
+        only_model = sorted(set(records["model"]) - set(records["routed"]) - set(odd))
+        for key in only_routed:
+            problems.append("%s %s %s %s: a routed path without an arc in the view" % key)
+        for key in only_model:
+            problems.append("%s %s %s %s: an arc of the view without a routed path" % key)
+        holds_false = re.search(r"^set_false_path -hold\b", sdc_text, re.M) is not None
+        unused = []
+        for key in sorted(set(arcs) - set(records["model"])):
+            if holds_false and arcs[key].startswith(("hold_", "removal_")):
+                unused.append(key)
+            else:
+                problems.append("%s %s %s %s: an arc of the view that no path of the model exercises" % key)
+
+        rows = []
+        for key in sorted(set(records["routed"]) & set(records["model"]) - set(odd)):
+            model = float(records["model"][key]["value_ns"])
+            routed = float(records["routed"][key]["value_ns"])
+            difference = routed - model
+            limit = max(TOLERANCE_NS, TOLERANCE_SHARE * abs(model))
+            rows.append({"port": key[0], "side": key[1], "clock": key[2], "edge": key[3],
+                         "model_ns": round(model, 5), "routed_ns": round(routed, 5),
+                         "difference_ns": round(difference, 5), "limit_ns": round(limit, 5)})
+            if abs(difference) > limit:
+                problems.append("%s %s %s %s: view %.4f ns, routed %.4f ns, difference %.4f ns over %.4f ns"
+                                % (key + (model, routed, difference, limit)))
+        with open(os.path.join(work, "arcs_%s.tsv" % corner), "w") as handle:
+            handle.write("port\tside\tclock\tedge\tmodel_ns\trouted_ns\tdifference_ns\tlimit_ns\n")
+            for row in rows:
+                handle.write("\t".join(str(row[field]) for field in row) + "\n")
+        worst = max(rows, key=lambda row: abs(row["difference_ns"]) / row["limit_ns"], default=None)
+        self.comparison[corner] = {
+            "arcs_compared": len(rows), "clock_pin_arcs_not_compared": sorted(clock_arcs),
+            "hold_arcs_false_in_constraints": ["%s %s %s %s" % key for key in unused],
+            "groups": group_rows(rows), "worst": worst, "problems": problems}
+        detail = "%d port paths, worst %s" % (len(rows), "none" if worst is None else
+                                              "%s %s %.4f ns against %.4f ns allowed" % (
+                                                  worst["port"], worst["side"], worst["difference_ns"], worst["limit_ns"]))
+        if problems:
+            detail += "; " + "; ".join(problems[:5]) + ("; %d more" % (len(problems) - 5) if len(problems) > 5 else "")
+        self.result(rule, not problems and len(rows) > 0, detail)
+
+
+def group_rows(rows):
+    groups = {}
+    for row in rows:
+        name = "%s %s %s" % (row["port"].split("[")[0], row["side"], row["clock"])
+        entry = groups.setdefault(name, {"paths": 0, "worst_difference_ns": 0.0, "worst_share": 0.0})
+        entry["paths"] += 1
+        if abs(row["difference_ns"]) >= abs(entry["worst_difference_ns"]):
+            entry["worst_difference_ns"] = row["difference_ns"]
+        share = abs(row["difference_ns"]) / abs(row["model_ns"]) if row["model_ns"] else 0.0
+        entry["worst_share"] = round(max(entry["worst_share"], share), 5)
+    return groups
+
+
+def module_ports(text, design):
+    match = re.search(r"\bmodule\s+%s\s*\(.*?\);(.*?)\bendmodule" % re.escape(design), text, re.S)
+    if not match:
+        sys.exit("FAIL netlist: no module %s" % design)
+    ports = {}
+    for direction, width, name in re.findall(r"^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?(\S+?)\s*;", match.group(1), re.M):
+        name = name.lstrip("\\")
+        if width:
+            high, low = [int(number) for number in re.findall(r"\d+", width)]
+            for bit in range(min(high, low), max(high, low) + 1):
+                ports["%s[%d]" % (name, bit)] = direction
+        else:
+            ports[name] = direction
+    return ports
+
+
+def cell_text(text, design):
+    start = text.find('cell ("%s")' % design)
+    if start < 0:
+        start = text.find("cell (%s)" % design)
+    if start < 0:
+        sys.exit("FAIL liberty: no cell %s" % design)
+    return text[start:]
+
+
+def liberty_ports(text, design):
+    body = cell_text(text, design)
+    return {name: direction for name, direction in
+            re.findall(r'\bpin\s*\(\s*"?([^")\s]+)"?\s*\)\s*\{\s*direction\s*:\s*(\w+)', body)}
+
+
+def liberty_arcs(text, design):
+    body = cell_text(text, design)
+    arcs, clock_arcs, other = {}, set(), []
+    pins = [(match.start(), match.group(1)) for match in re.finditer(r'\bpin\s*\(\s*"?([^")\s]+)"?\s*\)', body)]
+    for index, (start, name) in enumerate(pins):
+        end = pins[index + 1][0] if index + 1 < len(pins) else len(body)
+        groups = re.split(r"\btiming\s*\(\s*\)\s*\{", body[start:end])[1:]
+        for group in groups:
+            related = re.search(r'related_pin\s*:\s*"?(\w+)"?\s*;', group)
+            kind = re.search(r"timing_type\s*:\s*(\w+)\s*;", group)
+            kind = kind.group(1) if kind else "combinational"
+            if kind in CLOCK_ARCS:
+                clock_arcs.add("%s %s" % (name, kind))
+            elif kind in PORT_ARCS and related:
+                side, edge = PORT_ARCS[kind]
+                for each in ([side] if side else ["max", "min"]):
+                    arcs[(name, each, related.group(1), edge)] = kind
+            else:
+                other.append((name, kind))
+    return arcs, clock_arcs, other
+
+
+# the model carries no path exception with -to or -through and no delay
+# bound, so both sessions leave them out; the ports count from the clock
+# edge, and the view was written without the outside driver
+def comparison_constraints(text):
+    lines = []
+    for line in text.splitlines():
+        if line.startswith(("set_driving_cell", "set_max_delay", "set_min_delay")):
+            continue
+        if line.startswith("set_false_path") and re.search(r" -(to|through) ", line):
+            continue
+        if line.startswith(("set_input_delay", "set_output_delay")):
+            line = re.sub(r" -?[0-9.]+ (\[get_ports)", r" 0.0 \1", line)
+        lines.append(line)
+    return "\n".join(lines) + "\n"
+
+
+def model_wrapper(netlist, design):
+    match = re.search(r"\bmodule\s+%s\s*\((.*?)\);(.*?)\bendmodule" % re.escape(design), netlist, re.S)
+    declarations = [line.strip() for line in match.group(2).splitlines()
+                    if re.match(r"\s*(input|output|inout)\b", line)]
+    names = [re.search(r"(\S+?)\s*;$", line).group(1) for line in declarations]
+    return "\n".join(["module %s_model (%s);" % (design, ", ".join(names))]
+                     + ["  " + line for line in declarations]
+                     + ["  %s u_model (%s);" % (design, ", ".join(".%s(%s)" % (name, name) for name in names)),
+                        "endmodule", ""])
+
+
+def main():
+    parser = argparse.ArgumentParser(description="read back the hand-off views")
+    parser.add_argument("--folder", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--layouts", required=True)
+    parser.add_argument("--pnr", required=True)
+    parser.add_argument("--klayout", required=True)
+    parser.add_argument("--allow-empty", required=True)
+    parser.add_argument("--expected", required=True, help="warnings that good views give, a pattern and a reason a line")
+    parser.add_argument("--only", default="layout,ports,timing,compare")
+    parser.add_argument("--levels", default="part top")
+    parser.add_argument("--corners", default=" ".join(CORNERS))
+    parser.add_argument("--modes", default=" ".join(MODES))
+    parser.add_argument("--replace", action="append", default=[],
+                        help="LEVEL_DESIGN/FILE=PATH reads PATH in place of a view")
+    parser.add_argument("--summary")
+    args = parser.parse_args()
+    args.replace = dict(entry.split("=", 1) for entry in args.replace)
+    steps = args.only.split(",")
+    levels = args.levels.split()
+    corners = args.corners.split()
+    check = Check(args)
+
+    sizes = {}
+    for level in levels:
+        if "layout" in steps:
+            size = check.layout(level)
+            if size is None:
+                check.result("size " + DESIGNS[level], False, "the layout session gave no size")
+            else:
+                sizes[level] = size.groups()
+        if "ports" in steps:
+            check.ports(level)
+        if "timing" in steps:
+            for corner in corners:
+                for mode in args.modes.split():
+                    check.constraints(level, corner, mode)
+    if "layout" in steps:
+        for level in levels:
+            if level in sizes and (level == "part" or "part" in sizes):
+                check.gds(level, sizes[level], sizes.get("part"))
+    if "compare" in steps and "top" in levels:
+        for corner in corners:
+            check.compare(corner)
+
+    for reason, count in sorted(check.allowed.items()):
+        print("NOTE expected warning, %d times: %s" % (count, reason))
+    failed = [result for result in check.results if not result["passed"]]
+    print("read-back: %d passed, %d failed" % (len(check.results) - len(failed), len(failed)))
+    if args.summary:
+        with open(args.summary, "w") as handle:
+            json.dump({"results": check.results, "comparison": check.comparison,
+                       "expected_warnings": check.allowed}, handle, indent=1)
+    sys.exit(1 if failed or not check.results else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,113 @@
+# hand-off views of both levels for chip integration
+# the routed layouts are no prerequisites, so that no stage of the flow runs
+# again: the target checks that they exist and stops if one is missing
+
+HANDOFF = $(BUILD)/handoff
+HANDOFF_WORK = $(HANDOFF)/work
+HANDOFF_LOGS = $(HANDOFF_WORK)/logs
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_MODES = func shift capture bist
+HANDOFF_RUN ?= $(notdir $(realpath $(BUILD)))
+
+HANDOFF_INPUTS = $(foreach level,part top,$(addprefix $(BUILD)/$(level)/final.,odb def gds))
+
+handoff_design = $(if $(filter part,$(1)),mpc_part,muang_mpc)
+handoff_dir = $(HANDOFF)/$(call handoff_design,$(1))
+
+# the top's sessions read the partition's hand-off views
+HANDOFF_BLOCK_ENV = BLOCK_LEFS=$(HANDOFF)/mpc_part/mpc_part.lef \
+  BLOCK_LIBS_SLOW=$(HANDOFF)/mpc_part/mpc_part_slow.lib \
+  BLOCK_LIBS_TYP=$(HANDOFF)/mpc_part/mpc_part_typ.lib \
+  BLOCK_LIBS_FAST=$(HANDOFF)/mpc_part/mpc_part_fast.lib
+handoff_env = $(if $(filter part,$(1)),$(PART_ENV),$(TOP_ENV) $(HANDOFF_BLOCK_ENV))
+
+# the partition's timing views hold the arcs of every mode, as the top was
+# built against them; the top's constraints have no such mode, so its views
+# hold the functional arcs
+HANDOFF_VIEW_MODE_part = abstract
+HANDOFF_VIEW_MODE_top = func
+
+# extraction rules by corner: the flow's nominal rules at typical, and the
+# copies 11% up and down that the static checks use at slow and fast
+handoff_rules = $(if $(filter typ,$(1)),$(PLATFORM_DIR)/rcx_patterns.rules,$(HANDOFF_WORK)/rules/$(1).rules)
+
+# $(call handoff_session,log,environment,script)
+define handoff_session
+	@$(2) $(PNR) $(3) > $(1) 2>&1 || { tail -n 20 $(1); echo "handoff: $(3) failed, see $(1)"; exit 1; }
+endef
+
+# $(call handoff_level,level)
+define handoff_level
+	@echo "handoff: $(call handoff_design,$(1)) views"
+	$(foreach corner,$(HANDOFF_CORNERS),
+	$(call handoff_session,$(HANDOFF_LOGS)/$(call handoff_design,$(1))_views_$(corner).log,$(call handoff_env,$(1)) \
+	  MODE=$(HANDOFF_VIEW_MODE_$(1)) CORNER=$(corner) STAGE_INPUT=$(BUILD)/$(1)/final.odb \
+	  STAGE_OUTPUT=$(call handoff_dir,$(1))/$(call handoff_design,$(1)) \
+	  VIEWS_SDC=$(HANDOFF_WORK)/$(call handoff_design,$(1))_views.sdc EXTRACTION_RULES=$(call handoff_rules,$(corner)),flow/abstract.tcl))
+	@echo "handoff: $(call handoff_design,$(1)) netlists and parasitics"
+	$(foreach corner,$(HANDOFF_CORNERS),
+	$(call handoff_session,$(HANDOFF_LOGS)/$(call handoff_design,$(1))_netlist_$(corner).log,$(call handoff_env,$(1)) \
+	  MODE=func CORNER=$(corner) STAGE_INPUT=$(BUILD)/$(1)/final.odb HANDOFF_RULES=$(call handoff_rules,$(corner)) \
+	  HANDOFF_STEM=$(call handoff_dir,$(1))/$(call handoff_design,$(1)),flow/handoff_netlist.tcl))
+	@echo "handoff: $(call handoff_design,$(1)) constraints"
+	$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),
+	$(call handoff_session,$(HANDOFF_LOGS)/$(call handoff_design,$(1))_sdc_$(mode)_$(corner).log,$(call handoff_env,$(1)) \
+	  SIGNOFF_MODE=$(mode) CORNER=$(corner) STAGE_INPUT=$(BUILD)/$(1)/final.odb \
+	  HANDOFF_SPEF=$(call handoff_dir,$(1))/$(call handoff_design,$(1))_$(corner).spef \
+	  HANDOFF_SDC=$(call handoff_dir,$(1))/$(call handoff_design,$(1))_$(mode)_$(corner).sdc \
+	  HANDOFF_BUDGETS=$(HANDOFF_WORK)/budgets/$(call handoff_design,$(1))_$(mode)_$(corner).json,flow/handoff_sdc.tcl)))
+	@cp $(BUILD)/$(1)/final.gds $(call handoff_dir,$(1))/$(call handoff_design,$(1)).gds
+endef
+
+.PHONY: handoff handoff-views handoff-check handoff-check-cases
+
+handoff:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory handoff-views && $(MAKE) --no-print-directory handoff-check; status=$$?; \
+	python3 flow/handoff_manifest.py --folder $(HANDOFF) --run $(HANDOFF_RUN) --readback $$status \
+	  --inputs "$(HANDOFF_INPUTS)" || status=1; \
+	echo "handoff: $$(( $$(date +%s) - start )) s"; exit $$status
+
+handoff-views:
+	@missing=; for file in $(HANDOFF_INPUTS); do [ -f $$file ] || missing="$$missing $$file"; done; \
+	  if [ -n "$$missing" ]; then echo "handoff: missing$$missing, so the layouts must be built first"; exit 1; fi
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)/mpc_part $(HANDOFF)/muang_mpc $(HANDOFF_LOGS) $(HANDOFF_WORK)/rules $(HANDOFF_WORK)/budgets
+	@sha256sum $(HANDOFF_INPUTS) > $(HANDOFF_WORK)/inputs.sha256
+	@python3 checks/rc_corner.py $(PLATFORM_DIR)/rcx_patterns.rules $(RC_FACTOR_slow) $(RC_FACTOR_slow) $(HANDOFF_WORK)/rules/slow.rules
+	@python3 checks/rc_corner.py $(PLATFORM_DIR)/rcx_patterns.rules $(RC_FACTOR_fast) $(RC_FACTOR_fast) $(HANDOFF_WORK)/rules/fast.rules
+	$(call handoff_level,part)
+	$(call handoff_level,top)
+
+# read-back of the views from the hand-off folder, the kit and the routed DEFs
+HANDOFF_CHECK_ENV = PART_MACRO_LEFS="$(call macro_lefs,$(PART_MACROS))" TOP_MACRO_LEFS="$(call macro_lefs,$(TOP_MACROS))" \
+  PART_MACRO_LIBS_SLOW="$(call macro_libs_slow,$(PART_MACROS))" TOP_MACRO_LIBS_SLOW="$(call macro_libs_slow,$(TOP_MACROS))" \
+  PART_MACRO_LIBS_TYP="$(call macro_libs_typ,$(PART_MACROS))" TOP_MACRO_LIBS_TYP="$(call macro_libs_typ,$(TOP_MACROS))" \
+  PART_MACRO_LIBS_FAST="$(call macro_libs_fast,$(PART_MACROS))" TOP_MACRO_LIBS_FAST="$(call macro_libs_fast,$(TOP_MACROS))"
+HANDOFF_CHECK = $(HANDOFF_CHECK_ENV) python3 checks/handoff_check.py --folder $(HANDOFF) --layouts $(BUILD) \
+  --pnr "$(PNR)" --klayout "$(KLAYOUT)" --allow-empty '$(GDS_ALLOW_EMPTY)' --expected tools/handoff_warnings.tsv
+
+handoff-check:
+	@rm -rf $(HANDOFF_WORK)/check
+	$(HANDOFF_CHECK) --work $(HANDOFF_WORK)/check --summary $(HANDOFF_WORK)/readback.json
+
+# bad cases, each passing only when the read-back fails on the fault it holds
+HANDOFF_CASES = $(HANDOFF_WORK)/cases
+
+handoff-check-cases:
+	@rm -rf $(HANDOFF_CASES) && mkdir -p $(HANDOFF_CASES)
+	@[ -f $(HANDOFF)/muang_mpc/muang_mpc_slow.lib ] || { echo "handoff-check-cases: no views, run make handoff first"; exit 1; }
+	@python3 tests/cases/handoff_liberty_arc/scale_arc.py $(HANDOFF)/muang_mpc/muang_mpc_slow.lib est_valid 1.05 \
+	  $(HANDOFF_CASES)/muang_mpc_slow.lib
+	@if $(HANDOFF_CHECK) --work $(HANDOFF_CASES)/liberty_arc --only compare --levels top --corners slow \
+	  --replace muang_mpc/muang_mpc_slow.lib=$(HANDOFF_CASES)/muang_mpc_slow.lib > $(HANDOFF_CASES)/liberty_arc.log 2>&1; then \
+	  echo "handoff_liberty_arc: the read-back passed an arc 5% off"; exit 1; \
+	fi
+	$(call expect_failure,handoff_liberty_arc,$(HANDOFF_CASES)/liberty_arc.log,^FAIL compare muang_mpc slow: .*est_valid max clk_core rise: view)
+	@python3 tests/cases/handoff_sdc_port/add_port.py $(HANDOFF)/muang_mpc/muang_mpc_func_slow.sdc est_ready_spare \
+	  $(HANDOFF_CASES)/muang_mpc_func_slow.sdc
+	@if $(HANDOFF_CHECK) --work $(HANDOFF_CASES)/sdc_port --only timing --levels top --corners slow --modes func \
+	  --replace muang_mpc/muang_mpc_func_slow.sdc=$(HANDOFF_CASES)/muang_mpc_func_slow.sdc > $(HANDOFF_CASES)/sdc_port.log 2>&1; then \
+	  echo "handoff_sdc_port: the read-back passed a constraint on a missing port"; exit 1; \
+	fi
+	$(call expect_failure,handoff_sdc_port,$(HANDOFF_CASES)/sdc_port.log,^FAIL constraints muang_mpc func slow: .* read with [1-9][0-9]* lines)

@@ -1,0 +1,185 @@
+#!/usr/bin/env python3
+import argparse
+import datetime
+import hashlib
+import json
+import os
+import re
+import subprocess
+import sys
+
+DESIGNS = {"mpc_part": "part", "muang_mpc": "top"}
+CORNERS = {"slow": "slow (1.08 V, 125 C), max RC", "typ": "typical (1.20 V, 25 C), nominal RC",
+           "fast": "fast (1.32 V, -40 C; memories -55 C), min RC"}
+KINDS = [
+    (r"^(?P<design>\w+)\.gds$", "GDS, merged with every cell it places"),
+    (r"^(?P<design>\w+)\.lef$", "LEF abstract with pins, obstructions and supply pins"),
+    (r"^(?P<design>\w+)_(?P<corner>slow|typ|fast)\.lib$", "Liberty timing view"),
+    (r"^(?P<design>\w+)_pg\.v$", "netlist with supply pins and every physical cell"),
+    (r"^(?P<design>\w+)\.v$", "logical netlist without supply pins, fill or decap cells"),
+    (r"^(?P<design>\w+)_(?P<corner>slow|typ|fast)\.spef$", "parasitics"),
+    (r"^(?P<design>\w+)_(?P<mode>func|shift|capture|bist)_(?P<corner>slow|typ|fast)\.sdc$", "constraints"),
+]
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def commit():
+    head = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True).stdout.strip()
+    changes = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True).stdout
+    return head + (" dirty" if changes.strip() else "")
+
+
+def table(headers, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(headers, *rows)]
+    line = lambda cells: "  ".join(str(cell).ljust(width) for cell, width in zip(cells, widths)).rstrip()
+    return "\n".join([line(headers), line(["-" * width for width in widths])] + [line(row) for row in rows])
+
+
+def main():
+    parser = argparse.ArgumentParser(description="manifest of the hand-off folder")
+    parser.add_argument("--folder", required=True)
+    parser.add_argument("--run", required=True)
+    parser.add_argument("--readback", type=int, required=True)
+    parser.add_argument("--inputs", required=True)
+    args = parser.parse_args()
+    work = os.path.join(args.folder, "work")
+    failures = []
+
+    # the layouts must be those that the views were made from
+    inputs = []
+    snapshot = dict(line.split()[::-1] for line in open(os.path.join(work, "inputs.sha256")))
+    for path in args.inputs.split():
+        digest = sha256(path)
+        inputs.append({"path": path, "sha256": digest})
+        if snapshot.get(path) != digest:
+            failures.append("%s changed while the views were made" % path)
+
+    files = []
+    for design in DESIGNS:
+        for name in sorted(os.listdir(os.path.join(args.folder, design))):
+            entry = {"file": "%s/%s" % (design, name), "level": DESIGNS[design], "design": design}
+            for pattern, kind in KINDS:
+                match = re.match(pattern, name)
+                if match and match.group("design") == design:
+                    entry["kind"] = kind
+                    entry.update({key: value for key, value in match.groupdict().items() if key != "design" and value})
+                    break
+            else:
+                failures.append("%s/%s is no known view" % (design, name))
+                continue
+            path = os.path.join(args.folder, design, name)
+            entry["bytes"] = os.path.getsize(path)
+            entry["sha256"] = sha256(path)
+            files.append(entry)
+
+    # the partition's views that the top was built against
+    built = os.path.join(os.path.dirname(args.inputs.split()[0]), "views")
+    built_views = []
+    for name in ["mpc_part.lef"] + ["mpc_part_%s.lib" % corner for corner in CORNERS]:
+        path = os.path.join(built, name)
+        same = os.path.exists(path) and sha256(path) == sha256(os.path.join(args.folder, "mpc_part", name))
+        built_views.append({"file": name, "same_as_handoff": same})
+
+    budgets = []
+    for name in sorted(os.listdir(os.path.join(work, "budgets"))):
+        budgets.append(json.load(open(os.path.join(work, "budgets", name))))
+    readback_file = os.path.join(work, "readback.json")
+    readback = json.load(open(readback_file)) if os.path.exists(readback_file) else {}
+    if not readback:
+        failures.append("no read-back summary")
+
+    manifest = {
+        "design": "muang_mpc with four mpc_part partitions",
+        "run": args.run,
+        "commit": commit(),
+        "written_utc": datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M:%S"),
+        "inputs": inputs,
+        "corners": CORNERS,
+        "views": {
+            "liberty_modes": {"mpc_part": "every mode (test controls free)", "muang_mpc": "func"},
+            "liberty_notes": "written from the routed layout with the corner's extraction rules and without the "
+                             "outside driver; path exceptions with -to or -through and delay bounds are not in the "
+                             "views and must be applied from the constraints",
+            "extraction": "slow and fast use the flow's rules with resistance and capacitance 11% up and down, "
+                          "typical uses them as they are",
+            "constraints": "one file per mode and corner; port budgets are written as numbers that add the clock "
+                           "arrival at the register nearest the mean arrival of each clock (the reference below)",
+            "output_budgets": "the project's constraints time an output against that register's clock pin, and the "
+                              "timer credits the clock path the two share; the written numbers carry no such credit, "
+                              "so output paths read tighter by up to that credit",
+        },
+        "partition_views_as_built": built_views,
+        "files": files,
+        "budgets": budgets,
+        "readback": {"status": "passed" if args.readback == 0 else "failed",
+                     "results": len(readback.get("results", [])),
+                     "failed": [result for result in readback.get("results", []) if not result["passed"]],
+                     "expected_warnings": readback.get("expected_warnings", {})},
+        "comparison": readback.get("comparison", {}),
+        "failures": failures,
+    }
+    with open(os.path.join(args.folder, "manifest.json"), "w") as handle:
+        json.dump(manifest, handle, indent=1)
+
+    text = ["Muang-MPC hand-off views", "",
+            "run %s, commit %s, written %s UTC" % (args.run, manifest["commit"], manifest["written_utc"]),
+            "read-back %s, %d results" % (manifest["readback"]["status"], manifest["readback"]["results"]), ""]
+    text += [table(["layout read", "sha256"], [[entry["path"], entry["sha256"]] for entry in inputs]), ""]
+    text += [table(["file", "level", "corner", "mode", "bytes", "sha256", "contents"],
+                   [[entry["file"], entry["level"], entry.get("corner", "-"), entry.get("mode", "-"), entry["bytes"],
+                     entry["sha256"], entry["kind"]] for entry in files]), ""]
+    text += ["Corners", ""] + ["%s: %s" % item for item in CORNERS.items()] + [""]
+    text += ["Views", ""] + ["%s: %s" % item for item in manifest["views"].items() if isinstance(item[1], str)]
+    text += ["Liberty mode of %s: %s" % item for item in manifest["views"]["liberty_modes"].items()] + [""]
+    text += [table(["partition view the top was built against", "same as the hand-off's"],
+                   [[entry["file"], "yes" if entry["same_as_handoff"] else "no"] for entry in built_views]), ""]
+
+    rows = []
+    for entry in budgets:
+        for reference in entry["references"]:
+            rows.append([entry["design"], entry["mode"], entry["corner"], reference["clock"], reference["reference_pin"],
+                         "%.4f" % reference["early_ns"], "%.4f" % reference["late_ns"], "%.4f" % reference["mean_ns"]])
+    text += ["Budget references (clock arrival in ns)", "",
+             table(["design", "mode", "corner", "clock", "reference pin", "early", "late", "mean"], rows), ""]
+    rows = []
+    for entry in budgets:
+        for budget in entry["budgets"]:
+            rows.append([entry["design"], entry["mode"], entry["corner"], budget["command"].replace("set_", ""),
+                         budget["side"], budget["clock"], "%.3f" % budget["budget_ns"],
+                         "%+.4f" % budget["offset_ns"], budget["ports"]])
+    text += ["Port budgets: the constraint's budget plus the reference's arrival gives the written delay", "",
+             table(["design", "mode", "corner", "delay", "side", "clock", "budget", "arrival", "ports"], rows), ""]
+
+    for corner, result in manifest["comparison"].items():
+        text += ["Timing view of muang_mpc against its routed netlist, %s corner" % corner, "",
+                 "%d port paths compared; limit 2%% of the view's value or 10 ps, whichever is larger" % result["arcs_compared"]]
+        rows = [[name, group["paths"], "%+.4f" % group["worst_difference_ns"], "%.2f%%" % (100 * group["worst_share"])]
+                for name, group in sorted(result["groups"].items())]
+        text += ["", table(["ports side clock", "paths", "worst difference (ns)", "worst share"], rows), ""]
+        if result["clock_pin_arcs_not_compared"]:
+            text += ["clock pin arcs, no port paths, not compared: " + ", ".join(result["clock_pin_arcs_not_compared"])]
+        if result["hold_arcs_false_in_constraints"]:
+            text += ["hold arcs false in the constraints: " + ", ".join(result["hold_arcs_false_in_constraints"])]
+        text += ["problem: " + problem for problem in result["problems"]] + [""]
+    text += ["Expected warnings of the read-back", ""]
+    text += ["%d times: %s" % (count, reason) for reason, count in manifest["readback"]["expected_warnings"].items()]
+    text += [""] + ["FAIL %s: %s" % (result["rule"], result["detail"]) for result in manifest["readback"]["failed"]]
+    text += ["FAIL manifest: " + failure for failure in failures]
+    with open(os.path.join(args.folder, "manifest.txt"), "w") as handle:
+        handle.write("\n".join(text).rstrip() + "\n")
+
+    for failure in failures:
+        print("FAIL manifest: " + failure)
+    print("manifest: %d files in %s" % (len(files), os.path.join(args.folder, "manifest.txt")))
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
