@@ -208,6 +208,15 @@ its header and two tap beats adds three. A dump whose channel is disabled, as
 ``CHAN_EN`` reads when its last beat is accepted, is discarded with no output
 and no frame error.
 
+Each partition has two dump banks, which are filled in turn. A header waits
+at the partition's input while both banks hold complete dumps, and the beats
+behind it wait with it. A bank is freed when the projection of its dump
+ends, and a dump of a disabled channel frees its bank when its last beat is
+taken. A tap beat never waits for a bank. The tap beats of a dump go into
+the bank that its header took, a tap beat that will be discarded is taken at
+once even while both banks are full, and a header that cuts a dump short
+takes the bank of the dump that it ends.
+
 A stalled NCO output stalls the partition and then its dump input. A stalled
 estimate output never stalls it (see Estimate drops).
 
@@ -624,6 +633,11 @@ Resets
      - 2 ``tck`` cycles
      - TAP controller to Test-Logic-Reset, instruction to IDCODE,
        MBIST_CTRL to 0; a BIST run in progress continues
+   * - ``rst_core_n`` in shift and capture
+     - 5 ``clk_core`` cycles with ``scan_en`` low, then 4 cycles high
+       before the next shift
+     - as in normal operation, with the partitions four edges behind the
+       top (below)
 
 The core reset's assertion is taken through a synchronizer of plain flops.
 Flops without asynchronous clear take the macros' enables low on a clock edge,
@@ -632,9 +646,29 @@ cycle later, so that no access is cut short and no macro input changes under
 an access. Each partition retimes the top's copy of the reset through its own
 flops, so all four leave reset on the same cycle, four cycles after the top's
 synchronizer releases. The ring reset is asserted at once and released through a
-synchronizer. In shift and capture (``test_mode`` high) every reset acts
-directly.
+synchronizer.
 
 The first cycle after a reset's minimum length ends, plus two cycles of its
 clock, a port of that domain may be used: a dump beat may be offered, a ring
 packet sent, or a TAP sequence started.
+
+In shift and capture (``test_mode`` high) the top bypasses its
+synchronizers, so the ring reset and the core reset act on the top's own
+flops at once: the asynchronous clears while the reset is low, and the flops
+that are cleared on a clock edge (macro enables and BIST port selects) on the
+first edge that sees it. The partitions' four retiming flops are neither
+scanned nor bypassed, so a partition's core reset still acts four
+``clk_core`` edges late. Its macro enables are cleared on the third edge
+that sees ``rst_core_n`` low, its other flops after the fourth and its
+collars' port selects on the fifth. It leaves reset four edges after the
+top, and ``dumpN_ready`` stays low until then.
+
+The tester therefore holds ``rst_core_n`` low for at least five ``clk_core``
+cycles, so that the top is still held when the last partition flop is
+cleared. ``scan_en`` must be low during them, because shift bypasses the
+functional input through which the enables and port selects take their
+clear. ``rst_core_n`` must then stay high for four cycles before the next
+shift, or the partitions' flops are still held in reset while their chains
+shift. A shorter pulse still reaches the partitions, four edges later and
+after the top has left reset, and a pulse during shift clears the top's
+flops at once and the partitions' four edges later.

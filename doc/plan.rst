@@ -546,7 +546,8 @@ so a boundary path is one flop-to-flop hop. The clock, reset, ``test_mode``,
    * - ``rst_core_n``
      - in
      - 1
-     - core reset, already synchronous to ``clk_core``; retimed by two flops
+     - core reset, already synchronous to ``clk_core``; retimed by four
+       flops of the partition, kept out of the scan chains
    * - ``test_mode``, ``scan_en``
      - in
      - 1, 1

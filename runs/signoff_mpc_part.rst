@@ -51,7 +51,7 @@ chains 0 to 19) and 24 (bit 24 of a magnitude in the normalizing shift, by a
 dump whose negative reflected component sets the shift). The two-lane
 partition bench of commit e2777f8 catches 16 (the NCO buffer's spare entry
 without reset, which the top's bench cannot see, because the top's merge
-leaves reset first and empties the partition's spare entry); sign-off counts
+enters reset first and empties the partition's spare entry); sign-off counts
 an extra bench in the draw but not at a release, where 16 survives again.
 These remain:
 

@@ -81,10 +81,8 @@ beats behind two full banks). These remain, each still in need of a test:
      - why no test catches it yet
    * - 12
      - the register access's memory-idle term stuck at 1
-     - the partitions' and the model arbiter's own idle flags hold the BIST
-       start until every memory access has reached its macro; 40 timings
-       of reads and writes to every memory kind gave results equal to the
-       RTL's
+     - it moves a run's start by up to nine cycles and changes no value at
+       any output (below)
    * - 29
      - the signature's upper or lower select in the column read-back
      - with fault-free memories every partition's signature for the same
@@ -95,3 +93,75 @@ beats behind two full banks). These remain, each still in need of a test:
      - its input is 0 from the same reset, so it could differ only between
        a reset's assertion and the next clock edge, when what it feeds is
        in reset
+
+Mutant 12
+---------
+
+``memory_idle`` is low while the register access waits for a memory access
+that it has issued (``wait_q`` with a memory address). A run leaves DRAIN
+after four cycles in a row of ``drained_q && memory_idle``, and the mutant
+ties the term to 1, so that only the registered idle flags of the
+partitions and the model arbiter (``drained_q``) hold the run back. What
+follows is reasoning from the RTL, not a proof by a tool.
+
+A register access to a memory issues in a cycle i in which ``bist_busy`` is
+low, so no later than the cycle t in which the sequencer leaves IDLE, and
+the run enters in a cycle c of at least t + 4. The port select reaches
+every macro at c + 3 (sequencer, the register in front of the partition or
+of the model arbiter's macros, collar), and the collars require no
+functional enable in the cycle before, of and after the switch. Counted
+from i, the access and the flags go as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro enable
+     - read data registered
+     - ``drained_q`` low
+     - ``memory_idle`` low
+   * - shape
+     - i + 5
+     - end of i + 6
+     - i + 6 to i + 9
+     - i + 1 to i + 9
+   * - multipath and loop-filter state
+     - i + 5
+     - end of i + 6
+     - i + 6 to i + 8 (read), i + 6 to i + 7 (write)
+     - i + 1 to i + 9 (read), i + 1 to i + 8 (write)
+   * - model
+     - i + 3
+     - end of i + 4
+     - i + 3 and i + 4
+     - i + 1 to i + 6
+
+A busy datapath keeps ``drained_q`` low by itself, and a delayed access
+stays in its own idle flag, so the term can only count in the cycles where
+``memory_idle`` is low and ``drained_q`` is high. These are the head of an
+access, before the flag of its partition or model falls, and the tail of a
+state or model access, whose flag rises one or two cycles before its done
+reaches the register access. Without the term:
+
+* A partition access issued at t - 1 or t lets the run enter at t + 4
+  instead of i + 12 or i + 13. Its enable at i + 5 (t + 5 at the latest)
+  still comes before the switch's window of t + 6 to t + 8, in the last
+  cycle that the collar allows. An access issued earlier drops
+  ``drained_q`` inside DRAIN and, apart from the tail below, gives the same
+  c as the RTL.
+* A model access issued from t - 5 to t lets the run enter one or two cycles
+  earlier. Its enable at i + 3 is at least eight cycles ahead of the switch.
+* A tail cycle lets the run enter one or two cycles earlier, after the
+  access has reached its macro and its data register.
+
+In every case the access ends in the same cycle with the same data, and the
+run writes every word in M0 before it reads any, so the pass flags, the
+signatures and the words left behind are those of the RTL. The port select
+comes at least two cycles after the last functional enable, against ten
+with the term. What changes at the ports is the cycle in which the run
+starts, by one to nine cycles, and with it the cycle in which the hold ends
+and ``dumpN_ready`` rises, and in which ``STATUS`` and MBIST_STATUS show the
+run done. No input order needs the term for a correct access or run. A test
+could tell the mutant only by a run's length to the cycle, which the
+interface does not define (Muang-MPC interface, section Memory BIST), so the
+mutant stays a survivor.

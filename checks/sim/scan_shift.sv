@@ -85,7 +85,10 @@ module scan_shift #(
     for (int i = 0; i < 16; i++) order_reads.push_back(first_random + longest + 8 + i);
 
     // The reset is pulsed in test mode before the first shift, because the
-    // partitions' reset retiming is not scanned and starts unknown.
+    // partitions' reset retiming is not scanned and starts unknown. Eight
+    // cycles low and eight high cover the five and four that the retiming
+    // needs (Muang-MPC interface, section Resets). scan_en stays high, as the
+    // shift needs none of the flops that a reset clears on a clock edge.
     rst_n = 1'b0;
     test_mode = 1'b1;
     scan_en = 1'b1;
