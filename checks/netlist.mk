@@ -66,8 +66,9 @@ sim_reset_top = $(call sim_check,sim-reset-top,$(1),$(SIM_PART_NETLIST) $(2),tru
 
 SIM_SIGNATURES = model/mpc_model_pkg.sv tb/mpc_tb_pkg.sv
 
+# $(call sim_bist_top,log,top netlist,plusargs)
 sim_bist_top = $(call sim_check,sim-bist-top,$(1),$(SIM_PART_NETLIST) $(2),true,\
-  $(SIM_TOP_MODELS) $(SIM_PART_NETLIST) $(2) $(SIM_SIGNATURES) checks/sim/top_bist_tb.sv,top_bist_tb,bist)
+  $(SIM_TOP_MODELS) $(SIM_PART_NETLIST) $(2) $(SIM_SIGNATURES) checks/sim/top_bist_tb.sv,top_bist_tb $(3),bist)
 
 .PHONY: sim-netlist sim-netlist-part sim-netlist-top sim-scan-part sim-scan-top sim-reset-part sim-reset-top sim-bist-top
 sim-netlist: sim-netlist-part sim-netlist-top
@@ -111,8 +112,8 @@ define sim_case_verdict
 	@grep -E '^(crossed|cut|stuck|FAIL)' $(3); echo "$(1): failed as expected"
 endef
 
-.PHONY: sim-netlist-cases sim-scan-case sim-reset-case sim-bist-case
-sim-netlist-cases: sim-scan-case sim-reset-case sim-bist-case
+.PHONY: sim-netlist-cases sim-scan-case sim-reset-case sim-bist-case sim-bist-alias-case
+sim-netlist-cases: sim-scan-case sim-reset-case sim-bist-case sim-bist-alias-case
 
 sim-scan-case:
 	@mkdir -p $(SIM_CASES)
@@ -134,3 +135,14 @@ sim-bist-case:
 	  --bit 5 --output $(SIM_CASES)/sim_bist_stuck_bit.v > $(SIM_CASES)/sim_bist_stuck_bit.out
 	@$(call sim_bist_top,$(SIM_CASES)/sim_bist_stuck_bit.log,$(SIM_CASES)/sim_bist_stuck_bit.v) >> $(SIM_CASES)/sim_bist_stuck_bit.out || true
 	$(call sim_case_verdict,sim_bist_stuck_bit,macro+13+ macro+13:,$(SIM_CASES)/sim_bist_stuck_bit.out)
+
+# the netlist is read as it is, and the bench forces the fault into the kit's memory model
+sim-bist-alias-case:
+	@mkdir -p $(SIM_CASES)
+	@$(call sim_bist_top,$(SIM_CASES)/sim_bist_alias.log,$(SIM_TOP_NETLIST),+fault=alias +fault_macro=1) \
+	  > $(SIM_CASES)/sim_bist_alias.out || true
+	@for line in "macro 1: signature [0-9a-f]* is the reference model's" "macro 1: pass flag 0, as the reference model"; do \
+	  grep "^note $$line" $(SIM_CASES)/sim_bist_alias.out || \
+	    { tail -n 20 $(SIM_CASES)/sim_bist_alias.out; echo "sim_bist_alias: no line 'note $$line'"; exit 1; }; \
+	done
+	$(call sim_case_verdict,sim_bist_alias,macro+1+ macro+1:+pass+flag+0,$(SIM_CASES)/sim_bist_alias.out)

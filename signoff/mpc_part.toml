@@ -7,15 +7,19 @@ synth = "build/part/synth/mpc_part.v"
 def = "build/part/final.def"
 gds = "build/part/final.gds"
 
+# kit memories, with the faults that a run's +mem_fault plants
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/memory/RM_IHPSG13_1P_512x64_c2_bm_bist.sv", "tb/memory/sram_1p_fault.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/memory/RM_IHPSG13_1P_256x64_c2_bm_bist.sv", "tb/memory/sram_1p_fault.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 # the top's models, which the top's bench instantiates around the partition
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/memory/RM_IHPSG13_1P_512x32_c2_bm_bist.sv", "tb/memory/sram_1p_fault.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 # the partition alone at its default width, with its NCO buffer full through
 # a core reset, which the top's bench cannot reach

@@ -7,14 +7,18 @@ synth = "build/top/synth/muang_mpc.v"
 def = "build/top/final.def"
 gds = "build/top/final.gds"
 
+# kit memories, with the faults that a run's +mem_fault plants
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/memory/RM_IHPSG13_1P_512x64_c2_bm_bist.sv", "tb/memory/sram_1p_fault.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/memory/RM_IHPSG13_1P_256x64_c2_bm_bist.sv", "tb/memory/sram_1p_fault.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/memory/RM_IHPSG13_1P_512x32_c2_bm_bist.sv", "tb/memory/sram_1p_fault.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 [[allow]]
 what = "latch"

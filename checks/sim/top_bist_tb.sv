@@ -127,10 +127,82 @@ module top_bist_tb;
     $display("FAIL %s", message);
   endfunction
 
+  // A planted fault for the bad case: +fault=stuck0, stuck1 or alias in
+  // macro 1, 9 or 14 (+fault_macro, default 1). The kit's memory model is
+  // forced, its cell for a stuck bit and its address mux for an alias.
+  localparam int STATE_WORD = 37;
+  localparam int STATE_BIT = 12;
+  localparam int STATE_ALIAS = 101;
+  localparam int SHAPE_WORD = 300;
+  localparam int SHAPE_BIT = 45;
+  localparam int SHAPE_ALIAS = 44;
+  localparam int MODEL_WORD = 129;
+  localparam int MODEL_BIT = 30;
+  localparam int MODEL_ALIAS = 385;
+
+  memory_fault_t fault = '{kind: FAULT_NONE, word: 0, bit_index: 0, alias_address: 0};
+  int fault_macro = 1;
+  logic stuck_value;
+
+  initial begin
+    string kind;
+    if ($value$plusargs("fault=%s", kind)) begin
+      void'($value$plusargs("fault_macro=%d", fault_macro));
+      case (kind)
+        "stuck0": fault.kind = FAULT_STUCK_0;
+        "stuck1": fault.kind = FAULT_STUCK_1;
+        "alias": fault.kind = FAULT_ALIAS;
+        default: fail($sformatf("unknown fault %s", kind));
+      endcase
+      case (fault_macro)
+        1: fault = '{kind: fault.kind, word: STATE_WORD, bit_index: STATE_BIT, alias_address: STATE_ALIAS};
+        9: fault = '{kind: fault.kind, word: SHAPE_WORD, bit_index: SHAPE_BIT, alias_address: SHAPE_ALIAS};
+        14: fault = '{kind: fault.kind, word: MODEL_WORD, bit_index: MODEL_BIT, alias_address: MODEL_ALIAS};
+        default: fail($sformatf("no fault site in macro %0d", fault_macro));
+      endcase
+      stuck_value = fault.kind == FAULT_STUCK_1;
+
+      if (fault.kind == FAULT_STUCK_0 || fault.kind == FAULT_STUCK_1) begin
+        case (fault_macro)
+          1: force dut.u_part0.\u_back/u_mp_state_mem/u_macro .i_SRAM_1P_behavioral_bm_bist.memory[STATE_WORD][STATE_BIT] = stuck_value;
+          9: force dut.u_part3.\u_front/u_shape_reader/u_shape_mem/u_macro .i_SRAM_1P_behavioral_bm_bist.memory[SHAPE_WORD][SHAPE_BIT] = stuck_value;
+          14: force dut.\u_model_lookup/u_model2/u_macro .i_SRAM_1P_behavioral_bm_bist.memory[MODEL_WORD][MODEL_BIT] = stuck_value;
+          default: ;
+        endcase
+      end else if (fault.kind == FAULT_ALIAS) begin
+        case (fault_macro)
+          1: force dut.u_part0.\u_back/u_mp_state_mem/u_macro .i_SRAM_1P_behavioral_bm_bist.ADDR_MUX =
+               aliased(dut.u_part0.\u_back/u_mp_state_mem/u_macro .A_BIST_EN,
+                       dut.u_part0.\u_back/u_mp_state_mem/u_macro .A_BIST_ADDR,
+                       dut.u_part0.\u_back/u_mp_state_mem/u_macro .A_ADDR, STATE_ALIAS, STATE_WORD);
+          9: force dut.u_part3.\u_front/u_shape_reader/u_shape_mem/u_macro .i_SRAM_1P_behavioral_bm_bist.ADDR_MUX =
+               aliased(dut.u_part3.\u_front/u_shape_reader/u_shape_mem/u_macro .A_BIST_EN,
+                       dut.u_part3.\u_front/u_shape_reader/u_shape_mem/u_macro .A_BIST_ADDR,
+                       dut.u_part3.\u_front/u_shape_reader/u_shape_mem/u_macro .A_ADDR, SHAPE_ALIAS, SHAPE_WORD);
+          14: force dut.\u_model_lookup/u_model2/u_macro .i_SRAM_1P_behavioral_bm_bist.ADDR_MUX =
+                aliased(dut.\u_model_lookup/u_model2/u_macro .A_BIST_EN,
+                        dut.\u_model_lookup/u_model2/u_macro .A_BIST_ADDR,
+                        dut.\u_model_lookup/u_model2/u_macro .A_ADDR, MODEL_ALIAS, MODEL_WORD);
+          default: ;
+        endcase
+      end
+      $display("note planted in macro %0d: %s", fault_macro, fault_name(fault));
+    end
+  end
+
+  function automatic logic [8:0] aliased(logic bist_en, logic [8:0] bist_address, logic [8:0] address, int from,
+                                         int word);
+    logic [8:0] selected;
+    selected = bist_en ? bist_address : address;
+    return (selected == 9'(from)) ? 9'(word) : selected;
+  endfunction
+
   // one run through the TAP
   initial begin
     logic [63:0] data;
     logic [63:0] expected;
+    bit [63:0] planted;
+    bit planted_pass;
     bit busy_seen;
     int polls;
     int width;
@@ -207,12 +279,25 @@ module top_bist_tb;
       end else begin
         $display("PASS macro %0d (%s, %0dx%0d): signature %h", macro, name, depth, width, data);
       end
+
+      // the planted fault's own signature and pass flag
+      if (fault.kind != FAULT_NONE && macro == fault_macro) begin
+        mpc_model::bist_fault_run(width, depth, CONTROL[1], CONTROL[2], fault, planted, planted_pass);
+        if (planted == expected) fail($sformatf("macro %0d: the planted fault leaves the signature at %h", macro, expected));
+        if (data === planted) $display("note macro %0d: signature %h is the reference model's for the planted fault", macro, data);
+        else fail($sformatf("macro %0d: signature %h, the reference model gives %h for the planted fault", macro, data, planted));
+      end
     end
     tap_ir(IR_MBIST_STATUS);
     tap_dr(32, '0, data);
     for (int macro = 0; macro < MACROS; macro++) begin
       if (data[3 + macro] !== 1'b1) fail($sformatf("macro %0d: pass flag %b", macro, data[3 + macro]));
     end
+    if (fault.kind != FAULT_NONE && data[3 + fault_macro] === planted_pass)
+      $display("note macro %0d: pass flag %b, as the reference model gives for the planted fault", fault_macro, planted_pass);
+    else if (fault.kind != FAULT_NONE)
+      fail($sformatf("macro %0d: pass flag %b, the reference model gives %b for the planted fault", fault_macro,
+                     data[3 + fault_macro], planted_pass));
     if (data[18:3] === 16'hFFFF) $display("PASS pass flags %h: all %0d macros", data[18:3], MACROS);
 
     if (failures == 0) $display("PASS bist: %0d macros, background %04h, signatures from mpc_model::bist_signature", MACROS, CONTROL);
