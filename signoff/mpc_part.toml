@@ -75,3 +75,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in by the layout flow; scan outputs are driven only in test mode"
+
+# power over the sustained traffic of the workload run, where dumps arrive back
+# to back on every antenna: one a partition every 512 cycles, above the full
+# load of 128 channels in a 1 ms epoch (one every 898 cycles)
+[power]
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"

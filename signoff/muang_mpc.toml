@@ -121,3 +121,10 @@ scheme = "static"
 from = ["g_column*.u_readback.signature_q", "u_ctrl.u_bist_seq.pass_q", "u_ctrl.u_bist_seq.sig_index_q", "u_model_lookup.u_model*.u_collar.pass_q", "u_part*.bist_pass"]
 to = ["u_ctrl.u_tap.dr_q"]
 reason = "BIST results and the signature select, read through the TAP: they settle when a run is done, which the TAP reports through its synchronized done flag before they are read, and they do not change while the TAP captures them"
+
+# power over the sustained traffic of the workload run, where dumps arrive back
+# to back on every antenna: one a partition every 512 cycles, above the full
+# load of 128 channels in a 1 ms epoch (one every 898 cycles)
+[power]
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
