@@ -194,7 +194,7 @@ clean-top:
 # ci runs the steps in order and stops at the first failure, or goes on under
 # make -k, and a step that does not run counts as failed
 
-CI_STEPS = function flow-part equiv-part early flow-top checks
+CI_STEPS = function flow-part equiv-part early flow-top checks handoff
 CI_THREADS = 8
 keep_going = $(findstring k,$(firstword -$(MAKEFLAGS)))
 
@@ -228,6 +228,9 @@ ci-flow-top: back-top check-floorplan-top
 
 # the project's own checks on the routed levels, and on their bad inputs
 ci-checks: sim-netlist sim-netlist-cases check-static check-static-cases
+
+# the hand-off views with their read-back, and the generated documents' bad cases
+ci-handoff: handoff handoff-check-cases tap-doc-case
 
 # sources and bench
 # the top's bench tests the partition too, so the partition's run leaves it out
@@ -339,6 +342,8 @@ sim-lanes3:
 # signoff's configurations name build/, so this runs only there
 
 SIGNOFF_JOBS ?= 8
+# --release for the release bars, --record to write the figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS = signoff-part signoff-top sim-netlist sim-netlist-cases check-static check-static-cases
 
 .PHONY: signoff signoff-part signoff-top
@@ -361,7 +366,7 @@ signoff:
 	echo "signoff: every step passed"
 
 signoff-part: back-part
-	signoff run signoff/mpc_part.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mpc_part
+	signoff run signoff/mpc_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mpc_part
 
 signoff-top: back-top
-	signoff run signoff/muang_mpc.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/muang_mpc
+	signoff run signoff/muang_mpc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/muang_mpc
