@@ -111,9 +111,10 @@ Power is that of the typical corner (1.20 V, 25 C) with extracted wires.
      - |current_shift|
 
 Full load is sign-off's figure for the testbench's workload run, in which
-every antenna receives 40 dumps back to back. The figure is the mean over
-the whole run, in which dumps flow for |traffic_share| (section Not run or
-not verified). The row at 1.25 times full load is full load scaled by 1.25.
+every antenna receives 40 dumps back to back, taken over that traffic
+alone (|traffic_share|). A dump every 512 cycles on every antenna is above
+the full load of 128 channels in a 1 ms epoch (section Not run or not
+verified). The row at 1.25 times full load is full load scaled by 1.25.
 Scan shift is the project's own IR check (``make
 check-ir``), in which every register output and scan input toggles once in
 every 40 ns cycle.
@@ -318,15 +319,17 @@ synchronizer, and the constraints treat it as asynchronous with an 8 ns
 bound. ``trst_n`` acts
 directly, with ``tms`` high while it rises. A memory BIST started through the
 TAP needs the core domain out of reset (Muang-MPC TAP procedures). In test
-mode every reset acts directly (Scan chains, section Shift).
+modes the top's resets act directly and a partition's core reset four
+``clk_core`` edges later (Muang-MPC interface, section Resets).
 
 Not run or not verified
 -----------------------
 
-* Full-load power is the mean of the workload run, in which dumps flow for
-  |traffic_share|. Power while every antenna receives dumps without a
-  break was not measured, so the full-load power and its IR drop are low
-  by an unknown amount.
+* Full-load power is measured over the workload run's sustained traffic
+  (|traffic_share|), where every antenna receives a dump every 512 cycles.
+  That is more than the full load of 128 channels in a 1 ms epoch (one dump
+  every 898 cycles), so the figure and its IR drop are high by an amount
+  that was not measured.
 * Only static IR drop was analysed. No dynamic drop, and no current density
   in the taps, straps or vias, was checked, and sign-off does not judge
   current density.
