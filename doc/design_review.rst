@@ -4,7 +4,8 @@ Design review
 Each row is a fault in the plan shown with a failing case, the fix now in
 the specification, and the test or run that covers it. R1 to R18 come from
 the design review of the plan, which worked from the requirements and the
-plan alone; N1 to N6 from a second review of the specification. The status
+plan alone; N1 to N6 from a second review of the specification; C1 to C7
+from a reading of the signed-off layouts of run r5 before hand-off. The status
 column gives the latest result and the run that gave it; "open" means that
 the covering test or run has not passed yet.
 
@@ -28,7 +29,7 @@ the covering test or run has not passed yet.
      - Assertions in the partition and the lookup block; testbench run
        ``test=lookups`` with all four dumps arriving in one cycle. Passes on
        the RTL and on the routed netlists (sign-off bench and gatesim
-       checks, runs so_part5 and so_top3, RTL of commit 27d6705).
+       checks, runs so_part6 and so_top4, RTL of commit 27d6705).
    * - R2
      - Back-to-back dumps behind a registered ready: the top hands over
        beats after the partition's last free slot, so beats are lost and
@@ -38,7 +39,7 @@ the covering test or run has not passed yet.
        by credit; the ingress FIFO absorbs the ready round trip.
      - Testbench runs ``test=workload`` and ``test=backpressure`` (random
        gaps, ready toggling). Pass on the RTL and the routed netlists
-       (runs so_part5 and so_top3).
+       (runs so_part6 and so_top4).
    * - R3
      - At two lanes a bank is refilled before the post-processing of its
        dump has read the prompt tap and header.
@@ -46,8 +47,8 @@ the covering test or run has not passed yet.
      - A per-dump context (header and prompt tap, captured in round 0)
        travels with post-processing; no bank is read after projection.
      - Testbench run ``test=b2b`` with distinct channels and prompt phases.
-       Passes on the RTL and the routed netlists (runs so_part5 and
-       so_top3).
+       Passes on the RTL and the routed netlists (runs so_part6 and
+       so_top4).
    * - R4
      - At three lanes the last round gives shapes 64 and 65, whose addresses
        fall on the next type's shapes and can win the selector.
@@ -66,10 +67,10 @@ the covering test or run has not passed yet.
        clock branch; SRAM pins driven straight from flops.
      - Hold at both corners in every mode at sign-off; hold-buffer area
        against 10% of cell area. Hold met in every mode at both corners:
-       partition +0.071 ns (so_part5), top +0.051 ns (so_top3), flat across
-       the hierarchy +0.040 ns (``make check-timing``, run r5). Hold cells
-       1.68% of cell area in the partition and 2.08% in the top
-       (``make check-hold-area``, run r5). Closed.
+       partition +0.085 ns (so_part6), top +0.034 ns (so_top4), flat across
+       the hierarchy +0.030 ns (``make check-timing``, run r6). Hold cells
+       1.36% of cell area in the partition and 0.90% in the top
+       (``make check-hold-area``, run r6). Closed.
    * - R6
      - Two models stacked in one column of the 420 um band leave no room for
        the boundary registers and the westbound wires.
@@ -78,7 +79,7 @@ the covering test or run has not passed yet.
        each facing its own partition across its strip; models 1 and 3
        likewise.
      - Top floorplan and placement, global routing without overflow in the
-       band, layout picture. Run r5: 9 tracks of overflow, single tracks at
+       band, layout picture. Run r6: 7 tracks of overflow, single tracks at
        the models' corners within the stage's limit of 10, and detailed
        routing with no marker; layout picture in the README. The band is
        502.7 um high, not 420, and each partition's pins leave windows for
@@ -92,7 +93,7 @@ the covering test or run has not passed yet.
        below a set C0 magnitude no correction is applied and the estimate is
        flagged.
      - Testbench run ``test=arith`` (full-scale and zero taps, Cbest = -C0,
-       weak C0). Passes on the RTL and the routed netlists (so_part5, so_top3).
+       weak C0). Passes on the RTL and the routed netlists (so_part6, so_top4).
    * - R8
      - A BIST started during traffic breaks the macros' rule of no access in
        the cycle before and after ``A_BIST_EN`` changes.
@@ -100,7 +101,7 @@ the covering test or run has not passed yet.
      - The sequencer drains the datapath first; the collar keeps ``A_MEN``
        and ``A_BIST_MEN`` low around each change.
      - Assertion in each SRAM wrapper; testbench run ``test=bist`` starts a
-       run during traffic. Passes on the RTL and the routed netlists (so_part5, so_top3).
+       run during traffic. Passes on the RTL and the routed netlists (so_part6, so_top4).
    * - R9
      - The ring has no back-pressure, and a pending access replays after a
        one-sided core reset.
@@ -108,21 +109,21 @@ the covering test or run has not passed yet.
      - A packet that meets a pending access or a core domain in reset is
        passed on not accepted; a pending start is dropped by the reset.
      - Testbench runs ``test=ring`` and ``test=resets`` (reset in each cycle
-       of a ring-to-core transfer). Pass on the RTL and the routed netlists (so_part5, so_top3).
+       of a ring-to-core transfer). Pass on the RTL and the routed netlists (so_part6, so_top4).
    * - R10
      - The top leaves reset before the partitions and could accept beats
        that no partition can take.
      - moderate
      - Each ingress holds ready low until its partition is out of reset.
      - Testbench run ``test=resets`` (dumps offered during and right after
-       each reset). Passes on the RTL and the routed netlists (so_part5, so_top3).
+       each reset). Passes on the RTL and the routed netlists (so_part6, so_top4).
    * - R11
      - With ``est_ready`` low each partition stops its NCO words after two
        estimates.
      - moderate
      - A full estimate buffer drops the new estimate and counts it.
      - Testbench run ``test=backpressure`` (``est_ready`` low for ten dumps).
-       Passes on the RTL and the routed netlists (so_part5, so_top3).
+       Passes on the RTL and the routed netlists (so_part6, so_top4).
    * - R12
      - A register write between a channel's state read and write-back is
        lost; a ring access to a model can meet a lookup.
@@ -130,7 +131,7 @@ the covering test or run has not passed yet.
      - The update of a channel is atomic and the access waits; lookups have
        priority over register accesses to a model (Muang-MPC interface,
        section Races on one resource).
-     - Testbench run ``test=ring``. Passes on the RTL and the routed netlists (so_part5, so_top3).
+     - Testbench run ``test=ring``. Passes on the RTL and the routed netlists (so_part6, so_top4).
    * - R13
      - Azimuth 31 + 1 reads the next row, elevation 15 + 1 wraps to row 0,
        and a stored phase wraps at half a turn.
@@ -138,7 +139,7 @@ the covering test or run has not passed yet.
      - Azimuth wraps within its row, elevation clamps, phase is interpolated
        across the wrap.
      - Testbench run ``test=lookups`` at the grid edges. Passes on the RTL
-       and the routed netlists (so_part5, so_top3).
+       and the routed netlists (so_part6, so_top4).
    * - R14
      - The partition's centre lies inside the shape memory, so a tree rooted
        there starts inside a macro.
@@ -146,7 +147,7 @@ the covering test or run has not passed yet.
      - The root buffer sits below the shape memory's strip and the branches
        pass around the macro column.
      - Clock insertion and skew script on the partition. ``make
-       check-clocks`` on run r5: 2.011 ns and 0.238 ns at the slow corner
+       check-clocks`` on run r6: 1.778 ns and 0.211 ns at the slow corner
        from the partition's pin, in every mode (limits 2.7 ns, 0.6 ns).
        Closed.
    * - R15
@@ -154,8 +155,8 @@ the covering test or run has not passed yet.
        the skew budget between the west and east ends.
      - moderate
      - The top's tree balances its port registers to that.
-     - Sign-off's clocks check. Passes at both levels (so_part5, so_top3):
-       the top's port registers lie within 0.067 ns of their mean. Closed.
+     - Sign-off's clocks check. Passes at both levels (so_part6, so_top4):
+       the top's port registers lie within 0.060 ns of their mean. Closed.
    * - R16
      - TopMetal2 straps laid over the partitions' TopMetal1 straps inherit
        their spacing, and both run against their routing direction.
@@ -163,7 +164,7 @@ the covering test or run has not passed yet.
      - The partitions' TopMetal1 keeps the TM2.bR spacing; straps that the
        grid tool cannot draw are drawn by script.
      - Own TopMetal2 spacing measurement on the block's GDS. ``make
-       check-tm2`` on run r5: no pair closer than 5 um on either GDS, with
+       check-tm2`` on run r6: no pair closer than 5 um on either GDS, with
        TopMetal1 measured too. Closed.
    * - R17
      - A chain ends in a falling-edge lockup latch, so ``scan_out`` has half
@@ -171,8 +172,8 @@ the covering test or run has not passed yet.
      - moderate
      - Scan outputs are gated by ``test_mode``; in capture a written false
        path covers them, because the tester strobes them only in shift.
-     - Sign-off timing in every mode. Passes at both levels (so_part5,
-       so_top3). Closed.
+     - Sign-off timing in every mode. Passes at both levels (so_part6,
+       so_top4). Closed.
    * - R18
      - Lesser points: top chain count, one signature read at a time,
        memories reloaded after BIST, models loaded through the ring, cell
@@ -180,9 +181,9 @@ the covering test or run has not passed yet.
      - minor
      - Folded into the plan and the specification.
      - First synthesis and placement (cell counts, outline from placed
-       area). The outline follows the placed area at 54% (55.0% of the
-       final layout, run r5) and is fixed with the RTL freeze; the cell
-       counts are near twice the plan (README).
+       area). The outline follows the placed area at 54% (55.1% of the
+       final layout, run r6) and is fixed with the RTL freeze; the cell
+       counts are near twice the plan, which is corrected (C6).
    * - N1
      - Neighbouring shapes overlap, so the shape of the largest single
        correlation is not the reflection's: with taps a quarter chip apart,
@@ -195,7 +196,7 @@ the covering test or run has not passed yet.
        prompt phase against the fitted direct path (Muang-MPC plan, section
        Two-path fit).
      - Testbench run ``test=arith`` (the hand case) and the model's own
-       check. Passes on the RTL and the routed netlists (so_part5, so_top3).
+       check. Passes on the RTL and the routed netlists (so_part6, so_top4).
    * - N2
      - An asynchronous core reset near a clock edge cuts an SRAM write short
        and can write another channel's state, which is kept afterwards.
@@ -205,7 +206,7 @@ the covering test or run has not passed yet.
        of the core domain is cleared.
      - Reset synchronizer structure in the top and the partitions; testbench
        run ``test=resets`` checks that state kept across a core reset is
-       intact. Passes on the RTL and the routed netlists (so_part5, so_top3); the ordering of the
+       intact. Passes on the RTL and the routed netlists (so_part6, so_top4); the ordering of the
        reset edges is in rtl/part/mpc_part_reset.sv and
        rtl/top/mpc_top_reset.sv, and no timing check covers the assertion
        edge, which static timing cannot see.
@@ -216,7 +217,7 @@ the covering test or run has not passed yet.
      - Bit 95 marks the header; after reset beats are discarded until a
        header, and a dump cut by a new header is discarded.
      - Testbench run ``test=resets`` (core reset with a tap beat held).
-       Passes on the RTL and the routed netlists (so_part5, so_top3).
+       Passes on the RTL and the routed netlists (so_part6, so_top4).
    * - N4
      - With BPSK data the prompt phase flips by half a turn at each data
        bit, and the loop follows it.
@@ -224,7 +225,7 @@ the covering test or run has not passed yet.
      - A setting per signal type (``FOLD``) folds the corrected phase into
        plus or minus a quarter turn for data-bearing signals.
      - Testbench run ``test=arith`` (prompt flip on a folded type). Passes
-       on the RTL and the routed netlists (so_part5, so_top3).
+       on the RTL and the routed netlists (so_part6, so_top4).
    * - N5
      - A synchronizer on the release of ``trst_n`` makes the TAP miss its
        first TMS values, so Shift-IR is not reached.
@@ -232,7 +233,7 @@ the covering test or run has not passed yet.
      - ``trst_n`` clears the TAP state and instruction registers directly;
        ``tms`` is held high while it rises.
      - Testbench run ``test=bist`` goes to Shift-IR right after release.
-       Passes on the RTL and the routed netlists (so_part5, so_top3).
+       Passes on the RTL and the routed netlists (so_part6, so_top4).
    * - N6
      - An accepted ring access has no defined completion, so read data or a
        dropped access can be lost, and the master can hang.
@@ -241,4 +242,71 @@ the covering test or run has not passed yet.
        registers; a collect packet reads them in place, so nothing is
        inserted into the ring.
      - Testbench run ``test=ring`` (collect: pending, done, lost). Passes on
-       the RTL and the routed netlists (so_part5, so_top3).
+       the RTL and the routed netlists (so_part6, so_top4).
+   * - C1
+     - The locked limits gained the frozen outlines as die-area goals
+       (partition 1,935,000 um2, top 10,090,000 um2), which no sign-off run
+       had judged.
+     - minor
+     - Limits copied in; no layout change was needed (1,932,676 and
+       10,076,093 um2).
+     - Sign-off goals check at both levels, runs so_part6 and so_top4: pass.
+   * - C2
+     - Every BIST run used fault-free memories, so a stuck pass flag
+       (partition mutant 28) or a swapped signature select (top mutant 29)
+       could not be seen.
+     - serious
+     - The sign-off simulations take the memories from a fault-capable model
+       of the testbench (tb/memory), which plants stuck-at-0 and stuck-at-1
+       cells and aliased words by plusarg; the reference model computes the
+       signature of a memory with the same fault. The design and its
+       wrappers are unchanged.
+     - Testbench run ``test=bist_fault`` (nine faults in three macro types,
+       and a fault gone in the next run without a reset), and the bad case
+       of the own BIST netlist check (``make sim-bist-alias-case``), which
+       must fail. Runs so_part6 and so_top4: mutants 28 and 29 caught.
+   * - C3
+     - Top mutant 12 (the register access's memory-idle term) and partition
+       mutant 16 (the NCO buffer's spare entry without reset) had no test in
+       the top's bench.
+     - minor
+     - Mutant 12 is argued from the RTL (runs/signoff_muang_mpc.rst, section
+       Mutant 12): it moves a run's start by up to nine cycles and changes
+       no value at any output. Mutant 16 cannot be reached from the top's
+       ports within the interface's reset rules; the two-lane partition bench
+       catches it.
+     - Mutant draws of runs so_part6 and so_top4; 16 survives in a release draw,
+       which leaves the extra bench out.
+   * - C4
+     - Two tests rested on readings that the interface did not state: a tap
+       beat that will be discarded is taken with both banks full, and a
+       partition's core reset acts four edges late in test modes.
+     - moderate
+     - Both stated in the interface (Muang-MPC interface, sections Dump
+       stream and Resets), with the tester's minimum core reset in test
+       modes: five ``clk_core`` cycles with ``scan_en`` low, then four high
+       before shifting.
+     - Testbench runs ``test=framing`` and ``test=resets`` cite the sections;
+       the own scan shift check applies the reset as stated. Pass in runs
+       so_part6 and so_top4.
+   * - C5
+     - No spare cells, so a metal-only change has nothing to connect to.
+     - moderate
+     - Clusters of ten spare cells with their own ties at both levels, about
+       0.5% of the cells (Muang-MPC plan, section Spare cells).
+     - Run r6 (216 and 168 cells with ties); floorplan and hold-area checks
+       count them; sign-off runs so_part6 and so_top4 pass with them.
+   * - C6
+     - The planned sizes were never corrected: synthesis gives about twice
+       the requirements' 17,000 and 12,000 cells.
+     - moderate
+     - The plan carries the cells and area of each unit from a synthesis
+       that keeps every module, the corrected sizes, and the die and band
+       derived from them (Muang-MPC plan, section Size).
+     - ``make unit-doc``, run r6.
+   * - C7
+     - The README's picture showed the partitions as empty abstracts.
+     - minor
+     - Pictures of the top with its partitions and of the partition alone
+       are drawn from the GDS (``make layout-image``).
+     - Run r6.

@@ -7,8 +7,8 @@ stand in the corners of the block, and the top's own logic and the four
 model memories fill the band between them. The block's ports and their
 behaviour are in the interface description (Muang-MPC interface, section
 Ports of the block). A figure that comes from a run of the flow or of
-sign-off names that run in parentheses: r5 for the layouts, so_part5
-and so_top3 for the sign-off of the partition and the top on them.
+sign-off names that run in parentheses: r6 for the layouts, so_part6
+and so_top4 for the sign-off of the partition and the top on them.
 
 Outline and placement
 ---------------------
@@ -341,59 +341,59 @@ Not run or not verified
   the chip meets them.
 * No antenna figures for the pins are given here, so the chip's antenna
   check of its wires into the block's pins rests on its own data.
-* The figures come from run r5. A later run of the flow changes the
+* The figures come from run r6. A later run of the flow changes the
   placement, the routing and every figure that names a run, and the pin
   and tap tables are written again by ``make pin-doc``.
 
 .. figures of the layouts, with the run each comes from
 
-.. |power_load| replace:: 94.91 mW (so_top3)
-.. |power_load_part| replace:: 16.35 mW (so_part5)
-.. |power_load_top| replace:: 29.53 mW (so_top3 less four partitions)
-.. |current_load| replace:: 79.1 mA
-.. |power_margin| replace:: 118.64 mW
-.. |current_margin| replace:: 98.9 mA
-.. |power_shift| replace:: 153.10 mW (``check-ir``, r5)
-.. |power_shift_part| replace:: 30.90 mW (``check-ir``, r5)
-.. |power_shift_top| replace:: 29.50 mW (``check-ir``, r5)
-.. |current_shift| replace:: 127.6 mA
-.. |traffic_share| replace:: 180.0 us of 495.7 us (36%, so_top3)
+.. |power_load| replace:: 121.32 mW (so_top4)
+.. |power_load_part| replace:: 22.91 mW (so_part6)
+.. |power_load_top| replace:: 29.67 mW (so_top4 less four partitions)
+.. |current_load| replace:: 101.1 mA
+.. |power_margin| replace:: 151.65 mW
+.. |current_margin| replace:: 126.4 mA
+.. |power_shift| replace:: 154.20 mW (``check-ir``, r6)
+.. |power_shift_part| replace:: 31.10 mW (``check-ir``, r6)
+.. |power_shift_top| replace:: 29.80 mW (``check-ir``, r6)
+.. |current_shift| replace:: 128.5 mA
+.. |traffic_share| replace:: 180.0 us of 495.7 us, so_top4
 
-.. |ir_load_part_vdd| replace:: 0.022% (so_part5)
-.. |ir_load_part_vss| replace:: 0.024% (so_part5)
-.. |ir_load_top_vdd| replace:: 0.544% (so_top3)
-.. |ir_load_top_vss| replace:: 0.578% (so_top3)
-.. |ir_load_vdd| replace:: 0.566%
-.. |ir_load_vss| replace:: 0.601%
-.. |ir_margin_part_vdd| replace:: 0.028%
-.. |ir_margin_part_vss| replace:: 0.030%
-.. |ir_margin_top_vdd| replace:: 0.680%
-.. |ir_margin_top_vss| replace:: 0.722%
-.. |ir_margin_vdd| replace:: 0.707%
-.. |ir_margin_vss| replace:: 0.752%
-.. |ir_margin_left_vdd| replace:: 1.293% (15.5 mV)
-.. |ir_margin_left_vss| replace:: 1.248% (15.0 mV)
-.. |ir_shift_part_vdd| replace:: 0.079% (``check-ir``, r5)
-.. |ir_shift_part_vss| replace:: 0.085% (``check-ir``, r5)
-.. |ir_shift_top_vdd| replace:: 0.798% (``check-ir``, r5)
-.. |ir_shift_top_vss| replace:: 0.846% (``check-ir``, r5)
-.. |ir_shift_vdd| replace:: 0.877%
-.. |ir_shift_vss| replace:: 0.931%
-.. |ir_shift_left_vdd| replace:: 1.123% (13.5 mV)
-.. |ir_shift_left_vss| replace:: 1.069% (12.8 mV)
-.. |ir_chip_share| replace:: 1.069%, 12.8 mV (r5)
+.. |ir_load_part_vdd| replace:: 0.034% (so_part6)
+.. |ir_load_part_vss| replace:: 0.032% (so_part6)
+.. |ir_load_top_vdd| replace:: 0.637% (so_top4)
+.. |ir_load_top_vss| replace:: 0.630% (so_top4)
+.. |ir_load_vdd| replace:: 0.671%
+.. |ir_load_vss| replace:: 0.662%
+.. |ir_margin_part_vdd| replace:: 0.042%
+.. |ir_margin_part_vss| replace:: 0.039%
+.. |ir_margin_top_vdd| replace:: 0.797%
+.. |ir_margin_top_vss| replace:: 0.788%
+.. |ir_margin_vdd| replace:: 0.839%
+.. |ir_margin_vss| replace:: 0.827%
+.. |ir_margin_left_vdd| replace:: 1.161% (13.9 mV)
+.. |ir_margin_left_vss| replace:: 1.173% (14.1 mV)
+.. |ir_shift_part_vdd| replace:: 0.091% (``check-ir``, r6)
+.. |ir_shift_part_vss| replace:: 0.172% (``check-ir``, r6)
+.. |ir_shift_top_vdd| replace:: 0.819% (``check-ir``, r6)
+.. |ir_shift_top_vss| replace:: 0.823% (``check-ir``, r6)
+.. |ir_shift_vdd| replace:: 0.910%
+.. |ir_shift_vss| replace:: 0.995%
+.. |ir_shift_left_vdd| replace:: 1.090% (13.1 mV)
+.. |ir_shift_left_vss| replace:: 1.005% (12.1 mV)
+.. |ir_chip_share| replace:: 1.005%, 12.1 mV (r6)
 
-.. |arrival_core| replace:: 2.816 / 1.778 / 1.204 ns (so_top3)
-.. |arrival_ring| replace:: 2.719 / 1.685 / 1.126 ns (so_top3)
-.. |arrival_tck| replace:: 0.902 / 0.558 / 0.359 ns (so_top3)
-.. |ports_core| replace:: 1,012 (so_top3)
-.. |ports_ring| replace:: 37 (so_top3)
-.. |ports_tck| replace:: 10 (so_top3)
-.. |spread_core| replace:: 0.067 ns (so_top3)
-.. |spread_ring| replace:: 0.005 ns (so_top3)
-.. |spread_tck| replace:: 0.004 ns (so_top3)
-.. |insertion_block| replace:: 3.014 ns (``check-clocks``, r5)
-.. |skew_block| replace:: 0.343 ns (``check-clocks``, r5)
-.. |insertion_part| replace:: 2.011 ns (``check-clocks``, r5)
-.. |skew_part| replace:: 0.238 ns (``check-clocks``, r5)
-.. |slack_port| replace:: +0.045 ns (so_top3)
+.. |arrival_core| replace:: 2.570 / 1.641 / 1.121 ns (so_top4)
+.. |arrival_ring| replace:: 2.508 / 1.558 / 1.042 ns (so_top4)
+.. |arrival_tck| replace:: 0.991 / 0.610 / 0.389 ns (so_top4)
+.. |ports_core| replace:: 1,012 (so_top4)
+.. |ports_ring| replace:: 37 (so_top4)
+.. |ports_tck| replace:: 10 (so_top4)
+.. |spread_core| replace:: 0.060 ns (so_top4)
+.. |spread_ring| replace:: 0.007 ns (so_top4)
+.. |spread_tck| replace:: 0.005 ns (so_top4)
+.. |insertion_block| replace:: 2.769 ns (``check-clocks``, r6)
+.. |skew_block| replace:: 0.354 ns (``check-clocks``, r6)
+.. |insertion_part| replace:: 1.778 ns (``check-clocks``, r6)
+.. |skew_part| replace:: 0.211 ns (``check-clocks``, r6)
+.. |slack_port| replace:: +0.432 ns (so_top4)

@@ -353,14 +353,14 @@ of each.
    * - top's own logic
      - 12,000 cells
      - 23,882 cells, 411,800 um2
-     - 31,751 cells, 547,100 um2
+     - 32,550 cells, 556,700 um2
    * - block
      - about 80,000 cells
      - 154,698 cells
-     - 190,131 cells
+     - 190,930 cells
 
 Scan, the clock trees, timing repair and the spare cells add 21% to the
-partition's cells and 29% to their area, and 33% to the top's cells.
+partition's cells and 29% to their area, and 36% to the top's cells.
 
 The outlines follow from these sizes. The partition's core holds 715,900 um2
 of cells and 336,500 um2 of macros at the specification's 54%, which is
@@ -368,8 +368,8 @@ of cells and 336,500 um2 of macros at the specification's 54%, which is
 1,130.2 um (55.1% in the final layout). The top's die is two partitions wide
 with the 30 um channel between them and 40.3 um margins, 3,530.6 um, and two
 partitions high with the band and 45.4 um margins, 2,853.9 um. The band holds
-the top's 547,100 um2 of cells and the four models' 318,900 um2 over the
-core's width of 3,521 um; at 54% that alone is 455 um. The models' strips and
+the top's 556,700 um2 of cells and the four models' 318,900 um2 over the
+core's width of 3,521 um; at 54% that alone is 460 um. The models' strips and
 channels and the buses that cross the band (run r4) take it to 502.7 um, at
 47.3% after placement.
 

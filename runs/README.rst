@@ -120,3 +120,23 @@ A record of each run that decided something stands beside this table.
      - 9 tracks
      - 0 router markers
      - 551,988 with the tree and repair (32,289 cells)
+   * - r6
+     - 135243f
+     - ``mpc_part``
+     - GDS, views
+     - +1.247 (fast +2.570)
+     - 0.000
+     - +0.090 (fast), +0.177 (slow)
+     - 0
+     - 0 router markers
+     - 715,884 with the tree, repair and spare cells (39,595 cells)
+   * - r6
+     - 135243f
+     - ``muang_mpc``
+     - GDS
+     - +1.158 (fast +2.998)
+     - 0.000
+     - +0.042 (fast), +0.120 (slow)
+     - 7 tracks
+     - 0 router markers
+     - 556,705 with the tree, repair and spare cells (32,550 cells)

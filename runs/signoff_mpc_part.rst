@@ -1,43 +1,49 @@
-Sign-off of the partition, run so_part5
+Sign-off of the partition, run so_part6
 =======================================
 
-The whole sign-off command ran on ``mpc_part`` as built in run r5 (flow of
-commit 5fedddf, RTL of commit 27d6705, whose partition is that of commit
-97ccb31, testbench of commit 7e7bd33), with ``-j 7 --record``, in 29
-minutes beside the top's run. Every check passed: the partition is signed
-off. Its figures are in runs/signoff.csv.
+The whole sign-off command ran on ``mpc_part`` as built in run r6 (flow of
+commit 135243f, RTL of commit 27d6705, testbench and configuration of
+commit ce18929), with ``-j 10 --record``, in 25 minutes. Every check
+passed, the outline goal among them: the partition is signed off. Its
+figures are in runs/signoff.csv.
 
 .. code-block:: text
 
-   PASS  lock, design, size, structure, grid, antenna, equiv, crossings,
-         placement, routing, macros, parasitics, electrical, corners, slack,
-         bench, coverage, lvs, power, exceptions, clocks, constrained, sdc,
-         ir, rtl, gatesim, drc, mutants
-   mutants all: 93.333 % (at least 85), 28 of 30 caught
+   PASS  lock, design, size, structure, antenna, equiv, placement, grid,
+         crossings, routing, electrical, parasitics, corners, slack, bench,
+         lvs, coverage, exceptions, constrained, clocks, sdc, rtl, power,
+         gatesim, ir, macros, drc, mutants, goals
+   mutants all: 100 % (at least 85), 30 of 30 caught
    mutants control: 90 % (at least 70), 18 of 20 caught
-   coverage: lines 99.555 % (1342 of 1348), branches 99.261 % (537 of 541), at least 90
-   figures: ... power_mw=16.345 period_ns=8.695 setup_slack_ns=0.98946 hold_slack_ns=0.071279
-   SIGNOFF PASS mpc_part: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+   coverage: lines 99.703 % (1344 of 1348), branches 99.445 % (538 of 541), at least 90
+   ir drop/VDD 0.033917 % (at most 0.6), 0.407 mV
+   figures: ... power_mw=22.911 period_ns=8.695 setup_slack_ns=0.85664 hold_slack_ns=0.085277
+   SIGNOFF PASS mpc_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 Slack holds in all four modes at the slow and fast corners with max and min
-RC (84 items): setup +0.989 ns, hold +0.071 ns. Static IR drop at the
-workload's power is 0.024%, read with ideal supplies at the TopMetal1 pin
-shapes of each rail; the top's share is not in that figure. DRC and LVS are
-clean. Coverage needs no exclusion; the lines left uncovered are listed in
-the check's uncovered.txt.
+RC (84 items): setup +0.857 ns, hold +0.085 ns. The outline's area is
+1,932,676 um2 against the goal of 1,935,000. Power is now taken over the
+workload's sustained traffic (22.9 mW, against 16.3 mW over the whole run
+in so_part5), and the static IR drop at that power is 0.034%, read with
+ideal supplies at the TopMetal1 pin shapes of each rail; the top's share is
+not in that figure. DRC and LVS are clean with the spare cells. Coverage
+needs no exclusion.
+
+The run before, so_part5 on run r5, passed every check with setup +0.989 ns
+and hold +0.071 ns, and its draw caught 28 of 30.
 
 Earlier runs on earlier layouts: so_part3 (run r3) and so_part4 (run r4)
 passed every check but mutants, at 24 of 30, with setup +0.858 and +0.815
-ns. The tests of commit 7e7bd33 took the draw to 28 of 30.
+ns. The tests of commit 7e7bd33 took the draw to 28 of 30, and the BIST
+fault run of commit 476c858 to 30 of 30.
 
 Release runs
 ------------
 
-``make signoff`` from clean checkouts rebuilt the partition and passed its
-whole sign-off again, with the same figures: at commit 22cd1e7 (run
-release1) and at commit e2777f8 (run release2), whose two-lane partition
-bench runs as an extra bench of the draw. Release2's draw caught 29 of 30
-(96.7%) and its control draw 18 of 20.
+``make signoff`` from clean checkouts rebuilt the partition of run r5 and
+passed its whole sign-off again, with the same figures: at commit 22cd1e7
+(run release1) and at commit e2777f8 (run release2). The release of run r6
+is in runs/release.rst.
 
 Surviving mutants
 -----------------
@@ -52,8 +58,12 @@ dump whose negative reflected component sets the shift). The two-lane
 partition bench of commit e2777f8 catches 16 (the NCO buffer's spare entry
 without reset, which the top's bench cannot see, because the top's merge
 enters reset first and empties the partition's spare entry); sign-off counts
-an extra bench in the draw but not at a release, where 16 survives again.
-These remain:
+an extra bench in the draw but not at a release, where 16 survives again;
+no order of events at the top's ports reaches it within the interface's
+reset rules. The BIST fault run of commit 476c858 (``test=bist_fault``)
+catches 28 (the collar's check flag stuck at 1): a run with a stuck cell
+is followed by a fault-free run without a reset, whose pass flag must be 1
+again. These remain:
 
 .. list-table::
    :header-rows: 1
@@ -61,12 +71,6 @@ These remain:
    * - mutant
      - what it changes
      - why no test catches it yet
-   * - 28
-     - the collar's check flag stuck at 1
-     - only a faulty memory word makes a mismatch; the BIST writes every
-       word before it reads it, and sign-off refuses a bench that reaches
-       inside the design to plant a fault. A memory model with a fault that
-       a bench variable switches on would reach it
    * - 93, 97
      - the fit selector's wait flag without reset, the estimate buffer's
        pop condition (control draw)

@@ -1,33 +1,46 @@
-Sign-off of the top, run so_top3
+Sign-off of the top, run so_top4
 ================================
 
-The whole sign-off command ran on ``muang_mpc`` as built in run r5 (flow of
-commit 5fedddf, RTL of commit 27d6705, testbench of commit 7e7bd33), with
-the configuration of commit bdc2fe5, ``-j 12 --record``, in 26 minutes,
-after the partition's run so_part5 had passed on the same GDS and RTL. Every
-check passed: the top is signed off. Its figures are in runs/signoff.csv.
+The whole sign-off command ran on ``muang_mpc`` as built in run r6 (flow of
+commit 135243f, RTL of commit 27d6705, testbench and configuration of
+commit ce18929), with ``-j 10 --record``, in 23 minutes, after the
+partition's run so_part6 had passed on the same GDS and RTL. Every check
+passed, the outline goal among them: the top is signed off. Its figures are
+in runs/signoff.csv.
 
 .. code-block:: text
 
-   PASS  lock, design, size, placement, structure, antenna, grid, equiv,
-         bench, parasitics, electrical, crossings, corners, slack, coverage,
-         exceptions, constrained, sdc, macros, gatesim, routing, power, ir,
-         rtl, lvs, mutants, drc, levels, goals
+   PASS  lock, design, size, structure, antenna, placement, grid, equiv,
+         crossings, bench, parasitics, electrical, corners, slack, routing,
+         macros, clocks, constrained, sdc, gatesim, power, coverage, ir, rtl,
+         lvs, mutants, drc, levels, goals
    size: 22473 cells (at most 36000), buffers and ties aside; 24000 planned
-   clocks: port registers within 0.067 ns of their mean (at most 0.5)
-   ir: 0.544 % (VDD), 0.578 % (VSS), at most 0.9
-   mutants all: 86.667 % (at least 85), 26 of 30 caught
-   coverage: lines 99.51 % (2032 of 2042), branches 99.299 % (850 of 856)
-   figures: ... power_mw=94.911 period_ns=8.695 setup_slack_ns=0.044713 hold_slack_ns=0.051202
+   clocks: port registers within 0.060 ns of their mean (at most 0.5)
+   power: each mpc_part counts with the 22.91 mW of its own run
+   ir: 0.637 % (VDD), 0.630 % (VSS), at most 0.9
+   mutants all: 96.667 % (at least 85), 29 of 30 caught
+   mutants control: 95 % (at least 70), 19 of 20 caught
+   coverage: lines 99.608 % (2034 of 2042), branches 99.416 % (851 of 856)
+   goals: die_area_um2 1.0076e+07 (at most 1.009e+07)
+   figures: ... power_mw=121.32 period_ns=8.695 setup_slack_ns=0.43161 hold_slack_ns=0.034148
    SIGNOFF PASS muang_mpc: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-The worst setup slack, +0.045 ns, is from ``scan_in[22]`` to a scan input of
+The worst setup slack, +0.432 ns, is from ``scan_in[22]`` to a scan input of
 a ring-node register, timed with the port budget that the configuration
-gives every port in every mode; the worst register-to-register path has far
-more (+0.271 ns in the project's own flat timing, see below). The worst hold
-slack, +0.051 ns, is from ``ring_in_data[6]`` to the ring node's input
-register at the fast corner. The top's slack does not cover paths inside
-the partitions, which sign-off times at their own level.
+gives every port in every mode (+0.045 ns in so_top3, before the
+partition's views took their corner's RC and the top was balanced against
+them). The worst hold slack, +0.034 ns, is at the fast corner. The top's
+slack does not cover paths inside the partitions, which sign-off times at
+their own level, and the project's flat timing covers both (below).
+
+Power is taken over the workload's sustained traffic: 121.3 mW, with each
+partition at the 22.9 mW of its own run, against 94.9 mW over the whole run
+in so_top3. The static drop at that power is 0.637%. The rtl check notes
+that 187 of its 16,609 compare points rest on 20,000 random cycles rather
+than a proof (read data of the model lookup).
+
+The run before, so_top3 on run r5, passed every check with a draw of 26 of
+30.
 
 Two runs came before it. so_top1 (on run r4's layout) stopped its netlist
 reader on three nets that had the names of instances (mended in run r5) and
@@ -43,27 +56,28 @@ BIST results read through the TAP as taken on their reasons.
 Own checks on the same layouts
 ------------------------------
 
-``make sim-netlist check-static`` at commit bdc2fe5 on run r5's layouts,
+``make sim-netlist check-static`` at commit 7f7a3af on run r6's layouts,
 on 4 threads beside the sign-off run, passed every check:
 
 .. code-block:: text
 
    PASS sim-scan-part, sim-reset-part, sim-scan-top, sim-reset-top, sim-bist-top
-   flat timing, worst of the four modes: setup +0.271 ns slow, hold +0.040 ns fast
-   partition clock, slow: insertion 2.011 ns from its pin, skew 0.238 ns (limits 2.7, 0.6)
-   block clock, slow: insertion 3.014 ns from clk_core, skew 0.343 ns (limits 5.1, 0.8)
-   hold cells: partition 1.68 %, top 2.08 % of cell area (limit 10 %)
-   IR drop in scan shift: partition 0.085 %, top 0.846 % (limits 0.6 %, 0.9 %)
+   flat timing, worst of the four modes: setup +0.605 ns slow, hold +0.030 ns fast
+   partition clock, slow: insertion 1.778 ns from its pin, skew 0.211 ns (limits 2.7, 0.6)
+   block clock, slow: insertion 2.769 ns from clk_core, skew 0.354 ns (limits 5.1, 0.8)
+   hold cells: partition 1.36 %, top 0.90 % of cell area (limit 10 %)
+   IR drop in scan shift: partition 0.172 %, top 0.823 % (limits 0.6 %, 0.9 %)
    TM2.bR: no pair closer than 5 um on either GDS
    static: 11 passed, 0 failed
 
 Release runs
 ------------
 
-``make signoff`` from clean checkouts rebuilt the top and passed its whole
-sign-off again, with the same figures: at commit 22cd1e7 (run release1) and
-at commit e2777f8 (run release2), whose new tests took the draw to 28 of 30
-(93.3%) and the control draw to 19 of 20.
+``make signoff`` from clean checkouts rebuilt the top of run r5 and passed
+its whole sign-off again, with the same figures: at commit 22cd1e7 (run
+release1) and at commit e2777f8 (run release2), whose new tests took the
+draw to 28 of 30 (93.3%) and the control draw to 19 of 20. The release of
+run r6 is in runs/release.rst.
 
 Surviving mutants
 -----------------
@@ -71,7 +85,10 @@ Surviving mutants
 The tests of commit e2777f8 catch 0 (a BIST start during one partition's
 post-processing), 27 (an address bit of a loop memory, by a BIST run cut
 twice by a core reset and read back through the ring) and 102 (stray tap
-beats behind two full banks). These remain, each still in need of a test:
+beats behind two full banks). The BIST fault run of commit 476c858 catches
+29 (the signature's upper or lower select), since a faulty macro in one
+partition of a column gives that partition a signature of its own. These
+remain:
 
 .. list-table::
    :header-rows: 1
@@ -83,11 +100,6 @@ beats behind two full banks). These remain, each still in need of a test:
      - the register access's memory-idle term stuck at 1
      - it moves a run's start by up to nine cycles and changes no value at
        any output (below)
-   * - 29
-     - the signature's upper or lower select in the column read-back
-     - with fault-free memories every partition's signature for the same
-       macro is equal, so the TAP cannot tell partition 1 from partition 3;
-       it needs a memory with a fault
    * - 99
      - the model request flag without reset (control draw)
      - its input is 0 from the same reset, so it could differ only between
