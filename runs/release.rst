@@ -1,0 +1,64 @@
+Release 1.0, run release3
+=========================
+
+Release 1.0 was built and judged from a clean clone of commit 490d692, with
+an empty home folder, on 8 threads for the flow and 12 for sign-off:
+
+.. code-block:: text
+
+   make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12 NUM_THREADS=8
+   make handoff HANDOFF_RUN=release3 NUM_THREADS=8
+
+``make signoff`` rebuilt both levels from RTL to GDS, ran the whole
+sign-off command on each with its release bars (``--release``: an extra
+bench does not count, and nothing may be open), then the project's own
+netlist simulations and static checks with their bad cases. Every step
+passed in 30 minutes 29 seconds. ``make handoff`` then wrote the hand-off
+views of both levels and read every one back in 61 seconds.
+
+The layouts are those of run r6: both final DEFs are equal byte for byte to
+the ones that runs so_part6 and so_top4 signed off, and sign-off's record
+check found every recorded figure again (17 of 17 at the partition, 18 of
+18 at the top). The GDS files were not compared byte for byte. Sign-off's
+lock check reads the specification's limits from outside the clone and had
+nothing to judge there; it passed in so_part6 and so_top4.
+
+.. code-block:: text
+
+   signoff run signoff/mpc_part.toml -j 12 --release --out build/signoff/mpc_part
+   PASS  mutants      2 of 2 items passed, 651 s
+         note: survivor 16 (all): rtl/common/mpc_skid.sv:29: u_back.u_nco_buffer.spare_valid_q is never reset
+   mutants all: 96.667 % (at least 85), 29 of 30 caught
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS mpc_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+   signoff run signoff/muang_mpc.toml -j 12 --release --out build/signoff/muang_mpc
+   PASS  mutants      2 of 2 items passed, 870 s
+         note: survivor 12 (all): rtl/top/mpc_reg_access.sv:156: 'wait_q && memory' stuck at 0 ...
+   mutants all: 96.667 % (at least 85), 29 of 30 caught
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS muang_mpc: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+   PASS sim-scan-part, sim-reset-part, sim-scan-top, sim-reset-top, sim-bist-top
+   sim_scan_crossed, sim_reset_cut, sim_bist_stuck_bit, sim_bist_alias: failed as expected
+   static: 11 passed, 0 failed
+   signoff: 1829 s
+   signoff: every step passed
+
+   PASS compare muang_mpc slow: 1182 port paths, worst dump2_valid max -0.0027 ns against 0.0166 ns allowed
+   read-back: 107 passed, 0 failed
+   manifest: 44 files in build/handoff/manifest.txt
+   run release3, commit 490d692b984bb6f8669fd26a7df52d4658feb679
+
+At a release the partition's draw leaves out its two-lane bench, so mutant
+16 survives there (29 of 30, against 30 of 30 in so_part6); the reasons for
+16 and for the top's 12 are in runs/signoff_mpc_part.rst and
+runs/signoff_muang_mpc.rst.
+
+The hand-off folder holds 44 files: for each level its GDS, LEF, Liberty at
+the slow, typical and fast corners, netlists with and without supply pins,
+SPEF at each corner and SDC for each mode and corner, with the manifest. The
+top's Liberty arcs agree with the routed top's own timing of the same 1,182
+port paths within 2.7 ps at every corner.
