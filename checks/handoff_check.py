@@ -26,6 +26,11 @@ PORT_ARCS = {
 TOLERANCE_NS = 0.010
 TOLERANCE_SHARE = 0.02
 
+# port slack under the hand-off constraints against the project's: setup at
+# slow, hold at fast
+SLACK_SIDES = {"slow": "max", "fast": "min"}
+OPTIMISM_LIMIT_NS = 0.010
+
 
 class Check:
     def __init__(self, args):
@@ -34,6 +39,7 @@ class Check:
         self.klayout = shlex.split(args.klayout)
         self.results = []
         self.comparison = {}
+        self.port_slack = {}
         self.allowed = {}
         self.expected = []
         for line in open(args.expected):
@@ -222,6 +228,103 @@ class Check:
             detail += "; " + "; ".join(problems[:5]) + ("; %d more" % (len(problems) - 5) if len(problems) > 5 else "")
         self.result(rule, not problems and len(rows) > 0, detail)
 
+    # worst slack of every port, under the project's constraints on the routed
+    # layout and under the hand-off file alone on the hand-off netlist
+    def slack(self, level, corner, mode):
+        design = DESIGNS[level]
+        side = SLACK_SIDES[corner]
+        work = os.path.join(self.args.work, "slack")
+        os.makedirs(work, exist_ok=True)
+        spef = self.view(level, "%s_%s.spef" % (design, corner))
+        lefs = os.environ[level.upper() + "_MACRO_LEFS"].split()
+        if level == "top":
+            lefs.append(self.view("part", "mpc_part.lef"))
+        rule = "port slack %s %s %s" % (design, mode, corner)
+
+        tables = {}
+        for name, environment in (
+                ("project", {"CHECK_ODB": os.path.join(self.args.layouts, level, "final.odb"),
+                             "CHECK_LEFS": " ".join(lefs), "CHECK_SDC": self.args.constraints[level],
+                             "SIGNOFF_MODE": mode, "CORNER": corner}),
+                ("handoff", {"CHECK_NETLIST": self.view(level, design + ".v"),
+                             "CHECK_SDC": self.view(level, "%s_%s_%s.sdc" % (design, mode, corner))})):
+            table = os.path.join(work, "%s_%s_%s_%s.tsv" % (design, mode, corner, name))
+            if os.path.exists(table):
+                os.remove(table)
+            environment.update({"CHECK_DESIGN": design, "CHECK_SIDE": side, "CHECK_SPEF": spef,
+                                "CHECK_LIBS": " ".join(self.libs(level, corner)), "CHECK_SLACK_OUT": table})
+            status, text = self.run("slack_%s_%s_%s_%s" % (design, mode, corner, name),
+                                    self.pnr + ["checks/handoff_slack.tcl"], environment)
+            if status != 0 or not os.path.exists(table):
+                self.result(rule, False, "the %s session wrote no table" % name)
+                return
+            tables[name] = list(csv.DictReader(open(table), delimiter="\t"))
+
+        spreads = {row["clock"]: float(row["value_ns"]) for row in tables["project"] if row["kind"] == "clock"}
+        project, handoff = ({row["name"]: row for row in tables[name] if row["kind"] == "port"}
+                            for name in ("project", "handoff"))
+        problems = []
+        rows = []
+        untimed = 0
+        for port in sorted(set(project) | set(handoff)):
+            ours, theirs = project.get(port), handoff.get(port)
+            if ours is None or theirs is None:
+                problems.append((1.0, "%s: only the %s session has the port" % (port, "project" if theirs is None else "hand-off")))
+                continue
+            timed = (ours["value_ns"] != "untimed", theirs["value_ns"] != "untimed")
+            if timed == (False, False):
+                untimed += 1
+                continue
+            if timed != (True, True):
+                problems.append((1.0, "%s %s: timed only under the %s constraints"
+                                 % (port, ours["direction"], "project's" if timed[0] else "hand-off")))
+                continue
+            if ours["clock"] != theirs["clock"]:
+                problems.append((1.0, "%s %s: worst path on %s under the project's constraints, on %s under the hand-off's"
+                                 % (port, ours["direction"], ours["clock"], theirs["clock"])))
+                continue
+            difference = float(theirs["value_ns"]) - float(ours["value_ns"])
+            bound = max(OPTIMISM_LIMIT_NS, spreads.get(ours["clock"], 0.0))
+            rows.append({"port": port, "direction": ours["direction"], "clock": ours["clock"],
+                         "project_ns": float(ours["value_ns"]), "handoff_ns": float(theirs["value_ns"]),
+                         "optimism_ns": round(difference, 5), "credit_ns": abs(float(ours["credit_ns"])),
+                         "pessimism_bound_ns": round(bound, 5), "project_pin": ours["pin"], "handoff_pin": theirs["pin"]})
+            if difference > OPTIMISM_LIMIT_NS:
+                problems.append((difference, "%s %s: hand-off %.4f ns, project %.4f ns, %.4f ns optimistic over %.4f ns"
+                                 % (port, ours["direction"], float(theirs["value_ns"]), float(ours["value_ns"]),
+                                    difference, OPTIMISM_LIMIT_NS)))
+            elif -difference > bound:
+                problems.append((-difference, "%s %s: hand-off %.4f ns, project %.4f ns, %.4f ns pessimistic over %.4f ns"
+                                 % (port, ours["direction"], float(theirs["value_ns"]), float(ours["value_ns"]),
+                                    -difference, bound)))
+
+        with open(os.path.join(work, "%s_%s_%s.tsv" % (design, mode, corner)), "w") as handle:
+            fields = list(rows[0]) if rows else ["port"]
+            handle.write("\t".join(fields) + "\n")
+            for row in rows:
+                handle.write("\t".join(str(row[field]) for field in fields) + "\n")
+        optimistic = max(rows, key=lambda row: row["optimism_ns"], default=None)
+        pessimistic = min(rows, key=lambda row: row["optimism_ns"], default=None)
+        summary = {"check": "setup" if side == "max" else "hold", "ports_compared": len(rows),
+                   "ports_untimed_in_both": untimed, "optimism_limit_ns": OPTIMISM_LIMIT_NS,
+                   "clock_spread_ns": spreads, "problems": [problem for _, problem in sorted(problems, reverse=True)]}
+        for key, row, sign in (("most_optimistic", optimistic, 1), ("most_pessimistic", pessimistic, -1)):
+            summary[key] = None if row is None else {
+                "port": row["port"], "direction": row["direction"], "clock": row["clock"],
+                "value_ns": round(sign * row["optimism_ns"], 5), "project_slack_ns": row["project_ns"],
+                "handoff_slack_ns": row["handoff_ns"], "credit_ns": row["credit_ns"], "bound_ns": row["pessimism_bound_ns"]}
+        self.port_slack.setdefault(design, {}).setdefault(mode, {})[corner] = summary
+
+        detail = "%d ports, %d untimed under both" % (len(rows), untimed)
+        if rows:
+            detail += "; hand-off optimism at most %.4f ns at %s (limit %.3f ns), pessimism at most %.4f ns at %s (limit %.4f ns)" % (
+                round(optimistic["optimism_ns"], 4) + 0.0, optimistic["port"], OPTIMISM_LIMIT_NS,
+                round(-pessimistic["optimism_ns"], 4) + 0.0, pessimistic["port"], pessimistic["pessimism_bound_ns"])
+        if problems:
+            listed = summary["problems"]
+            detail += "; " + "; ".join(listed[:5]) + ("; %d more" % (len(listed) - 5) if len(listed) > 5 else "")
+        self.result(rule, not problems and len(rows) > 0, detail)
+
 
 def group_rows(rows):
     groups = {}
@@ -325,7 +428,9 @@ def main():
     parser.add_argument("--klayout", required=True)
     parser.add_argument("--allow-empty", required=True)
     parser.add_argument("--expected", required=True, help="warnings that good views give, a pattern and a reason a line")
-    parser.add_argument("--only", default="layout,ports,timing,compare")
+    parser.add_argument("--constraints", action="append", default=[],
+                        help="LEVEL=FILE, the project's constraints of a level")
+    parser.add_argument("--only", default="layout,ports,timing,compare,slack")
     parser.add_argument("--levels", default="part top")
     parser.add_argument("--corners", default=" ".join(CORNERS))
     parser.add_argument("--modes", default=" ".join(MODES))
@@ -334,6 +439,7 @@ def main():
     parser.add_argument("--summary")
     args = parser.parse_args()
     args.replace = dict(entry.split("=", 1) for entry in args.replace)
+    args.constraints = dict(entry.split("=", 1) for entry in args.constraints)
     steps = args.only.split(",")
     levels = args.levels.split()
     corners = args.corners.split()
@@ -360,6 +466,14 @@ def main():
     if "compare" in steps and "top" in levels:
         for corner in corners:
             check.compare(corner)
+    if "slack" in steps:
+        for level in levels:
+            if level not in args.constraints:
+                check.result("port slack " + DESIGNS[level], False, "no constraints of the project given for %s" % level)
+                continue
+            for corner in [corner for corner in corners if corner in SLACK_SIDES]:
+                for mode in args.modes.split():
+                    check.slack(level, corner, mode)
 
     for reason, count in sorted(check.allowed.items()):
         print("NOTE expected warning, %d times: %s" % (count, reason))
@@ -367,7 +481,7 @@ def main():
     print("read-back: %d passed, %d failed" % (len(check.results) - len(failed), len(failed)))
     if args.summary:
         with open(args.summary, "w") as handle:
-            json.dump({"results": check.results, "comparison": check.comparison,
+            json.dump({"results": check.results, "comparison": check.comparison, "port_slack": check.port_slack,
                        "expected_warnings": check.allowed}, handle, indent=1)
     sys.exit(1 if failed or not check.results else 0)
 

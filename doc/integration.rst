@@ -305,8 +305,18 @@ cells and wires.
 
 No chip-level path crosses between the block's clocks. Sign-off timed the
 top with these budgets in all four modes. Its worst setup slack,
-|slack_port|, is on a path from ``scan_in[22]``, so the budgets hold with
-little to spare and the chip must keep within them.
+|slack_port|, is on a path from ``scan_in[22]``, and the chip must keep
+within the budgets.
+
+The hand-off folder holds these constraints as plain SDC, one file for each
+mode and corner (``make handoff``), each naming its reference register and
+that register's early and late clock arrival in its header. There the
+output budgets are plain numbers, so the clock path that the launching
+register shares with the reference register is not credited, as the
+project's constraints credit it. The read-back times every port with both
+and compares: on run r6 the hand-off SDC was nowhere more than 0.1 ps
+optimistic, and at most 0.238 ns pessimistic (``ring_out_data[15]``, slow),
+within the clock-path credit at that port.
 
 Resets
 ------

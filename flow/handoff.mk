@@ -85,7 +85,8 @@ HANDOFF_CHECK_ENV = PART_MACRO_LEFS="$(call macro_lefs,$(PART_MACROS))" TOP_MACR
   PART_MACRO_LIBS_TYP="$(call macro_libs_typ,$(PART_MACROS))" TOP_MACRO_LIBS_TYP="$(call macro_libs_typ,$(TOP_MACROS))" \
   PART_MACRO_LIBS_FAST="$(call macro_libs_fast,$(PART_MACROS))" TOP_MACRO_LIBS_FAST="$(call macro_libs_fast,$(TOP_MACROS))"
 HANDOFF_CHECK = $(HANDOFF_CHECK_ENV) python3 checks/handoff_check.py --folder $(HANDOFF) --layouts $(BUILD) \
-  --pnr "$(PNR)" --klayout "$(KLAYOUT)" --allow-empty '$(GDS_ALLOW_EMPTY)' --expected tools/handoff_warnings.tsv
+  --pnr "$(PNR)" --klayout "$(KLAYOUT)" --allow-empty '$(GDS_ALLOW_EMPTY)' --expected tools/handoff_warnings.tsv \
+  --constraints part=$(SDC_PART) --constraints top=$(SDC_TOP)
 
 handoff-check:
 	@rm -rf $(HANDOFF_WORK)/check
@@ -111,3 +112,10 @@ handoff-check-cases:
 	  echo "handoff_sdc_port: the read-back passed a constraint on a missing port"; exit 1; \
 	fi
 	$(call expect_failure,handoff_sdc_port,$(HANDOFF_CASES)/sdc_port.log,^FAIL constraints muang_mpc func slow: .* read with [1-9][0-9]* lines)
+	@python3 tests/cases/handoff_sdc_loose/loosen_output.py $(HANDOFF)/muang_mpc/muang_mpc_func_slow.sdc est_valid 0.5 \
+	  $(HANDOFF_CASES)/muang_mpc_func_slow_loose.sdc
+	@if $(HANDOFF_CHECK) --work $(HANDOFF_CASES)/sdc_loose --only slack --levels top --corners slow --modes func \
+	  --replace muang_mpc/muang_mpc_func_slow.sdc=$(HANDOFF_CASES)/muang_mpc_func_slow_loose.sdc > $(HANDOFF_CASES)/sdc_loose.log 2>&1; then \
+	  echo "handoff_sdc_loose: the read-back passed an output delay 0.5 ns loose"; exit 1; \
+	fi
+	$(call expect_failure,handoff_sdc_loose,$(HANDOFF_CASES)/sdc_loose.log,^FAIL port slack muang_mpc func slow: .*est_(valid|data\[[0-9]+\]) output: hand-off [0-9.]+ ns, project [0-9.]+ ns, [0-9.]+ ns optimistic)

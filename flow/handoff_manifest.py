@@ -123,6 +123,7 @@ def main():
                      "failed": [result for result in readback.get("results", []) if not result["passed"]],
                      "expected_warnings": readback.get("expected_warnings", {})},
         "comparison": readback.get("comparison", {}),
+        "port_slack": readback.get("port_slack", {}),
         "failures": failures,
     }
     with open(os.path.join(args.folder, "manifest.json"), "w") as handle:
@@ -168,6 +169,30 @@ def main():
         if result["hold_arcs_false_in_constraints"]:
             text += ["hold arcs false in the constraints: " + ", ".join(result["hold_arcs_false_in_constraints"])]
         text += ["problem: " + problem for problem in result["problems"]] + [""]
+    rows = []
+    for design, modes in manifest["port_slack"].items():
+        for mode, corners in modes.items():
+            for corner, result in corners.items():
+                optimistic, pessimistic = result["most_optimistic"], result["most_pessimistic"]
+                if optimistic is None:
+                    rows.append([design, mode, corner, result["check"], 0] + ["-"] * 6)
+                    continue
+                rows.append([design, mode, corner, result["check"], result["ports_compared"],
+                             "%+.4f" % (round(optimistic["value_ns"], 4) + 0.0), optimistic["port"],
+                             "%+.4f" % (round(pessimistic["value_ns"], 4) + 0.0), pessimistic["port"],
+                             "%.4f" % pessimistic["credit_ns"], "%.4f" % pessimistic["bound_ns"]])
+    if rows:
+        text += ["Port slack under the hand-off constraints against the project's (ns)", "",
+                 "worst slack of each port under both, with the same parasitics; the hand-off may be at most "
+                 "10 ps optimistic, and at most as pessimistic as the spread of early and late arrival at the clock's "
+                 "reference register, the most that a shared clock path is credited; the credit is that of the "
+                 "project's worst path at the most pessimistic port", "",
+                 table(["design", "mode", "corner", "check", "ports", "optimism", "at", "pessimism", "at",
+                        "credit there", "pessimism limit"], rows), ""]
+        problems = ["problem %s %s %s: %s" % (design, mode, corner, problem)
+                    for design, modes in manifest["port_slack"].items() for mode, corners in modes.items()
+                    for corner, result in corners.items() for problem in result["problems"]]
+        text += problems + ([""] if problems else [])
     text += ["Expected warnings of the read-back", ""]
     text += ["%d times: %s" % (count, reason) for reason, count in manifest["readback"]["expected_warnings"].items()]
     text += [""] + ["FAIL %s: %s" % (result["rule"], result["detail"]) for result in manifest["readback"]["failed"]]
