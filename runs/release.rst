@@ -62,3 +62,23 @@ the slow, typical and fast corners, netlists with and without supply pins,
 SPEF at each corner and SDC for each mode and corner, with the manifest. The
 top's Liberty arcs agree with the routed top's own timing of the same 1,182
 port paths within 2.7 ps at every corner.
+
+Read-back of commit b36e590
+---------------------------
+
+After the release run, the read-back gained a comparison of every port's
+slack under the hand-off SDC with the project's constraints (commit
+dd6b801). The commits after 490d692 change only the hand-off read-back,
+its bad case and the documents, none of the flow or the sign-off
+configuration, so the release clone was brought to commit b36e590 and
+``make handoff handoff-check-cases HANDOFF_RUN=release3`` run again on the
+same build:
+
+.. code-block:: text
+
+   PASS port slack muang_mpc func slow: 572 ports, 26 untimed under both; hand-off optimism at most
+        0.0000 ns at dump0_data[0] (limit 0.010 ns), pessimism at most 0.2384 ns at ring_out_data[15]
+        (limit 0.2504 ns)
+   handoff_liberty_arc, handoff_sdc_port, handoff_sdc_loose: failed as expected
+   read-back: 123 passed, 0 failed
+   run release3, commit b36e5908937a9198a6e6743c14a08d7e16671769
