@@ -12,6 +12,7 @@ include flow/backend.mk
 include tools/netsim.mk
 include checks/netlist.mk
 include checks/static.mk
+include checks/formal/formal.mk
 include flow/handoff.mk
 include doc/doc.mk
 

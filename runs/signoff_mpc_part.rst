@@ -74,5 +74,34 @@ again. These remain:
    * - 93, 97
      - the fit selector's wait flag without reset, the estimate buffer's
        pop condition (control draw)
-     - the control draw passes its bar (70%) with these two left; 97 reads
-       as equivalent, which no proof has shown
+     - the control draw passes its bar (70%) with these two left; 97 is
+       equivalent and 93 shows only in an idle flag (below)
+
+Mutant 97 changes no output of the estimate buffer. The spare entry is only
+filled while the main entry is valid, so a pop with ``main_valid_q`` low
+can only clear a flag that is already clear. checks/formal/skid_pop.sby
+proves this with a miter of ``mpc_skid`` at 62 bits and its mutated copy,
+with free inputs from reset on and no input assumption (``make
+formal-mutants``, PASS in about 1 s). The mutant is equivalent; sign-off's own
+equivalence step did not prove it, so its draw counts it as a survivor.
+
+Mutant 93 lets ``waiting_q`` keep its value through a core reset. A reset
+that comes while a lane 1 result waits in the round buffer leaves the flag
+set, and after the reset stage 1 loads the cleared buffer as a shape 0
+entry of zeros. That entry passes the three stages in 15 cycles, writes
+zeros into ``c0_re_q``, ``c0_im_q`` and ``e0_q``, clears ``best_valid_q``
+and sets no result, so the fit outputs keep their reset values. Only
+``select_idle`` differs, low for about 16 cycles from the release. A miter
+of the whole ``mpc_fit_select`` with the mutant register started from any
+value shows this in the first cycle out of reset, with no input other than
+the reset. Through ``back_idle`` and ``bist_idle`` the flag can only delay a
+BIST start made in those cycles, by a run length that the interface does
+not define (Muang-MPC interface, section Memory BIST). The miter also finds
+a different fit when rounds come closer together than the 16 cycles of a
+round, which ``a_round_drained`` rules out, and that case was not taken
+further. Whether the first round of a dump can reach the fit selector
+within 16 cycles of the release was not checked either. If the mutant is
+taken as a flop that keeps sampling its input during the reset, stage 1
+clears the flag on the first edge in reset, and nothing changes after a
+reset of the interface's length. The mutant is not equivalent, and no test
+at the ports is known to catch it.

@@ -102,9 +102,27 @@ remain:
        any output (below)
    * - 99
      - the model request flag without reset (control draw)
-     - its input is 0 from the same reset, so it could differ only between
-       a reset's assertion and the next clock edge, when what it feeds is
-       in reset
+     - a flag held through the reset answers a request after it (below)
+
+Mutant 99 lets ``request_valid_q`` of model port 2 keep its value through a
+core reset. The partitions enter reset four edges after the top, so
+partition 2 can still raise ``mdl_req_valid`` on the edge where the top's
+flops are cleared, and the flag then stays at 1 through the reset. Out of
+reset it acts as a request of partition 2 with the cleared request register
+(row 0, column 0): ``lookup_idle`` is low, the model macro is read three
+times, and the interpolator answers on ``mdl_rsp_valid[2]`` about seven
+cycles after the release, three cycles after the partition leaves reset.
+The partition takes the answer as the prior of its entry 0, clears
+``response_wait_q`` and sets ``prior_valid_q``. A context that comes after
+the answer clears that flag again, so an output changes only if the first
+dump's context reaches the back end before the stray answer and its own
+answer comes after it. The argument that the input is 0 from the same reset
+holds only for a flop that keeps sampling its input during the reset. It
+does not hold for one that keeps its value, which is how this mutant was
+taken here. What precedes is reasoning from the RTL, not a proof by a
+tool. Whether the first context can come that early within the reset rules
+(Muang-MPC interface, section Resets) was not checked, so the mutant has
+neither a proof nor a test.
 
 Mutant 12
 ---------
