@@ -7,6 +7,8 @@ import os
 import re
 import sys
 
+from rst_table import table
+
 PARTITIONS = ["u_part0", "u_part1", "u_part2", "u_part3"]
 PART_PORTS = 5
 
@@ -118,17 +120,6 @@ def unscanned_groups(excluded, path):
         group["names"] = ", ".join(f"{base}[{max(bits)}:{min(bits)}]" if len(bits) > 1 else base
                                    for base, bits in sorted(group["registers"].items()))
     return groups
-
-
-def table(lines, header, rows):
-    lines.append(".. list-table::")
-    lines.append("   :header-rows: 1")
-    lines.append("")
-    for row in [header] + rows:
-        lines.append(f"   * - {row[0]}")
-        for cell in row[1:]:
-            lines.append(f"     - {cell}")
-    lines.append("")
 
 
 def main():

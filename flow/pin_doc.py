@@ -11,6 +11,8 @@ import re
 import sys
 from collections import defaultdict
 
+from rst_table import table
+
 EDGES = ["west", "north", "east", "south"]
 CLOCK_PINS = ["clk_core", "clk_ring", "tck"]
 SUPPLY_LAYER = "TopMetal2"
@@ -127,17 +129,6 @@ def bus_of(name):
 
 def um(value, units):
     return f"{value / units:,.2f}"
-
-
-def table(lines, header, rows):
-    lines.append(".. list-table::")
-    lines.append("   :header-rows: 1")
-    lines.append("")
-    for row in [header] + rows:
-        lines.append(f"   * - {row[0]}")
-        for cell in row[1:]:
-            lines.append(f"     - {cell}" if cell != "" else "     -")
-    lines.append("")
 
 
 def main():
