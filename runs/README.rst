@@ -140,3 +140,23 @@ A record of each run that decided something stands beside this table.
      - 7 tracks
      - 0 router markers
      - 556,705 with the tree, repair and spare cells (32,550 cells)
+   * - release3
+     - 490d692
+     - ``mpc_part``
+     - GDS, views, sign-off with the release bars
+     - +1.247 (fast +2.570)
+     - 0.000
+     - +0.090 (fast), +0.177 (slow)
+     - 0
+     - 0 router markers
+     - as r6; the final DEF equal byte for byte (runs/release.rst)
+   * - release3
+     - 490d692
+     - ``muang_mpc``
+     - GDS, sign-off with the release bars, hand-off
+     - +1.158 (fast +2.998)
+     - 0.000
+     - +0.042 (fast), +0.120 (slow)
+     - 7 tracks
+     - 0 router markers
+     - as r6; the final DEF equal byte for byte (runs/release.rst)
