@@ -652,6 +652,17 @@ The first cycle after a reset's minimum length ends, plus two cycles of its
 clock, a port of that domain may be used: a dump beat may be offered, a ring
 packet sent, or a TAP sequence started.
 
+A BIST start is the exception. The BIST sequencer's start synchronizer leaves
+reset at 1, and the sequencer arms only once it has seen the request low, so
+a start request that is already high at the first ``clk_core`` edge after the
+sequencer leaves reset is acknowledged without effect. In normal operation
+that edge is the fifth after ``rst_core_n`` rises at the pin (four for the
+top's synchronizer, one for the start synchronizer), so the Update-DR of a
+start must come at least six ``clk_core`` cycles after ``rst_core_n`` rises.
+A start that comes sooner is lost: MBIST_STATUS then shows neither busy nor
+done, and the start must be written to MBIST_CTRL again. In shift and capture
+the top's synchronizer is bypassed, and the window is two cycles.
+
 In shift and capture (``test_mode`` high) the top bypasses its
 synchronizers, so the ring reset and the core reset act on the top's own
 flops at once: the asynchronous clears while the reset is low, and the flops
