@@ -362,6 +362,120 @@ of each.
 Scan, the clock trees, timing repair and the spare cells add 21% to the
 partition's cells and 29% to their area, and 36% to the top's cells.
 
+Area budget of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 keeps the function, clocks, modes, ports and limits of release
+1.0 and sizes each unit to its cycle budget at 115 MHz and two lanes. A dump
+takes 512 cycles at two lanes, 32 rounds of 16 cycles, and a partition
+receives at most one dump every 512 cycles. The table gives each unit's
+budget, the structure that the budget allows, and the saving planned from
+it against the synthesis that keeps every module (release 1.0 figures in
+the tables above). The project's goals are 15% less synthesized
+standard-cell area at each level (a partition at most 472,800 um2, the
+top's own logic at most 350,000 um2) and at most 162,300 placed cells in the
+block.
+
+.. list-table:: Cycle budgets and planned savings (two lanes)
+   :header-rows: 1
+   :widths: 16 12 26 30 16
+
+   * - unit
+     - release 1.0
+     - budget
+     - structure the budget allows
+     - planned saving
+   * - fit selector
+     - 166,380 um2, 1,360 registers
+     - a shape every 8 cycles at two lanes (5.33 at three); every stage
+       must finish a shape in 5 cycles at three lanes, and a result later
+       than 1.0's by 7 cycles or more changes the order of BIST and traffic
+       at the ports
+     - three stages of 5 cycles at both widths, each digit's products added
+       in the cycle they are formed (no partial-product registers), D_k
+       formed in stage 2 from the entry it holds, one accumulator for N_k,
+       accumulators cut to the bits that later stages read; result on the
+       cycle of 1.0
+     - 29,000 um2, 350 registers
+   * - dump FIFO
+     - 33,509 um2, 579 registers
+     - 5 beats a dump; with a registered ready one beat still enters after
+       a header that finds no bank, and every other beat goes into its bank
+       in the cycle after the boundary register
+     - the boundary register, one waiting header (30 bits) and one spare
+       beat, in place of six entries of 81 bits
+     - 21,000 um2, 380 registers
+   * - dump banks
+     - 39,630 um2, 744 registers
+     - the projected bank is read every round for 512 cycles, and the next
+       dump may arrive meanwhile, so two banks stay
+     - two banks; the context is taken by post-processing while the bank is
+       still held, so the bank's context and channel copies go
+     - 1,500 um2, 33 registers
+   * - lanes
+     - 57,692 um2, 536 registers
+     - one complex multiply-accumulate a lane a cycle; a coefficient word
+       serves 8 cycles
+     - one coefficient word and a short tail a lane in place of a word and
+       a prefetched word, shape 0 read again each half round, product and
+       sum in one cycle
+     - 16,000 um2, 230 registers
+   * - shape reader
+     - 28,366 um2, 463 registers
+     - 2 x (``LANES`` + 1) reads in a 16-cycle round
+     - shape 0 held like a lane's word, read tags dropped
+     - 3,500 um2, 58 registers
+   * - post-processing, multipath state, loop filter, back end's own
+       logic, partition registers
+     - 156,900 um2, 1,625 registers
+     - one fit, one multipath-state and one loop-filter update a dump, so
+       each sequence has 512 cycles at two lanes; register accesses are
+       rare and take as long as the ring allows
+     - wide operators shared across the steps of each sequence, pipeline
+       copies dropped where a value is held by its producer until used
+     - 11,000 um2 or more
+   * - dump slices (top)
+     - 115,295 um2, 1,572 registers
+     - run r6: 1.06 to 2.74 ns from the pin-side register to the midway
+       register, 0.64 to 1.93 ns from it to the partition pin, so one hop
+       of at most 4.7 ns after 0.6 ns clock-to-output fits the cycle with
+       the partition's 0.9 ns of setup; the partition's ready arrives 7.84
+       ns after the edge at worst (2.58 ns slack) and feeds the same head
+       register
+     - one registered stage of two entries a slice, the pin-side register
+       and its spare, driving the partition port; the midway slice goes
+     - 57,300 um2, 776 registers
+   * - model lookup and interpolator (top)
+     - 139,950 um2, 1,370 registers
+     - a partition's request stays on its port through its four-cycle slot;
+       the response comes 8 cycles after the request for a round trip of 9
+     - reads and fractions from the held request, interpolation by rows,
+       one response register that every partition reads with its own valid
+     - 36,000 um2, 440 registers
+   * - NCO and estimate merges (top)
+     - 86,372 um2, 1,114 registers
+     - one word a partition a dump, at most one every 512 cycles
+     - a partition granted a cycle ahead into one output register, its
+       ready from a flop, in place of a two-entry slice an input and
+       another at the output
+     - 40,000 um2 or more
+   * - register access and read-back (top)
+     - 42,768 um2, 554 registers
+     - a register access waits for its partition or model; the ring reads
+       the status by a collect
+     - the access ends on the done flag itself and the read-back columns
+       only select, so the ring bridge's register is the first to take the
+       data
+     - 8,000 um2, 200 registers
+
+The fit selector could go further: at 8 cycles a stage at two lanes it
+would save about 50,800 um2 rather than 29,300, but its results would
+leave 12 cycles later, and the testbench's run of a BIST start during
+traffic (``test=bist``) then counts beats taken after the run's end as taken
+during BIST, because it reads the status at the start of a 32-bit TAP scan
+and counts beats at its end. Release 1.0 passes that run with less than 8
+cycles to spare. Release 1.1 keeps the 5-cycle stages.
+
 The outlines follow from these sizes. The partition's core holds 715,900 um2
 of cells and 336,500 um2 of macros at the specification's 54%, which is
 1,948,000 um2; at 1.5:1 and with the 4.8 um core margin this gives 1,710.0 x
