@@ -25,19 +25,19 @@ TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) --version; $(POPPY) --version; $
 SYNTH_STAGES = $(GATESYN) tools/stages.tcl
 EQUIV = $(EQCHECK) --config
 
-# $(call equiv_reference,top,liberty files,outputs the netlist lacks,reference,findings,rtl)
+# $(call equiv_reference,top,liberty files,outputs the netlist lacks,reference,findings,rtl[,black boxes])
 equiv_reference = $(GATESYN) ref --top $(1) $(addprefix --lib ,$(2)) \
-  $(addprefix --remove-port ,$(3)) --findings $(5) -o $(4) $(6)
+  $(addprefix --remove-port ,$(3)) $(addprefix --blackbox ,$(7)) --findings $(5) -o $(4) $(6)
 
-# $(call equiv_job,top,liberty files,clocks,inputs held as name=value,threads,budget in s)
+# $(call equiv_job,top,liberty files,clocks,inputs held as name=value,threads,budget in s[,several clocks])
 comma = ,
 empty =
 space = $(empty) $(empty)
 yaml_list = $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(strip $(1))))
-equiv_job = sed -e "s|@TOP@|$(1)|" -e "s|@LIBERTY@|$(call yaml_list,$(2))|" \
+equiv_job = { sed -e "s|@TOP@|$(1)|" -e "s|@LIBERTY@|$(call yaml_list,$(2))|" \
   -e "s|@CLOCKS@|$(call yaml_list,$(3))|" \
   -e "s|@CONSTANTS@|$(subst =,: ,$(subst $(space),$(comma)$(space),$(strip $(4))))|" \
-  -e "s|@THREADS@|$(5)|" -e "s|@BUDGET@|$(6)|" tools/equiv.yaml
+  -e "s|@THREADS@|$(5)|" -e "s|@BUDGET@|$(6)|" tools/equiv.yaml; $(if $(7),echo 'control_rule: off';) }
 
 # programs that the flow and its checks run
 TOOL_PROGRAMS = $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK) $(OPENROAD)
