@@ -271,6 +271,32 @@ equiv-part: $(PART)/place.odb
 	echo "equivalence inputs ready in $$(( $$(date +%s) - start )) s"
 	cd $$(realpath $(PART_EQUIV)) && $(EQUIV) job.yaml 2>&1 | tee $(abspath $(PART)/logs/equiv.log)
 
+# equivalence of the placed top and its RTL, the partitions as black boxes
+# the top has three clocks, so the job leaves clock crossings to sign-off
+
+TOP_EQUIV = $(TOP)/equiv
+EQUIV_LIBS_TOP = $(LIB_SLOW) $(call macro_libs_slow,$(TOP_MACROS))
+
+.PHONY: equiv-top
+equiv-top: $(TOP)/place.odb
+	@rm -rf $(TOP_EQUIV)
+	@mkdir -p $(TOP_EQUIV)/in $(TOP)/logs
+	@start=$$(date +%s); \
+	$(TOP_ENV) STAGE_INPUT=$(TOP)/place.odb STAGE_OUTPUT=$(TOP)/place.v NETLIST_COPY=$(TOP_EQUIV)/in/net.v \
+	$(PNR) flow/netlist.tcl > $(TOP)/logs/netlist.log 2>&1 || { tail -20 $(TOP)/logs/netlist.log; exit 1; }; \
+	TOP=muang_mpc RESULT_DIR=$(TOP_EQUIV)/synth REPORT_DIR=$(TOP_EQUIV)/synth STAGES_DIR=$(TOP_EQUIV)/in/stages \
+	RTL_FILES="$(TOP_RTL)" SDC_FILE=$(SDC_TOP) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
+	MACRO_LIBS_SLOW="$(call macro_libs_slow,$(TOP_MACROS))" MACRO_LEFS="$(call macro_lefs,$(TOP_MACROS))" \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)" BLACKBOXES=mpc_part SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	$(SYNTH_STAGES) > $(TOP)/logs/equiv_synth.log 2>&1 || { tail -20 $(TOP)/logs/equiv_synth.log; exit 1; }; \
+	cmp -s $(TOP_EQUIV)/synth/muang_mpc.v $(TOP)/synth/muang_mpc.v || \
+	  echo "note: synthesis gave another netlist this time, so the stages guide the check less"; \
+	$(call equiv_reference,muang_mpc,$(EQUIV_LIBS_TOP),scan_out,$(TOP_EQUIV)/in/ref.v,$(TOP_EQUIV)/ref_findings.txt,$(TOP_RTL),mpc_part) \
+	  > $(TOP)/logs/equiv_ref.log 2>&1 || { tail -20 $(TOP)/logs/equiv_ref.log; exit 1; }; \
+	$(call equiv_job,muang_mpc,$(EQUIV_LIBS_TOP),clk_core clk_ring tck,scan_en=0 test_mode=0,$(NUM_THREADS),$(EQUIV_BUDGET),several) > $(TOP_EQUIV)/job.yaml; \
+	echo "equivalence inputs ready in $$(( $$(date +%s) - start )) s"
+	cd $$(realpath $(TOP_EQUIV)) && $(EQUIV) job.yaml 2>&1 | tee $(abspath $(TOP)/logs/equiv.log)
+
 # early sign-off: constraints and taps on the placed layouts
 # signoff's configurations name build/, so the top's run reads the partition's
 # views from there and refuses another build folder
