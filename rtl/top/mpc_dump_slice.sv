@@ -28,7 +28,6 @@ module mpc_dump_slice (
   logic [95:0] head_data_q;
   logic        spare_valid_q;
   logic [95:0] spare_data_q;
-  logic        middle_ready;
 
   // copy of the partition's reset retiming, plain flops as there, with no test bypass
   always_ff @(posedge clk) begin
@@ -45,7 +44,7 @@ module mpc_dump_slice (
   // first edge that sees the reset, before the synchronized reset acts
   assign open = rst_core_n && part_ready && !bist_hold;
   assign accept = in_valid && ready_q;
-  assign pass = head_valid_q && middle_ready;
+  assign pass = head_valid_q && out_ready;
   assign spare_next = spare_valid_q ? !pass : (accept && head_valid_q && !pass);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -82,20 +81,10 @@ module mpc_dump_slice (
 
   assign in_ready = ready_q;
 
-  // midway slice, its output registers drive the partition port
-  mpc_skid #(
-    .WIDTH(96)
-  ) u_middle (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .in_valid (head_valid_q),
-    .in_data  (head_data_q),
-    .in_ready (middle_ready),
-    .out_valid(out_valid),
-    .out_data (out_data),
-    .out_ready(out_ready)
-  );
+  // the head register drives the partition port across the band, within one cycle in run r6
+  assign out_valid = head_valid_q;
+  assign out_data = head_data_q;
 
-  assign empty = !head_valid_q && !out_valid;
+  assign empty = !head_valid_q;
 
 endmodule
