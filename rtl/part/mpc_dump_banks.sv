@@ -13,7 +13,6 @@ module mpc_dump_banks (
   output logic [639:0] bank_taps,
   output logic [3:0]   bank_type,
   output logic [3:0]   prompt_index,
-  input  logic         ctx_load,
   output logic [6:0]   ctx_channel,
   output logic [1:0]   ctx_type,
   output logic [7:0]   ctx_elev,
@@ -29,7 +28,6 @@ module mpc_dump_banks (
   logic [2:0]  discarded;
   logic [3:0]  error_total;
   logic [2:0]  expect_q;
-  logic [6:0]  channel_q;
   logic        keep;
   logic        fill_sel_q;
   logic        project_sel_q;
@@ -37,9 +35,7 @@ module mpc_dump_banks (
   logic [2:0]  error_pending_q;
   logic        error_q;
   logic [29:0] header [2];
-  logic        ctx_clk;
   logic [29:0] ctx_header;
-  logic [25:0] ctx_q;
 
   // framing
   // expect_q is 0 while a header is due, else the number of the tap beat due
@@ -51,7 +47,7 @@ module mpc_dump_banks (
   assign complete = take && !is_header && (expect_q == 3'd4);
 
   // the channel enable counts as it reads when the last beat is taken
-  assign keep = chan_en[channel_q];
+  assign keep = chan_en[header[fill_sel_q][6:0]];
 
   always_comb begin
     discarded = 3'd0;
@@ -65,10 +61,8 @@ module mpc_dump_banks (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       expect_q <= '0;
-      channel_q <= '0;
     end else if (write_header) begin
       expect_q <= 3'd1;
-      channel_q <= head_data[6:0];
     end else if (take && (expect_q != 3'd0)) begin
       expect_q <= complete ? 3'd0 : expect_q + 3'd1;
     end
@@ -147,28 +141,14 @@ module mpc_dump_banks (
   end
 
   // dump context
+  // the back end takes the context once, early in the projection and long
+  // before the bank is freed, so it is read from the header without a copy
   assign ctx_header = header[project_sel_q];
   assign prompt_index = ctx_header[29:26];
-
-  mpc_cg u_ctx_gate (
-    .clk    (clk),
-    .en     (ctx_load),
-    .test_en(scan_en),
-    .gclk   (ctx_clk)
-  );
-
-  always_ff @(posedge ctx_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ctx_q <= '0;
-    end else begin
-      ctx_q <= ctx_header[25:0];
-    end
-  end
-
-  assign ctx_channel = ctx_q[6:0];
-  assign ctx_type = ctx_q[8:7];
-  assign ctx_elev = ctx_q[16:9];
-  assign ctx_azim = ctx_q[25:17];
+  assign ctx_channel = ctx_header[6:0];
+  assign ctx_type = ctx_header[8:7];
+  assign ctx_elev = ctx_header[16:9];
+  assign ctx_azim = ctx_header[25:17];
 
   // frame errors
   // the beats of a cut dump are counted at once, so the count is paid out as

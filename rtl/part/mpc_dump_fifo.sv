@@ -11,9 +11,6 @@ module mpc_dump_fifo (
   output logic        empty
 );
 
-  localparam int DEPTH = 6;
-  localparam int MARGIN = 4;
-
   logic        valid_q;
   logic        offered_q;
   logic        ready_q;
@@ -21,10 +18,15 @@ module mpc_dump_fifo (
   logic [80:0] beat_q;
   logic        push;
   logic        pop;
-  logic [2:0]  write_ptr_q;
-  logic [2:0]  read_ptr_q;
-  logic [2:0]  count_q;
-  logic [80:0] entry [DEPTH];
+  logic        wait_header;
+  logic        wait_spare;
+  logic        header_valid_q;
+  logic        header_clk;
+  logic [29:0] header_q;
+  logic        spare_valid_q;
+  logic        spare_clk;
+  logic [80:0] spare_q;
+  logic        header_valid_next;
 
   // boundary registers
   // the beat register loads whenever valid is high, and the beat counts only if
@@ -57,71 +59,84 @@ module mpc_dump_fifo (
   assign push = valid_q && offered_q;
   assign pop = head_pop && head_valid;
 
-  // ready needs MARGIN free entries besides the boundary beat, two more than a
-  // registered ready can still let in
+  // waiting beats
+  // Only a header waits for a bank, so a boundary beat that is not taken is a
+  // header. The registered ready still lets one more beat in behind it, which
+  // the spare entry holds, and that beat always goes in the cycle after the
+  // header, since the header leaves its bank not full.
+  assign wait_header = push && !header_valid_q && !spare_valid_q && !pop;
+  assign wait_spare = push && header_valid_q;
+
+  mpc_cg u_header_gate (
+    .clk    (clk),
+    .en     (wait_header),
+    .test_en(scan_en),
+    .gclk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_q <= '0;
+    end else begin
+      header_q <= beat_q[29:0];
+    end
+  end
+
+  mpc_cg u_spare_gate (
+    .clk    (clk),
+    .en     (wait_spare),
+    .test_en(scan_en),
+    .gclk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spare_q <= '0;
+    end else begin
+      spare_q <= beat_q;
+    end
+  end
+
+  assign header_valid_next = wait_header || (header_valid_q && !pop);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_valid_q <= 1'b0;
+      spare_valid_q <= 1'b0;
+    end else begin
+      header_valid_q <= header_valid_next;
+      spare_valid_q <= wait_spare || (spare_valid_q && !(pop && !header_valid_q));
+    end
+  end
+
+  // ready is low while a header waits
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= (4'(count_q) + 4'(push)) <= 4'(DEPTH - MARGIN);
+      ready_q <= !header_valid_next;
     end
   end
 
   assign dump_ready = ready_q;
 
-  // storage
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic        entry_clk;
-    logic [80:0] data_q;
+  // head: the waiting header, then the spare beat, then the boundary beat
+  assign head_valid = header_valid_q || spare_valid_q || push;
+  assign head_data[80] = header_valid_q || (spare_valid_q ? spare_q[80] : beat_q[80]);
+  assign head_data[79:30] = spare_valid_q ? spare_q[79:30] : beat_q[79:30];
+  assign head_data[29:0] = header_valid_q ? header_q : (spare_valid_q ? spare_q[29:0] : beat_q[29:0]);
+  assign empty = !head_valid;
 
-    mpc_cg u_gate (
-      .clk    (clk),
-      .en     (push && (write_ptr_q == 3'(i))),
-      .test_en(scan_en),
-      .gclk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        data_q <= '0;
-      end else begin
-        data_q <= beat_q;
-      end
-    end
-
-    assign entry[i] = data_q;
-  end
-
-  // pointers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_ptr_q <= '0;
-      read_ptr_q <= '0;
-      count_q <= '0;
-    end else begin
-      if (push) begin
-        write_ptr_q <= (write_ptr_q == 3'(DEPTH - 1)) ? 3'd0 : write_ptr_q + 3'd1;
-      end
-      if (pop) begin
-        read_ptr_q <= (read_ptr_q == 3'(DEPTH - 1)) ? 3'd0 : read_ptr_q + 3'd1;
-      end
-      count_q <= count_q + 3'(push) - 3'(pop);
-    end
-  end
-
-  assign head_valid = (count_q != 3'd0);
-  always_comb begin
-    head_data = entry[0];
-    for (int i = 1; i < DEPTH; i++) begin
-      if (read_ptr_q == 3'(i)) begin
-        head_data = entry[i];
-      end
-    end
-  end
-  assign empty = !head_valid && !push;
+  a_header_waits : assert property (
+    @(posedge clk) disable iff (!rst_n) wait_header |-> beat_q[80]
+  );
 
   a_no_overflow : assert property (
-    @(posedge clk) disable iff (!rst_n) push |-> (count_q < 3'(DEPTH)) || pop
+    @(posedge clk) disable iff (!rst_n) push |-> !spare_valid_q
+  );
+
+  a_spare_goes : assert property (
+    @(posedge clk) disable iff (!rst_n) spare_valid_q && !header_valid_q |-> head_pop
   );
 
 endmodule

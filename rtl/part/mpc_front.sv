@@ -104,7 +104,6 @@ module mpc_front #(
     .bank_taps   (bank_taps),
     .bank_type   (bank_type),
     .prompt_index(prompt_index),
-    .ctx_load    (ctx_load),
     .ctx_channel (ctx_channel),
     .ctx_type    (ctx_type),
     .ctx_elev    (ctx_elev),
