@@ -1,6 +1,5 @@
 module mpc_front #(
-  parameter int LANES = 2,
-  localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1
+  parameter int LANES = 2
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -56,7 +55,6 @@ module mpc_front #(
   logic [639:0]         bank_taps;
   logic [3:0]           bank_type;
   logic [3:0]           prompt_index;
-  logic                 ctx_load;
   logic                 banks_idle;
   logic [3:0]           tap_index;
   logic [3:0]           tap_index_b;
@@ -64,11 +62,9 @@ module mpc_front #(
   logic [19:0]          tap;
   logic                 read_req;
   logic [8:0]           read_addr;
-  logic [LANE_BITS-1:0] read_lane;
-  logic                 read_first_shape;
   logic [63:0]          coef_word;
-  logic [LANES-1:0]     coef_load;
   logic [LANES-1:0]     coef_step;
+  logic                 first_step;
   logic [7:0]           first_coef;
   logic                 reader_idle;
   logic [LANES-1:0]     product_en;
@@ -126,13 +122,11 @@ module mpc_front #(
     .prompt_window   (prompt_window),
     .read_req        (read_req),
     .read_addr       (read_addr),
-    .read_lane       (read_lane),
-    .read_first_shape(read_first_shape),
     .coef_step       (coef_step),
+    .first_step      (first_step),
     .product_en      (product_en),
     .product_first   (product_first),
     .sum_en          (sum_en),
-    .ctx_load        (ctx_load),
     .ctx_valid       (ctx_valid),
     .res_valid       (res_valid),
     .res_shape       (res_shape),
@@ -164,8 +158,6 @@ module mpc_front #(
     .scan_en         (scan_en),
     .read_req        (read_req),
     .read_addr       (read_addr),
-    .read_lane       (read_lane),
-    .read_first_shape(read_first_shape),
     .sh_cfg_req      (sh_cfg_req),
     .sh_cfg_write    (sh_cfg_write),
     .sh_cfg_addr     (sh_cfg_addr),
@@ -183,18 +175,19 @@ module mpc_front #(
     .sh_bist_pass    (sh_bist_pass),
     .sh_bist_sig     (sh_bist_sig),
     .coef_word       (coef_word),
-    .coef_load       (coef_load),
-    .tap_index_b     (tap_index_b),
+    .first_step      (first_step),
+    .tap_index_b     (tap_index_b[2:0]),
     .first_coef      (first_coef),
     .idle            (reader_idle)
   );
 
   for (genvar j = 0; j < LANES; j++) begin : g_lane
-    mpc_lane u_lane (
+    mpc_lane #(
+      .EARLY(j)
+    ) u_lane (
       .clk          (clk),
       .rst_n        (rst_n),
       .scan_en      (scan_en),
-      .coef_load    (coef_load[j]),
       .coef_word    (coef_word),
       .coef_step    (coef_step[j]),
       .tap_index_b  (tap_index_b[2:0]),

@@ -1,8 +1,9 @@
-module mpc_lane (
+module mpc_lane #(
+  parameter int EARLY = 0
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
-  input  logic        coef_load,
   input  logic [63:0] coef_word,
   input  logic        coef_step,
   input  logic [2:0]  tap_index_b,
@@ -18,10 +19,9 @@ module mpc_lane (
   output logic [12:0] r_im
 );
 
-  logic               next_clk;
-  logic [63:0]        next_q;
   logic               coef_clk;
   logic [63:0]        coef_q;
+  logic [63:0]        coef_view;
   logic [7:0]         select_q;
   logic signed [9:0]  tap_i;
   logic signed [9:0]  tap_q;
@@ -48,22 +48,10 @@ module mpc_lane (
   logic signed [12:0] r_re_q;
   logic signed [12:0] r_im_q;
 
-  // coefficient words, the next one prefetched
-  mpc_cg u_next_gate (
-    .clk    (clk),
-    .en     (coef_load),
-    .test_en(scan_en),
-    .gclk   (next_clk)
-  );
-
-  always_ff @(posedge next_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      next_q <= '0;
-    end else begin
-      next_q <= coef_word;
-    end
-  end
-
+  // coefficient word
+  // The word is loaded straight from the shape memory's data register, EARLY
+  // cycles before its first tap is due, since the lanes share that register.
+  // The last EARLY taps of the old word move to a tail register at the load.
   mpc_cg u_coef_gate (
     .clk    (clk),
     .en     (coef_step),
@@ -75,15 +63,31 @@ module mpc_lane (
     if (!rst_n) begin
       coef_q <= '0;
     end else begin
-      coef_q <= next_q;
+      coef_q <= coef_word;
     end
+  end
+
+  if (EARLY > 0) begin : g_tail
+    logic [8*EARLY-1:0] tail_q;
+
+    always_ff @(posedge coef_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tail_q <= '0;
+      end else begin
+        tail_q <= coef_q[63 -: 8*EARLY];
+      end
+    end
+
+    assign coef_view = {tail_q, coef_q[63-8*EARLY:0]};
+  end else begin : g_no_tail
+    assign coef_view = coef_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       select_q <= '0;
     end else begin
-      select_q <= coef_q[8*tap_index_b +: 8];
+      select_q <= coef_view[8*tap_index_b +: 8];
     end
   end
 

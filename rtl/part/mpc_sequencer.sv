@@ -1,6 +1,5 @@
 module mpc_sequencer #(
-  parameter int LANES = 2,
-  localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1
+  parameter int LANES = 2
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -14,13 +13,11 @@ module mpc_sequencer #(
   output logic                 prompt_window,
   output logic                 read_req,
   output logic [8:0]           read_addr,
-  output logic [LANE_BITS-1:0] read_lane,
-  output logic                 read_first_shape,
   output logic [LANES-1:0]     coef_step,
+  output logic                 first_step,
   output logic [LANES-1:0]     product_en,
   output logic                 product_first,
   output logic [LANES-1:0]     sum_en,
-  output logic                 ctx_load,
   output logic                 ctx_valid,
   output logic [LANES-1:0]     res_valid,
   output logic [LANES*6-1:0]   res_shape,
@@ -28,9 +25,12 @@ module mpc_sequencer #(
   output logic                 idle
 );
 
-  // reads for the next round start in cycle NEXT_READ, so the last word reaches
-  // the prefetch registers by cycle 15
+  // Each round reads LANES + 1 words for each half: the lanes' shapes, then
+  // shape 0. The word of lane j (shape 0 counts as lane LANES) is read 3 + j
+  // cycles before its first tap is due and loaded straight from the data
+  // register, so the reads for the next round start in cycle NEXT_READ.
   localparam int NEXT_READ = 13 - LANES;
+  localparam int THIS_READ = 5 - LANES;
 
   logic                 start_bank;
   logic                 can_start;
@@ -41,8 +41,9 @@ module mpc_sequencer #(
   logic                 next_dump;
   logic                 this_half_slot;
   logic                 next_half_slot;
-  logic [3:0]           next_lane;
+  logic [3:0]           read_lane;
   logic [6:0]           read_shape;
+  logic                 ctx_load;
   logic [LANES-1:0]     lane_live;
   logic                 pre_q;
   logic                 active_q;
@@ -130,24 +131,33 @@ module mpc_sequencer #(
   end
 
   // shape memory reads
-  // cycles 0 to LANES - 1 fetch the second half of this round's shapes, and the
-  // cycles from NEXT_READ the first half of the next round's or next dump's
-  assign this_half_slot = active_q && (cycle_q < 4'(LANES));
-  assign next_half_slot = (pre_q || active_q) && (cycle_q >= 4'(NEXT_READ)) && (cycle_q < 4'(NEXT_READ + LANES));
-  assign next_lane = cycle_q - 4'(NEXT_READ);
+  // cycles THIS_READ to 5 fetch the second half of this round's words, and
+  // cycles NEXT_READ to 13 the first half of the next round's or next dump's
+  assign this_half_slot = active_q && (cycle_q >= 4'(THIS_READ)) && (cycle_q <= 4'd5);
+  assign next_half_slot = (pre_q || active_q) && (cycle_q >= 4'(NEXT_READ)) && (cycle_q <= 4'd13);
+  assign read_lane = this_half_slot ? 4'd5 - cycle_q : 4'd13 - cycle_q;
   assign next_dump = pre_q || (last_round && chained_q);
 
   always_comb begin
-    read_shape = base_q + 7'(cycle_q);
-    if (next_half_slot) begin
-      read_shape = next_dump ? 7'(next_lane) : base_q + 7'(LANES) + 7'(next_lane);
+    if (read_lane == 4'(LANES)) begin
+      read_shape = '0;
+    end else if (this_half_slot) begin
+      read_shape = base_q + 7'(read_lane);
+    end else begin
+      read_shape = next_dump ? 7'(read_lane) : base_q + 7'(LANES) + 7'(read_lane);
     end
   end
 
   assign read_req = (this_half_slot || (next_half_slot && (next_dump || !last_round))) && (read_shape < 7'd64);
   assign read_addr = {type_q, read_shape[5:0], this_half_slot};
-  assign read_lane = this_half_slot ? LANE_BITS'(cycle_q) : LANE_BITS'(next_lane);
-  assign read_first_shape = (read_shape == 7'd0);
+
+  // each word is loaded three cycles after its read, and the same edge moves
+  // the last taps of the old word to the tail
+  for (genvar j = 0; j < LANES; j++) begin : g_step
+    assign coef_step[j] = (pre_q || active_q) && (cycle_q[2:0] == 3'(8 - j));
+  end
+
+  assign first_step = (pre_q || active_q) && (cycle_q[2:0] == 3'(8 - LANES));
 
   // lane pipeline: tap select, fan-out register, product, sum
   for (genvar j = 0; j < LANES; j++) begin : g_live
@@ -155,7 +165,6 @@ module mpc_sequencer #(
   end
 
   assign tap_index = cycle_q;
-  assign coef_step = {LANES{active_q && (cycle_q[2:0] == 3'd0)}} & lane_live;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

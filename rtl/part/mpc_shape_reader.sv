@@ -1,6 +1,5 @@
 module mpc_shape_reader #(
-  parameter int LANES = 2,
-  localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1
+  parameter int LANES = 2
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -8,8 +7,6 @@ module mpc_shape_reader #(
   input  logic                 scan_en,
   input  logic                 read_req,
   input  logic [8:0]           read_addr,
-  input  logic [LANE_BITS-1:0] read_lane,
-  input  logic                 read_first_shape,
   input  logic                 sh_cfg_req,
   input  logic                 sh_cfg_write,
   input  logic [8:0]           sh_cfg_addr,
@@ -27,8 +24,8 @@ module mpc_shape_reader #(
   output logic                 sh_bist_pass,
   output logic [63:0]          sh_bist_sig,
   output logic [63:0]          coef_word,
-  output logic [LANES-1:0]     coef_load,
-  input  logic [3:0]           tap_index_b,
+  input  logic                 first_step,
+  input  logic [2:0]           tap_index_b,
   output logic [7:0]           first_coef,
   output logic                 idle
 );
@@ -48,21 +45,14 @@ module mpc_shape_reader #(
   logic [63:0]          rdata_q;
   logic                 seq1_q;
   logic                 seq2_q;
-  logic                 seq3_q;
   logic                 cfg1_q;
   logic                 cfg2_q;
   logic                 cfg3_q;
   logic                 read2_q;
-  logic [LANE_BITS-1:0] lane1_q;
-  logic [LANE_BITS-1:0] lane2_q;
-  logic [LANE_BITS-1:0] lane3_q;
-  logic                 first1_q;
-  logic                 first2_q;
-  logic                 first3_q;
-  logic                 half1_q;
-  logic                 half2_q;
-  logic                 half3_q;
-  logic [127:0]         first_shape;
+  logic                 first_clk;
+  logic [63:0]          first_q;
+  logic [8*LANES-1:0]   first_tail_q;
+  logic [63:0]          first_view;
   logic [7:0]           first_coef_q;
 
   // register access
@@ -148,37 +138,17 @@ module mpc_shape_reader #(
     if (!rst_n) begin
       seq1_q <= 1'b0;
       seq2_q <= 1'b0;
-      seq3_q <= 1'b0;
       cfg1_q <= 1'b0;
       cfg2_q <= 1'b0;
       cfg3_q <= 1'b0;
       read2_q <= 1'b0;
-      lane1_q <= '0;
-      lane2_q <= '0;
-      lane3_q <= '0;
-      first1_q <= 1'b0;
-      first2_q <= 1'b0;
-      first3_q <= 1'b0;
-      half1_q <= 1'b0;
-      half2_q <= 1'b0;
-      half3_q <= 1'b0;
     end else begin
       seq1_q <= read_req;
       seq2_q <= seq1_q;
-      seq3_q <= seq2_q;
       cfg1_q <= cfg_issue;
       cfg2_q <= cfg1_q;
       cfg3_q <= cfg2_q;
       read2_q <= seq1_q || (cfg1_q && !wen_q);
-      lane1_q <= read_lane;
-      lane2_q <= lane1_q;
-      lane3_q <= lane2_q;
-      first1_q <= read_first_shape;
-      first2_q <= first1_q;
-      first3_q <= first2_q;
-      half1_q <= read_addr[0];
-      half2_q <= half1_q;
-      half3_q <= half2_q;
     end
   end
 
@@ -202,43 +172,37 @@ module mpc_shape_reader #(
   assign sh_cfg_done = cfg3_q;
   assign sh_cfg_rdata = rdata_q;
 
-  for (genvar j = 0; j < LANES; j++) begin : g_load
-    assign coef_load[j] = seq3_q && (lane3_q == LANE_BITS'(j));
-  end
+  // shape 0 of the dump's type, read again every round for R of every shape
+  // it is loaded like a lane's word, LANES cycles before its first tap
+  mpc_cg u_first_gate (
+    .clk    (clk),
+    .en     (first_step),
+    .test_en(scan_en),
+    .gclk   (first_clk)
+  );
 
-  // shape 0 of the dump's type, kept for R of every shape
-  for (genvar h = 0; h < 2; h++) begin : g_first
-    logic        half_clk;
-    logic [63:0] half_q;
-
-    mpc_cg u_gate (
-      .clk    (clk),
-      .en     (seq3_q && first3_q && (half3_q == h[0])),
-      .test_en(scan_en),
-      .gclk   (half_clk)
-    );
-
-    always_ff @(posedge half_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        half_q <= '0;
-      end else begin
-        half_q <= rdata_q;
-      end
+  always_ff @(posedge first_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_q <= '0;
+      first_tail_q <= '0;
+    end else begin
+      first_q <= rdata_q;
+      first_tail_q <= first_q[63 -: 8*LANES];
     end
-
-    assign first_shape[64*h +: 64] = half_q;
   end
+
+  assign first_view = {first_tail_q, first_q[63-8*LANES:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_coef_q <= '0;
     end else begin
-      first_coef_q <= first_shape[8*tap_index_b +: 8];
+      first_coef_q <= first_view[8*tap_index_b +: 8];
     end
   end
 
   assign first_coef = first_coef_q;
-  assign idle = !cfg_pending_q && !seq1_q && !seq2_q && !seq3_q && !cfg1_q && !cfg2_q && !cfg3_q;
+  assign idle = !cfg_pending_q && !seq1_q && !seq2_q && !cfg1_q && !cfg2_q && !cfg3_q;
 
   a_one_access : assert property (
     @(posedge clk) disable iff (!rst_n) sh_cfg_req |-> !cfg_pending_q && !cfg1_q && !cfg2_q
