@@ -56,8 +56,8 @@ module mpc_front #(
   logic [3:0]           bank_type;
   logic [3:0]           prompt_index;
   logic                 banks_idle;
-  logic [3:0]           tap_index;
   logic [3:0]           tap_index_b;
+  logic [3:0]           tap_index_c;
   logic                 prompt_window;
   logic [19:0]          tap;
   logic                 read_req;
@@ -67,8 +67,7 @@ module mpc_front #(
   logic                 first_step;
   logic [7:0]           first_coef;
   logic                 reader_idle;
-  logic [LANES-1:0]     product_en;
-  logic                 product_first;
+  logic                 sum_first;
   logic [LANES-1:0]     sum_en;
   logic                 sequencer_idle;
 
@@ -117,15 +116,14 @@ module mpc_front #(
     .project_sel     (project_sel),
     .bank_type       (bank_type),
     .release_bank    (release_bank),
-    .tap_index       (tap_index),
     .tap_index_b     (tap_index_b),
+    .tap_index_c     (tap_index_c),
     .prompt_window   (prompt_window),
     .read_req        (read_req),
     .read_addr       (read_addr),
     .coef_step       (coef_step),
     .first_step      (first_step),
-    .product_en      (product_en),
-    .product_first   (product_first),
+    .sum_first       (sum_first),
     .sum_en          (sum_en),
     .ctx_valid       (ctx_valid),
     .res_valid       (res_valid),
@@ -140,8 +138,8 @@ module mpc_front #(
     .scan_en      (scan_en),
     .bank_taps    (bank_taps),
     .project_sel  (project_sel),
-    .tap_index    (tap_index),
     .tap_index_b  (tap_index_b),
+    .tap_index_c  (tap_index_c),
     .prompt_window(prompt_window),
     .prompt_index (prompt_index),
     .tap          (tap),
@@ -176,7 +174,7 @@ module mpc_front #(
     .sh_bist_sig     (sh_bist_sig),
     .coef_word       (coef_word),
     .first_step      (first_step),
-    .tap_index_b     (tap_index_b[2:0]),
+    .tap_index_c     (tap_index_c[2:0]),
     .first_coef      (first_coef),
     .idle            (reader_idle)
   );
@@ -190,11 +188,10 @@ module mpc_front #(
       .scan_en      (scan_en),
       .coef_word    (coef_word),
       .coef_step    (coef_step[j]),
-      .tap_index_b  (tap_index_b[2:0]),
+      .tap_index_c  (tap_index_c[2:0]),
       .tap          (tap),
       .first_coef   (first_coef),
-      .product_en   (product_en[j]),
-      .product_first(product_first),
+      .sum_first    (sum_first),
       .sum_en       (sum_en[j]),
       .c_re         (res_c_re[20*j +: 20]),
       .c_im         (res_c_im[20*j +: 20]),

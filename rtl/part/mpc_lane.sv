@@ -6,11 +6,10 @@ module mpc_lane #(
   input  logic        scan_en,
   input  logic [63:0] coef_word,
   input  logic        coef_step,
-  input  logic [2:0]  tap_index_b,
+  input  logic [2:0]  tap_index_c,
   input  logic [19:0] tap,
   input  logic [7:0]  first_coef,
-  input  logic        product_en,
-  input  logic        product_first,
+  input  logic        sum_first,
   input  logic        sum_en,
   output logic [19:0] c_re,
   output logic [19:0] c_im,
@@ -34,13 +33,6 @@ module mpc_lane #(
   logic [7:0]         e_term;
   logic signed [8:0]  r_re_term;
   logic signed [7:0]  r_im_term;
-  logic               product_clk;
-  logic signed [14:0] c_re_product_q;
-  logic signed [14:0] c_im_product_q;
-  logic [7:0]         e_product_q;
-  logic signed [8:0]  r_re_product_q;
-  logic signed [7:0]  r_im_product_q;
-  logic               first_product_q;
   logic               sum_clk;
   logic signed [19:0] c_re_q;
   logic signed [19:0] c_im_q;
@@ -87,11 +79,11 @@ module mpc_lane #(
     if (!rst_n) begin
       select_q <= '0;
     end else begin
-      select_q <= coef_view[8*tap_index_b +: 8];
+      select_q <= coef_view[8*tap_index_c +: 8];
     end
   end
 
-  // products
+  // products, summed in the same cycle
   assign tap_i = tap[9:0];
   assign tap_q = tap[19:10];
   assign a = select_q[3:0];
@@ -104,31 +96,6 @@ module mpc_lane #(
   assign e_term = 8'(a * a + b * b);
   assign r_re_term = a0 * a + b0 * b;
   assign r_im_term = b0 * a - a0 * b;
-
-  mpc_cg u_product_gate (
-    .clk    (clk),
-    .en     (product_en),
-    .test_en(scan_en),
-    .gclk   (product_clk)
-  );
-
-  always_ff @(posedge product_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      c_re_product_q <= '0;
-      c_im_product_q <= '0;
-      e_product_q <= '0;
-      r_re_product_q <= '0;
-      r_im_product_q <= '0;
-      first_product_q <= 1'b0;
-    end else begin
-      c_re_product_q <= c_re_term;
-      c_im_product_q <= c_im_term;
-      e_product_q <= e_term;
-      r_re_product_q <= r_re_term;
-      r_im_product_q <= r_im_term;
-      first_product_q <= product_first;
-    end
-  end
 
   // sums, restarted by the first tap of a round
   mpc_cg u_sum_gate (
@@ -145,18 +112,18 @@ module mpc_lane #(
       e_q <= '0;
       r_re_q <= '0;
       r_im_q <= '0;
-    end else if (first_product_q) begin
-      c_re_q <= 20'(c_re_product_q);
-      c_im_q <= 20'(c_im_product_q);
-      e_q <= 12'(e_product_q);
-      r_re_q <= 13'(r_re_product_q);
-      r_im_q <= 13'(r_im_product_q);
+    end else if (sum_first) begin
+      c_re_q <= 20'(c_re_term);
+      c_im_q <= 20'(c_im_term);
+      e_q <= 12'(e_term);
+      r_re_q <= 13'(r_re_term);
+      r_im_q <= 13'(r_im_term);
     end else begin
-      c_re_q <= c_re_q + 20'(c_re_product_q);
-      c_im_q <= c_im_q + 20'(c_im_product_q);
-      e_q <= e_q + 12'(e_product_q);
-      r_re_q <= r_re_q + 13'(r_re_product_q);
-      r_im_q <= r_im_q + 13'(r_im_product_q);
+      c_re_q <= c_re_q + 20'(c_re_term);
+      c_im_q <= c_im_q + 20'(c_im_term);
+      e_q <= e_q + 12'(e_term);
+      r_re_q <= r_re_q + 13'(r_re_term);
+      r_im_q <= r_im_q + 13'(r_im_term);
     end
   end
 

@@ -8,15 +8,14 @@ module mpc_sequencer #(
   input  logic                 project_sel,
   input  logic [3:0]           bank_type,
   output logic                 release_bank,
-  output logic [3:0]           tap_index,
   output logic [3:0]           tap_index_b,
+  output logic [3:0]           tap_index_c,
   output logic                 prompt_window,
   output logic                 read_req,
   output logic [8:0]           read_addr,
   output logic [LANES-1:0]     coef_step,
   output logic                 first_step,
-  output logic [LANES-1:0]     product_en,
-  output logic                 product_first,
+  output logic                 sum_first,
   output logic [LANES-1:0]     sum_en,
   output logic                 ctx_valid,
   output logic [LANES-1:0]     res_valid,
@@ -26,11 +25,11 @@ module mpc_sequencer #(
 );
 
   // Each round reads LANES + 1 words for each half: the lanes' shapes, then
-  // shape 0. The word of lane j (shape 0 counts as lane LANES) is read 3 + j
+  // shape 0. The word of lane j (shape 0 counts as lane LANES) is read 4 + j
   // cycles before its first tap is due and loaded straight from the data
-  // register, so the reads for the next round start in cycle NEXT_READ.
+  // register, so the reads for the next round start in cycle NEXT_READ + 1.
   localparam int NEXT_READ = 13 - LANES;
-  localparam int THIS_READ = 5 - LANES;
+  localparam int THIS_READ = 6 - LANES;
 
   logic                 start_bank;
   logic                 can_start;
@@ -43,6 +42,7 @@ module mpc_sequencer #(
   logic                 next_half_slot;
   logic [3:0]           read_lane;
   logic [6:0]           read_shape;
+  logic                 stepping;
   logic                 ctx_load;
   logic [LANES-1:0]     lane_live;
   logic                 pre_q;
@@ -64,7 +64,9 @@ module mpc_sequencer #(
   logic                 c_last_q;
   logic                 c_last_round_q;
   logic [LANES-1:0]     c_live_q;
+  logic [3:0]           c_index_q;
   logic                 d_valid_q;
+  logic                 d_first_q;
   logic                 d_last_q;
   logic                 d_last_round_q;
   logic [LANES-1:0]     d_live_q;
@@ -131,11 +133,11 @@ module mpc_sequencer #(
   end
 
   // shape memory reads
-  // cycles THIS_READ to 5 fetch the second half of this round's words, and
-  // cycles NEXT_READ to 13 the first half of the next round's or next dump's
-  assign this_half_slot = active_q && (cycle_q >= 4'(THIS_READ)) && (cycle_q <= 4'd5);
-  assign next_half_slot = (pre_q || active_q) && (cycle_q >= 4'(NEXT_READ)) && (cycle_q <= 4'd13);
-  assign read_lane = this_half_slot ? 4'd5 - cycle_q : 4'd13 - cycle_q;
+  // cycles THIS_READ to 6 fetch the second half of this round's words, and
+  // cycles NEXT_READ + 1 to 14 the first half of the next round's or next dump's
+  assign this_half_slot = active_q && (cycle_q >= 4'(THIS_READ)) && (cycle_q <= 4'd6);
+  assign next_half_slot = (pre_q || active_q) && (cycle_q > 4'(NEXT_READ)) && (cycle_q <= 4'd14);
+  assign read_lane = this_half_slot ? 4'd6 - cycle_q : 4'd14 - cycle_q;
   assign next_dump = pre_q || (last_round && chained_q);
 
   always_comb begin
@@ -151,20 +153,22 @@ module mpc_sequencer #(
   assign read_req = (this_half_slot || (next_half_slot && (next_dump || !last_round))) && (read_shape < 7'd64);
   assign read_addr = {type_q, read_shape[5:0], this_half_slot};
 
-  // each word is loaded three cycles after its read, and the same edge moves
-  // the last taps of the old word to the tail
+  // Each word is loaded three cycles after its read, and the same edge moves
+  // the last taps of the old word to the tail. Lane 1 loads in cycle 0, so
+  // the steps run a cycle past the last round for the tail of a dump's last
+  // shape; the counter rests at 0 then.
+  assign stepping = pre_q || active_q || b_valid_q;
+
   for (genvar j = 0; j < LANES; j++) begin : g_step
-    assign coef_step[j] = (pre_q || active_q) && (cycle_q[2:0] == 3'(8 - j));
+    assign coef_step[j] = stepping && (cycle_q[2:0] == 3'(9 - j));
   end
 
-  assign first_step = (pre_q || active_q) && (cycle_q[2:0] == 3'(8 - LANES));
+  assign first_step = stepping && (cycle_q[2:0] == 3'(9 - LANES));
 
-  // lane pipeline: tap select, fan-out register, product, sum
+  // lane pipeline: index, tap select, fan-out and coefficient select, sum
   for (genvar j = 0; j < LANES; j++) begin : g_live
     assign lane_live[j] = (base_q + 7'(j)) < 7'd64;
   end
-
-  assign tap_index = cycle_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -181,7 +185,9 @@ module mpc_sequencer #(
       c_last_q <= 1'b0;
       c_last_round_q <= 1'b0;
       c_live_q <= '0;
+      c_index_q <= '0;
       d_valid_q <= 1'b0;
+      d_first_q <= 1'b0;
       d_last_q <= 1'b0;
       d_last_round_q <= 1'b0;
       d_live_q <= '0;
@@ -199,7 +205,9 @@ module mpc_sequencer #(
       c_last_q <= b_last_q;
       c_last_round_q <= b_last_round_q;
       c_live_q <= b_live_q;
+      c_index_q <= b_index_q;
       d_valid_q <= c_valid_q;
+      d_first_q <= c_first_q;
       d_last_q <= c_last_q;
       d_last_round_q <= c_last_round_q;
       d_live_q <= c_live_q;
@@ -207,9 +215,9 @@ module mpc_sequencer #(
   end
 
   assign tap_index_b = b_index_q;
-  assign prompt_window = b_valid_q && b_first_round_q;
-  assign product_en = {LANES{c_valid_q}} & c_live_q;
-  assign product_first = c_first_q;
+  assign tap_index_c = c_index_q;
+  assign prompt_window = c_valid_q && c_first_round_q;
+  assign sum_first = d_first_q;
   assign sum_en = {LANES{d_valid_q}} & d_live_q;
 
   // context and results

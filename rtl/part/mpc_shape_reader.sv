@@ -25,7 +25,7 @@ module mpc_shape_reader #(
   output logic [63:0]          sh_bist_sig,
   output logic [63:0]          coef_word,
   input  logic                 first_step,
-  input  logic [2:0]           tap_index_b,
+  input  logic [2:0]           tap_index_c,
   output logic [7:0]           first_coef,
   output logic                 idle
 );
@@ -197,7 +197,7 @@ module mpc_shape_reader #(
     if (!rst_n) begin
       first_coef_q <= '0;
     end else begin
-      first_coef_q <= first_view[8*tap_index_b +: 8];
+      first_coef_q <= first_view[8*tap_index_c +: 8];
     end
   end
 

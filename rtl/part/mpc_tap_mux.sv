@@ -4,8 +4,8 @@ module mpc_tap_mux (
   input  logic         scan_en,
   input  logic [639:0] bank_taps,
   input  logic         project_sel,
-  input  logic [3:0]   tap_index,
   input  logic [3:0]   tap_index_b,
+  input  logic [3:0]   tap_index_c,
   input  logic         prompt_window,
   input  logic [3:0]   prompt_index,
   output logic [19:0]  tap,
@@ -13,18 +13,23 @@ module mpc_tap_mux (
   output logic [9:0]   prompt_q
 );
 
+  logic        bank_q;
   logic [19:0] select_q;
   logic [19:0] tap_q;
   logic        prompt_clk;
   logic [19:0] prompt_tap_q;
 
   // select, then a second register for the fan-out to the lanes
+  // the select runs a cycle behind the sequencer, and the bank select with it,
+  // since the bank is freed in the cycle that counts the dump's last tap
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      bank_q <= 1'b0;
       select_q <= '0;
       tap_q <= '0;
     end else begin
-      select_q <= bank_taps[20*{project_sel, tap_index} +: 20];
+      bank_q <= project_sel;
+      select_q <= bank_taps[20*{bank_q, tap_index_b} +: 20];
       tap_q <= select_q;
     end
   end
@@ -34,7 +39,7 @@ module mpc_tap_mux (
   // prompt tap, taken as it passes in the first round
   mpc_cg u_prompt_gate (
     .clk    (clk),
-    .en     (prompt_window && (tap_index_b == prompt_index)),
+    .en     (prompt_window && (tap_index_c == prompt_index)),
     .test_en(scan_en),
     .gclk   (prompt_clk)
   );
