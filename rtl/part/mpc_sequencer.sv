@@ -73,8 +73,7 @@ module mpc_sequencer #(
   logic                 ctx_valid_q;
   logic [LANES-1:0]     res_valid_q;
   logic                 res_last_q;
-  logic [6:0]           res_base_q;
-  logic [LANES*6-1:0]   res_shape_q;
+  logic [5:0]           res_base_q;
 
   // dump start
   // a dump whose bank is full by cycle NEXT_READ - 1 of the last round follows
@@ -231,23 +230,22 @@ module mpc_sequencer #(
       res_valid_q <= '0;
       res_last_q <= 1'b0;
       res_base_q <= '0;
-      res_shape_q <= '0;
     end else begin
       ctx_valid_q <= ctx_load;
       res_valid_q <= {LANES{d_valid_q && d_last_q}} & d_live_q;
       res_last_q <= d_valid_q && d_last_q && d_last_round_q;
-      if (d_valid_q && d_last_q) begin
-        res_base_q <= d_last_round_q ? 7'd0 : res_base_q + 7'(LANES);
-        for (int j = 0; j < LANES; j++) begin
-          res_shape_q[6*j +: 6] <= 6'(res_base_q + 7'(j));
-        end
+      if (res_valid_q[0]) begin
+        res_base_q <= res_last_q ? 6'd0 : res_base_q + 6'(LANES);
       end
     end
   end
 
+  for (genvar j = 0; j < LANES; j++) begin : g_shape
+    assign res_shape[6*j +: 6] = res_base_q + 6'(j);
+  end
+
   assign ctx_valid = ctx_valid_q;
   assign res_valid = res_valid_q;
-  assign res_shape = res_shape_q;
   assign res_last = res_last_q;
   assign idle = !pre_q && !active_q && !b_valid_q && !c_valid_q && !d_valid_q && (res_valid_q == '0);
 
