@@ -62,8 +62,8 @@ module mpc_dump_fifo (
   // waiting beats
   // Only a header waits for a bank, so a boundary beat that is not taken is a
   // header. The registered ready still lets one more beat in behind it, which
-  // the spare entry holds, and that beat always goes in the cycle after the
-  // header, since the header leaves its bank not full.
+  // the spare entry holds. That beat always goes in the cycle after the header
+  // does, because the header's bank stays open until its dump completes.
   assign wait_header = push && !header_valid_q && !spare_valid_q && !pop;
   assign wait_spare = push && header_valid_q;
 

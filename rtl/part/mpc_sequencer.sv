@@ -24,10 +24,11 @@ module mpc_sequencer #(
   output logic                 idle
 );
 
-  // Each round reads LANES + 1 words for each half: the lanes' shapes, then
-  // shape 0. The word of lane j (shape 0 counts as lane LANES) is read 4 + j
-  // cycles before its first tap is due and loaded straight from the data
-  // register, so the reads for the next round start in cycle NEXT_READ + 1.
+  // Each half of a round takes LANES + 1 shape words, one for every lane and
+  // one for shape 0, which counts as lane LANES. The word of lane j is read
+  // 4 + j cycles before its first tap is due and goes straight from the data
+  // register into the lane, so the lanes take their words in turn and the
+  // reads for the next round start in cycle NEXT_READ + 1.
   localparam int NEXT_READ = 13 - LANES;
   localparam int THIS_READ = 6 - LANES;
 
@@ -153,9 +154,9 @@ module mpc_sequencer #(
   assign read_addr = {type_q, read_shape[5:0], this_half_slot};
 
   // Each word is loaded three cycles after its read, and the same edge moves
-  // the last taps of the old word to the tail. Lane 1 loads in cycle 0, so
-  // the steps run a cycle past the last round for the tail of a dump's last
-  // shape; the counter rests at 0 then.
+  // the last taps of the old word to the tail. The steps run one cycle past
+  // a dump's last round, where the counter rests at 0, because lane 1 fills
+  // its tail in cycle 0.
   assign stepping = pre_q || active_q || b_valid_q;
 
   for (genvar j = 0; j < LANES; j++) begin : g_step

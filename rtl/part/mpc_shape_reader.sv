@@ -172,8 +172,10 @@ module mpc_shape_reader #(
   assign sh_cfg_done = cfg3_q;
   assign sh_cfg_rdata = rdata_q;
 
-  // shape 0 of the dump's type, read again every round for R of every shape
-  // it is loaded like a lane's word, LANES cycles before its first tap
+  // shape 0 of the dump's type, for R of every shape
+  // Its words are read with every round and loaded like a lane's, LANES cycles
+  // ahead of their first tap, with the last LANES taps of the old word in the
+  // tail.
   mpc_cg u_first_gate (
     .clk    (clk),
     .en     (first_step),

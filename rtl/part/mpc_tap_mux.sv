@@ -20,8 +20,8 @@ module mpc_tap_mux (
   logic [19:0] prompt_tap_q;
 
   // select, then a second register for the fan-out to the lanes
-  // the select runs a cycle behind the sequencer, and the bank select with it,
-  // since the bank is freed in the cycle that counts the dump's last tap
+  // The select runs a cycle behind the sequencer's count, and so does the bank
+  // select, because the bank is freed in the cycle that counts the last tap.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_q <= 1'b0;
