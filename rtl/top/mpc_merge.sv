@@ -13,32 +13,16 @@ module mpc_merge #(
   output logic                 empty
 );
 
-  logic [3:0]         held_valid;
-  logic [4*WIDTH-1:0] held_data;
-  logic [3:0]         take;
-  logic [1:0]         last_q;
-  logic [1:0]         pick;
-  logic [1:0]         candidate;
-  logic               found;
-  logic               grant;
-  logic               merge_ready;
-  logic               sent_q;
-
-  // input registers, one slice per partition
-  for (genvar p = 0; p < 4; p++) begin : g_input
-    mpc_skid #(
-      .WIDTH(WIDTH)
-    ) u_input (
-      .clk      (clk),
-      .rst_n    (rst_n),
-      .in_valid (in_valid[p]),
-      .in_data  (in_data[WIDTH*p +: WIDTH]),
-      .in_ready (in_ready[p]),
-      .out_valid(held_valid[p]),
-      .out_data (held_data[WIDTH*p +: WIDTH]),
-      .out_ready(take[p])
-    );
-  end
+  logic [3:0]       grant_q;
+  logic [1:0]       last_q;
+  logic [1:0]       pick;
+  logic [1:0]       candidate;
+  logic             found;
+  logic             take;
+  logic             free_next;
+  logic             out_valid_q;
+  logic [WIDTH+1:0] out_data_q;
+  logic             sent_q;
 
   // round robin, starting after the last partition served
   always_comb begin
@@ -46,51 +30,62 @@ module mpc_merge #(
     found = 1'b0;
     for (int step = 1; step <= 4; step++) begin
       candidate = last_q + 2'(step);
-      if (!found && held_valid[candidate]) begin
+      if (!found && in_valid[candidate]) begin
         pick = candidate;
         found = 1'b1;
       end
     end
   end
 
-  assign grant = found && merge_ready;
-
-  always_comb begin
-    take = '0;
-    take[pick] = grant;
-  end
+  // a partition is granted one cycle ahead, and only when the output register
+  // will be empty then, which keeps its ready straight from a flop
+  assign take = |(grant_q & in_valid);
+  assign free_next = !take && (!out_valid_q || out_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      grant_q <= '0;
       last_q <= '0;
-    end else if (grant) begin
-      last_q <= pick;
+    end else begin
+      grant_q <= '0;
+      if (found && free_next) begin
+        grant_q[pick] <= 1'b1;
+        last_q <= pick;
+      end
     end
   end
 
-  // output registers at the pins, with the antenna field added
-  mpc_skid #(
-    .WIDTH(WIDTH + 2)
-  ) u_output (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .in_valid (grant),
-    .in_data  ({pick, held_data[WIDTH*pick +: WIDTH]}),
-    .in_ready (merge_ready),
-    .out_valid(out_valid),
-    .out_data (out_data),
-    .out_ready(out_ready)
-  );
+  assign in_ready = grant_q;
+
+  // output register at the pins, with the antenna field added
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid_q <= 1'b0;
+      out_data_q <= '0;
+    end else if (take) begin
+      out_valid_q <= 1'b1;
+      out_data_q <= {last_q, in_data[WIDTH*last_q +: WIDTH]};
+    end else if (out_ready) begin
+      out_valid_q <= 1'b0;
+    end
+  end
+
+  assign out_valid = out_valid_q;
+  assign out_data = out_data_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sent_q <= 1'b0;
     end else begin
-      sent_q <= out_valid && out_ready;
+      sent_q <= out_valid_q && out_ready;
     end
   end
 
   assign sent = sent_q;
-  assign empty = !(|held_valid) && !out_valid;
+  assign empty = !out_valid_q;
+
+  a_granted_word : assert property (
+    @(posedge clk) disable iff (!rst_n) |grant_q |-> take && !out_valid_q
+  );
 
 endmodule
