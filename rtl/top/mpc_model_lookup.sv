@@ -30,25 +30,23 @@ module mpc_model_lookup (
   logic [1:0]   frame_next;
   logic [3:0]   slot_q;
 
-  logic [3:0]   request_valid;
-  logic [31:0]  request_frac;
+  logic [3:0]   read_last;
   logic [3:0]   model_busy;
   logic [3:0]   men;
   logic [3:0]   wen;
   logic [3:0]   ren;
   logic [35:0]  addr;
-  logic [127:0] din;
   logic [127:0] dout;
   logic [127:0] dout_q;
 
+  logic [16:0]  entry_request;
   logic         entry_valid;
   logic [1:0]   entry_part;
-  logic [7:0]   entry_frac;
   logic         result_valid;
   logic [1:0]   result_part;
   logic [39:0]  result_data;
   logic [3:0]   rsp_valid_q;
-  logic [159:0] rsp_data_q;
+  logic [39:0]  rsp_data_q;
 
   logic         bist_en_q;
   logic         bist_men_q;
@@ -75,22 +73,19 @@ module mpc_model_lookup (
   assign mdl_slot = slot_q;
 
   // model ports
+  // a partition loads its request register only in its own slot, so the
+  // request stays on the port for the four reads and the interpolator entry
   for (genvar m = 0; m < 4; m++) begin : g_model
-    logic        req_valid;
     logic [16:0] req_data;
-    logic        request_valid_q;
-    logic [16:0] request_q;
-    logic        read10_q;
-    logic        read11_q;
     logic [3:0]  row;
     logic [3:0]  row_next;
     logic [4:0]  column;
     logic [4:0]  column_next;
+    logic        read01_q;
+    logic        read10_q;
+    logic        read11_q;
     logic        lookup_read;
     logic        access_pending_q;
-    logic        access_write_q;
-    logic [8:0]  access_addr_q;
-    logic [31:0] access_wdata_q;
     logic        access_issue;
     logic        access_op_q;
     logic        access_read_q;
@@ -101,64 +96,52 @@ module mpc_model_lookup (
     logic [8:0]  addr_next;
     logic [8:0]  addr_q;
 
-    assign req_valid = mdl_req_valid[m];
     assign req_data = mdl_req_data[17*m +: 17];
 
-    // request register and read sequence
+    // read sequence
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        request_valid_q <= 1'b0;
+        read01_q <= 1'b0;
         read10_q <= 1'b0;
         read11_q <= 1'b0;
-        request_q <= '0;
       end else begin
-        request_valid_q <= req_valid;
-        read10_q <= request_valid_q;
+        read01_q <= mdl_req_valid[m];
+        read10_q <= read01_q;
         read11_q <= read10_q;
-        if (req_valid) begin
-          request_q <= req_data;
-        end
       end
     end
 
     // row r1 clamps at 15, column c1 wraps within the row
-    assign row = request_q[16:13];
-    assign column = request_q[8:4];
+    assign row = req_data[16:13];
+    assign column = req_data[8:4];
     assign row_next = (row == 4'd15) ? row : row + 4'd1;
     assign column_next = column + 5'd1;
 
-    assign lookup_read = req_valid || request_valid_q || read10_q || read11_q;
+    assign lookup_read = mdl_req_valid[m] || read01_q || read10_q || read11_q;
 
-    // the first address comes straight from the port, beside the request
-    // register, which leaves two cycles for the last word in the interpolator
     always_comb begin
-      if (req_valid) begin
-        addr_next = {req_data[16:13], req_data[8:4]};
-      end else if (request_valid_q) begin
+      if (mdl_req_valid[m]) begin
+        addr_next = {row, column};
+      end else if (read01_q) begin
         addr_next = {row, column_next};
       end else if (read10_q) begin
         addr_next = {row_next, column};
       end else if (read11_q) begin
         addr_next = {row_next, column_next};
       end else begin
-        addr_next = access_addr_q;
+        addr_next = mdl_acc_addr;
       end
     end
 
     // register access, served in a cycle without a lookup read
+    // its address, data and direction stay on the access port until it is done
     assign access_issue = access_pending_q && !lookup_read;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         access_pending_q <= 1'b0;
-        access_write_q <= 1'b0;
-        access_addr_q <= '0;
-        access_wdata_q <= '0;
       end else if (mdl_acc_valid[m]) begin
         access_pending_q <= 1'b1;
-        access_write_q <= mdl_acc_write;
-        access_addr_q <= mdl_acc_addr;
-        access_wdata_q <= mdl_acc_wdata;
       end else if (access_issue) begin
         access_pending_q <= 1'b0;
       end
@@ -184,8 +167,8 @@ module mpc_model_lookup (
         ren_q <= 1'b0;
       end else begin
         men_q <= lookup_read || access_issue;
-        wen_q <= access_issue && access_write_q;
-        ren_q <= lookup_read || (access_issue && !access_write_q);
+        wen_q <= access_issue && mdl_acc_write;
+        ren_q <= lookup_read || (access_issue && !mdl_acc_write);
       end
     end
 
@@ -197,14 +180,12 @@ module mpc_model_lookup (
       end
     end
 
-    assign request_valid[m] = request_valid_q;
-    assign request_frac[8*m +: 8] = {request_q[12:9], request_q[3:0]};
-    assign model_busy[m] = request_valid_q || read10_q || read11_q || access_pending_q || men_q;
+    assign read_last[m] = read11_q;
+    assign model_busy[m] = read01_q || read10_q || read11_q || access_pending_q || men_q;
     assign men[m] = men_q;
     assign wen[m] = wen_q;
     assign ren[m] = ren_q;
     assign addr[9*m +: 9] = addr_q;
-    assign din[32*m +: 32] = access_wdata_q;
     assign mdl_acc_done[m] = access_done_q;
   end
 
@@ -219,34 +200,35 @@ module mpc_model_lookup (
 
   assign mdl_acc_rdata = dout_q;
 
-  // interpolator entry, at most one partition per cycle
+  // interpolator entry, with v00 in the read data
   always_comb begin
     entry_part = '0;
-    entry_frac = '0;
+    entry_request = '0;
     for (int m = 0; m < 4; m++) begin
-      if (request_valid[m]) begin
+      if (read_last[m]) begin
         entry_part = 2'(m);
-        entry_frac = request_frac[8*m +: 8];
       end
+      entry_request |= {17{read_last[m]}} & mdl_req_data[17*m +: 17];
     end
   end
 
-  assign entry_valid = |request_valid;
+  assign entry_valid = |read_last;
 
   mpc_interp u_interp (
     .clk         (clk),
     .rst_n       (rst_n),
     .in_valid    (entry_valid),
     .in_part     (entry_part),
-    .in_elev_frac(entry_frac[7:4]),
-    .in_azim_frac(entry_frac[3:0]),
+    .in_elev_frac(entry_request[12:9]),
+    .in_azim_frac(entry_request[3:0]),
     .word        (dout_q),
     .out_valid   (result_valid),
     .out_part    (result_part),
     .out_data    (result_data)
   );
 
-  // response registers
+  // response register, one for all four partitions, which take the data only
+  // with their own valid
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rsp_valid_q <= '0;
@@ -254,15 +236,15 @@ module mpc_model_lookup (
     end else begin
       for (int m = 0; m < 4; m++) begin
         rsp_valid_q[m] <= result_valid && (result_part == 2'(m));
-        if (result_valid && (result_part == 2'(m))) begin
-          rsp_data_q[40*m +: 40] <= result_data;
-        end
+      end
+      if (result_valid) begin
+        rsp_data_q <= result_data;
       end
     end
   end
 
   assign mdl_rsp_valid = rsp_valid_q;
-  assign mdl_rsp_data = rsp_data_q;
+  assign mdl_rsp_data = {4{rsp_data_q}};
 
   // BIST command
   always_ff @(posedge clk or negedge rst_n) begin
@@ -296,7 +278,7 @@ module mpc_model_lookup (
     .wen       (wen[0]),
     .ren       (ren[0]),
     .addr      (addr[8:0]),
-    .din       (din[31:0]),
+    .din       (mdl_acc_wdata),
     .dout      (dout[31:0]),
     .bist_en   (bist_en_q),
     .bist_men  (bist_men_q),
@@ -318,7 +300,7 @@ module mpc_model_lookup (
     .wen       (wen[1]),
     .ren       (ren[1]),
     .addr      (addr[17:9]),
-    .din       (din[63:32]),
+    .din       (mdl_acc_wdata),
     .dout      (dout[63:32]),
     .bist_en   (bist_en_q),
     .bist_men  (bist_men_q),
@@ -340,7 +322,7 @@ module mpc_model_lookup (
     .wen       (wen[2]),
     .ren       (ren[2]),
     .addr      (addr[26:18]),
-    .din       (din[95:64]),
+    .din       (mdl_acc_wdata),
     .dout      (dout[95:64]),
     .bist_en   (bist_en_q),
     .bist_men  (bist_men_q),
@@ -362,7 +344,7 @@ module mpc_model_lookup (
     .wen       (wen[3]),
     .ren       (ren[3]),
     .addr      (addr[35:27]),
-    .din       (din[127:96]),
+    .din       (mdl_acc_wdata),
     .dout      (dout[127:96]),
     .bist_en   (bist_en_q),
     .bist_men  (bist_men_q),
@@ -378,8 +360,9 @@ module mpc_model_lookup (
 
   assign lookup_idle = !(|model_busy);
 
-  // every lookup is answered exactly 8 cycles after its request, and each
-  // partition requests only two cycles after its own slot
+  // every lookup is answered exactly 8 cycles after its request, each
+  // partition requests only two cycles after its own slot, and its request
+  // stays on the port until the interpolator has taken its fractions
   for (genvar m = 0; m < 4; m++) begin : g_check
     a_round_trip : assert property (
       @(posedge clk) disable iff (!rst_n) $past(mdl_req_valid[m], 8) |-> mdl_rsp_valid[m]
@@ -391,6 +374,11 @@ module mpc_model_lookup (
 
     a_own_slot : assert property (
       @(posedge clk) disable iff (!rst_n) mdl_req_valid[m] |-> $past(mdl_slot[m], 2)
+    );
+
+    a_request_held : assert property (
+      @(posedge clk) disable iff (!rst_n)
+        $past(mdl_req_valid[m], 3) |-> mdl_req_data[17*m +: 17] == $past(mdl_req_data[17*m +: 17], 3)
     );
   end
 
