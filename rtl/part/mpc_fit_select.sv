@@ -37,49 +37,74 @@ module mpc_fit_select #(
     logic signed [12:0] r_im;
   } entry_t;
 
-  // A shape spends five cycles in each of three stages, so the LANES shapes
-  // of a round clear stage 1 within the 16 cycles of the round. A stage
-  // registers the partial products of four digits and adds each a cycle later.
+  // Each stage spends five cycles on a shape, one digit of its serial operands
+  // a cycle, so up to three lanes clear stage 1 within the 16 cycles of a
+  // round. Eight cycles a stage would fit at two lanes, but the result would
+  // then leave 12 cycles later and move the partition's drain before a BIST
+  // run, so five are kept.
+  localparam int DIGITS = 5;
+  localparam int PHASE_BITS = $clog2(DIGITS);
+  localparam int WIDE_BITS = (19 + DIGITS - 1) / DIGITS;
+  localparam int NARROW_BITS = (13 + DIGITS - 1) / DIGITS;
+  localparam int DET_BITS = (23 + DIGITS - 1) / DIGITS;
+  localparam int SUM_BITS = DET_BITS + 50;
+
+  typedef logic [PHASE_BITS-1:0] phase_t;
+
+  localparam phase_t LAST_PHASE = phase_t'(DIGITS - 1);
 
   // two's complement operands, most significant digit first
-  function automatic logic signed [5:0] digit5(input logic [19:0] value, input logic [1:0] phase);
-    logic signed [5:0] digit;
-    case (phase)
-      2'd0:    digit = {value[19], value[19:15]};
-      2'd1:    digit = {1'b0, value[14:10]};
-      2'd2:    digit = {1'b0, value[9:5]};
-      default: digit = {1'b0, value[4:0]};
-    endcase
-    return digit;
+  function automatic logic signed [WIDE_BITS:0] wide_digit(input logic signed [18:0] value, input phase_t phase);
+    logic [DIGITS*WIDE_BITS-1:0] padded;
+    logic [WIDE_BITS-1:0]        bits;
+    padded = value;
+    bits = '0;
+    for (int i = 0; i < DIGITS; i++) begin
+      if (phase == phase_t'(DIGITS - 1 - i)) begin
+        bits = padded[i*WIDE_BITS +: WIDE_BITS];
+      end
+    end
+    return signed'({(phase == '0) && bits[WIDE_BITS-1], bits});
   endfunction
 
-  function automatic logic signed [4:0] digit4(input logic [15:0] value, input logic [1:0] phase);
-    logic signed [4:0] digit;
-    case (phase)
-      2'd0:    digit = {value[15], value[15:12]};
-      2'd1:    digit = {1'b0, value[11:8]};
-      2'd2:    digit = {1'b0, value[7:4]};
-      default: digit = {1'b0, value[3:0]};
-    endcase
-    return digit;
+  function automatic logic signed [NARROW_BITS:0] narrow_digit(input logic signed [12:0] value, input phase_t phase);
+    logic [DIGITS*NARROW_BITS-1:0] padded;
+    logic [NARROW_BITS-1:0]        bits;
+    padded = value;
+    bits = '0;
+    for (int i = 0; i < DIGITS; i++) begin
+      if (phase == phase_t'(DIGITS - 1 - i)) begin
+        bits = padded[i*NARROW_BITS +: NARROW_BITS];
+      end
+    end
+    return signed'({(phase == '0) && bits[NARROW_BITS-1], bits});
   endfunction
 
-  function automatic logic signed [3:0] digit3(input logic [11:0] value, input logic [1:0] phase);
-    logic signed [3:0] digit;
-    case (phase)
-      2'd0:    digit = {1'b0, value[11:9]};
-      2'd1:    digit = {1'b0, value[8:6]};
-      2'd2:    digit = {1'b0, value[5:3]};
-      default: digit = {1'b0, value[2:0]};
-    endcase
-    return digit;
+  function automatic logic [WIDE_BITS-1:0] energy_digit(input logic [11:0] value, input phase_t phase);
+    logic [DIGITS*WIDE_BITS-1:0] padded;
+    logic [WIDE_BITS-1:0]        bits;
+    padded = value;
+    bits = '0;
+    for (int i = 0; i < DIGITS; i++) begin
+      if (phase == phase_t'(DIGITS - 1 - i)) begin
+        bits = padded[i*WIDE_BITS +: WIDE_BITS];
+      end
+    end
+    return bits;
   endfunction
 
   // the comparison takes D least significant digit first
-  function automatic logic [5:0] digit6(input logic [22:0] value, input logic [1:0] phase);
-    logic [23:0] padded;
-    padded = {1'b0, value};
-    return padded[6*phase +: 6];
+  function automatic logic [DET_BITS-1:0] det_digit(input logic [22:0] value, input phase_t phase);
+    logic [DIGITS*DET_BITS-1:0] padded;
+    logic [DET_BITS-1:0]        bits;
+    padded = value;
+    bits = '0;
+    for (int i = 0; i < DIGITS; i++) begin
+      if (phase == phase_t'(i)) begin
+        bits = padded[i*DET_BITS +: DET_BITS];
+      end
+    end
+    return bits;
   endfunction
 
   // round buffer for lanes 1 and up
@@ -148,24 +173,22 @@ module mpc_fit_select #(
     end
   end
 
-  // stage 1: |C_k|^2, Y = R_k C_0 and D_k
+  // stage 1: |C_k|^2 and Y = R_k C_0
   logic               s1_busy_q;
-  logic [2:0]         s1_phase_q;
+  phase_t             s1_phase_q;
   entry_t             s1_q;
   logic signed [18:0] s1_c0_re_q;
   logic signed [18:0] s1_c0_im_q;
-  logic [11:0]        s1_e0_q;
-  logic signed [36:0] s1_power_q;
+  logic [35:0]        s1_power_q;
   logic signed [30:0] s1_y_re_q;
   logic signed [30:0] s1_y_im_q;
-  logic signed [23:0] s1_det_q;
   logic               s1_load;
   logic               s1_last_phase;
   logic               s1_clk;
   logic               s1_dump_clk;
   logic               s1_acc_clk;
 
-  assign s1_last_phase = s1_busy_q && (s1_phase_q == 3'd4);
+  assign s1_last_phase = s1_busy_q && (s1_phase_q == LAST_PHASE);
   assign s1_load = round_in || ((|waiting_q) && (!s1_busy_q || s1_last_phase));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -187,7 +210,7 @@ module mpc_fit_select #(
       s1_phase_q <= '0;
     end else if (s1_busy_q) begin
       s1_busy_q <= !s1_last_phase;
-      s1_phase_q <= s1_phase_q + 3'd1;
+      s1_phase_q <= s1_phase_q + phase_t'(1);
     end
   end
 
@@ -206,7 +229,7 @@ module mpc_fit_select #(
     end
   end
 
-  // C_0 and E_0 of the dump, taken as its shape 0 enters
+  // C_0 of the dump, taken as its shape 0 enters
   mpc_cg u_s1_dump_cg (
     .clk    (clk),
     .en     (s1_load && (picked.shape == 6'd0)),
@@ -218,49 +241,30 @@ module mpc_fit_select #(
     if (!rst_n) begin
       s1_c0_re_q <= '0;
       s1_c0_im_q <= '0;
-      s1_e0_q <= '0;
     end else begin
       s1_c0_re_q <= picked.c_re;
       s1_c0_im_q <= picked.c_im;
-      s1_e0_q <= picked.e;
     end
   end
 
-  logic signed [5:0]  s1_ck_re_digit;
-  logic signed [5:0]  s1_ck_im_digit;
-  logic signed [5:0]  s1_c0_re_digit;
-  logic signed [5:0]  s1_c0_im_digit;
-  logic signed [4:0]  s1_ek_digit;
-  logic signed [4:0]  s1_rk_re_digit;
-  logic signed [4:0]  s1_rk_im_digit;
-  logic signed [12:0] s1_e0;
-  logic signed [24:0] s1_square_re;
-  logic signed [24:0] s1_square_im;
-  logic signed [18:0] s1_cross_re_re;
-  logic signed [18:0] s1_cross_im_im;
-  logic signed [18:0] s1_cross_re_im;
-  logic signed [18:0] s1_cross_im_re;
-  logic signed [17:0] s1_energy;
-  logic signed [17:0] s1_norm_re;
-  logic signed [17:0] s1_norm_im;
-  logic signed [25:0] s1_power_part_q;
-  logic signed [19:0] s1_y_re_part_q;
-  logic signed [19:0] s1_y_im_part_q;
-  logic signed [19:0] s1_det_part_q;
-  logic signed [36:0] s1_power_next;
-  logic signed [30:0] s1_y_re_next;
-  logic signed [30:0] s1_y_im_next;
-  logic signed [23:0] s1_det_next;
-  logic               s1_part_clk;
+  logic signed [WIDE_BITS:0]    s1_ck_re_digit;
+  logic signed [WIDE_BITS:0]    s1_ck_im_digit;
+  logic signed [WIDE_BITS:0]    s1_c0_re_digit;
+  logic signed [WIDE_BITS:0]    s1_c0_im_digit;
+  logic signed [WIDE_BITS+19:0] s1_square_re;
+  logic signed [WIDE_BITS+19:0] s1_square_im;
+  logic signed [WIDE_BITS+13:0] s1_cross_re_re;
+  logic signed [WIDE_BITS+13:0] s1_cross_im_im;
+  logic signed [WIDE_BITS+13:0] s1_cross_re_im;
+  logic signed [WIDE_BITS+13:0] s1_cross_im_re;
+  logic [35:0]                  s1_power_next;
+  logic signed [30:0]           s1_y_re_next;
+  logic signed [30:0]           s1_y_im_next;
 
-  assign s1_ck_re_digit = digit5(20'(s1_q.c_re), s1_phase_q[1:0]);
-  assign s1_ck_im_digit = digit5(20'(s1_q.c_im), s1_phase_q[1:0]);
-  assign s1_c0_re_digit = digit5(20'(s1_c0_re_q), s1_phase_q[1:0]);
-  assign s1_c0_im_digit = digit5(20'(s1_c0_im_q), s1_phase_q[1:0]);
-  assign s1_ek_digit = digit4({4'd0, s1_q.e}, s1_phase_q[1:0]);
-  assign s1_rk_re_digit = digit4(16'(s1_q.r_re), s1_phase_q[1:0]);
-  assign s1_rk_im_digit = digit4(16'(s1_q.r_im), s1_phase_q[1:0]);
-  assign s1_e0 = signed'({1'b0, s1_e0_q});
+  assign s1_ck_re_digit = wide_digit(s1_q.c_re, s1_phase_q);
+  assign s1_ck_im_digit = wide_digit(s1_q.c_im, s1_phase_q);
+  assign s1_c0_re_digit = wide_digit(s1_c0_re_q, s1_phase_q);
+  assign s1_c0_im_digit = wide_digit(s1_c0_im_q, s1_phase_q);
 
   assign s1_square_re = s1_q.c_re * s1_ck_re_digit;
   assign s1_square_im = s1_q.c_im * s1_ck_im_digit;
@@ -268,49 +272,24 @@ module mpc_fit_select #(
   assign s1_cross_im_im = s1_q.r_im * s1_c0_im_digit;
   assign s1_cross_re_im = s1_q.r_re * s1_c0_im_digit;
   assign s1_cross_im_re = s1_q.r_im * s1_c0_re_digit;
-  assign s1_energy = s1_e0 * s1_ek_digit;
-  assign s1_norm_re = s1_q.r_re * s1_rk_re_digit;
-  assign s1_norm_im = s1_q.r_im * s1_rk_im_digit;
 
-  mpc_cg u_s1_part_cg (
-    .clk    (clk),
-    .en     (s1_busy_q && !s1_last_phase),
-    .test_en(scan_en),
-    .gclk   (s1_part_clk)
-  );
+  // The accumulators keep only the bits that later stages use and wrap, which
+  // leaves those bits exact.
+  logic [35:0]        s1_power_base;
+  logic signed [30:0] s1_y_re_base;
+  logic signed [30:0] s1_y_im_base;
 
-  always_ff @(posedge s1_part_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s1_power_part_q <= '0;
-      s1_y_re_part_q <= '0;
-      s1_y_im_part_q <= '0;
-      s1_det_part_q <= '0;
-    end else begin
-      s1_power_part_q <= 26'(s1_square_re) + 26'(s1_square_im);
-      s1_y_re_part_q <= 20'(s1_cross_re_re) - 20'(s1_cross_im_im);
-      s1_y_im_part_q <= 20'(s1_cross_re_im) + 20'(s1_cross_im_re);
-      s1_det_part_q <= 20'(s1_energy) - 20'(s1_norm_re) - 20'(s1_norm_im);
-    end
-  end
+  assign s1_power_base = (s1_phase_q == '0) ? '0 : (s1_power_q << WIDE_BITS);
+  assign s1_y_re_base = (s1_phase_q == '0) ? '0 : (s1_y_re_q <<< WIDE_BITS);
+  assign s1_y_im_base = (s1_phase_q == '0) ? '0 : (s1_y_im_q <<< WIDE_BITS);
 
-  // The accumulators wrap, which is harmless because every final value fits.
-  always_comb begin
-    if (s1_phase_q == 3'd1) begin
-      s1_power_next = 37'(s1_power_part_q);
-      s1_y_re_next = 31'(s1_y_re_part_q);
-      s1_y_im_next = 31'(s1_y_im_part_q);
-      s1_det_next = 24'(s1_det_part_q);
-    end else begin
-      s1_power_next = (s1_power_q <<< 5) + 37'(s1_power_part_q);
-      s1_y_re_next = (s1_y_re_q <<< 5) + 31'(s1_y_re_part_q);
-      s1_y_im_next = (s1_y_im_q <<< 5) + 31'(s1_y_im_part_q);
-      s1_det_next = (s1_det_q <<< 4) + 24'(s1_det_part_q);
-    end
-  end
+  assign s1_power_next = s1_power_base + 36'(s1_square_re) + 36'(s1_square_im);
+  assign s1_y_re_next = s1_y_re_base + 31'(s1_cross_re_re) - 31'(s1_cross_im_im);
+  assign s1_y_im_next = s1_y_im_base + 31'(s1_cross_re_im) + 31'(s1_cross_im_re);
 
   mpc_cg u_s1_acc_cg (
     .clk    (clk),
-    .en     (s1_busy_q && (s1_phase_q != 3'd0) && !s1_last_phase),
+    .en     (s1_busy_q && !s1_last_phase),
     .test_en(scan_en),
     .gclk   (s1_acc_clk)
   );
@@ -320,27 +299,24 @@ module mpc_fit_select #(
       s1_power_q <= '0;
       s1_y_re_q <= '0;
       s1_y_im_q <= '0;
-      s1_det_q <= '0;
     end else begin
       s1_power_q <= s1_power_next;
       s1_y_re_q <= s1_y_re_next;
       s1_y_im_q <= s1_y_im_next;
-      s1_det_q <= s1_det_next;
     end
   end
 
-  // stage 2: N_k = E_k |C_0|^2 + E_0 |C_k|^2 - 2 Re(Y conj(C_k))
+  // stage 2: N_k = E_k |C_0|^2 + E_0 |C_k|^2 - 2 Re(Y conj(C_k)) and D_k
   logic               s2_busy_q;
-  logic [2:0]         s2_phase_q;
+  phase_t             s2_phase_q;
   entry_t             s2_q;
   logic [35:0]        s2_power_q;
   logic signed [30:0] s2_y_re_q;
   logic signed [30:0] s2_y_im_q;
-  logic [22:0]        s2_det_q;
   logic [35:0]        s2_p0_q;
   logic [11:0]        s2_e0_q;
-  logic signed [48:0] s2_energy_q;
-  logic signed [48:0] s2_cross_q;
+  logic [48:0]        s2_captured_q;
+  logic [22:0]        s2_det_q;
   logic               s2_load;
   logic               s2_last_phase;
   logic               s2_clk;
@@ -348,7 +324,7 @@ module mpc_fit_select #(
   logic               s2_acc_clk;
 
   assign s2_load = s1_last_phase;
-  assign s2_last_phase = s2_busy_q && (s2_phase_q == 3'd4);
+  assign s2_last_phase = s2_busy_q && (s2_phase_q == LAST_PHASE);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -359,7 +335,7 @@ module mpc_fit_select #(
       s2_phase_q <= '0;
     end else if (s2_busy_q) begin
       s2_busy_q <= !s2_last_phase;
-      s2_phase_q <= s2_phase_q + 3'd1;
+      s2_phase_q <= s2_phase_q + phase_t'(1);
     end
   end
 
@@ -376,13 +352,11 @@ module mpc_fit_select #(
       s2_power_q <= '0;
       s2_y_re_q <= '0;
       s2_y_im_q <= '0;
-      s2_det_q <= '0;
     end else begin
       s2_q <= s1_q;
-      s2_power_q <= s1_power_next[35:0];
+      s2_power_q <= s1_power_next;
       s2_y_re_q <= s1_y_re_next;
       s2_y_im_q <= s1_y_im_next;
-      s2_det_q <= s1_det_next[22:0];
     end
   end
 
@@ -399,100 +373,88 @@ module mpc_fit_select #(
       s2_p0_q <= '0;
       s2_e0_q <= '0;
     end else begin
-      s2_p0_q <= s1_power_next[35:0];
+      s2_p0_q <= s1_power_next;
       s2_e0_q <= s1_q.e;
     end
   end
 
-  logic signed [3:0]  s2_ek_digit;
-  logic signed [3:0]  s2_e0_digit;
-  logic signed [5:0]  s2_ck_re_digit;
-  logic signed [5:0]  s2_ck_im_digit;
-  logic signed [36:0] s2_p0;
-  logic signed [36:0] s2_power;
-  logic signed [40:0] s2_energy_ek;
-  logic signed [40:0] s2_energy_e0;
-  logic signed [36:0] s2_cross_re;
-  logic signed [36:0] s2_cross_im;
-  logic signed [41:0] s2_energy_part_q;
-  logic signed [37:0] s2_cross_part_q;
-  logic signed [48:0] s2_energy_next;
-  logic signed [48:0] s2_cross_next;
-  logic signed [49:0] s2_captured;
-  logic               s2_part_clk;
+  logic [WIDE_BITS-1:0]           s2_ek_digit;
+  logic [WIDE_BITS-1:0]           s2_e0_digit;
+  logic signed [WIDE_BITS:0]      s2_ck_re_digit;
+  logic signed [WIDE_BITS:0]      s2_ck_im_digit;
+  logic signed [NARROW_BITS:0]    s2_ek_narrow_digit;
+  logic signed [NARROW_BITS:0]    s2_rk_re_digit;
+  logic signed [NARROW_BITS:0]    s2_rk_im_digit;
+  logic signed [12:0]             s2_e0;
+  logic [WIDE_BITS+35:0]          s2_energy_ek;
+  logic [WIDE_BITS+35:0]          s2_energy_e0;
+  logic signed [WIDE_BITS+31:0]   s2_cross_re;
+  logic signed [WIDE_BITS+31:0]   s2_cross_im;
+  logic signed [NARROW_BITS+13:0] s2_det_energy;
+  logic signed [NARROW_BITS+13:0] s2_norm_re;
+  logic signed [NARROW_BITS+13:0] s2_norm_im;
+  logic [48:0]                    s2_captured_base;
+  logic [22:0]                    s2_det_base;
+  logic [48:0]                    s2_captured_next;
+  logic [22:0]                    s2_det_next;
 
-  assign s2_ek_digit = digit3(s2_q.e, s2_phase_q[1:0]);
-  assign s2_e0_digit = digit3(s2_e0_q, s2_phase_q[1:0]);
-  assign s2_ck_re_digit = digit5(20'(s2_q.c_re), s2_phase_q[1:0]);
-  assign s2_ck_im_digit = digit5(20'(s2_q.c_im), s2_phase_q[1:0]);
-  assign s2_p0 = signed'({1'b0, s2_p0_q});
-  assign s2_power = signed'({1'b0, s2_power_q});
+  assign s2_ek_digit = energy_digit(s2_q.e, s2_phase_q);
+  assign s2_e0_digit = energy_digit(s2_e0_q, s2_phase_q);
+  assign s2_ck_re_digit = wide_digit(s2_q.c_re, s2_phase_q);
+  assign s2_ck_im_digit = wide_digit(s2_q.c_im, s2_phase_q);
+  assign s2_ek_narrow_digit = narrow_digit(signed'({1'b0, s2_q.e}), s2_phase_q);
+  assign s2_rk_re_digit = narrow_digit(s2_q.r_re, s2_phase_q);
+  assign s2_rk_im_digit = narrow_digit(s2_q.r_im, s2_phase_q);
+  assign s2_e0 = signed'({1'b0, s2_e0_q});
 
-  assign s2_energy_ek = s2_p0 * s2_ek_digit;
-  assign s2_energy_e0 = s2_power * s2_e0_digit;
+  assign s2_energy_ek = s2_p0_q * s2_ek_digit;
+  assign s2_energy_e0 = s2_power_q * s2_e0_digit;
   assign s2_cross_re = s2_y_re_q * s2_ck_re_digit;
   assign s2_cross_im = s2_y_im_q * s2_ck_im_digit;
+  assign s2_det_energy = s2_e0 * s2_ek_narrow_digit;
+  assign s2_norm_re = s2_q.r_re * s2_rk_re_digit;
+  assign s2_norm_im = s2_q.r_im * s2_rk_im_digit;
 
-  mpc_cg u_s2_part_cg (
-    .clk    (clk),
-    .en     (s2_busy_q && !s2_last_phase),
-    .test_en(scan_en),
-    .gclk   (s2_part_clk)
-  );
+  // N_k goes straight into one accumulator, since the E and C digits have the
+  // same weight.
+  assign s2_captured_base = (s2_phase_q == '0) ? '0 : (s2_captured_q << WIDE_BITS);
+  assign s2_det_base = (s2_phase_q == '0) ? '0 : (s2_det_q << NARROW_BITS);
 
-  always_ff @(posedge s2_part_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s2_energy_part_q <= '0;
-      s2_cross_part_q <= '0;
-    end else begin
-      s2_energy_part_q <= 42'(s2_energy_ek) + 42'(s2_energy_e0);
-      s2_cross_part_q <= 38'(s2_cross_re) + 38'(s2_cross_im);
-    end
-  end
-
-  always_comb begin
-    if (s2_phase_q == 3'd1) begin
-      s2_energy_next = 49'(s2_energy_part_q);
-      s2_cross_next = 49'(s2_cross_part_q);
-    end else begin
-      s2_energy_next = (s2_energy_q <<< 3) + 49'(s2_energy_part_q);
-      s2_cross_next = (s2_cross_q <<< 5) + 49'(s2_cross_part_q);
-    end
-  end
+  assign s2_captured_next = s2_captured_base + 49'(s2_energy_ek) + 49'(s2_energy_e0)
+                          - {48'(s2_cross_re), 1'b0} - {48'(s2_cross_im), 1'b0};
+  assign s2_det_next = s2_det_base + 23'(s2_det_energy) - 23'(s2_norm_re) - 23'(s2_norm_im);
 
   mpc_cg u_s2_acc_cg (
     .clk    (clk),
-    .en     (s2_busy_q && (s2_phase_q != 3'd0) && !s2_last_phase),
+    .en     (s2_busy_q && !s2_last_phase),
     .test_en(scan_en),
     .gclk   (s2_acc_clk)
   );
 
   always_ff @(posedge s2_acc_clk or negedge rst_n) begin
     if (!rst_n) begin
-      s2_energy_q <= '0;
-      s2_cross_q <= '0;
+      s2_captured_q <= '0;
+      s2_det_q <= '0;
     end else begin
-      s2_energy_q <= s2_energy_next;
-      s2_cross_q <= s2_cross_next;
+      s2_captured_q <= s2_captured_next;
+      s2_det_q <= s2_det_next;
     end
   end
 
-  assign s2_captured = 50'(s2_energy_next) - (50'(s2_cross_next) <<< 1);
-
   // stage 3: compare N_k D_b with N_b D_k
   logic               s3_busy_q;
-  logic [2:0]         s3_phase_q;
+  phase_t             s3_phase_q;
   entry_t             s3_q;
   logic [48:0]        s3_captured_q;
   logic [22:0]        s3_det_q;
-  logic signed [50:0] s3_acc_q;
+  logic signed [49:0] s3_acc_q;
   logic               s3_load;
   logic               s3_last_phase;
   logic               s3_clk;
   logic               s3_acc_clk;
 
   assign s3_load = s2_last_phase;
-  assign s3_last_phase = s3_busy_q && (s3_phase_q == 3'd4);
+  assign s3_last_phase = s3_busy_q && (s3_phase_q == LAST_PHASE);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -503,7 +465,7 @@ module mpc_fit_select #(
       s3_phase_q <= '0;
     end else if (s3_busy_q) begin
       s3_busy_q <= !s3_last_phase;
-      s3_phase_q <= s3_phase_q + 3'd1;
+      s3_phase_q <= s3_phase_q + phase_t'(1);
     end
   end
 
@@ -521,8 +483,8 @@ module mpc_fit_select #(
       s3_det_q <= '0;
     end else begin
       s3_q <= s2_q;
-      s3_captured_q <= s2_captured[48:0];
-      s3_det_q <= s2_det_q;
+      s3_captured_q <= s2_captured_next;
+      s3_det_q <= s2_det_next;
     end
   end
 
@@ -540,41 +502,22 @@ module mpc_fit_select #(
   logic               best_clk;
   logic               c0_clk;
 
-  // The sum holds floor(Q / 2^(6 n)) after n digits of Q = N_b D_k - N_k D_b,
-  // and after the fourth digit its sign is that of Q.
-  logic [54:0]        s3_best_part_q;
-  logic [54:0]        s3_shape_part_q;
-  logic signed [56:0] s3_sum;
-  logic               s3_part_clk;
+  // The sum holds floor(Q / 2^(DET_BITS n)) after n digits of
+  // Q = N_b D_k - N_k D_b, and after the last digit its sign is that of Q.
+  logic [DET_BITS+48:0]        s3_best_part;
+  logic [DET_BITS+48:0]        s3_shape_part;
+  logic signed [SUM_BITS-1:0]  s3_base;
+  logic signed [SUM_BITS-1:0]  s3_sum;
 
-  mpc_cg u_s3_part_cg (
-    .clk    (clk),
-    .en     (s3_busy_q && !s3_last_phase),
-    .test_en(scan_en),
-    .gclk   (s3_part_clk)
-  );
+  assign s3_best_part = best_captured_q * det_digit(s3_det_q, s3_phase_q);
+  assign s3_shape_part = s3_captured_q * det_digit(best_det_q, s3_phase_q);
 
-  always_ff @(posedge s3_part_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s3_best_part_q <= '0;
-      s3_shape_part_q <= '0;
-    end else begin
-      s3_best_part_q <= best_captured_q * digit6(s3_det_q, s3_phase_q[1:0]);
-      s3_shape_part_q <= s3_captured_q * digit6(best_det_q, s3_phase_q[1:0]);
-    end
-  end
-
-  always_comb begin
-    if (s3_phase_q == 3'd1) begin
-      s3_sum = signed'({2'b00, s3_best_part_q}) - signed'({2'b00, s3_shape_part_q});
-    end else begin
-      s3_sum = 57'(s3_acc_q) + signed'({2'b00, s3_best_part_q}) - signed'({2'b00, s3_shape_part_q});
-    end
-  end
+  assign s3_base = (s3_phase_q == '0) ? '0 : SUM_BITS'(s3_acc_q);
+  assign s3_sum = s3_base + signed'({2'b00, s3_best_part}) - signed'({2'b00, s3_shape_part});
 
   mpc_cg u_s3_acc_cg (
     .clk    (clk),
-    .en     (s3_busy_q && (s3_phase_q != 3'd0) && !s3_last_phase),
+    .en     (s3_busy_q && !s3_last_phase),
     .test_en(scan_en),
     .gclk   (s3_acc_clk)
   );
@@ -583,13 +526,13 @@ module mpc_fit_select #(
     if (!rst_n) begin
       s3_acc_q <= '0;
     end else begin
-      s3_acc_q <= 51'(s3_sum >>> 6);
+      s3_acc_q <= 50'(s3_sum >>> DET_BITS);
     end
   end
 
   // ties keep the lower index
   assign first_shape = s3_q.shape == 6'd0;
-  assign replace = s3_last_phase && !first_shape && (s3_det_q != '0) && (!best_valid_q || s3_sum[56]);
+  assign replace = s3_last_phase && !first_shape && (s3_det_q != '0) && (!best_valid_q || s3_sum[SUM_BITS-1]);
 
   mpc_cg u_best_cg (
     .clk    (clk),
