@@ -37,12 +37,12 @@ module mpc_part_regs (
   logic         valid_q;
   logic         write_q;
   logic [10:0]  addr_q;
-  logic [63:0]  wdata_q;
+  logic [63:0]  data_q;
   logic         sh_req_q;
   logic         ms_req_q;
   logic         lf_req_q;
   logic         done_q;
-  logic [63:0]  rdata_q;
+  logic         finish;
   logic [31:0]  gain_q [4];
   logic [35:0]  blend_q;
   logic [3:0]   fold_q;
@@ -57,18 +57,22 @@ module mpc_part_regs (
   logic [63:0]  rdata;
 
   // boundary registers, held until the next access
+  // One data register takes the write data at the start of an access and the
+  // read data at its end, and drives both directions of the port.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_q <= 1'b0;
       write_q <= 1'b0;
       addr_q <= '0;
-      wdata_q <= '0;
+      data_q <= '0;
     end else begin
       valid_q <= cfg_valid;
       if (cfg_valid) begin
         write_q <= cfg_write;
         addr_q <= cfg_addr;
-        wdata_q <= cfg_wdata;
+        data_q <= cfg_wdata;
+      end else if (finish) begin
+        data_q <= rdata;
       end
     end
   end
@@ -89,15 +93,15 @@ module mpc_part_regs (
   assign sh_cfg_req = sh_req_q;
   assign sh_cfg_write = write_q;
   assign sh_cfg_addr = addr_q[8:0];
-  assign sh_cfg_wdata = wdata_q;
+  assign sh_cfg_wdata = data_q;
   assign ms_cfg_req = ms_req_q;
   assign ms_cfg_write = write_q;
   assign ms_cfg_addr = addr_q[7:0];
-  assign ms_cfg_wdata = wdata_q;
+  assign ms_cfg_wdata = data_q;
   assign lf_cfg_req = lf_req_q;
   assign lf_cfg_write = write_q;
   assign lf_cfg_addr = addr_q[7:0];
-  assign lf_cfg_wdata = wdata_q;
+  assign lf_cfg_wdata = data_q;
 
   // register file
   assign local_access = valid_q && addr_q[10];
@@ -114,14 +118,14 @@ module mpc_part_regs (
       chan_en1_q <= '0;
     end else if (local_write) begin
       case (addr_q[3:0])
-        4'h0: gain_q[0] <= wdata_q[31:0];
-        4'h1: gain_q[1] <= wdata_q[31:0];
-        4'h2: gain_q[2] <= wdata_q[31:0];
-        4'h3: gain_q[3] <= wdata_q[31:0];
-        4'h4: blend_q <= wdata_q[35:0];
-        4'h5: fold_q <= wdata_q[3:0];
-        4'h6: chan_en0_q <= wdata_q;
-        4'h7: chan_en1_q <= wdata_q;
+        4'h0: gain_q[0] <= data_q[31:0];
+        4'h1: gain_q[1] <= data_q[31:0];
+        4'h2: gain_q[2] <= data_q[31:0];
+        4'h3: gain_q[3] <= data_q[31:0];
+        4'h4: blend_q <= data_q[35:0];
+        4'h5: fold_q <= data_q[3:0];
+        4'h6: chan_en0_q <= data_q;
+        4'h7: chan_en1_q <= data_q;
         default: ;
       endcase
     end
@@ -175,17 +179,17 @@ module mpc_part_regs (
                | ({64{ms_cfg_done}} & ms_cfg_rdata)
                | ({64{lf_cfg_done}} & lf_cfg_rdata);
 
+  assign finish = local_access || sh_cfg_done || ms_cfg_done || lf_cfg_done;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       done_q <= 1'b0;
-      rdata_q <= '0;
     end else begin
-      done_q <= local_access || sh_cfg_done || ms_cfg_done || lf_cfg_done;
-      rdata_q <= rdata;
+      done_q <= finish;
     end
   end
 
   assign cfg_done = done_q;
-  assign cfg_rdata = rdata_q;
+  assign cfg_rdata = data_q;
 
 endmodule
