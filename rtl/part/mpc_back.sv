@@ -69,38 +69,39 @@ module mpc_back #(
   logic        read_entry_q;
   logic [1:0]  count_q;
   logic [1:0]  context_clk;
-  logic [1:0]  prior_clk;
   logic [6:0]  entry_channel [2];
   logic [1:0]  entry_type [2];
   logic [9:0]  entry_prompt_i [2];
   logic [9:0]  entry_prompt_q [2];
-  logic [39:0] entry_prior [2];
-  logic [1:0]  prior_valid_q;
   logic        take;
   logic        context_valid;
 
   // model lookup
   logic        slot_q;
   logic        request_pending_q;
-  logic        request_entry_q;
   logic [16:0] request_hold_q;
   logic        request_valid_q;
   logic [16:0] request_data_q;
   logic        response_wait_q;
   logic        response_valid_q;
+  logic [39:0] prior_q;
+  logic        prior_valid_q;
   logic        request_load;
   logic        hold_clk;
   logic        request_clk;
+  logic        prior_clk;
+  logic        ms_done;
 
-  // The request register may load only on the edge after the registered slot.
-  assign request_load = slot_q && request_pending_q;
+  // One prior serves the oldest dump. The next dump's lookup waits until the
+  // state update of the dump in post-processing has used its prior, and the
+  // request register may load only on the edge after the registered slot.
+  assign request_load = slot_q && request_pending_q && !prior_valid_q;
 
   for (genvar i = 0; i < 2; i++) begin : g_context
     logic [6:0]  channel_q;
     logic [1:0]  type_q;
     logic [9:0]  prompt_i_q;
     logic [9:0]  prompt_q_q;
-    logic [39:0] prior_q;
 
     mpc_cg u_context_cg (
       .clk    (clk),
@@ -123,40 +124,13 @@ module mpc_back #(
       end
     end
 
-    // response straight into its entry
-    mpc_cg u_prior_cg (
-      .clk    (clk),
-      .en     (mdl_rsp_valid && (request_entry_q == 1'(i))),
-      .test_en(scan_en),
-      .gclk   (prior_clk[i])
-    );
-
-    always_ff @(posedge prior_clk[i] or negedge rst_n) begin
-      if (!rst_n) begin
-        prior_q <= '0;
-      end else begin
-        prior_q <= mdl_rsp_data;
-      end
-    end
-
     assign entry_channel[i] = channel_q;
     assign entry_type[i] = type_q;
     assign entry_prompt_i[i] = prompt_i_q;
     assign entry_prompt_q[i] = prompt_q_q;
-    assign entry_prior[i] = prior_q;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        prior_valid_q[i] <= 1'b0;
-      end else if (mdl_rsp_valid && (request_entry_q == 1'(i))) begin
-        prior_valid_q[i] <= 1'b1;
-      end else if (ctx_valid && (write_entry_q == 1'(i))) begin
-        prior_valid_q[i] <= 1'b0;
-      end
-    end
   end
 
-  assign context_valid = (count_q != 2'd0) && prior_valid_q[read_entry_q];
+  assign context_valid = (count_q != 2'd0) && prior_valid_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -189,10 +163,8 @@ module mpc_back #(
   always_ff @(posedge hold_clk or negedge rst_n) begin
     if (!rst_n) begin
       request_hold_q <= '0;
-      request_entry_q <= 1'b0;
     end else begin
       request_hold_q <= {ctx_elev, ctx_azim};
-      request_entry_q <= write_entry_q;
     end
   end
 
@@ -211,6 +183,21 @@ module mpc_back #(
     end
   end
 
+  mpc_cg u_prior_cg (
+    .clk    (clk),
+    .en     (mdl_rsp_valid),
+    .test_en(scan_en),
+    .gclk   (prior_clk)
+  );
+
+  always_ff @(posedge prior_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prior_q <= '0;
+    end else begin
+      prior_q <= mdl_rsp_data;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_q <= 1'b0;
@@ -218,6 +205,7 @@ module mpc_back #(
       request_valid_q <= 1'b0;
       response_wait_q <= 1'b0;
       response_valid_q <= 1'b0;
+      prior_valid_q <= 1'b0;
     end else begin
       slot_q <= mdl_slot;
       request_valid_q <= request_load;
@@ -231,6 +219,11 @@ module mpc_back #(
         response_wait_q <= 1'b1;
       end else if (mdl_rsp_valid) begin
         response_wait_q <= 1'b0;
+      end
+      if (mdl_rsp_valid) begin
+        prior_valid_q <= 1'b1;
+      end else if (ms_done) begin
+        prior_valid_q <= 1'b0;
       end
     end
   end
@@ -290,7 +283,7 @@ module mpc_back #(
   logic [15:0] ms_error;
   logic [39:0] ms_prior;
   logic [15:0] ms_weights;
-  logic        ms_done;
+  logic        ms_smoothed_done;
   logic [15:0] ms_smoothed;
   logic        ms_busy;
   logic        lf_start;
@@ -304,7 +297,7 @@ module mpc_back #(
   logic        lf_busy;
   logic        nco_push;
   logic [45:0] nco_word;
-  logic        nco_in_ready;
+  logic        nco_empty;
   logic        est_push;
   logic [61:0] est_word;
   logic        est_in_ready;
@@ -330,7 +323,7 @@ module mpc_back #(
     .context_type    (entry_type[read_entry_q]),
     .context_prompt_i(entry_prompt_i[read_entry_q]),
     .context_prompt_q(entry_prompt_q[read_entry_q]),
-    .context_prior   (entry_prior[read_entry_q]),
+    .context_prior   (prior_q),
     .take            (take),
     .gains           (gains),
     .blend           (blend),
@@ -344,6 +337,7 @@ module mpc_back #(
     .ms_prior        (ms_prior),
     .ms_weights      (ms_weights),
     .ms_done         (ms_done),
+    .ms_smoothed_done(ms_smoothed_done),
     .ms_smoothed     (ms_smoothed),
     .lf_start        (lf_start),
     .lf_channel      (lf_channel),
@@ -355,7 +349,7 @@ module mpc_back #(
     .lf_nco_word     (lf_nco_word),
     .nco_push        (nco_push),
     .nco_word        (nco_word),
-    .nco_ready       (nco_in_ready),
+    .nco_ready       (nco_empty),
     .est_push        (est_push),
     .est_word        (est_word),
     .est_ready       (est_in_ready),
@@ -373,33 +367,34 @@ module mpc_back #(
   logic [63:0] ms_mem_dout;
 
   mpc_mp_state u_mp_state (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .mem_rst_n(mem_rst_n),
-    .scan_en  (scan_en),
-    .start    (ms_start),
-    .channel  (ms_channel),
-    .weak_dump(ms_weak),
-    .amplitude(ms_amplitude),
-    .delay    (ms_delay),
-    .error    (ms_error),
-    .prior    (ms_prior),
-    .weights  (ms_weights),
-    .done     (ms_done),
-    .smoothed (ms_smoothed),
-    .cfg_req  (ms_cfg_req),
-    .cfg_write(ms_cfg_write),
-    .cfg_addr (ms_cfg_addr),
-    .cfg_wdata(ms_cfg_wdata),
-    .cfg_done (ms_cfg_done),
-    .cfg_rdata(ms_cfg_rdata),
-    .mem_men  (ms_mem_men),
-    .mem_wen  (ms_mem_wen),
-    .mem_ren  (ms_mem_ren),
-    .mem_addr (ms_mem_addr),
-    .mem_din  (ms_mem_din),
-    .mem_dout (ms_mem_dout),
-    .busy     (ms_busy)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .mem_rst_n    (mem_rst_n),
+    .scan_en      (scan_en),
+    .start        (ms_start),
+    .channel      (ms_channel),
+    .weak_dump    (ms_weak),
+    .amplitude    (ms_amplitude),
+    .delay        (ms_delay),
+    .error        (ms_error),
+    .prior        (ms_prior),
+    .weights      (ms_weights),
+    .done         (ms_done),
+    .smoothed_done(ms_smoothed_done),
+    .smoothed     (ms_smoothed),
+    .cfg_req      (ms_cfg_req),
+    .cfg_write    (ms_cfg_write),
+    .cfg_addr     (ms_cfg_addr),
+    .cfg_wdata    (ms_cfg_wdata),
+    .cfg_done     (ms_cfg_done),
+    .cfg_rdata    (ms_cfg_rdata),
+    .mem_men      (ms_mem_men),
+    .mem_wen      (ms_mem_wen),
+    .mem_ren      (ms_mem_ren),
+    .mem_addr     (ms_mem_addr),
+    .mem_din      (ms_mem_din),
+    .mem_dout     (ms_mem_dout),
+    .busy         (ms_busy)
   );
 
   mpc_sram_256x64 u_mp_state_mem (
@@ -482,20 +477,42 @@ module mpc_back #(
     .bist_sig  (lf_bist_sig)
   );
 
-  // output buffers at the ports
-  mpc_skid #(
-    .WIDTH(46)
-  ) u_nco_buffer (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .in_valid (nco_push),
-    .in_data  (nco_word),
-    .in_ready (nco_in_ready),
-    .out_valid(nco_valid),
-    .out_data (nco_data),
-    .out_ready(nco_ready)
+  // NCO register at the port, loaded only when empty
+  logic        nco_valid_q;
+  logic [45:0] nco_data_q;
+  logic        nco_clk;
+
+  assign nco_empty = !nco_valid_q;
+
+  mpc_cg u_nco_cg (
+    .clk    (clk),
+    .en     (nco_push),
+    .test_en(scan_en),
+    .gclk   (nco_clk)
   );
 
+  always_ff @(posedge nco_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      nco_data_q <= '0;
+    end else begin
+      nco_data_q <= nco_word;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      nco_valid_q <= 1'b0;
+    end else if (nco_push) begin
+      nco_valid_q <= 1'b1;
+    end else if (nco_ready) begin
+      nco_valid_q <= 1'b0;
+    end
+  end
+
+  assign nco_valid = nco_valid_q;
+  assign nco_data = nco_data_q;
+
+  // two-entry estimate buffer
   mpc_skid #(
     .WIDTH(62)
   ) u_est_buffer (
@@ -537,6 +554,11 @@ module mpc_back #(
   // one lookup at a time
   a_context_room : assert property (
     @(posedge clk) disable iff (!rst_n) ctx_valid |-> (!request_pending_q && !response_wait_q && ((count_q != 2'd2) || dump_done))
+  );
+
+  // a push always finds the NCO register empty
+  a_nco_room : assert property (
+    @(posedge clk) disable iff (!rst_n) nco_push |-> !nco_valid_q
   );
 
 endmodule

@@ -108,4 +108,9 @@ module mpc_cordic (
   assign magnitude = x_q[16:0];
   assign angle = z_q;
 
+  // a start finds the previous vector finished
+  a_start_idle : assert property (
+    @(posedge clk) disable iff (!rst_n) start |-> !busy_q
+  );
+
 endmodule

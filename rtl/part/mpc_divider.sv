@@ -1,34 +1,27 @@
 module mpc_divider (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        start,
+  input  logic        load,
   input  logic [16:0] dividend,
+  input  logic        start,
   input  logic [16:0] divisor,
   output logic        done,
   output logic [11:0] quotient
 );
 
-  // Both operands must hold from start to done. A zero divisor saturates
-  // like any ratio of 4096 or more.
+  // The dividend is loaded ahead of the start and the divisor must hold from
+  // start to done. A zero divisor saturates like any ratio of 4096 or more.
   logic [16:0] remainder_q;
   logic [11:0] quotient_q;
   logic [3:0]  step_q;
   logic        busy_q;
   logic        done_q;
   logic        saturated_q;
-  logic        next_bit;
   logic [17:0] shifted;
   logic [18:0] difference;
 
-  always_comb begin
-    case (step_q)
-      4'd0:    next_bit = dividend[1];
-      4'd1:    next_bit = dividend[0];
-      default: next_bit = 1'b0;
-    endcase
-  end
-
-  assign shifted = {remainder_q, next_bit};
+  // the two low dividend bits wait at the top of the quotient until shifted in
+  assign shifted = {remainder_q, quotient_q[11]};
   assign difference = {1'b0, shifted} - {2'b00, divisor};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -41,9 +34,12 @@ module mpc_divider (
       saturated_q <= 1'b0;
     end else begin
       done_q <= busy_q && (step_q == 4'd11);
-      if (start) begin
-        remainder_q <= {2'b00, dividend[16:2]};
-        saturated_q <= {2'b00, dividend[16:2]} >= divisor;
+      if (load) begin
+        remainder_q <= dividend;
+      end else if (start) begin
+        remainder_q <= {2'b00, remainder_q[16:2]};
+        quotient_q <= {remainder_q[1:0], 10'd0};
+        saturated_q <= {2'b00, remainder_q[16:2]} >= divisor;
         step_q <= '0;
         busy_q <= 1'b1;
       end else if (busy_q) begin

@@ -27,12 +27,10 @@ module mpc_loop_filter (
 );
 
   // states are named after the access on the macro pins in that cycle
-  typedef enum logic [3:0] {
+  typedef enum logic [2:0] {
     IDLE,
     CFG_ACCESS,
     CFG_DATA,
-    READ_STATE,
-    CAPTURE,
     INTEGRATE,
     PROPORTIONAL,
     WRITE_STATE,
@@ -52,18 +50,80 @@ module mpc_loop_filter (
   logic [63:0] dout_q;
   logic        done_q;
   logic        cfg_done_q;
+  logic [2:0]  step_q;
   logic        men_next;
   logic        wen_next;
   logic        ren_next;
   logic [7:0]  addr_next;
+  logic        din_load;
   logic [63:0] din_next;
   logic        dout_clk;
-  logic        pin_clk;
-  logic        phase_clk;
+  logic        addr_clk;
+  logic        din_clk;
+  logic        step_end;
 
-  logic [15:0] phi_q;
-  logic [31:0] frequency_q;
-  logic [31:0] nco_q;
+  // corrected and folded phase, steady through the update
+  logic [15:0] phi;
+
+  always_comb begin
+    phi = phase - correction;
+    if (fold && (phi[15] != phi[14])) begin
+      phi[15] = !phi[15];
+    end
+  end
+
+  // Ki phi and then Kp phi, two gain bits a cycle from the top as radix-4
+  // Booth digits. The digit is picked a cycle ahead to keep the gain mux off
+  // the adder's path.
+  logic               product_clk;
+  logic signed [31:0] product_q;
+  logic signed [31:0] product_next;
+  logic signed [31:0] phi_wide;
+  logic signed [31:0] multiple;
+  logic [2:0]         digit_q;
+  logic [2:0]         digit_next;
+  logic [2:0]         step_next;
+  logic [16:0]        factor_next;
+  logic [31:0]        frequency;
+  logic [31:0]        nco_next;
+
+  assign step_end = step_q == 3'd7;
+  assign step_next = ((state_q == INTEGRATE) || (state_q == PROPORTIONAL)) ? step_q + 3'd1 : 3'd0;
+  assign factor_next = (state_next == PROPORTIONAL) ? {gain[15:0], 1'b0} : {gain[31:16], 1'b0};
+  assign digit_next = factor_next[5'd14 - {1'b0, step_next, 1'b0} +: 3];
+  assign phi_wide = 32'(signed'(phi));
+
+  always_comb begin
+    case (digit_q)
+      3'b001, 3'b010: multiple = phi_wide;
+      3'b011:         multiple = phi_wide <<< 1;
+      3'b100:         multiple = -(phi_wide <<< 1);
+      3'b101, 3'b110: multiple = -phi_wide;
+      default:        multiple = 32'sd0;
+    endcase
+  end
+
+  assign product_next = ((step_q == 3'd0) ? 32'sd0 : (product_q <<< 2)) + multiple;
+
+  mpc_cg u_product_cg (
+    .clk    (clk),
+    .en     ((state_q == INTEGRATE) || (state_q == PROPORTIONAL)),
+    .test_en(scan_en),
+    .gclk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_q <= '0;
+    end else begin
+      product_q <= product_next;
+    end
+  end
+
+  // F' = F + (Ki phi >>> 6) waits in the data pins for the state write, and
+  // the NCO word N0 + F' + (Kp phi >>> 2) goes out with the history write
+  assign frequency = dout_q[31:0] + 32'(product_q >>> 6);
+  assign nco_next = din_q[63:32] + din_q[31:0] + 32'(product_q >>> 2);
 
   // next access
   always_comb begin
@@ -72,6 +132,7 @@ module mpc_loop_filter (
     wen_next = 1'b0;
     ren_next = 1'b0;
     addr_next = cfg_addr;
+    din_load = 1'b0;
     din_next = cfg_wdata;
     case (state_q)
       IDLE: begin
@@ -80,8 +141,9 @@ module mpc_loop_filter (
           men_next = 1'b1;
           wen_next = cfg_write;
           ren_next = !cfg_write;
+          din_load = cfg_write;
         end else if (update_pending_q) begin
-          state_next = READ_STATE;
+          state_next = INTEGRATE;
           men_next = 1'b1;
           ren_next = 1'b1;
           addr_next = {channel, 1'b0};
@@ -93,28 +155,30 @@ module mpc_loop_filter (
       CFG_DATA: begin
         state_next = IDLE;
       end
-      READ_STATE: begin
-        state_next = CAPTURE;
-      end
-      CAPTURE: begin
-        state_next = INTEGRATE;
-      end
       INTEGRATE: begin
-        state_next = PROPORTIONAL;
+        if (step_end) begin
+          state_next = PROPORTIONAL;
+        end
       end
       PROPORTIONAL: begin
-        state_next = WRITE_STATE;
-        men_next = 1'b1;
-        wen_next = 1'b1;
-        addr_next = {channel, 1'b0};
-        din_next = {dout_q[63:32], frequency_q};
+        if (step_q == 3'd0) begin
+          din_load = 1'b1;
+          din_next = {dout_q[63:32], frequency};
+        end
+        if (step_end) begin
+          state_next = WRITE_STATE;
+          men_next = 1'b1;
+          wen_next = 1'b1;
+          addr_next = {channel, 1'b0};
+        end
       end
       WRITE_STATE: begin
         state_next = WRITE_HISTORY;
         men_next = 1'b1;
         wen_next = 1'b1;
         addr_next = {channel, 1'b1};
-        din_next = {16'd0, phi_q, nco_q};
+        din_load = 1'b1;
+        din_next = {16'd0, phi, nco_next};
       end
       default: begin
         state_next = IDLE;
@@ -128,6 +192,8 @@ module mpc_loop_filter (
       cfg_pending_q <= 1'b0;
       update_pending_q <= 1'b0;
       read_q <= 1'b0;
+      step_q <= '0;
+      digit_q <= '0;
       done_q <= 1'b0;
       cfg_done_q <= 1'b0;
     end else begin
@@ -143,6 +209,8 @@ module mpc_loop_filter (
       end else if ((state_q == IDLE) && !cfg_pending_q) begin
         update_pending_q <= 1'b0;
       end
+      step_q <= step_next;
+      digit_q <= digit_next;
       done_q <= state_q == WRITE_HISTORY;
       cfg_done_q <= ((state_q == CFG_ACCESS) && cfg_write) || (state_q == CFG_DATA);
     end
@@ -161,20 +229,33 @@ module mpc_loop_filter (
     end
   end
 
-  // address and data pins, loaded with each access
-  mpc_cg u_pin_cg (
+  // address and data pins
+  mpc_cg u_addr_cg (
     .clk    (clk),
     .en     (men_next),
     .test_en(scan_en),
-    .gclk   (pin_clk)
+    .gclk   (addr_clk)
   );
 
-  always_ff @(posedge pin_clk or negedge rst_n) begin
+  always_ff @(posedge addr_clk or negedge rst_n) begin
     if (!rst_n) begin
       addr_q <= '0;
-      din_q <= '0;
     end else begin
       addr_q <= addr_next;
+    end
+  end
+
+  mpc_cg u_din_cg (
+    .clk    (clk),
+    .en     (din_load),
+    .test_en(scan_en),
+    .gclk   (din_clk)
+  );
+
+  always_ff @(posedge din_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      din_q <= '0;
+    end else begin
       din_q <= din_next;
     end
   end
@@ -195,106 +276,8 @@ module mpc_loop_filter (
     end
   end
 
-  // corrected and folded phase
-  logic [15:0] phi;
-
-  always_comb begin
-    phi = phase - correction;
-    if (fold && (phi[15] != phi[14])) begin
-      phi[15] = !phi[15];
-    end
-  end
-
-  mpc_cg u_phase_cg (
-    .clk    (clk),
-    .en     (start),
-    .test_en(scan_en),
-    .gclk   (phase_clk)
-  );
-
-  always_ff @(posedge phase_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      phi_q <= '0;
-    end else begin
-      phi_q <= phi;
-    end
-  end
-
-  // One 16x16 multiplier in two 16x8 halves over two stages, Ki first and Kp
-  // a cycle behind.
-  logic signed [15:0] factor;
-  logic signed [15:0] phi_signed;
-  logic signed [8:0]  factor_low;
-  logic signed [7:0]  factor_high;
-  logic signed [24:0] low_q;
-  logic signed [23:0] high_q;
-  logic signed [31:0] product_q;
-  logic signed [31:0] integral_step;
-  logic signed [31:0] proportional_step;
-  logic               product_clk;
-  logic               frequency_clk;
-  logic               nco_clk;
-
-  assign factor = (state_q == READ_STATE) ? signed'(gain[31:16]) : signed'(gain[15:0]);
-  assign phi_signed = signed'(phi_q);
-  assign factor_low = signed'({1'b0, factor[7:0]});
-  assign factor_high = factor[15:8];
-
-  mpc_cg u_product_cg (
-    .clk    (clk),
-    .en     ((state_q == READ_STATE) || (state_q == CAPTURE) || (state_q == INTEGRATE)),
-    .test_en(scan_en),
-    .gclk   (product_clk)
-  );
-
-  always_ff @(posedge product_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      low_q <= '0;
-      high_q <= '0;
-      product_q <= '0;
-    end else begin
-      low_q <= phi_signed * factor_low;
-      high_q <= phi_signed * factor_high;
-      product_q <= (32'(high_q) <<< 8) + 32'(low_q);
-    end
-  end
-
-  assign integral_step = product_q >>> 6;
-  assign proportional_step = product_q >>> 2;
-
-  // F' = F + (Ki phi >>> 6), then N0 + F' + (Kp phi >>> 2)
-  mpc_cg u_frequency_cg (
-    .clk    (clk),
-    .en     (state_q == INTEGRATE),
-    .test_en(scan_en),
-    .gclk   (frequency_clk)
-  );
-
-  always_ff @(posedge frequency_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      frequency_q <= '0;
-    end else begin
-      frequency_q <= dout_q[31:0] + integral_step;
-    end
-  end
-
-  mpc_cg u_nco_cg (
-    .clk    (clk),
-    .en     (state_q == PROPORTIONAL),
-    .test_en(scan_en),
-    .gclk   (nco_clk)
-  );
-
-  always_ff @(posedge nco_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      nco_q <= '0;
-    end else begin
-      nco_q <= dout_q[63:32] + frequency_q + proportional_step;
-    end
-  end
-
   assign done = done_q;
-  assign nco_word = nco_q;
+  assign nco_word = din_q[31:0];
   assign cfg_done = cfg_done_q;
   assign cfg_rdata = dout_q;
   assign mem_men = men_q;
