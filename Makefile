@@ -131,7 +131,8 @@ CHECK = $(PNR) flow/check_floorplan.tcl
 
 # $(call check_floorplan,level,def,chain report)
 define check_floorplan
-	$($(call upper,$(1))_ENV) CHECK_DEF=$(2) CHECK_CHAINS=$(3) $(CHECK) 2>&1 | tee $(BUILD)/$(1)/logs/check_floorplan.log
+	$($(call upper,$(1))_ENV) CHECK_DEF=$(2) CHECK_CHAINS=$(3) CHECK_PART_CHAINS=$(PART)/reports/scan_chains.txt \
+	  $(CHECK) 2>&1 | tee $(BUILD)/$(1)/logs/check_floorplan.log
 endef
 
 .PHONY: check-floorplan check-floorplan-part check-floorplan-top check-floorplan-case

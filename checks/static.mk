@@ -148,6 +148,7 @@ check-hold-area-top:
 define floorplan_final
 	@mkdir -p $(dir $(1))
 	@$(2) CHECK_STAGE=final CHECK_DEF=$(3).def CHECK_CHAINS=$(dir $(3))reports/scan_chains.txt \
+	  CHECK_PART_CHAINS=$(dir $(PART_LAYOUT))reports/scan_chains.txt \
 	  $(PNR) flow/check_floorplan.tcl > $(1) 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL) ' $(1) || { tail -5 $(1); status=1; }; exit $$status
 endef

@@ -372,7 +372,23 @@ foreach line [split [read $chain_file] \n] {
 close $chain_file
 result chain_count [expr {[dict size $reported] == $scan_chains}] "[dict size $reported] chains reported, $scan_chains wanted"
 
+# at the top each chain continues into a partition, six chains a partition,
+# so a block chain is the top's segment and that partition chain together
+set part_lengths {}
+if {[info exists scan_partition_chains]} {
+  set part_file [open $::env(CHECK_PART_CHAINS)]
+  foreach line [split [read $part_file] \n] {
+    if {[regexp {^chain ([0-9]+) \S+ \S+ ([0-9]+)} $line -> port length]} {
+      dict set part_lengths $port $length
+    }
+  }
+  close $part_file
+  result part_chain_count [expr {[dict size $part_lengths] == $scan_partition_chains}] \
+    "[dict size $part_lengths] partition chains reported, $scan_partition_chains wanted"
+}
+
 set traced {}
+set block_lengths {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set port [expr {$scan_first_chain + $chain}]
   set in_term [$block findBTerm "$scan_in_port\[$port\]"]
@@ -381,7 +397,17 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     result chain_trace 0 "chain $port has no ports"
     continue
   }
-  set final [final_latch [$out_term getNet]]
+  if {[info exists scan_partition_chains]} {
+    set partition [lindex $partitions [expr {$port / $scan_partition_chains}]]
+    set part_chain [expr {$port % $scan_partition_chains}]
+    set end_term [[$block findInst $partition] findITerm "$scan_in_port\[$part_chain\]"]
+    set end_name "$partition/$scan_in_port\[$part_chain\]"
+    set end_net [expr {$end_term eq "NULL" ? "NULL" : [$end_term getNet]}]
+  } else {
+    set end_name "$scan_out_port\[$port\]"
+    set end_net [$out_term getNet]
+  }
+  set final [expr {$end_net eq "NULL" ? "NULL" : [final_latch $end_net]}]
   set net [$in_term getNet]
   set count 0
   set last ""
@@ -405,14 +431,23 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set net $q_net
   }
   set expected [expr {[dict exists $reported $port] ? [dict get $reported $port] : -1}]
-  result chain_trace [expr {$ended && $count == $expected}] "chain $port: $count registers from $scan_in_port to the lockup before $scan_out_port, report $expected"
+  result chain_trace [expr {$ended && $count == $expected}] "chain $port: $count registers from $scan_in_port to the lockup before $end_name, report $expected"
   result chain_end [expr {$last ne "" && ![string match $synchronizer_first_stage $last]}] "chain $port ends on $last"
   lappend traced $count
+  if {[info exists scan_partition_chains]} {
+    if {[dict exists $part_lengths $part_chain]} {
+      lappend block_lengths [expr {$count + [dict get $part_lengths $part_chain]}]
+    } else {
+      lappend block_lengths 0
+    }
+  } else {
+    lappend block_lengths $count
+  }
 }
-if {[llength $traced] > 0} {
-  set shortest [tcl::mathfunc::min {*}$traced]
-  set longest [tcl::mathfunc::max {*}$traced]
-  result chain_balance [expr {$shortest > 0 && $longest <= $shortest * (1 + $chain_tolerance)}] "lengths $traced"
+if {[llength $block_lengths] > 0} {
+  set shortest [tcl::mathfunc::min {*}$block_lengths]
+  set longest [tcl::mathfunc::max {*}$block_lengths]
+  result chain_balance [expr {$shortest > 0 && $longest <= $shortest * (1 + $chain_tolerance)}] "lengths $block_lengths"
 }
 
 if {$failed} {

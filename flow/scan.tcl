@@ -176,36 +176,20 @@ global_connect
 # first placement, for the order of the chains
 global_placement -density $place_density
 
-# lockup latch in front of each scan output
+# the lockup latch that closes each chain, which the RTL puts on its scan input
+# it stands before scan_out in a partition, and before a partition's scan input at the top
 set ends {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set port [expr {$scan_first_chain + $chain}]
-  set out_net [[$block findBTerm "$scan_out_port\[$port\]"] getNet]
   set in_net [[$block findBTerm "$scan_in_port\[$port\]"] getNet]
   set latch NULL
-  set frontier [list $out_net]
-  for {set depth 0} {$depth < 3 && $latch eq "NULL"} {incr depth} {
-    set next {}
-    foreach net $frontier {
-      set driver [driver_of $net]
-      if {$driver eq "NULL"} {
-        continue
-      }
-      set gate [$driver getInst]
-      if {[[$gate getMaster] getName] eq $lockup_cell} {
-        set latch $gate
-        break
-      }
-      foreach iterm [$gate getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-          lappend next [$iterm getNet]
-        }
-      }
+  foreach iterm [$in_net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "D" && [[[$iterm getInst] getMaster] getName] eq $lockup_cell} {
+      set latch [$iterm getInst]
     }
-    set frontier $next
   }
-  if {$latch eq "NULL" || [[$latch findITerm D] getNet] ne $in_net} {
-    puts "ERROR: no lockup latch between $scan_in_port\[$port\] and $scan_out_port\[$port\]"
+  if {$latch eq "NULL"} {
+    puts "ERROR: no lockup latch on $scan_in_port\[$port\]"
     exit 1
   }
   lappend ends [list $port $in_net $latch]

@@ -16,14 +16,18 @@ set macro_column {
 }
 
 # pin groups on the south edge, by share of its length
+# the outer groups end 20 um short of the mouths of the models' strips at the
+# top: on the 1,590 um edge the models stand from 211 to 628 um and from 962
+# to 1,379 um (the centre group 40 um from each), so the groups end at 12%
+# and start at 88%
 set pin_edge bottom
 set pin_groups [list \
-  [list 0.01 0.14 {dump_* nco_*}] \
+  [list 0.01 0.12 {dump_* nco_*}] \
   [list {*}$centre_pins {clk_core rst_core_n test_mode scan_* cfg_* mdl_* bist_*}] \
-  [list 0.86 0.99 {est_*}]]
+  [list 0.88 0.99 {est_*}]]
 
 # scan
-set scan_chains 5
+set scan_chains 6
 set scan_first_chain 0
 # the reset retiming flops stay out of the chains, so that shifting never drives the partition's resets
 set scan_excluded {u_reset/*}

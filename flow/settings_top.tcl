@@ -13,7 +13,7 @@ set partition_cell mpc_part
 set model_gap 40.0
 # a routing channel along the partition's edge, outside each model's strip, so
 # that the strip's wires leave along it and not only round the macro's ends
-set model_channel 20.0
+set model_channel 30.0
 set models {
   {*u_model0/u_macro u_part0 west}
   {*u_model2/u_macro u_part2 east}
@@ -31,8 +31,12 @@ set pin_groups {
 set channel_pin_width 60.0
 
 # scan
-set scan_chains 4
-set scan_first_chain 20
+# each of the 24 chains is a segment of the top's flops in front of one
+# partition chain, six a partition in port order, so that every chain of the
+# block has about the same length
+set scan_chains 24
+set scan_first_chain 0
+set scan_partition_chains 6
 set scan_excluded {*u_ctrl/u_tap/*}
 set scan_domains {clk_ring clk_core}
 

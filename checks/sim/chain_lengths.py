@@ -13,15 +13,15 @@ CHAIN = re.compile(r"^chain (\d+) (\S+)\[(\d+)\] (\S+)\[(\d+)\] (\d+)$")
 ELEMENT = re.compile(r"^  (\d+) (flop|lockup) (\S+) (\S+)$")
 EXCLUDED = re.compile(r"^# not scanned: (\S+) (\S+)$")
 
-# scan ports of each level's own chains; at the top, port 5p + c runs
-# through chain c of partition p
-OWN_PORTS = {"part": range(0, 5), "top": range(20, 24)}
+# scan ports of each level's own chains; at the top, port 6p + c runs
+# through the top's segment of that port, then chain c of partition p
+OWN_PORTS = {"part": range(0, 6), "top": range(0, 24)}
 
 # every flop is scanned but the partitions' reset retiming and the TAP
 LEFT_OUT = {"part": ("u_reset/stage*", "the partition's reset retiming"),
             "top": ("u_ctrl/u_tap/*", "the TAP")}
 PARTITIONS = 4
-PART_CHAINS = 5
+PART_CHAINS = 6
 
 
 class ReportError(Exception):
@@ -139,13 +139,12 @@ def main():
             for partition in range(PARTITIONS):
                 for chain in range(PART_CHAINS):
                     port = PART_CHAINS * partition + chain
-                    lengths[port] = part_chains[chain]["length"]
-                    origins[port] = f"u_part{partition}, chain {chain} of {arguments.part_report}"
-                    registers[port] = flop_paths(f"{arguments.scope}.u_part{partition}", part_chains[chain])
-            for port, chain in top_chains.items():
-                lengths[port] = chain["length"]
-                origins[port] = f"chain {port} of {arguments.top_report}"
-                registers[port] = flop_paths(arguments.scope, chain)
+                    segment = top_chains[port]
+                    lengths[port] = segment["length"] + part_chains[chain]["length"]
+                    origins[port] = (f"chain {port} of {arguments.top_report}, then u_part{partition}, "
+                                     f"chain {chain} of {arguments.part_report}")
+                    registers[port] = (flop_paths(arguments.scope, segment)
+                                       + flop_paths(f"{arguments.scope}.u_part{partition}", part_chains[chain]))
     except ReportError as error:
         print(f"FAIL chain report: {error}")
         return 1

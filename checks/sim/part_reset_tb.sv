@@ -24,7 +24,7 @@ module part_reset_tb;
   logic [2:0]  bist_pass;
   logic [63:0] bist_sig;
   logic        bist_idle;
-  logic [4:0]  scan_out;
+  logic [5:0]  scan_out;
 
   always begin
     #4.347 clk_core = 1'b1;

@@ -7,11 +7,11 @@ module part_scan_tb;
   logic       rst_n;
   logic       test_mode;
   logic       scan_en;
-  logic [4:0] scan_in;
-  logic [4:0] scan_out;
+  logic [5:0] scan_in;
+  logic [5:0] scan_out;
 
   scan_shift #(
-    .PORTS(5)
+    .PORTS(6)
   ) u_shift (
     .clk      (clk),
     .rst_n    (rst_n),

@@ -5,8 +5,8 @@ module mpc_part #(
   input  logic        rst_core_n,
   input  logic        test_mode,
   input  logic        scan_en,
-  input  logic [4:0]  scan_in,
-  output logic [4:0]  scan_out,
+  input  logic [5:0]  scan_in,
+  output logic [5:0]  scan_out,
   input  logic        dump_valid,
   input  logic [95:0] dump_data,
   output logic        dump_ready,
@@ -107,7 +107,7 @@ module mpc_part #(
   logic [63:0]           sh_bist_sig;
   logic [63:0]           ms_bist_sig;
   logic [63:0]           lf_bist_sig;
-  logic [4:0]            lockup_q;
+  logic [5:0]            lockup_q;
 
   assign clk = clk_core;
 
@@ -314,7 +314,7 @@ module mpc_part #(
 
   // Each chain ends in a latch open while clk_core is low. Scan insertion
   // places the chain between scan_in and the latch.
-  for (genvar i = 0; i < 5; i++) begin : g_scan
+  for (genvar i = 0; i < 6; i++) begin : g_scan
     mpc_lockup u_lockup (
       .d  (scan_in[i]),
       .clk(clk),

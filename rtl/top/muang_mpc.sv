@@ -105,7 +105,7 @@ module muang_mpc (
   logic         sig_upper;
   logic [127:0] column_signature;
 
-  logic [3:0]   lockup_q;
+  logic [23:0]  chain_head;
 
   // resets
   mpc_top_reset u_reset (
@@ -191,8 +191,8 @@ module muang_mpc (
     .rst_core_n   (part_rst_n),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[4:0]),
-    .scan_out     (scan_out[4:0]),
+    .scan_in      (chain_head[5:0]),
+    .scan_out     (scan_out[5:0]),
     .dump_valid   (slice_valid[0]),
     .dump_data    (slice_data[95:0]),
     .dump_ready   (slice_ready[0]),
@@ -232,8 +232,8 @@ module muang_mpc (
     .rst_core_n   (part_rst_n),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[9:5]),
-    .scan_out     (scan_out[9:5]),
+    .scan_in      (chain_head[11:6]),
+    .scan_out     (scan_out[11:6]),
     .dump_valid   (slice_valid[1]),
     .dump_data    (slice_data[191:96]),
     .dump_ready   (slice_ready[1]),
@@ -273,8 +273,8 @@ module muang_mpc (
     .rst_core_n   (part_rst_n),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[14:10]),
-    .scan_out     (scan_out[14:10]),
+    .scan_in      (chain_head[17:12]),
+    .scan_out     (scan_out[17:12]),
     .dump_valid   (slice_valid[2]),
     .dump_data    (slice_data[287:192]),
     .dump_ready   (slice_ready[2]),
@@ -314,8 +314,8 @@ module muang_mpc (
     .rst_core_n   (part_rst_n),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[19:15]),
-    .scan_out     (scan_out[19:15]),
+    .scan_in      (chain_head[23:18]),
+    .scan_out     (scan_out[23:18]),
     .dump_valid   (slice_valid[3]),
     .dump_data    (slice_data[383:288]),
     .dump_ready   (slice_ready[3]),
@@ -488,15 +488,15 @@ module muang_mpc (
     );
   end
 
-  // lockup latches closing the top's own scan chains
-  for (genvar i = 0; i < 4; i++) begin : g_top_chain
+  // every chain runs through a segment of the top's flops first, then one
+  // chain of a partition; scan insertion places the segment between scan_in
+  // and the latch
+  for (genvar i = 0; i < 24; i++) begin : g_top_chain
     mpc_lockup u_scan_lockup (
-      .d  (scan_in[20+i]),
+      .d  (scan_in[i]),
       .clk(clk_core),
-      .q  (lockup_q[i])
+      .q  (chain_head[i])
     );
   end
-
-  assign scan_out[23:20] = {4{test_mode}} & lockup_q;
 
 endmodule
