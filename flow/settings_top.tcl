@@ -13,7 +13,7 @@ set partition_cell mpc_part
 set model_gap 40.0
 # a routing channel along the partition's edge, outside each model's strip, so
 # that the strip's wires leave along it and not only round the macro's ends
-set model_channel 30.0
+set model_channel 40.0
 set models {
   {*u_model0/u_macro u_part0 west}
   {*u_model2/u_macro u_part2 east}
@@ -75,7 +75,7 @@ set hold_area_limit 0.10
 # global route
 set route_adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.15 Metal5 0.15}
 # single tracks over at the model macros' corners, which the detailed router clears
-set overflow_limit 10
+set overflow_limit 12
 
 # slew and capacitance kept this far under their limits on the routes, in percent
 set limit_margin 20

@@ -106,6 +106,7 @@ module muang_mpc (
   logic [127:0] column_signature;
 
   logic [23:0]  chain_head;
+  logic [23:0]  part_scan_in;
 
   // resets
   mpc_top_reset u_reset (
@@ -191,7 +192,7 @@ module muang_mpc (
     .rst_core_n   (part_rst_n),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
-    .scan_in      (chain_head[5:0]),
+    .scan_in      (part_scan_in[5:0]),
     .scan_out     (scan_out[5:0]),
     .dump_valid   (slice_valid[0]),
     .dump_data    (slice_data[95:0]),
@@ -232,7 +233,7 @@ module muang_mpc (
     .rst_core_n   (part_rst_n),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
-    .scan_in      (chain_head[11:6]),
+    .scan_in      (part_scan_in[11:6]),
     .scan_out     (scan_out[11:6]),
     .dump_valid   (slice_valid[1]),
     .dump_data    (slice_data[191:96]),
@@ -273,7 +274,7 @@ module muang_mpc (
     .rst_core_n   (part_rst_n),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
-    .scan_in      (chain_head[17:12]),
+    .scan_in      (part_scan_in[17:12]),
     .scan_out     (scan_out[17:12]),
     .dump_valid   (slice_valid[2]),
     .dump_data    (slice_data[287:192]),
@@ -314,7 +315,7 @@ module muang_mpc (
     .rst_core_n   (part_rst_n),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
-    .scan_in      (chain_head[23:18]),
+    .scan_in      (part_scan_in[23:18]),
     .scan_out     (scan_out[23:18]),
     .dump_valid   (slice_valid[3]),
     .dump_data    (slice_data[383:288]),
@@ -498,5 +499,8 @@ module muang_mpc (
       .q  (chain_head[i])
     );
   end
+
+  // the segments' functional toggling stays out of the partitions
+  assign part_scan_in = {24{test_mode}} & chain_head;
 
 endmodule
