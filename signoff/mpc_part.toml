@@ -82,3 +82,18 @@ reason = "scan flops and chains are put in by the layout flow; scan outputs are 
 [power]
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
+
+# area recovery of release 1.1: at least 15% below release 1.0 (run so_part6)
+# synthesized standard-cell area, which sign-off does not report, is held to
+# 472,800 um2 by the synthesis report (doc/plan.rst, section Size)
+[[goal]]
+figure = "synth_cells"
+max = 27798
+
+[[goal]]
+figure = "placed_cells"
+max = 33655
+
+[[goal]]
+figure = "cell_area_um2"
+max = 608500

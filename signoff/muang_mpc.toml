@@ -128,3 +128,25 @@ reason = "BIST results and the signature select, read through the TAP: they sett
 [power]
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
+
+# area recovery of release 1.1: at least 15% below release 1.0 (run so_top4),
+# and the area by the budget of doc/plan.rst (section Size), which promises
+# 141,300 um2 of the top's 411,800; synthesized standard-cell area, which
+# sign-off does not report, is held to 270,500 um2 by the synthesis report
+[[goal]]
+figure = "synth_cells"
+max = 20300
+
+[[goal]]
+figure = "placed_cells"
+max = 27667
+
+# placed standard-cell area of release 1.0 less the budget's 34.3%
+[[goal]]
+figure = "cell_area_um2"
+max = 365800
+
+# logic cells of all levels, four partitions and the top
+[[goal]]
+figure = "all_levels_cells"
+max = 126620
