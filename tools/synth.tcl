@@ -45,7 +45,9 @@ set MODE func
 set ::env(MODE) func
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SDC_FILE)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# without the rewrites that the equivalence check finds hardest, which left the
+# partition's multiply-accumulates undecided after 1,500 s
+synthesize -effort $::env(SYNTH_EFFORT) -provable
 
 report_results > $report_dir/synth_results.txt
 report_estimate > $report_dir/synth_estimate.txt

@@ -47,7 +47,9 @@ set MODE func
 set ::env(MODE) func
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SDC_FILE)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# without the rewrites that the equivalence check finds hardest, which left the
+# partition's multiply-accumulates undecided after 1,500 s
+synthesize -effort $::env(SYNTH_EFFORT) -provable
 
 report_cell_usage > $report_dir/unit_cells.txt
 report_cell_usage -flat > $report_dir/unit_cells_flat.txt
