@@ -9,6 +9,10 @@ set core_margin 4.8
 set core_margin_rows 2
 
 # macro column from the north edge, pins facing south
+# the strips are 60 um here: on the 1,039.5 um outline of release 1.1 the
+# loop-filter memory's strip overflowed global routing at its west mouth
+# (127% of what detailed routing can fill) with 50 um
+set macro_strip 60.0
 set macro_column {
   *u_loop_mem/u_macro
   *u_mp_state_mem/u_macro
