@@ -130,6 +130,12 @@ if {$mode eq "shift"} {
   set_input_delay {*}$core_outside -min 0.0 [get_ports rst_core_n]
 } elseif {$mode eq "capture"} {
   set_case_analysis 1 [get_ports rst_core_n]
+} elseif {$mode eq "flow"} {
+  # the shift mode's timed reset gets its hold repair in the flow; the flow's
+  # two corners put the mean clock arrival up to 0.13 ns later than the fast
+  # corner alone does, so the minimum is taken that much earlier
+  set_input_delay {*}$core_outside -max $scan_budget [get_ports rst_core_n]
+  set_input_delay {*}$core_outside -min -0.15 [get_ports rst_core_n]
 } else {
   set async_resets [get_ports {rst_core_n rst_ring_n trst_n}]
   set_input_delay -clock clk_core 0.0 [get_ports rst_core_n]

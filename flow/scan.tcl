@@ -236,6 +236,19 @@ foreach end $ends {
 
   # stitch, with a lockup latch wherever the clock changes
   set previous_net $in_net
+
+  # a delay cell behind the scan input, where the level sets one
+  if {[info exists scan_input_delay_cell]} {
+    set delay [odb::dbInst_create $block [$db findMaster $scan_input_delay_cell] "scan_in_delay_$port"]
+    set delayed [odb::dbNet_create $block "scan_in_delayed_$port"]
+    [$delay findITerm A] connect $in_net
+    [$delay findITerm X] connect $delayed
+    lassign [centre [lindex $ordered 0 0]] x y
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    $delay setDoNotTouch 1
+    set previous_net $delayed
+  }
   set previous_domain ""
   set previous_inst NULL
   set elements {}
@@ -253,12 +266,8 @@ foreach end $ends {
     set previous_inst $inst
     lappend elements "flop [plain_name $inst] $domain"
   }
-  if {$previous_domain ne [lindex [clock_domain $final_latch GATE_N] 0]} {
-    set latch [insert_lockup $previous_inst $previous_net "scan_lockup_${port}_$added_lockups"]
-    set previous_net [output_net $latch Q]
-    lappend elements "lockup [plain_name $latch] $previous_domain"
-    incr added_lockups
-  }
+  # the closing latch is a lockup latch itself, open in the low phase of a clock
+  # that runs in phase with every other one in shift
   [$final_latch findITerm D] disconnect
   [$final_latch findITerm D] connect $previous_net
   lappend elements "lockup [plain_name $final_latch] end"

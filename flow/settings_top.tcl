@@ -37,8 +37,14 @@ set channel_pin_width 60.0
 set scan_chains 24
 set scan_first_chain 0
 set scan_partition_chains 6
+# each scan input feeds a flop of the top directly; its hold at the fast corner
+# counts from the mean clock arrival of the one corner, which the flow's two
+# corners put 0.13 ns later, so a delay cell keeps it (run r7: -0.029 ns)
+set scan_input_delay_cell sg13g2_dlygate4sd3_1
 set scan_excluded {*u_ctrl/u_tap/*}
-set scan_domains {clk_ring clk_core}
+# core flops first in a segment, so that a scan input never reaches a ring flop
+# across the 8 ns bound of the crossings
+set scan_domains {clk_core clk_ring}
 
 # power grid
 # the models' Metal5 straps at twice the partitions' pitch, which leaves more of
@@ -69,7 +75,7 @@ set port_buffer_pattern sg13g2_buf_*
 # timing repair after the tree
 # setup keeps some slack for the routes, and the SRAM inputs want 0.1 ns of hold
 set setup_margin 0.2
-set hold_margin 0.1
+set hold_margin 0.2
 set hold_area_limit 0.10
 
 # global route
