@@ -55,7 +55,7 @@ set port_buffer_pattern sg13g2_buf_*
 
 # timing repair after the tree
 # setup keeps some slack for the routes, and the SRAM inputs want 0.1 ns of hold
-set setup_margin 0.2
+set setup_margin 0.5
 set hold_margin 0.1
 set hold_area_limit 0.10
 
