@@ -10,7 +10,7 @@ import sys
 from rst_table import table
 
 PARTITIONS = ["u_part0", "u_part1", "u_part2", "u_part3"]
-PART_PORTS = 5
+PART_PORTS = 6
 
 # the latch that ends each chain is in the RTL, on clk_core in both levels
 END_LATCH_CLOCK = "clk_core"
@@ -141,17 +141,18 @@ def main():
     for chain in top_chains:
         top_rows += [(chain["scan_in"],) + row for row in numbered(chain)]
     write_list(os.path.join(output_dir, "muang_mpc_chains.txt"),
-               "scan chains of the top's own registers, from scan_in[i] to the lockup latch before scan_out[i]", top_rows)
+               "segments of the top's own registers, from scan_in[i] to the lockup latch before its partition", top_rows)
+    if len(top_chains) != len(PARTITIONS) * PART_PORTS:
+        sys.exit(f"{top_report}: {len(top_chains)} segments, {len(PARTITIONS) * PART_PORTS} expected")
 
-    # chains by top port
+    # chains by top port: the top's segment, then one chain of a partition
     chains = []
-    for part_index, partition in enumerate(PARTITIONS):
-        for chain in part_chains:
-            port = part_index * PART_PORTS + chain["index"]
-            chains.append((port, f"``{partition}``, its chain {chain['index']}", chain, partition + "/"))
-    for chain in top_chains:
-        chains.append((chain["index"], "the top", chain, ""))
-    lengths = [chain["length"] for _, _, chain, _ in chains]
+    for segment in top_chains:
+        port = segment["index"]
+        partition = PARTITIONS[port // PART_PORTS]
+        chain = part_chains[port % PART_PORTS]
+        chains.append((port, partition, segment, chain))
+    lengths = [segment["length"] + chain["length"] for _, _, segment, chain in chains]
 
     lines = []
     lines.append("..")
@@ -162,29 +163,36 @@ def main():
     lines.append("")
     lines.append(f"The block has {len(chains)} scan chains between ``scan_in[{len(chains) - 1}:0]`` and "
                  f"``scan_out[{len(chains) - 1}:0]``.")
-    lines.append("Chains 0 to 19 run through the partitions, five each: top port")
-    lines.append("``scan_in[5p + i]`` feeds port ``scan_in[i]`` of ``u_part<p>``, whose")
-    lines.append("``scan_out[i]`` is top port ``scan_out[5p + i]``. Chains 20 to 23 hold the")
-    lines.append("top's own registers. Every chain ends in a lockup latch ahead of its scan")
-    lines.append("output, and a lockup latch stands wherever a top chain changes clock domain.")
-    lines.append("The scan outputs read 0 unless ``test_mode`` is 1.")
+    lines.append(f"Chain 6p + i starts with a segment of the top's own registers from top port")
+    lines.append("``scan_in[6p + i]``, passes a lockup latch into port ``scan_in[i]`` of")
+    lines.append("``u_part<p>``, and runs through that partition's chain i to its")
+    lines.append("``scan_out[i]``, which is top port ``scan_out[6p + i]``. Each partition has")
+    lines.append("six chains. Every partition chain ends in a lockup latch ahead of its scan")
+    lines.append("output, and a lockup latch stands wherever a top segment changes clock")
+    lines.append("domain. The scan outputs read 0, and the partitions' scan inputs are held")
+    lines.append("at 0, unless ``test_mode`` is 1.")
     lines.append("")
     lines.append(f"Lengths and order come from the scan stage of run {run}, in which the chains")
-    lines.append("are stitched by placement. The full order of every chain is in")
-    lines.append("doc/scan/mpc_part_chains.txt and doc/scan/muang_mpc_chains.txt, one line a")
-    lines.append("register or latch. Register 0 is the one next to ``scan_in``, and register")
-    lines.append("L - 1 of a chain of L registers drives the lockup latch before ``scan_out``.")
+    lines.append("are stitched by placement. The full order of every segment and partition")
+    lines.append("chain is in doc/scan/muang_mpc_chains.txt and doc/scan/mpc_part_chains.txt,")
+    lines.append("one line a register or latch. Register 0 is the one next to ``scan_in``. A")
+    lines.append("chain of L registers holds the top's S registers as registers 0 to S - 1")
+    lines.append("and the partition's as S to L - 1, and register L - 1 drives the lockup")
+    lines.append("latch before ``scan_out``.")
     lines.append("")
     lines.append("Chains")
     lines.append("------")
     lines.append("")
     rows = []
-    for port, through, chain, prefix in chains:
+    for port, partition, segment, chain in chains:
+        top_flops = [cell for cell in segment["cells"] if cell[0] == "flop"]
         flops = [cell for cell in chain["cells"] if cell[0] == "flop"]
-        rows.append([f"``scan_in[{port}]``, ``scan_out[{port}]``", through, str(chain["length"]),
-                     str(len(latches(chain, prefix))), domains(chain),
-                     f"``{prefix}{flops[0][1]}``", f"``{prefix}{flops[-1][1]}``"])
-    table(lines, ["top ports", "through", "registers L", "lockup latches", "clocks",
+        clocks = ", ".join(dict.fromkeys(domains(segment).split(", ") + domains(chain).split(", ")))
+        rows.append([f"``scan_in[{port}]``, ``scan_out[{port}]``", f"``{partition}``, its chain {chain['index']}",
+                     str(segment["length"] + chain["length"]), str(segment["length"]),
+                     str(len(latches(segment, "")) + len(latches(chain, partition + "/"))), clocks,
+                     f"``{top_flops[0][1]}``", f"``{partition}/{flops[-1][1]}``"])
+    table(lines, ["top ports", "partition chain", "registers L", "of the top S", "lockup latches", "clocks",
                   "register 0", "register L - 1"], rows)
     lines.append(f"Chains hold {min(lengths)} to {max(lengths)} registers, within")
     lines.append(f"{100.0 * (max(lengths) - min(lengths)) / max(lengths):.1f}% of each other.")
@@ -198,9 +206,15 @@ def main():
     lines.append("register of the next.")
     lines.append("")
     rows = []
-    for port, _, chain, prefix in chains:
-        for name, clock, after in latches(chain, prefix):
-            place = "ahead of the scan output" if after == chain["length"] - 1 else f"between registers {after} and {after + 1}"
+    for port, partition, segment, chain in chains:
+        for name, clock, after in latches(segment, ""):
+            place = ("ahead of the partition's scan input" if after == segment["length"] - 1
+                     else f"between registers {after} and {after + 1}")
+            rows.append([f"{port}", f"``{name}``", clock, place])
+        for name, clock, after in latches(chain, partition + "/"):
+            after += segment["length"]
+            total = segment["length"] + chain["length"]
+            place = "ahead of the scan output" if after == total - 1 else f"between registers {after} and {after + 1}"
             rows.append([f"{port}", f"``{name}``", clock, place])
     table(lines, ["chain", "latch", "clock", "place"], rows)
 
