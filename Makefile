@@ -13,6 +13,7 @@ include tools/netsim.mk
 include checks/netlist.mk
 include checks/static.mk
 include checks/formal/formal.mk
+include checks/fit/fit_compare.mk
 include flow/handoff.mk
 include doc/doc.mk
 

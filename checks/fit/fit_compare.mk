@@ -1,7 +1,9 @@
 # the fit selector against the one of commit ae53ef5, under the same rounds
-# make -f checks/fit/fit_compare.mk fit-compare [FIT_DUMPS=n] [FIT_SEED=n]
+# make fit-compare [FIT_DUMPS=n] [FIT_SEED=n]
 
+ifndef simulate
 include tools/tools.mk
+endif
 
 BUILD ?= build
 FIT_WORK = $(BUILD)/checks/fit
