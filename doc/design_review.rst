@@ -5,7 +5,10 @@ Each row is a fault in the plan shown with a failing case, the fix now in
 the specification, and the test or run that covers it. R1 to R18 come from
 the design review of the plan, which worked from the requirements and the
 plan alone; N1 to N6 from a second review of the specification; C1 to C7
-from a reading of the signed-off layouts of run r5 before hand-off. The status
+from a reading of the signed-off layouts of run r5 before hand-off; D1 to D5
+from the review of the area budget of release 1.1 (Muang-MPC plan, section
+Size), which worked from the requirements, the plan, the budget and the
+changed RTL. The status
 column gives the latest result and the run that gave it; "open" means that
 the covering test or run has not passed yet.
 
@@ -310,3 +313,61 @@ the covering test or run has not passed yet.
      - Pictures of the top with its partitions and of the partition alone
        are drawn from the GDS (``make layout-image``).
      - Run r6.
+   * - D1
+     - After the area recovery the top keeps about 2,650 scanned flops
+       against about 4,600 in a partition, so four chains of the top's own
+       cannot come within 5% of the partitions' chains (about 690 against
+       920 to 960 flops).
+     - serious
+     - Six chains a partition; each of the 24 scan ports runs through a
+       segment of about 110 of the top's flops, a lockup latch and one
+       partition chain (Muang-MPC plan, section Scan). The partitions' scan
+       inputs are held at 0 outside test mode.
+     - Floorplan check (``make check-floorplan``: 24 chains of 877 to 879
+       flops) and the own scan shift simulation through every chain (``make
+       sim-scan-top``), run r7.
+   * - D2
+     - With the dump slices' midway stage gone, the partition's ready must
+       reach the slice's pin-side register in one cycle; by the wire delays
+       of run r6 that misses by 0.16 ns.
+     - serious
+     - The slice's registers are placed where the ready loop and the dump
+       bus meet, between the pins and the partition, rather than at the pins.
+     - Top's own timing with the partitions' views, run r7: slack 1.84 ns on
+       the worst ready path (``u_part1``), 6.42 ns on the dump data; flat
+       timing across the hierarchy passes (``make check-timing``).
+   * - D3
+     - Ports that the top now takes into logic, and inputs that now come
+       from one register for all four partitions, may exceed the 5.0 ns
+       that the partition's constraints leave outside it.
+     - moderate
+     - The arrivals of run r7 are stated (Muang-MPC plan, section Partition
+       ports): every input within 5.0 ns but ``cfg_wdata`` (5.8 ns), and the
+       scan inputs in shift behind the top's lockup latches (21.8 ns against
+       18). The partition's constraints are not split again; a split that
+       gave ``cfg_wdata`` 6.0 ns moved the partition's placement into a
+       global-route overflow and was withdrawn.
+     - Flat timing across the hierarchy in every mode and corner (``make
+       check-timing``), run r7. Open: the levels' budgets do not match for
+       those ports.
+   * - D4
+     - Keeping the fit selector at five cycles a stage rests on the
+       testbench's BIST-during-traffic run, which samples the status at the
+       start of a TAP scan and counts beats at its end; other units move a
+       dump's results too.
+     - moderate
+     - Each unit's change of a dump's output latency is stated (front end 1
+       cycle earlier, back end 3 to 7 earlier, fit selector unchanged), so
+       results leave no later than in release 1.0. The order of BIST and
+       traffic is fixed by events at the ports, as the interface states; the
+       testbench is locked for this release and keeps its sampling.
+     - Testbench run ``test=bist`` on the RTL of release 1.1 (sign-off bench
+       check). Listed as a weakness of the testbench in the README.
+   * - D5
+     - Row C3 argued partition mutant 16 on the NCO buffer's spare entry,
+       which release 1.1 replaces by one register.
+     - minor
+     - The mutant draws of release 1.1 are judged afresh; their survivors
+       are listed in the README with their causes.
+     - Mutant draws of the sign-off runs of release 1.1.
+

@@ -147,9 +147,10 @@ inside the block.
 
 The ring ports have no ready. The ring is a pipeline and never stalls.
 
-Scan chains 5p to 5p + 4 run through partition p, and chains 20 to 23 through
-the top's own flops. The chain description for test is written by the flow
-(``scan_chains.txt`` of each level's placement reports).
+Scan chain 6p + i runs through a segment of the top's own flops and then
+through chain i of partition p, so every chain holds a share of both levels.
+The chain description for test is written by the flow (``scan_chains.txt`` of
+each level's placement reports) and listed in the scan chain description.
 
 Dump stream
 -----------

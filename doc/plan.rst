@@ -23,9 +23,11 @@ valid/ready stream. Every dump passes these units in order:
 
    * - unit
      - function
-   * - ingress FIFO and framing
-     - six beats deep, ready only while it can absorb every beat still in
-       flight behind the registered ready; frames on the header mark
+   * - ingress and framing
+     - a boundary register, and behind the registered ready one waiting
+       header and one spare beat; a beat that can enter its bank goes there
+       in the next cycle, and ready falls only while a header waits for a
+       bank; frames on the header mark
    * - dump banks
      - two banks of 16 taps, one filling while the other is projected; the
        header and the prompt tap travel on as the dump's context
@@ -33,24 +35,28 @@ valid/ready stream. Every dump passes these units in order:
      - 16:1 of the projecting bank, registered twice before it reaches the
        lanes
    * - shape reader
-     - 512x64 shape memory, read data registered at the macro, coefficients
-       for the next 8 taps prefetched
+     - 512x64 shape memory, read data registered at the macro, 2 x
+       (``LANES`` + 1) words a round; shape 0 is read again each half round
    * - lanes (``LANES`` = 2)
-     - complex multiply of tap by conjugate coefficient, registered, then a
-       single-cycle 20-bit accumulate; each lane also accumulates the shape's
-       energy and its inner product with shape 0
+     - complex multiply of tap by conjugate coefficient and a 20-bit
+       accumulate in one cycle, from one coefficient word and a short tail
+       a lane; each lane also accumulates the shape's energy and its inner
+       product with shape 0
    * - fit selector
-     - the exact two-path comparison below, pipelined over five cycles a
-       shape
+     - the exact two-path comparison below, three digit-serial stages of five
+       cycles a shape, each digit's products added in the cycle they are
+       formed
    * - post-processing
-     - A and B of the best fit, the common normalizing shift, three CORDIC
-       passes and the divider
+     - A and B of the best fit, formed twice into one accumulator rather than
+       stored, the common normalizing shift, three CORDIC passes and the
+       divider
    * - multipath state and loop filter
      - one atomic read-modify-write each in their 256x64 memories, with the
        model prior from the top
    * - outputs
-     - two-entry NCO and estimate buffers; a full estimate buffer drops the
-       new estimate and counts it
+     - a one-word NCO register, which post-processing waits on before the
+       loop filter, and a two-entry estimate buffer; a full estimate buffer
+       drops the new estimate and counts it
 
 A dump takes 16 x ceil(64 / ``LANES``) cycles, 512 at two lanes, and the
 next dump follows with at most 7 cycles of turnaround, against the 898
@@ -328,39 +334,50 @@ Size
 ----
 
 The requirements estimate about 17,000 cells a partition and 12,000 of the
-top's own, about 80,000 placed in all. Synthesis gives twice that, and the
-plan follows synthesis: nothing is padded or cut. The exact two-path fit
-(``mpc_fit_select``, 73-bit products) is a third of a partition on its own,
-and the registered datapath, which the 8.695 ns clock and the one-hop
-partition ports ask for, puts a sixth of the cells in flops. The tables
-come from the synthesis that keeps every module (``make unit-doc``); the
-layout is built from the flat synthesis, whose totals stand in the last row
-of each.
+top's own, about 80,000 placed in all. Release 1.0 came out at twice that.
+Release 1.1 sizes each unit to its cycle budget (below) and keeps the
+function: a partition synthesizes to 27,303 cells and the top's own logic to
+14,939. The exact two-path fit (``mpc_fit_select``, 73-bit products) is still
+a quarter of a partition on its own, and the registered datapath, which the
+8.695 ns clock asks for, puts a sixth of the cells in flops. The tables come
+from the synthesis that keeps every module (``make unit-doc``, release 1.1);
+the layout is built from the flat synthesis, whose totals stand in the last
+row of each.
 
 .. include:: plan_units.rst
 
-.. list-table:: Planned sizes, corrected (run r6)
+.. list-table:: Sizes by release (runs r6 and r7)
    :header-rows: 1
 
    * - level
      - requirements
-     - synthesis
-     - placed and routed
+     - release 1.0, synthesis
+     - release 1.0, placed and routed
+     - release 1.1, synthesis
+     - release 1.1, placed and routed
    * - partition
      - 17,000 cells
      - 32,704 cells, 556,300 um2
-     - 39,595 cells, 715,900 um2 with scan, tree, repair and spares
+     - 39,595 cells, 715,900 um2
+     - 27,303 cells, 441,400 um2
+     - 33,156 cells, 563,800 um2
    * - top's own logic
      - 12,000 cells
      - 23,882 cells, 411,800 um2
      - 32,550 cells, 556,700 um2
+     - 14,939 cells, 247,200 um2
+     - 22,824 cells, 350,000 um2
    * - block
      - about 80,000 cells
      - 154,698 cells
      - 190,930 cells
+     - 124,151 cells
+     - 155,448 cells
 
-Scan, the clock trees, timing repair and the spare cells add 21% to the
-partition's cells and 29% to their area, and 36% to the top's cells.
+Placed figures include scan, the clock trees, timing repair and the spare
+cells, which add 21% to the partition's cells in both releases and 53% to
+the top's own in release 1.1 (36% in release 1.0), most of it hold and port
+buffers on the band's long wires.
 
 Area budget of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -370,8 +387,7 @@ Release 1.1 keeps the function, clocks, modes, ports and limits of release
 takes 512 cycles at two lanes, 32 rounds of 16 cycles, and a partition
 receives at most one dump every 512 cycles. The table gives each unit's
 budget, the structure that the budget allows, and the saving planned from
-it against the synthesis that keeps every module (release 1.0 figures in
-the tables above). The project's goals are 15% less synthesized
+it against release 1.0's synthesis that keeps every module. The project's goals are 15% less synthesized
 standard-cell area at each level (a partition at most 472,800 um2, the
 top's own logic at most 350,000 um2) and at most 162,300 placed cells in the
 block.
@@ -476,16 +492,28 @@ during BIST, because it reads the status at the start of a 32-bit TAP scan
 and counts beats at its end. Release 1.0 passes that run with less than 8
 cycles to spare. Release 1.1 keeps the 5-cycle stages.
 
-The outlines follow from these sizes. The partition's core holds 715,900 um2
-of cells and 336,500 um2 of macros at the specification's 54%, which is
-1,948,000 um2; at 1.5:1 and with the 4.8 um core margin this gives 1,710.0 x
-1,130.2 um (55.1% in the final layout). The top's die is two partitions wide
-with the 30 um channel between them and 40.3 um margins, 3,530.6 um, and two
-partitions high with the band and 45.4 um margins, 2,853.9 um. The band holds
-the top's 556,700 um2 of cells and the four models' 318,900 um2 over the
-core's width of 3,521 um; at 54% that alone is 460 um. The models' strips and
-channels and the buses that cross the band (run r4) take it to 502.7 um, at
-47.3% after placement.
+Release 1.1 reached 441,361 um2 of synthesized standard cells in a partition
+(20.7% below release 1.0) and 247,228 um2 in the top's own logic (40.0%
+below), and 155,448 placed cells in the block (18.6% below), all within the
+goals (run r7).
+
+The outlines follow from these sizes. The floorplan stage counts a
+partition's synthesized cells with their scan twins, 508,400 um2, adds 6%
+for the buffers and ties of placement and the macros' 336,500 um2, and takes
+the core at the specification's 54% and 1.5:1 with the 4.8 um core margin;
+with the width set on the strap grid this gives 1,590.0 x 1,043.3 um (53.8%
+after placement, run r7; 1,710.0 x 1,130.2 um in release 1.0). Its macro
+strips are 60 um, 10 um more than in release 1.0, because the loop-filter
+memory's strip overflowed global routing at its west mouth on the smaller
+outline. The top's die is two partitions wide with the 30 um channel
+between them and 40.3 um margins, 3,290.6 um, and two partitions high with
+the band and 45.4 um margins, 2,680.0 um. The band holds the top's 350,000
+um2 of cells and the four models' 318,900 um2 over the core's width of
+3,281 um; at 54% that alone is 378 um. The band stays at 502.7 um, because
+its height follows the buses that cross it rather than its cells: at that
+height the top's global route already ends with 8 single tracks over at the
+mouth of the channel between ``u_part0`` and ``u_part1`` (run r7), so the
+band is at about 41%.
 
 Floorplan
 ---------
@@ -494,14 +522,14 @@ Partition
 ~~~~~~~~~
 
 The partition's outline follows its placed cell area at 54% utilization with
-its macros, kept at 1.5:1 (section Size): 1,710.0 x 1,130.2 um in run r6.
+its macros, kept at 1.5:1 (section Size): 1,590.0 x 1,043.3 um in run r7.
 Its ports stand on the south edge: dump and NCO ports on the west part,
 estimate ports on the east part, and clock, configuration, model, BIST, scan
 and test ports in the middle, with free stretches between the groups for the
 top's models. The three macros stand in one column centred
 on the north edge, with their pin edges facing the ports: the loop-filter
 memory against the north edge, then the multipath-state memory, then the
-shape memory, each followed by a 50 um strip that holds the registers on its
+shape memory, each followed by a 60 um strip that holds the registers on its
 pins. The lanes and the projection logic spread south of the shape memory's
 strip.
 
@@ -509,13 +537,13 @@ strip.
    :width: 600
    :alt: routed partition, the macro column at the north edge
 
-The picture is the partition's GDS of run r6, made by ``make layout-image``,
+The picture is the partition's GDS of run r7, made by ``make layout-image``,
 with the supply straps drawn faint.
 
 Top
 ~~~
 
-The top's die follows the partitions: 3,530.6 x 2,853.9 um in run r6.
+The top's die follows the partitions: 3,290.6 x 2,680.0 um in run r7.
 ``u_part0`` and ``u_part1`` stand in the north half with their ports facing
 south, ``u_part2`` and ``u_part3`` in the south half mirrored about the x
 axis with their ports facing north, and each pair is 30 um apart. The band
@@ -524,8 +552,8 @@ edge. Its west end holds the dump slices, the NCO merge and the clock entry,
 its east end the estimate merge. Each model stands in the band beside the
 centre pin group of its partition, facing it across its 50 um strip: models
 0 and 2 on either side of the pin group of ``u_part0`` and ``u_part2``, 40 um
-from it, models 1 and 3 likewise. A 20 um routing channel runs between each
-strip and its partition, and a model's sides keep clear of the TopMetal1
+from it, models 1 and 3 likewise. A 40 um routing channel runs between each
+strip and its partition (20 um in release 1.0), and a model's sides keep clear of the TopMetal1
 strap pairs. The channel between ``u_part0`` and ``u_part1`` carries the ring
 and TAP pins down from the north edge, and the channel between ``u_part2``
 and ``u_part3`` the scan pins up from the south edge.
@@ -533,12 +561,17 @@ and ``u_part3`` the scan pins up from the south edge.
 The band's height and the pin windows come from global routing (run r4). A
 strip between a macro and a partition has exits only at its ends, so a
 partition's port edge keeps two pin-free windows where the models stand:
-dump and NCO pins take 1 to 14% of the edge from the west, the centre group
-42 to 58%, and estimate pins 86 to 99%. Read data and BIST signatures are
-captured next to each column of two partitions and two models, so one bus a
-column runs to the control block in the middle of the band. Global routing
-of run r6 overflows on 5 tracks at the models' corners, which detailed
-routing clears.
+dump and NCO pins take 1 to 12% of the edge from the west, the centre group
+42 to 58%, and estimate pins 88 to 99%, each outer group ending 20 um short
+of a model strip's mouth on the 1,590 um edge of release 1.1 (1 to 14% and
+86 to 99% on the 1,710 um edge of release 1.0). Read data and BIST
+signatures are selected next to each column of two partitions and two
+models, so one bus a column runs to the control block in the middle of the
+band. Global routing of run r7 overflows on 8 single tracks at the mouth of
+the channel between ``u_part0`` and ``u_part1``, where the ring pins come
+down and ``u_part1``'s dump bus turns in, and detailed routing clears them.
+With 20 um channels beside the strips it overflowed on 14 to 16 tracks at
+the strips' mouths.
 
 Spare cells
 ~~~~~~~~~~~
@@ -553,49 +586,49 @@ is tied high, and the flop's ``CLK``, which is on ``clk_core`` so that the
 clock tree reaches it. The gates, ties and tie nets are ``dont_touch``; the
 flop is not, so the tree builder can buffer its clock.
 
-.. list-table:: Spare cells (run r6)
+.. list-table:: Spare cells (run r7)
    :header-rows: 1
 
    * - cell
      - kinds in a cluster
-     - partition (18 clusters)
-     - top (14 clusters)
+     - partition (15 clusters)
+     - top (9 clusters)
    * - ``sg13g2_nand2_1``
      - ``nand2_a``, ``nand2_b``
-     - 36
-     - 28
+     - 30
+     - 18
    * - ``sg13g2_nor2_1``
      - ``nor2_a``, ``nor2_b``
-     - 36
-     - 28
+     - 30
+     - 18
    * - ``sg13g2_inv_1``
      - ``inv_a``, ``inv_b``
-     - 36
-     - 28
+     - 30
+     - 18
    * - ``sg13g2_mux2_1``
      - ``mux2``
-     - 18
-     - 14
+     - 15
+     - 9
    * - ``sg13g2_a21o_1``
      - ``ao21``
-     - 18
-     - 14
+     - 15
+     - 9
    * - ``sg13g2_buf_1``
      - ``buf``
-     - 18
-     - 14
+     - 15
+     - 9
    * - ``sg13g2_sdfrbpq_1``
      - ``flop``
-     - 18
-     - 14
+     - 15
+     - 9
    * - ``sg13g2_tielo``, ``sg13g2_tiehi``
      - ``tielo``, ``tiehi``
-     - 36
-     - 28
+     - 30
+     - 18
    * - all
      -
-     - 216 (0.55% of the cells)
-     - 168 (0.53%)
+     - 180 (0.54% of the cells)
+     - 108 (0.47%)
 
 Clock trees
 -----------
@@ -633,18 +666,36 @@ Scan
 ----
 
 Every flop is scanned except those of the TAP and the partitions' reset
-retiming. Each partition has five chains and the top four, about 1,230 flops
-each (run r2), so that every chain lies within 5% of the others. Chains are
-ordered by placement. Each chain ends in a lockup latch before its scan
-output, and a lockup latch sits wherever a top chain changes clock domain.
-Scan outputs are held at 0 while ``test_mode`` is 0.
+retiming. Each of the 24 chains of the block starts with a segment of the
+top's own flops, about 110, and passes a lockup latch into one of six chains
+of a partition, about 767 flops (run r7), so that every chain holds 877 to
+879 flops and lies within 5% of the others. Release 1.0 had five chains a
+partition and four of the top's own, about 1,230 flops each; release 1.1
+keeps 2,651 scanned flops at the top against 4,604 in a partition, which
+four chains of the top could no longer match. Chains are ordered by
+placement. Each partition chain ends in a lockup latch before its scan
+output, and a lockup latch sits wherever a top segment changes clock domain.
+Scan outputs, and the partitions' scan inputs, are held at 0 while
+``test_mode`` is 0.
 
 Partition ports
 ---------------
 
-Every data port of ``mpc_part`` is registered on both sides of the boundary,
-so a boundary path is one flop-to-flop hop. The clock, reset, ``test_mode``,
-``scan_en`` and scan ports are the exceptions.
+Every data port of ``mpc_part`` is registered inside the partition, and
+every input is driven by a register of the top. In release 1.1 the top takes
+some outputs into logic before its register: the merges grant from
+``nco_valid`` and ``est_valid``, the model lookup reads ``mdl_req_data``
+during the request's slot, and the register access ends on ``cfg_done``. The
+constraints give the top 5.0 ns of the cycle outside the partition (section
+Budgets). In run r7 the top's inputs reached the partitions' pins within that
+budget except ``cfg_wdata``, which one register of the register access
+drives to all four partitions, 5.8 ns after the partitions' mean clock
+arrival; in shift a scan input comes from a lockup latch of the top that
+opens at the half cycle, 21.8 ns after it against the 18 ns of the
+constraints. The partition's constraints are not split again for these, and
+the flat timing check across the hierarchy (``make check-timing``) times the
+real paths. The clock, reset, ``test_mode``, ``scan_en`` and scan ports are
+the exceptions to the registered rule.
 
 .. list-table::
    :header-rows: 1
@@ -666,9 +717,9 @@ so a boundary path is one flop-to-flop hop. The clock, reset, ``test_mode``,
      - in
      - 1, 1
      - test controls
-   * - ``scan_in[4:0]``, ``scan_out[4:0]``
+   * - ``scan_in[5:0]``, ``scan_out[5:0]``
      - in, out
-     - 5, 5
+     - 6, 6
      - scan chains; each ends in a lockup latch, and the outputs are 0 while
        ``test_mode`` is 0
    * - ``dump_valid``, ``dump_data[95:0]``, ``dump_ready``
