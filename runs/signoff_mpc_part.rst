@@ -1,5 +1,78 @@
-Sign-off of the partition, run so_part6
-=======================================
+Sign-off of the partition
+=========================
+
+Release 1.1, run so_part9
+-------------------------
+
+The whole sign-off command ran on ``mpc_part`` as built in run r7 (commit
+02f699c), with ``-j 9 --record``, in 15 minutes. Every check passed, the
+goals of release 1.1 among them: the recovered partition is signed off. Its
+figures are in runs/signoff.csv.
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, antenna, grid, equiv, coverage, lvs,
+         placement, parasitics, corners, electrical, slack, crossings, routing,
+         bench, exceptions, constrained, clocks, sdc, macros, rtl, power, ir,
+         gatesim, mutants, drc, goals
+   slack: setup +0.227 ns (func, capture and bist, slow), hold +0.065 ns (fast)
+   mutants all: 93.3% by the design's own bench, which binds at a release; control 85.0%
+   figures: synth_cells=27303 placed_cells=32708 cell_area_um2=5.6247e+05 die_area_um2=1.6588e+06
+            power_mw=19.188 ir_drop_pct=0.0329 lines 99.92% branches 99.82%
+   SIGNOFF PASS mpc_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The goals hold: 27,303 synthesized cells (at most 27,798), 32,708 placed
+(at most 33,655) and 562,471 um2 of placed cells (at most 608,500). The
+outline is 1,590.0 x 1,043.3 um, 1,658,815 um2, 14% below release 1.0 and
+under the locked goal of 1,935,000. Power over the workload's sustained
+traffic is 19.2 mW against 22.9 mW in release 1.0.
+
+The runs before it on the same RTL decided two changes. so_part7, on the
+synthesis of commit 2d52fbf, passed every check, but the project's own
+equivalence proof of that netlist stayed undecided (runs/r7.rst), so
+synthesis changed and the partition was built again. so_part8, on that
+build, failed only slack:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.047122 ns (at least 0), u_back/u_loop_filter/state_q[0]$_DFF_PN0_/Q
+        to u_back/u_loop_filter/din_q[45]$_DFF_PN0_/D; 1 of 9716 endpoints miss, by 0.04712 ns in all
+
+The flow's own timing read that path at +0.5 ns; with 0.5 ns of setup margin
+in repair (commit 02f699c) so_part9 reads +0.227 ns.
+
+Surviving mutants of release 1.1 (so_part9, the same draw in so_part8):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why it survives
+   * - 20
+     - the clock of the dump input's spare-beat gate inverted
+     - the spare register then takes the same boundary beat half a cycle
+       early; a simulation without delays cannot tell
+   * - 24
+     - the shape reader's idle without its access terms
+     - idle matters only to a BIST start, and no run starts BIST during a
+       register access to the shape memory
+   * - 93
+     - the fit selector's waiting lanes without reset
+     - needs a core reset inside the five cycles that a lane's shape waits
+   * - 95
+     - the estimate buffer's pop without its valid term
+     - changes nothing, because the spare entry is full only with the main
+       entry (reasoned, not proved)
+   * - 105
+     - the sequencer's pre-round flag without reset
+     - needs a core reset inside the sixteen cycles of a pre-round
+
+They stand in signoff/pending as the project's own row; the testbench is
+locked for this release, so no test was added.
+
+Release 1.0, run so_part6
+-------------------------
 
 The whole sign-off command ran on ``mpc_part`` as built in run r6 (flow of
 commit 135243f, RTL of commit 27d6705, testbench and configuration of
