@@ -198,6 +198,36 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 # stripes of equal count from west to east, one a chain
 set by_x [lsort -integer -index 1 [lmap entry $registers {list $entry [lindex [centre [lindex $entry 0]] 0]}]]
 set total [llength $by_x]
+
+# the registers of the domains that the level names last share the last
+# chains, about half of each, and the easternmost of the others fill them up,
+# so that every chain ends on the clock of its closing latch
+if {[info exists scan_last_domains]} {
+  set late {}
+  set early {}
+  foreach item $by_x {
+    if {[lindex $item 0 1] in $scan_last_domains} {
+      lappend late $item
+    } else {
+      lappend early $item
+    }
+  }
+  set shared [expr {int(ceil(2.0 * [llength $late] * $scan_chains / $total))}]
+  set first_shared [expr {$scan_chains - $shared}]
+  set front [expr {$first_shared * $total / $scan_chains}]
+  set by_x [lrange $early 0 [expr {$front - 1}]]
+  set next_early $front
+  set next_late 0
+  for {set chain $first_shared} {$chain < $scan_chains} {incr chain} {
+    set size [expr {($chain + 1) * $total / $scan_chains - $chain * $total / $scan_chains}]
+    set share [expr {$chain - $first_shared}]
+    set count [expr {($share + 1) * [llength $late] / $shared - $share * [llength $late] / $shared}]
+    set by_x [concat $by_x [lrange $late $next_late [expr {$next_late + $count - 1}]] \
+      [lrange $early $next_early [expr {$next_early + $size - $count - 1}]]]
+    incr next_late $count
+    incr next_early [expr {$size - $count}]
+  }
+}
 set band [expr {round(4 * $row_height * $dbu)}]
 set added_lockups 0
 set report [open $::env(REPORT_DIR)/scan_chains.txt w]
@@ -237,8 +267,9 @@ foreach end $ends {
   # stitch, with a lockup latch wherever the clock changes
   set previous_net $in_net
 
-  # a delay cell behind the scan input, where the level sets one
-  if {[info exists scan_input_delay_cell]} {
+  # a delay cell behind the scan input, where the level sets one and the first
+  # register is on the input's clock
+  if {[info exists scan_input_delay_cell] && [lindex $ordered 0 1] eq $scan_input_clock} {
     set delay [odb::dbInst_create $block [$db findMaster $scan_input_delay_cell] "scan_in_delay_$port"]
     set delayed [odb::dbNet_create $block "scan_in_delayed_$port"]
     [$delay findITerm A] connect $in_net

@@ -41,10 +41,14 @@ set scan_partition_chains 6
 # counts from the mean clock arrival of the one corner, which the flow's two
 # corners put 0.13 ns later, so a delay cell keeps it (run r7: -0.029 ns)
 set scan_input_delay_cell sg13g2_dlygate4sd3_1
+set scan_input_clock clk_core
 set scan_excluded {*u_ctrl/u_tap/*}
-# core flops first in a segment, so that a scan input never reaches a ring flop
-# across the 8 ns bound of the crossings
-set scan_domains {clk_core clk_ring}
+# ring flops share the last segments, 21 to 23, because the testbench shifts
+# chains 0 to 19 with clk_core alone; in a segment they come first, and the
+# scan input reaches them without the delay cell, within the 8 ns bound of
+# the crossings
+set scan_domains {clk_ring clk_core}
+set scan_last_domains {clk_ring}
 
 # power grid
 # the models' Metal5 straps at twice the partitions' pitch, which leaves more of
