@@ -160,3 +160,23 @@ A record of each run that decided something stands beside this table.
      - 7 tracks
      - 0 router markers
      - as r6; the final DEF equal byte for byte (runs/release.rst)
+   * - r7
+     - 02f699c
+     - ``mpc_part``
+     - GDS, views; release 1.1
+     - +0.737 (fast +2.477)
+     - 0.000
+     - +0.094 (fast), +0.159 (slow)
+     - 0
+     - 0 router markers
+     - 562,471 with the tree, repair and spare cells (32,708 cells)
+   * - r7
+     - a6fa9e5
+     - ``muang_mpc``
+     - GDS; release 1.1
+     - +0.965 (fast +3.029)
+     - 0.000
+     - +0.083 (fast), +0.276 (slow)
+     - 7 tracks
+     - 0 router markers
+     - 349,303 with the tree, repair and spare cells (22,806 cells)

@@ -5,7 +5,7 @@ Release 1.1, run so_part9
 -------------------------
 
 The whole sign-off command ran on ``mpc_part`` as built in run r7 (commit
-02f699c), with ``-j 9 --record``, in 15 minutes. Every check passed, the
+02f699c), with ``-j 9 --record``, in 16 minutes. Every check passed, the
 goals of release 1.1 among them: the recovered partition is signed off. Its
 figures are in runs/signoff.csv.
 

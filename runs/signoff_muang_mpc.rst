@@ -1,5 +1,56 @@
-Sign-off of the top, run so_top4
-================================
+Sign-off of the top
+===================
+
+Release 1.1, run so_top6
+------------------------
+
+The whole sign-off command ran on ``muang_mpc`` as built in run r7 (commit
+a6fa9e5), against the partition's run so_part9, with ``-j 12 --record``, in
+24 minutes. Every check passed, levels and the goals of release 1.1 among
+them: the recovered block is signed off. Its figures are in
+runs/signoff.csv.
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, antenna, grid, crossings, bench, slack,
+         sdc, coverage, macros, equiv, placement, parasitics, corners,
+         electrical, exceptions, constrained, clocks, gatesim, power, routing,
+         rtl, ir, lvs, mutants, drc, levels, goals
+   slack: setup +0.377 ns, hold +0.053 ns
+   mutants all: 93.3%, 28 of 30; control: 100%, 20 of 20
+   figures: synth_cells=14939 placed_cells=22806 cell_area_um2=349303 die_area_um2=8818981
+            all_levels_cells=120333 power_mw=92.685 ir_drop_pct=0.457 lines 99.74% branches 99.65%
+   SIGNOFF PASS muang_mpc: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The goals hold: 14,939 synthesized cells (at most 20,300), 22,806 placed (at
+most 27,667), 349,303 um2 of placed cells (at most 365,800, the budget's
+figure) and 120,333 logic cells over all levels (at most 126,620). The die
+is 3,290.6 x 2,680.0 um, 8,818,981 um2, 12.5% below release 1.0. Power over
+the workload's sustained traffic is 92.7 mW for the block against 121.3 mW.
+
+Two earlier runs on earlier builds of release 1.1 failed. so_top5 failed
+gatesim and crossings:
+
+.. code-block:: text
+
+   fail final/test=resets: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: ERROR 896585 ns:
+        scan chain 12: the pattern shifted in never came out
+   fail unlisted/func: 1 crossings with no [[crossing]] entry: u_ctrl.u_ring_bridge.u_core_up_sync.stage2_q
+        (clk_ring) to g_top_chain[15].u_scan_lockup.u_latch (clk_core)
+
+The testbench shifts chains 0 to 19 with ``clk_core`` alone, and chain 12
+then held ring flops; a segment that ended on a ring flop made a crossing
+into its closing latch. The ring flops now share segments 21 to 23, ring
+first, so every segment ends on core flops (commit a6fa9e5). A first start
+of so_top6 found the output folder still in use by so_top5 and did not run.
+
+Survivors of release 1.1: 9 (the multipath-state memory's address bit 0
+inverted in one arm of the sequencer's address select, drawn in a
+partition; not analysed further) and 12 (as in release 1.0, below). Both
+stand in signoff/pending as the project's own row.
+
+Release 1.0, run so_top4
+------------------------
 
 The whole sign-off command ran on ``muang_mpc`` as built in run r6 (flow of
 commit 135243f, RTL of commit 27d6705, testbench and configuration of
