@@ -333,18 +333,20 @@ the covering test or run has not passed yet.
      - serious
      - The slice's registers are placed where the ready loop and the dump
        bus meet, between the pins and the partition, rather than at the pins.
-     - Top's own timing with the partitions' views, run r7: slack 1.84 ns on
-       the worst ready path (``u_part1``), 6.42 ns on the dump data; flat
-       timing across the hierarchy passes (``make check-timing``).
+     - Top's own timing with the partitions' views, run r7: slack 2.20 ns on
+       the worst ready path (``u_part3``), 6.82 ns on the dump data; flat
+       timing across the hierarchy passes (``make check-timing``), and
+       sign-off run so_top6.
    * - D3
      - Ports that the top now takes into logic, and inputs that now come
        from one register for all four partitions, may exceed the 5.0 ns
        that the partition's constraints leave outside it.
      - moderate
      - The arrivals of run r7 are stated (Muang-MPC plan, section Partition
-       ports): every input within 5.0 ns but ``cfg_wdata`` (5.8 ns), and the
-       scan inputs in shift behind the top's lockup latches (21.8 ns against
-       18). The partition's constraints are not split again; a split that
+       ports): every input within 5.0 ns but ``cfg_wdata`` (5.4 ns), and in
+       shift the scan inputs behind the top's lockup latches (21.8 ns),
+       ``scan_en`` (23.2 ns) against 18 ns and ``rst_core_n`` (21.1 ns)
+       against 5.0 ns. The partition's constraints are not split again; a split that
        gave ``cfg_wdata`` 6.0 ns moved the partition's placement into a
        global-route overflow and was withdrawn.
      - Flat timing across the hierarchy in every mode and corner (``make

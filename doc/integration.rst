@@ -7,8 +7,9 @@ stand in the corners of the block, and the top's own logic and the four
 model memories fill the band between them. The block's ports and their
 behaviour are in the interface description (Muang-MPC interface, section
 Ports of the block). A figure that comes from a run of the flow or of
-sign-off names that run in parentheses: r6 for the layouts, so_part6
-and so_top4 for the sign-off of the partition and the top on them.
+sign-off names that run in parentheses: r7 for the layouts of release
+1.1, so_part9 and so_top6 for the sign-off of the partition and the top on
+them.
 
 Outline and placement
 ---------------------
@@ -179,7 +180,7 @@ current.
      - |ir_shift_vss|
      - |ir_shift_left_vss|
 
-Scan shift on ``VSS`` leaves the chip the least: its grid from the supply
+Scan shift on ``VDD`` leaves the chip the least: its grid from the supply
 to the taps may drop at most |ir_chip_share|. The project's split of the
 limit is 0.6% for a partition and 0.9% for the top at full load, 1.875%
 together at 1.25 times full load (Muang-MPC plan, section Power grid). A block at those limits
@@ -305,7 +306,7 @@ cells and wires.
 
 No chip-level path crosses between the block's clocks. Sign-off timed the
 top with these budgets in all four modes. Its worst setup slack,
-|slack_port|, is on a path from ``scan_in[22]``, and the chip must keep
+|slack_port|, is on a path from ``scan_in[3]``, and the chip must keep
 within the budgets.
 
 The hand-off folder holds these constraints as plain SDC, one file for each
@@ -351,59 +352,59 @@ Not run or not verified
   the chip meets them.
 * No antenna figures for the pins are given here, so the chip's antenna
   check of its wires into the block's pins rests on its own data.
-* The figures come from run r6. A later run of the flow changes the
+* The figures come from run r7. A later run of the flow changes the
   placement, the routing and every figure that names a run, and the pin
   and tap tables are written again by ``make pin-doc``.
 
 .. figures of the layouts, with the run each comes from
 
-.. |power_load| replace:: 121.32 mW (so_top4)
-.. |power_load_part| replace:: 22.91 mW (so_part6)
-.. |power_load_top| replace:: 29.67 mW (so_top4 less four partitions)
-.. |current_load| replace:: 101.1 mA
-.. |power_margin| replace:: 151.65 mW
-.. |current_margin| replace:: 126.4 mA
-.. |power_shift| replace:: 154.20 mW (``check-ir``, r6)
-.. |power_shift_part| replace:: 31.10 mW (``check-ir``, r6)
-.. |power_shift_top| replace:: 29.80 mW (``check-ir``, r6)
-.. |current_shift| replace:: 128.5 mA
-.. |traffic_share| replace:: 180.0 us of 495.7 us, so_top4
+.. |power_load| replace:: 92.68 mW (so_top6)
+.. |power_load_part| replace:: 19.19 mW (so_part9)
+.. |power_load_top| replace:: 15.92 mW (so_top6 less four partitions)
+.. |current_load| replace:: 77.2 mA
+.. |power_margin| replace:: 115.86 mW
+.. |current_margin| replace:: 96.5 mA
+.. |power_shift| replace:: 128.50 mW (``check-ir``, r7)
+.. |power_shift_part| replace:: 26.70 mW (``check-ir``, r7)
+.. |power_shift_top| replace:: 21.70 mW (``check-ir``, r7)
+.. |current_shift| replace:: 107.1 mA
+.. |traffic_share| replace:: 180.0 us of 495.6 us, so_top6
 
-.. |ir_load_part_vdd| replace:: 0.034% (so_part6)
-.. |ir_load_part_vss| replace:: 0.032% (so_part6)
-.. |ir_load_top_vdd| replace:: 0.637% (so_top4)
-.. |ir_load_top_vss| replace:: 0.630% (so_top4)
-.. |ir_load_vdd| replace:: 0.671%
-.. |ir_load_vss| replace:: 0.662%
-.. |ir_margin_part_vdd| replace:: 0.042%
-.. |ir_margin_part_vss| replace:: 0.039%
-.. |ir_margin_top_vdd| replace:: 0.797%
-.. |ir_margin_top_vss| replace:: 0.788%
-.. |ir_margin_vdd| replace:: 0.839%
-.. |ir_margin_vss| replace:: 0.827%
-.. |ir_margin_left_vdd| replace:: 1.161% (13.9 mV)
-.. |ir_margin_left_vss| replace:: 1.173% (14.1 mV)
-.. |ir_shift_part_vdd| replace:: 0.091% (``check-ir``, r6)
-.. |ir_shift_part_vss| replace:: 0.172% (``check-ir``, r6)
-.. |ir_shift_top_vdd| replace:: 0.819% (``check-ir``, r6)
-.. |ir_shift_top_vss| replace:: 0.823% (``check-ir``, r6)
-.. |ir_shift_vdd| replace:: 0.910%
-.. |ir_shift_vss| replace:: 0.995%
-.. |ir_shift_left_vdd| replace:: 1.090% (13.1 mV)
-.. |ir_shift_left_vss| replace:: 1.005% (12.1 mV)
-.. |ir_chip_share| replace:: 1.005%, 12.1 mV (r6)
+.. |ir_load_part_vdd| replace:: 0.033% (so_part9)
+.. |ir_load_part_vss| replace:: 0.030% (so_part9)
+.. |ir_load_top_vdd| replace:: 0.455% (so_top6)
+.. |ir_load_top_vss| replace:: 0.457% (so_top6)
+.. |ir_load_vdd| replace:: 0.488%
+.. |ir_load_vss| replace:: 0.487%
+.. |ir_margin_part_vdd| replace:: 0.041%
+.. |ir_margin_part_vss| replace:: 0.038%
+.. |ir_margin_top_vdd| replace:: 0.568%
+.. |ir_margin_top_vss| replace:: 0.572%
+.. |ir_margin_vdd| replace:: 0.609%
+.. |ir_margin_vss| replace:: 0.609%
+.. |ir_margin_left_vdd| replace:: 1.391% (16.7 mV)
+.. |ir_margin_left_vss| replace:: 1.391% (16.7 mV)
+.. |ir_shift_part_vdd| replace:: 0.097% (``check-ir``, r7)
+.. |ir_shift_part_vss| replace:: 0.079% (``check-ir``, r7)
+.. |ir_shift_top_vdd| replace:: 0.735% (``check-ir``, r7)
+.. |ir_shift_top_vss| replace:: 0.738% (``check-ir``, r7)
+.. |ir_shift_vdd| replace:: 0.832%
+.. |ir_shift_vss| replace:: 0.817%
+.. |ir_shift_left_vdd| replace:: 1.168% (14.0 mV)
+.. |ir_shift_left_vss| replace:: 1.183% (14.2 mV)
+.. |ir_chip_share| replace:: 1.168%, 14.0 mV (r7)
 
-.. |arrival_core| replace:: 2.570 / 1.641 / 1.121 ns (so_top4)
-.. |arrival_ring| replace:: 2.508 / 1.558 / 1.042 ns (so_top4)
-.. |arrival_tck| replace:: 0.991 / 0.610 / 0.389 ns (so_top4)
-.. |ports_core| replace:: 1,012 (so_top4)
-.. |ports_ring| replace:: 37 (so_top4)
-.. |ports_tck| replace:: 10 (so_top4)
-.. |spread_core| replace:: 0.060 ns (so_top4)
-.. |spread_ring| replace:: 0.007 ns (so_top4)
-.. |spread_tck| replace:: 0.005 ns (so_top4)
-.. |insertion_block| replace:: 2.769 ns (``check-clocks``, r6)
-.. |skew_block| replace:: 0.354 ns (``check-clocks``, r6)
-.. |insertion_part| replace:: 1.778 ns (``check-clocks``, r6)
-.. |skew_part| replace:: 0.211 ns (``check-clocks``, r6)
-.. |slack_port| replace:: +0.432 ns (so_top4)
+.. |arrival_core| replace:: 2.487 / 1.586 / 1.083 ns (so_top6)
+.. |arrival_ring| replace:: 2.441 / 1.514 / 1.013 ns (so_top6)
+.. |arrival_tck| replace:: 0.766 / 0.473 / 0.306 ns (so_top6)
+.. |ports_core| replace:: 919 (so_top6)
+.. |ports_ring| replace:: 37 (so_top6)
+.. |ports_tck| replace:: 10 (so_top6)
+.. |spread_core| replace:: 0.088 ns (so_top6)
+.. |spread_ring| replace:: 0.008 ns (so_top6)
+.. |spread_tck| replace:: 0.007 ns (so_top6)
+.. |insertion_block| replace:: 2.619 ns (``check-clocks``, r7)
+.. |skew_block| replace:: 0.378 ns (``check-clocks``, r7)
+.. |insertion_part| replace:: 1.675 ns (``check-clocks``, r7)
+.. |skew_part| replace:: 0.210 ns (``check-clocks``, r7)
+.. |slack_port| replace:: +0.377 ns (so_top6)

@@ -689,10 +689,11 @@ during the request's slot, and the register access ends on ``cfg_done``. The
 constraints give the top 5.0 ns of the cycle outside the partition (section
 Budgets). In run r7 the top's inputs reached the partitions' pins within that
 budget except ``cfg_wdata``, which one register of the register access
-drives to all four partitions, 5.8 ns after the partitions' mean clock
-arrival; in shift a scan input comes from a lockup latch of the top that
-opens at the half cycle, 21.8 ns after it against the 18 ns of the
-constraints. The partition's constraints are not split again for these, and
+drives to all four partitions, 5.4 ns after the partitions' mean clock
+arrival. In shift a scan input comes from a lockup latch of the top that
+opens at the half cycle, 21.8 ns after it, ``scan_en`` 23.2 ns after it,
+against the 18 ns of the constraints, and ``rst_core_n`` 21.1 ns after it
+against 5.0 ns. The partition's constraints are not split again for these, and
 the flat timing check across the hierarchy (``make check-timing``) times the
 real paths. The clock, reset, ``test_mode``, ``scan_en`` and scan ports are
 the exceptions to the registered rule.

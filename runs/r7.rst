@@ -39,8 +39,8 @@ arrival of about 2.5 ns at the slices' registers:
    worst ready loop: u_part0/dump_ready to the middle slice, 7.842 ns arrival, slack 2.577 ns
 
 One hop of at most 4.7 ns fits the cycle, so the slice keeps only its
-pin-side register and spare. In r7 the worst ready path has 1.84 ns of slack
-(``u_part1``) and the dump data 6.42 ns.
+pin-side register and spare. In the final build of r7 the worst ready path
+has 2.20 ns of slack (``u_part3``) and the dump data 6.82 ns.
 
 Scan chains
 -----------
@@ -103,7 +103,9 @@ Not done
 --------
 
 The partition's port budgets were not split again for the inputs that now
-arrive later than 5.0 ns (``cfg_wdata``, 5.8 ns) or 18 ns in shift (the
-scan inputs behind the top's lockup latches, 21.8 ns): a constraint file
+arrive later than 5.0 ns (``cfg_wdata``, 5.4 ns in the final build) or 18
+ns in shift (the scan inputs behind the top's lockup latches, 21.8 ns, and
+``scan_en``, 23.2 ns), nor for ``rst_core_n`` in shift (21.1 ns against
+5.0): a constraint file
 with them moved the partition's placement into a global-route overflow of 3
 to 9 tracks and was withdrawn. Flat timing covers those paths.
