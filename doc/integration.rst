@@ -315,8 +315,8 @@ that register's early and late clock arrival in its header. There the
 output budgets are plain numbers, so the clock path that the launching
 register shares with the reference register is not credited, as the
 project's constraints credit it. The read-back times every port with both
-and compares: on run r6 the hand-off SDC was nowhere more than 0.1 ps
-optimistic, and at most 0.238 ns pessimistic (``ring_out_data[15]``, slow),
+and compares: on run r7 the hand-off SDC was nowhere more than 0.1 ps
+optimistic, and at most 0.236 ns pessimistic (``ring_out_data[14]``, slow),
 within the clock-path credit at that port.
 
 Resets

@@ -1,5 +1,45 @@
+Release runs
+============
+
+Release 1.1, run release11
+--------------------------
+
+Release 1.1 was judged from a clean clone of commit b05680f, with an empty
+home folder, on 8 threads for the flow and 12 for sign-off:
+
+.. code-block:: text
+
+   make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12
+   make handoff HANDOFF_RUN=release11
+
+``make signoff`` rebuilt both levels from RTL to GDS, ran the whole sign-off
+command on each with its release bars, then the project's own netlist
+simulations and static checks with their bad cases. Every step passed in
+26 minutes 12 seconds:
+
+.. code-block:: text
+
+   SIGNOFF PASS mpc_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS muang_mpc: 31 passed; not applicable: frozen, rebuilt, faults
+   PASS  record       17 of 17 items passed (partition), 18 of 18 (top)
+   signoff: 1572 s
+   signoff: every step passed
+
+Both final DEFs are equal byte for byte to those of run r7 that so_part9 and
+so_top6 signed off, and the record check found every recorded figure again.
+The pending list held only the project's own rows, which the release bars
+let stand.
+
+``make handoff`` from that commit failed its read-back on 17 sessions: the
+timer now names the partitions' scan inputs, which the top ties at 0 outside
+test mode, among the tied pins, and the list of expected warnings did not
+allow them. Commit 8e9bbef widens that pattern and changes nothing else
+that the flow or sign-off reads; from a checkout of it in the same clone,
+``make handoff HANDOFF_RUN=release11`` wrote every view of both levels and
+read them back (123 results, 62 s). Release 1.1 is commit 8e9bbef.
+
 Release 1.0, run release3
-=========================
+-------------------------
 
 Release 1.0 was built and judged from a clean clone of commit 490d692, with
 an empty home folder, on 8 threads for the flow and 12 for sign-off:
