@@ -245,59 +245,41 @@ function-top:
 function-part:
 	signoff run signoff/mpc_part.toml --only lock,design -j $(NUM_THREADS) --out $(BUILD)/signoff/mpc_part
 
-# equivalence of the placed partition and its RTL
+# equivalence of a placed level and its RTL
 # synthesis runs once more only to write its stages, which guide the check, and
 # the check runs in the real folder, since it refuses a path through a link
+# the top's partitions are black boxes, and with three clocks its job leaves
+# clock crossings to sign-off
 
-PART_EQUIV = $(PART)/equiv
-EQUIV_LIBS = $(LIB_SLOW) $(call macro_libs_slow,$(PART_MACROS))
 EQUIV_BUDGET ?= 600
 
-.PHONY: equiv-part
+# $(call equiv_level,level,design,rtl,sdc,macros,black boxes,clocks[,several clocks])
+define equiv_level
+	@rm -rf $(BUILD)/$(1)/equiv
+	@mkdir -p $(BUILD)/$(1)/equiv/in $(BUILD)/$(1)/logs
+	@start=$$(date +%s); \
+	$($(call upper,$(1))_ENV) STAGE_INPUT=$(BUILD)/$(1)/place.odb STAGE_OUTPUT=$(BUILD)/$(1)/place.v NETLIST_COPY=$(BUILD)/$(1)/equiv/in/net.v \
+	$(PNR) flow/netlist.tcl > $(BUILD)/$(1)/logs/netlist.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/netlist.log; exit 1; }; \
+	TOP=$(2) RESULT_DIR=$(BUILD)/$(1)/equiv/synth REPORT_DIR=$(BUILD)/$(1)/equiv/synth STAGES_DIR=$(BUILD)/$(1)/equiv/in/stages \
+	RTL_FILES="$(3)" SDC_FILE=$(4) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
+	MACRO_LIBS_SLOW="$(call macro_libs_slow,$(5))" MACRO_LEFS="$(call macro_lefs,$(5))" \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)" BLACKBOXES=$(6) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	$(SYNTH_STAGES) > $(BUILD)/$(1)/logs/equiv_synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/equiv_synth.log; exit 1; }; \
+	cmp -s $(BUILD)/$(1)/equiv/synth/$(2).v $(BUILD)/$(1)/synth/$(2).v || \
+	  echo "note: synthesis gave another netlist this time, so the stages guide the check less"; \
+	$(call equiv_reference,$(2),$(LIB_SLOW) $(call macro_libs_slow,$(5)),scan_out,$(BUILD)/$(1)/equiv/in/ref.v,$(BUILD)/$(1)/equiv/ref_findings.txt,$(3),$(6)) \
+	  > $(BUILD)/$(1)/logs/equiv_ref.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/equiv_ref.log; exit 1; }; \
+	$(call equiv_job,$(2),$(LIB_SLOW) $(call macro_libs_slow,$(5)),$(7),scan_en=0 test_mode=0,$(NUM_THREADS),$(EQUIV_BUDGET),$(8)) > $(BUILD)/$(1)/equiv/job.yaml; \
+	echo "equivalence inputs ready in $$(( $$(date +%s) - start )) s"
+	cd $$(realpath $(BUILD)/$(1)/equiv) && $(EQUIV) job.yaml 2>&1 | tee $(abspath $(BUILD)/$(1)/logs/equiv.log)
+endef
+
+.PHONY: equiv-part equiv-top
 equiv-part: $(PART)/place.odb
-	@rm -rf $(PART_EQUIV)
-	@mkdir -p $(PART_EQUIV)/in $(PART)/logs
-	@start=$$(date +%s); \
-	$(PART_ENV) STAGE_INPUT=$(PART)/place.odb STAGE_OUTPUT=$(PART)/place.v NETLIST_COPY=$(PART_EQUIV)/in/net.v \
-	$(PNR) flow/netlist.tcl > $(PART)/logs/netlist.log 2>&1 || { tail -20 $(PART)/logs/netlist.log; exit 1; }; \
-	TOP=mpc_part RESULT_DIR=$(PART_EQUIV)/synth REPORT_DIR=$(PART_EQUIV)/synth STAGES_DIR=$(PART_EQUIV)/in/stages \
-	RTL_FILES="$(PART_RTL)" SDC_FILE=$(SDC_PART) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
-	MACRO_LIBS_SLOW="$(call macro_libs_slow,$(PART_MACROS))" MACRO_LEFS="$(call macro_lefs,$(PART_MACROS))" \
-	DONT_USE_CELLS="$(DONT_USE_CELLS)" BLACKBOXES= SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	$(SYNTH_STAGES) > $(PART)/logs/equiv_synth.log 2>&1 || { tail -20 $(PART)/logs/equiv_synth.log; exit 1; }; \
-	cmp -s $(PART_EQUIV)/synth/mpc_part.v $(PART)/synth/mpc_part.v || \
-	  echo "note: synthesis gave another netlist this time, so the stages guide the check less"; \
-	$(call equiv_reference,mpc_part,$(EQUIV_LIBS),scan_out,$(PART_EQUIV)/in/ref.v,$(PART_EQUIV)/ref_findings.txt,$(PART_RTL)) \
-	  > $(PART)/logs/equiv_ref.log 2>&1 || { tail -20 $(PART)/logs/equiv_ref.log; exit 1; }; \
-	$(call equiv_job,mpc_part,$(EQUIV_LIBS),clk_core,scan_en=0 test_mode=0,$(NUM_THREADS),$(EQUIV_BUDGET)) > $(PART_EQUIV)/job.yaml; \
-	echo "equivalence inputs ready in $$(( $$(date +%s) - start )) s"
-	cd $$(realpath $(PART_EQUIV)) && $(EQUIV) job.yaml 2>&1 | tee $(abspath $(PART)/logs/equiv.log)
+	$(call equiv_level,part,mpc_part,$(PART_RTL),$(SDC_PART),$(PART_MACROS),,clk_core)
 
-# equivalence of the placed top and its RTL, the partitions as black boxes
-# the top has three clocks, so the job leaves clock crossings to sign-off
-
-TOP_EQUIV = $(TOP)/equiv
-EQUIV_LIBS_TOP = $(LIB_SLOW) $(call macro_libs_slow,$(TOP_MACROS))
-
-.PHONY: equiv-top
 equiv-top: $(TOP)/place.odb
-	@rm -rf $(TOP_EQUIV)
-	@mkdir -p $(TOP_EQUIV)/in $(TOP)/logs
-	@start=$$(date +%s); \
-	$(TOP_ENV) STAGE_INPUT=$(TOP)/place.odb STAGE_OUTPUT=$(TOP)/place.v NETLIST_COPY=$(TOP_EQUIV)/in/net.v \
-	$(PNR) flow/netlist.tcl > $(TOP)/logs/netlist.log 2>&1 || { tail -20 $(TOP)/logs/netlist.log; exit 1; }; \
-	TOP=muang_mpc RESULT_DIR=$(TOP_EQUIV)/synth REPORT_DIR=$(TOP_EQUIV)/synth STAGES_DIR=$(TOP_EQUIV)/in/stages \
-	RTL_FILES="$(TOP_RTL)" SDC_FILE=$(SDC_TOP) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
-	MACRO_LIBS_SLOW="$(call macro_libs_slow,$(TOP_MACROS))" MACRO_LEFS="$(call macro_lefs,$(TOP_MACROS))" \
-	DONT_USE_CELLS="$(DONT_USE_CELLS)" BLACKBOXES=mpc_part SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	$(SYNTH_STAGES) > $(TOP)/logs/equiv_synth.log 2>&1 || { tail -20 $(TOP)/logs/equiv_synth.log; exit 1; }; \
-	cmp -s $(TOP_EQUIV)/synth/muang_mpc.v $(TOP)/synth/muang_mpc.v || \
-	  echo "note: synthesis gave another netlist this time, so the stages guide the check less"; \
-	$(call equiv_reference,muang_mpc,$(EQUIV_LIBS_TOP),scan_out,$(TOP_EQUIV)/in/ref.v,$(TOP_EQUIV)/ref_findings.txt,$(TOP_RTL),mpc_part) \
-	  > $(TOP)/logs/equiv_ref.log 2>&1 || { tail -20 $(TOP)/logs/equiv_ref.log; exit 1; }; \
-	$(call equiv_job,muang_mpc,$(EQUIV_LIBS_TOP),clk_core clk_ring tck,scan_en=0 test_mode=0,$(NUM_THREADS),$(EQUIV_BUDGET),several) > $(TOP_EQUIV)/job.yaml; \
-	echo "equivalence inputs ready in $$(( $$(date +%s) - start )) s"
-	cd $$(realpath $(TOP_EQUIV)) && $(EQUIV) job.yaml 2>&1 | tee $(abspath $(TOP)/logs/equiv.log)
+	$(call equiv_level,top,muang_mpc,$(TOP_RTL),$(SDC_TOP),$(TOP_MACROS),mpc_part,clk_core clk_ring tck,several)
 
 # early sign-off: constraints and taps on the placed layouts
 # signoff's configurations name build/, so the top's run reads the partition's
