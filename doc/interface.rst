@@ -653,16 +653,29 @@ The first cycle after a reset's minimum length ends, plus two cycles of its
 clock, a port of that domain may be used: a dump beat may be offered, a ring
 packet sent, or a TAP sequence started.
 
-A BIST start is the exception. The BIST sequencer's start synchronizer leaves
-reset at 1, and the sequencer arms only once it has seen the request low, so
-a start request that is already high at the first ``clk_core`` edge after the
-sequencer leaves reset is acknowledged without effect. In normal operation
-that edge is the fifth after ``rst_core_n`` rises at the pin (four for the
-top's synchronizer, one for the start synchronizer), so the Update-DR of a
-start must come at least six ``clk_core`` cycles after ``rst_core_n`` rises.
-A start that comes sooner is lost: MBIST_STATUS then shows neither busy nor
-done, and the start must be written to MBIST_CTRL again. In shift and capture
-the top's synchronizer is bypassed, and the window is two cycles.
+A BIST start is taken when its Update-DR comes after the first rising edge
+of ``clk_core`` that sees ``rst_core_n`` high, at any ratio of the clocks. The
+start request crosses to ``clk_core`` through a synchronizer without reset,
+which follows the request through a core reset, and the BIST sequencer arms
+on the first edge after the macro enables leave reset on which the request
+reads low. That edge sees the request as it was on the first edge after
+``rst_core_n`` rose. A request that is already high then, because the start
+came during the reset or was acknowledged before it, is acknowledged without
+effect: MBIST_STATUS shows neither busy nor done, and the start must be
+written to MBIST_CTRL again. A start never runs twice, and every request is
+acknowledged once the core domain is out of reset, whether ``tck`` runs
+meanwhile or not, so the TAP side is never left waiting. In shift and
+capture the macro enables' reset follows ``rst_core_n`` at once, and the same
+holds from the first edge after it rises.
+
+Release 1.1 armed only once the sequencer had left reset and its start
+synchronizer, which left reset at 1, had shown the request low, five
+``clk_core`` edges after ``rst_core_n`` rose. Its TAP raises the request one
+``tck`` cycle after Update-DR, so at 115 MHz and a 20 MHz ``tck`` every start
+after the rise was taken, but with ``clk_core`` slower than about five times
+``tck`` a start whose Update-DR came less than five ``clk_core`` cycles minus
+one ``tck`` cycle after the rise was lost (Muang-MPC engineering change of
+release 1.2).
 
 In shift and capture (``test_mode`` high) the top bypasses its
 synchronizers, so the ring reset and the core reset act on the top's own

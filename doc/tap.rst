@@ -49,12 +49,13 @@ MBIST_SIG capture must come after it. The step table below states how long
 the transfer took and how much later the procedure captures.
 
 A start needs the core domain out of reset, and a core reset drops a start
-that is still pending. The Update-DR of a start must also come at least six
-``clk_core`` cycles after ``rst_core_n`` rises, because a request that reaches
-the BIST sequencer before it has armed is acknowledged without effect
-(Muang-MPC interface, section Resets). Where that cannot be ensured, read
-MBIST_STATUS after the start and repeat the update of MBIST_CTRL if neither
-busy nor done is set. With dumps in progress the run waits until the
+that is still pending. A start whose Update-DR comes after the first
+``clk_core`` edge that sees ``rst_core_n`` high is taken (Muang-MPC interface,
+section Resets). Release 1.1 needs the Update-DR at least five ``clk_core``
+cycles minus one ``tck`` cycle after that rise, which at 115 MHz and a 20 MHz
+``tck`` holds for every start after it. Where a start may have met a core
+reset, read MBIST_STATUS after the start and repeat the update of MBIST_CTRL
+if neither busy nor done is set. With dumps in progress the run waits until the
 partitions are idle (Muang-MPC interface, section Races on one resource),
 and ``dumpN_ready`` stays low until it ends. A run overwrites every memory.
 
