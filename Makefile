@@ -16,6 +16,7 @@ include checks/formal/formal.mk
 include checks/fit/fit_compare.mk
 include flow/handoff.mk
 include doc/doc.mk
+include flow/eco.mk
 
 FLOW_DIR = flow
 export FLOW_DIR PLATFORM_DIR TECH_LEF SC_LEF LIB_SLOW LIB_FAST LIB_TYP MODE NUM_THREADS PNR_DONT_USE_CELLS

@@ -8,7 +8,8 @@ SIM_TOP_NETLIST ?= $(TOP)/final.v
 SIM_PART_CHAINS ?= $(PART)/reports/scan_chains.txt
 SIM_TOP_CHAINS ?= $(TOP)/reports/scan_chains.txt
 
-SIM_WORK = $(BUILD)/checks/sim
+SIM_LOGS ?= $(BUILD)/checks
+SIM_WORK ?= $(SIM_LOGS)/sim
 SIM_CASES = $(BUILD)/checks/cases
 SIM_BUDGET ?= 600
 
@@ -76,19 +77,19 @@ sim-netlist-part: sim-scan-part sim-reset-part
 sim-netlist-top: sim-scan-top sim-reset-top sim-bist-top
 
 sim-scan-part:
-	@$(call sim_scan_part,$(BUILD)/checks/sim_scan_part.log,$(SIM_PART_NETLIST))
+	@$(call sim_scan_part,$(SIM_LOGS)/sim_scan_part.log,$(SIM_PART_NETLIST))
 
 sim-scan-top:
-	@$(call sim_scan_top,$(BUILD)/checks/sim_scan_top.log,$(SIM_TOP_NETLIST))
+	@$(call sim_scan_top,$(SIM_LOGS)/sim_scan_top.log,$(SIM_TOP_NETLIST))
 
 sim-reset-part:
-	@$(call sim_reset_part,$(BUILD)/checks/sim_reset_part.log,$(SIM_PART_NETLIST))
+	@$(call sim_reset_part,$(SIM_LOGS)/sim_reset_part.log,$(SIM_PART_NETLIST))
 
 sim-reset-top:
-	@$(call sim_reset_top,$(BUILD)/checks/sim_reset_top.log,$(SIM_TOP_NETLIST))
+	@$(call sim_reset_top,$(SIM_LOGS)/sim_reset_top.log,$(SIM_TOP_NETLIST))
 
 sim-bist-top:
-	@$(call sim_bist_top,$(BUILD)/checks/sim_bist_top.log,$(SIM_TOP_NETLIST))
+	@$(call sim_bist_top,$(SIM_LOGS)/sim_bist_top.log,$(SIM_TOP_NETLIST))
 
 # stand-in for the top's routed netlist, written from an earlier stage
 SIM_TOP_STAGE ?= cts

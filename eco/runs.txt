@@ -1,0 +1,1 @@
+# bench runs of the ECO that release 1.1 fails
