@@ -198,11 +198,11 @@ clean-top:
 # ci runs the steps in order and stops at the first failure, or goes on under
 # make -k, and a step that does not run counts as failed
 
-CI_STEPS = function flow-part equiv-part early flow-top checks handoff
+CI_STEPS = function flow-part equiv-part early flow-top eco checks handoff
 CI_THREADS = 8
 keep_going = $(findstring k,$(firstword -$(MAKEFLAGS)))
 
-.PHONY: ci tools-check ci-function ci-flow-part ci-equiv-part ci-early ci-flow-top ci-checks
+.PHONY: ci tools-check ci-function ci-flow-part ci-equiv-part ci-early ci-flow-top ci-eco ci-checks
 ci:
 	@passed=0; failed=0; stopped=; \
 	for step in $(CI_STEPS); do \
@@ -230,6 +230,11 @@ ci-early: early-part early-top
 
 ci-flow-top: back-top check-floorplan-top
 
+# the ECO of release 1.2 on the routed top: its patches, its bench runs and
+# its frozen layers
+ci-eco: back-eco
+	signoff run signoff/muang_mpc_eco.toml --only lock,design,bench,frozen -j $(NUM_THREADS) --out $(BUILD)/signoff/muang_mpc_eco.ci
+
 # the project's own checks on the routed levels, and on their bad inputs
 ci-checks: sim-netlist sim-netlist-cases check-static check-static-cases
 
@@ -254,12 +259,12 @@ function-part:
 
 EQUIV_BUDGET ?= 600
 
-# $(call equiv_level,level,design,rtl,sdc,macros,black boxes,clocks[,several clocks])
+# $(call equiv_level,level,design,rtl,sdc,macros,black boxes,clocks[,several clocks[,layout]])
 define equiv_level
 	@rm -rf $(BUILD)/$(1)/equiv
 	@mkdir -p $(BUILD)/$(1)/equiv/in $(BUILD)/$(1)/logs
 	@start=$$(date +%s); \
-	$($(call upper,$(1))_ENV) STAGE_INPUT=$(BUILD)/$(1)/place.odb STAGE_OUTPUT=$(BUILD)/$(1)/place.v NETLIST_COPY=$(BUILD)/$(1)/equiv/in/net.v \
+	$($(call upper,$(1))_ENV) STAGE_INPUT=$(or $(9),$(BUILD)/$(1)/place.odb) STAGE_OUTPUT=$(BUILD)/$(1)/equiv/layout.v NETLIST_COPY=$(BUILD)/$(1)/equiv/in/net.v \
 	$(PNR) flow/netlist.tcl > $(BUILD)/$(1)/logs/netlist.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/netlist.log; exit 1; }; \
 	TOP=$(2) RESULT_DIR=$(BUILD)/$(1)/equiv/synth REPORT_DIR=$(BUILD)/$(1)/equiv/synth STAGES_DIR=$(BUILD)/$(1)/equiv/in/stages \
 	RTL_FILES="$(3)" SDC_FILE=$(4) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
@@ -349,14 +354,16 @@ sim-lanes3:
 	  status=$$?; tail -n 2 $(BUILD)/sim/lanes3.log; \
 	  if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(BUILD)/sim/lanes3.log)" != "BENCH PASS" ]; then exit 1; fi
 
-# sign-off: both levels from the RTL to GDS, the sign-off command on each, and
-# the project's own checks; every step runs, and any failure fails the target
+# sign-off: both levels from the RTL to GDS and the ECO of release 1.2 on the
+# routed top, the sign-off command on each, and the project's own checks on
+# release 1.1's layouts and on the ECO's; every step runs, and any failure
+# fails the target
 # signoff's configurations name build/, so this runs only there
 
 SIGNOFF_JOBS ?= 8
 # --release for the release bars, --record to write the figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS = signoff-part signoff-top sim-netlist sim-netlist-cases check-static check-static-cases
+SIGNOFF_STEPS = signoff-part signoff-top signoff-eco sim-netlist sim-netlist-cases check-static check-static-cases checks-eco
 
 .PHONY: signoff signoff-part signoff-top
 signoff:
@@ -365,7 +372,7 @@ signoff:
 	fi
 	@failed=; start=$$(date +%s); \
 	echo "signoff: build"; \
-	$(MAKE) --no-print-directory back-top || failed="$$failed build"; \
+	$(MAKE) --no-print-directory back-top back-eco || failed="$$failed build"; \
 	for step in $(SIGNOFF_STEPS); do \
 	  if [ -n "$$failed" ] && [ "$${failed# build}" != "$$failed" ]; then \
 	    echo "signoff: $$step not run, the build failed"; failed="$$failed $$step"; continue; \

@@ -3,7 +3,7 @@
 # configuration read; the layout change is a script on the routed database
 
 ECO = $(BUILD)/eco
-ECO_PATCHES = eco/mpc_bist_seq.patch
+ECO_PATCHES = eco/mpc_bist_seq.patch eco/mpc_tap.patch
 ECO_TEST_PATCHES =
 ECO_CHANGES = eco/bist_start.tcl
 ECO_RTL = $(patsubst %,$(ECO)/%,$(TOP_RTL))
@@ -55,10 +55,15 @@ $(ECO)/final.def $(ECO)/final.v: $(ECO)/final.odb
 $(ECO)/final.gds: $(ECO)/final.odb flow/gds.py $(TOP_GDS_INPUTS)
 	$(call stream,eco,$(TECH_LEF) $(SC_LEF) $(call macro_lefs,$(TOP_MACROS)) $(BACK_PART)/views/mpc_part.lef,$(TOP_GDS_INPUTS))
 
-.PHONY: eco-sources synth-eco back-eco signoff-eco checks-eco
+.PHONY: eco-sources synth-eco back-eco signoff-eco checks-eco equiv-eco
 eco-sources: $(ECO)/design.json
 synth-eco: $(ECO)/synth/muang_mpc.v
 back-eco: $(ECO)/final.gds $(ECO)/synth/muang_mpc.v
+
+# the routed netlist of the ECO against the patched RTL, partitions as black
+# boxes, as the top's equivalence check runs on its placed netlist
+equiv-eco: back-eco
+	$(call equiv_level,eco,muang_mpc,$(ECO_RTL),$(SDC_TOP),$(TOP_MACROS),mpc_part,clk_core clk_ring tck,several,$(ECO)/final.odb)
 
 signoff-eco: back-eco
 	signoff run signoff/muang_mpc_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/muang_mpc_eco
@@ -77,8 +82,8 @@ ECO_SIM_SETTINGS = SIM_TOP_NETLIST=$(ECO)/final.v SIM_LOGS=$(ECO_CHECKS) SIM_CAS
 ECO_STATIC_SETTINGS = TOP_LAYOUT=$(ECO)/final CHECK_TOP=$(ECO_CHECKS)/top CASE_OUT=$(ECO_CHECKS)/cases
 
 .PHONY: $(foreach check,$(ECO_SIM_CHECKS),$(check)@sim) $(foreach check,$(ECO_STATIC_CHECKS),$(check)@static)
-%@sim:
+$(foreach check,$(ECO_SIM_CHECKS),$(check)@sim): %@sim:
 	@$(MAKE) --no-print-directory $* $(ECO_SIM_SETTINGS)
 
-%@static:
+$(foreach check,$(ECO_STATIC_CHECKS),$(check)@static): %@static:
 	@$(MAKE) --no-print-directory $* $(ECO_STATIC_SETTINGS)

@@ -9,13 +9,21 @@ def = "build/eco/final.def"
 gds = "build/eco/final.gds"
 
 # a metal-only change: every cell, fill and pin of release 1.1 stays, and
-# the tree's cells and sinks with it; the six nets that gain or lose a pin
+# the tree's cells and sinks with it; the nine nets that gain or lose a pin
 # are routed again on Metal1 to Metal5, so the layers above stay as they were
 [frozen]
 start = "build/top/final.def"
 keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "the change ties three reset pins to a spare high tie and puts a spare AND-OR gate in front of one flop, all on the signal layers"
+reason = "the change ties ten reset pins to a spare high tie and puts a spare AND-OR gate in front of one flop, all on the signal layers"
+
+# the start synchronizer's flops keep release 1.1's cells, which store the
+# request inverted; with no reset left in the RTL the comparison cannot pair
+# their polarity, so what they feed rests on the random runs here, and make
+# equiv-eco proves the routed netlist equal to the patched RTL
+[[retimed]]
+registers = ["u_ctrl.u_bist_seq.u_req_sync.*"]
+reason = "inverted storage kept from release 1.1's synchronizer cells, paired by the project's equivalence proof of the routed netlist"
 
 [[goal]]
 figure = "cells_added"
@@ -35,7 +43,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 6
+max = 9
 
 # area recovery of release 1.1: at least 15% below release 1.0 (run so_top4),
 # and the area by the budget of doc/plan.rst (section Size), which promises
