@@ -232,7 +232,7 @@ ci-flow-top: back-top check-floorplan-top
 
 # the ECO of release 1.2 on the routed top: its patches, its bench runs and
 # its frozen layers
-ci-eco: back-eco
+ci-eco: back-eco equiv-eco
 	signoff run signoff/muang_mpc_eco.toml --only lock,design,bench,frozen -j $(NUM_THREADS) --out $(BUILD)/signoff/muang_mpc_eco.ci
 
 # the project's own checks on the routed levels, and on their bad inputs
@@ -363,7 +363,7 @@ sim-lanes3:
 SIGNOFF_JOBS ?= 8
 # --release for the release bars, --record to write the figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS = signoff-part signoff-top signoff-eco sim-netlist sim-netlist-cases check-static check-static-cases checks-eco
+SIGNOFF_STEPS = signoff-part signoff-top signoff-eco equiv-eco sim-netlist sim-netlist-cases check-static check-static-cases checks-eco
 
 .PHONY: signoff signoff-part signoff-top
 signoff:

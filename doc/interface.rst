@@ -513,7 +513,11 @@ Test access port
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. TDO changes on
 the falling edge of ``tck``. ``trst_n`` clears the TAP controller and the
 instruction register directly. ``tms`` must be held high while ``trst_n``
-rises. The instruction register captures 0b0001.
+rises. The start word that the TAP carries to ``clk_core`` (start,
+background and select) has no reset, so ``trst_n`` during a transfer leaves
+it as the core may take it (release 1.2; in release 1.1 ``trst_n`` cleared
+it, and a start that the core took as it cleared could leave the sequencer
+busy and the dumps held until a core reset). The instruction register captures 0b0001.
 
 .. list-table::
    :header-rows: 1
@@ -633,7 +637,9 @@ Resets
    * - ``trst_n``
      - 2 ``tck`` cycles
      - TAP controller to Test-Logic-Reset, instruction to IDCODE,
-       MBIST_CTRL to 0; a BIST run in progress continues
+       MBIST_CTRL to 0; a BIST run in progress continues; a start whose
+       request is up runs with its own background and select, or not at
+       all
    * - ``rst_core_n`` in shift and capture
      - 5 ``clk_core`` cycles with ``scan_en`` low, then 4 cycles high
        before the next shift
@@ -665,23 +671,28 @@ effect: MBIST_STATUS shows neither busy nor done, and the start must be
 written to MBIST_CTRL again. A start never runs twice, and every request is
 acknowledged once the core domain is out of reset, whether ``tck`` runs
 meanwhile or not, so the TAP side is never left waiting. In shift and
-capture the macro enables' reset follows ``rst_core_n`` at once, and the same
-holds from the first edge after it rises.
+capture the macro enables' reset follows ``rst_core_n`` directly, so the
+armed flag is cleared on every edge that sees ``rst_core_n`` low, and a start
+is taken when its request rises after the last edge but one that sees it
+low.
 
 Release 1.1 armed only once the sequencer had left reset and its start
 synchronizer, which left reset at 1, had shown the request low, five
-``clk_core`` edges after ``rst_core_n`` rose. Its TAP raises the request one
-``tck`` cycle after Update-DR, so at 115 MHz and a 20 MHz ``tck`` every start
-after the rise was taken, but with ``clk_core`` slower than about five times
-``tck`` a start whose Update-DR came less than five ``clk_core`` cycles minus
-one ``tck`` cycle after the rise was lost (Muang-MPC engineering change of
-release 1.2).
+``clk_core`` edges after ``rst_core_n`` rose. The TAP raises the request one
+``tck`` cycle after Update-DR, so a start whose Update-DR came less than five
+``clk_core`` cycles minus one ``tck`` cycle after the rise was lost. At
+115 MHz and a 20 MHz ``tck`` that bound lies before the rise. Release 1.1
+also acknowledged for two ``clk_core`` cycles after every core reset, with no
+request up. A request that the TAP raised as that acknowledge reached it was
+dropped after one ``tck`` cycle, and with ``tck`` faster than ``clk_core`` the
+core could miss it, so a start up to about 40 ns past the bound could also
+be lost (Muang-MPC engineering change of release 1.2).
 
 In shift and capture (``test_mode`` high) the top bypasses its
 synchronizers, so the ring reset and the core reset act on the top's own
 flops at once: the asynchronous clears while the reset is low, and the flops
-that are cleared on a clock edge (macro enables and BIST port selects) on the
-first edge that sees it. The partitions' four retiming flops are neither
+that are cleared on a clock edge (macro enables, BIST port selects and the
+BIST sequencer's armed flag) on the first edge that sees it. The partitions' four retiming flops are neither
 scanned nor bypassed, so a partition's core reset still acts four
 ``clk_core`` edges late. Its macro enables are cleared on the third edge
 that sees ``rst_core_n`` low, its other flops after the fourth and its
@@ -691,9 +702,11 @@ top, and ``dumpN_ready`` stays low until then.
 The tester therefore holds ``rst_core_n`` low for at least five ``clk_core``
 cycles, so that the top is still held when the last partition flop is
 cleared. ``scan_en`` must be low during them, because shift bypasses the
-functional input through which the enables and port selects take their
-clear. ``rst_core_n`` must then stay high for four cycles before the next
+functional input through which the enables, the port selects and the armed
+flag take their clear. ``rst_core_n`` must then stay high for four cycles before the next
 shift, or the partitions' flops are still held in reset while their chains
 shift. A shorter pulse still reaches the partitions, four edges later and
 after the top has left reset, and a pulse during shift clears the top's
-flops at once and the partitions' four edges later.
+flops that have an asynchronous clear at once and the partitions' four
+edges later. In release 1.2 the BIST start synchronizer has no reset, and it
+takes its input on every edge outside shift.
