@@ -668,7 +668,12 @@ reads low. That edge sees the request as it was on the first edge after
 ``rst_core_n`` rose. A request that is already high then, because the start
 came during the reset or was acknowledged before it, is acknowledged without
 effect: MBIST_STATUS shows neither busy nor done, and the start must be
-written to MBIST_CTRL again. A start never runs twice, and every request is
+written to MBIST_CTRL again. The TAP carries one update at a time, so an
+update written while an earlier one is still being carried waits for it. A
+core reset drops only the request that is up when the reset ends, and an
+update that waits behind it is carried afterwards, so a start written during
+the reset runs if an earlier update was still being carried then. A start
+never runs twice, and every request is
 acknowledged once the core domain is out of reset, whether ``tck`` runs
 meanwhile or not, so the TAP side is never left waiting. In shift and
 capture the macro enables' reset follows ``rst_core_n`` directly, so the
