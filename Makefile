@@ -334,6 +334,20 @@ layout-image: $(TOP)/final.gds $(PART)/final.gds flow/gds_picture.py
 	convert $(TOP)/layout.png -resize 720x720 -colors 64 doc/images/layout.png
 	convert $(PART)/layout.png -resize 720x720 -colors 64 doc/images/partition.png
 
+# a core reset with test_mode high during a BIST run, a listed miss of
+# releases 1.1 and 1.2: the macros' port selects fall with their enables, so
+# the memory wrappers' switch assertions fire (Design review, row
+# E10); it runs outside the sign-off bench and CI, and fails until the design
+# changes
+TOP_BENCH_FILES = $(RTL_COMMON) $(RTL_PART) $(RTL_TOP) tb/cells/*.v tb/memory/*.sv \
+  $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v model/mpc_model_pkg.sv tb/mpc_tb_pkg.sv tb/muang_mpc_tb.sv
+.PHONY: sim-bist-test-mode
+sim-bist-test-mode:
+	@mkdir -p $(BUILD)/sim
+	$(call simulate,$(TOP_BENCH_FILES),muang_mpc_tb) +test=bist_test_mode > $(BUILD)/sim/bist_test_mode.log 2>&1; \
+	  status=$$?; grep -E 'Assertion|ERROR' $(BUILD)/sim/bist_test_mode.log | head -n 4; tail -n 1 $(BUILD)/sim/bist_test_mode.log; \
+	  if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(BUILD)/sim/bist_test_mode.log)" != "BENCH PASS" ]; then exit 1; fi
+
 # the partition alone at its default two lanes, NCO buffer full through a core reset
 .PHONY: sim-part
 sim-part:
