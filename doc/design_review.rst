@@ -8,7 +8,10 @@ plan alone; N1 to N6 from a second review of the specification; C1 to C7
 from a reading of the signed-off layouts of run r5 before hand-off; D1 to D5
 from the review of the area budget of release 1.1 (Muang-MPC plan, section
 Size), which worked from the requirements, the plan, the budget and the
-changed RTL. The status
+changed RTL; E1 to E10 from the review of the engineering change of release
+1.2 (Muang-MPC engineering change of release 1.2), which worked from the
+requirements, the interface, the change record and its patches, and from
+the repaired testbench. The status
 column gives the latest result and the run that gave it; "open" means that
 the covering test or run has not passed yet.
 
@@ -361,10 +364,12 @@ the covering test or run has not passed yet.
      - Each unit's change of a dump's output latency is stated (front end 1
        cycle earlier, back end 3 to 7 earlier, fit selector unchanged), so
        results leave no later than in release 1.0. The order of BIST and
-       traffic is fixed by events at the ports, as the interface states; the
-       testbench is locked for this release and keeps its sampling.
-     - Testbench run ``test=bist`` on the RTL of release 1.1 (sign-off bench
-       check). Listed as a weakness of the testbench in the README.
+       traffic is fixed by events at the ports, as the interface states. The
+       testbench now checks the hold at ``dumpN_ready`` from the status
+       capture that first reads busy, so a later end of the dumps passes.
+     - Testbench run ``test=bist`` on the RTL of releases 1.1 and 1.2
+       (sign-off bench check); a run ended up to 280 cycles later passes,
+       and a hold that ignores the run fails.
    * - D5
      - Row C3 argued partition mutant 16 on the NCO buffer's spare entry,
        which release 1.1 replaces by one register.
@@ -372,4 +377,105 @@ the covering test or run has not passed yet.
      - The mutant draws of release 1.1 are judged afresh; their survivors
        are listed in the README with their causes.
      - Mutant draws of the sign-off runs of release 1.1.
-
+   * - E1
+     - A BIST start whose Update-DR comes in the first ``clk_core`` cycles
+       after ``rst_core_n`` rises, with ``clk_core`` slower than about five
+       times ``tck`` (40 MHz, 20 MHz against a 20 MHz ``tck``), is lost in
+       release 1.1: its start synchronizer leaves reset at 1 and arms five
+       edges after the rise. At 115 MHz every start after the rise runs.
+     - serious
+     - Release 1.2: the synchronizer has no reset and the armed flag is
+       cleared by ``core_mem_rst_n``, so a start whose Update-DR comes after
+       the first edge that sees the reset released runs at any clock ratio;
+       three reset pins tied high and a spare AND-OR gate.
+     - BIST-start cases of run ``test=bist`` at 115 MHz (both releases);
+       the ECO's bench patch at 40 and 20 MHz, which release 1.1 fails;
+       ``make equiv-eco``; sign-off of the ECO.
+   * - E2
+     - A request up across a core reset, not yet acknowledged, or
+       acknowledged before the reset with ``tck`` stopped.
+     - none
+     - Acknowledged without effect in both releases; no second run; the
+       handshake ends when ``tck`` runs again.
+     - BIST-start cases b and c of run ``test=bist``.
+   * - E3
+     - ``trst_n`` after a start's request is raised and before the core
+       takes it clears the start word under the core's synchronized
+       request: the start is dropped, or the word is sampled as it changes,
+       which can leave busy and the dump hold up with the sequencer idle
+       until a core reset.
+     - moderate
+     - Release 1.2: the start word has no reset; its seven reset pins are
+       tied high. The interface states the behaviour (section Test access
+       port).
+     - BIST-start case d of run ``test=bist`` (at most one run, with its own
+       word); ``make equiv-eco``. The sampling window itself cannot be
+       simulated.
+   * - E4
+     - ``tck`` stopped at each point of the start handshake, with and
+       without a core reset meanwhile.
+     - none
+     - At most one run, the TAP ends idle, a start cut by the reset shows
+       neither busy nor done.
+     - BIST-start cases c and e of run ``test=bist``.
+   * - E5
+     - In shift and capture ``core_mem_rst_n`` follows ``rst_core_n``
+       directly, so a request raised up to 1.5 cycles before the rise runs;
+       the interface's list of flops cleared on an edge lacked the armed
+       flag, and the change record said that the synchronizer holds its
+       shifted value in capture.
+     - minor
+     - The interface (section Resets) and the change record state the
+       test-mode behaviour; no design change.
+     - Scan shift through every chain and reset from unknown on the ECO's
+       netlist (``make checks-eco``).
+   * - E6
+     - Back-to-back starts, a start while a run is busy, and a start written
+       during a core reset while an earlier update is still being carried.
+     - none
+     - A start while busy is ignored; an update waiting in the TAP is
+       carried after the reset and its start runs once, as the interface
+       now states.
+     - BIST-start cases f1 to f3 of run ``test=bist``.
+   * - E7
+     - The spare cells and wiring: the AND-OR gate with B1 on the low tie,
+       the high tie driving ten more reset pins, the three sequencer flops'
+       clock leaf and chain places.
+     - none
+     - The gate forms ``_13220_ & core_mem_rst_n``; the flops keep their
+       leaf (``clknet_leaf_143``) and chain places (15 and 16).
+     - ``make equiv-eco`` (and NOT-EQUIVALENT with A2 on the core reset);
+       the ECO's frozen, equiv and rtl checks.
+   * - E8
+     - Power-up with unknown flops and the minimum resets.
+     - none
+     - The synchronizer follows the TAP's request, which ``trst_n`` clears,
+       and the armed flag clears on the third edge after ``rst_core_n``
+       falls; ``trst_n`` is a required reset.
+     - Reset from unknown on the ECO's netlist (``make checks-eco``).
+   * - E9
+     - Release 1.1's stated start window was wrong: six cycles at 115 MHz,
+       where no start after the rise is lost, and optimistic at other
+       ratios, where the spurious acknowledge after a core reset also loses
+       starts up to about 40 ns past the bound when ``tck`` is faster than
+       ``clk_core``.
+     - moderate
+     - The interface, the TAP procedures and the change record give
+       release 1.1's bound and the spurious acknowledge.
+     - BIST-start case a of run ``test=bist`` on release 1.1; the ECO's
+       bench patch.
+   * - E10
+     - A core reset with ``test_mode`` high during a BIST run: the top's
+       synchronizers are bypassed, so the address and data flops clear at
+       once under an enabled macro, and the port selects fall with the
+       enables, against the macros' rule of no operation in the cycle
+       before and after ``A_BIST_EN`` changes. The memory wrappers'
+       assertions fire on all 16 macros. Releases 1.0 to 1.2 alike.
+     - moderate
+     - Not fixed: the order would need the test-mode bypass of the core
+       reset changed, which spare cells cannot do. The BIST procedure runs
+       with ``test_mode`` low, and a run must end, or be cut by a core reset
+       with ``test_mode`` low, before ``test_mode`` rises; the words that the
+       run was reaching are then undefined.
+     - ``make sim-bist-test-mode`` (run ``test=bist_test_mode``), outside
+       sign-off. Open: it fails on every release.

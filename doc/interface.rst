@@ -612,7 +612,13 @@ of Rodzin, "Problems of functional design of self-testing VLSI", section 2.
 
 A run overwrites every memory, so the shapes, the models and the channel
 states must be loaded again before normal operation. A start while a run is
-busy is ignored.
+busy is ignored. A run needs ``test_mode`` low from its start to its end. A
+core reset with ``test_mode`` high cuts a run without the retimed order of
+the macro enables, address flops and port selects (section Resets), so the
+macros' rule of no operation in the cycle before and after their port
+select changes is broken and the words that the run was reaching are
+undefined. A run is therefore ended, or cut by a core reset with
+``test_mode`` low, before ``test_mode`` rises.
 
 Resets
 ------
