@@ -92,7 +92,7 @@ class Check:
         status, text = self.run("layout_" + design, self.pnr + ["checks/handoff_layout.tcl"], {
             "CHECK_DESIGN": design, "CHECK_LEFS": " ".join(lefs),
             "CHECK_ABSTRACT": self.view(level, design + ".lef"),
-            "CHECK_DEF": os.path.join(self.args.layouts, level, "final.def")})
+            "CHECK_DEF": os.path.join(self.args.layout[level], "final.def")})
         self.echo(text)
         return re.search(r"^size: (\S+) (\S+)$", text, re.M)
 
@@ -243,7 +243,7 @@ class Check:
 
         tables = {}
         for name, environment in (
-                ("project", {"CHECK_ODB": os.path.join(self.args.layouts, level, "final.odb"),
+                ("project", {"CHECK_ODB": os.path.join(self.args.layout[level], "final.odb"),
                              "CHECK_LEFS": " ".join(lefs), "CHECK_SDC": self.args.constraints[level],
                              "SIGNOFF_MODE": mode, "CORNER": corner}),
                 ("handoff", {"CHECK_NETLIST": self.view(level, design + ".v"),
@@ -423,7 +423,7 @@ def main():
     parser = argparse.ArgumentParser(description="read back the hand-off views")
     parser.add_argument("--folder", required=True)
     parser.add_argument("--work", required=True)
-    parser.add_argument("--layouts", required=True)
+    parser.add_argument("--layout", action="append", default=[], help="LEVEL=FOLDER, the folder of a level's routed layout")
     parser.add_argument("--pnr", required=True)
     parser.add_argument("--klayout", required=True)
     parser.add_argument("--allow-empty", required=True)
@@ -440,9 +440,13 @@ def main():
     args = parser.parse_args()
     args.replace = dict(entry.split("=", 1) for entry in args.replace)
     args.constraints = dict(entry.split("=", 1) for entry in args.constraints)
+    args.layout = dict(entry.split("=", 1) for entry in args.layout)
     steps = args.only.split(",")
     levels = args.levels.split()
     corners = args.corners.split()
+    missing = [level for level in levels if level not in args.layout]
+    if missing and {"layout", "slack"} & set(steps):
+        parser.error("no --layout given for %s" % " ".join(missing))
     check = Check(args)
 
     sizes = {}

@@ -9,7 +9,12 @@ HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift capture bist
 HANDOFF_RUN ?= $(notdir $(realpath $(BUILD)))
 
-HANDOFF_INPUTS = $(foreach level,part top,$(addprefix $(BUILD)/$(level)/final.,odb def gds))
+# the top's routed layout can come from another folder, such as the ECO's
+HANDOFF_TOP ?= $(BUILD)/top
+handoff_layout = $(if $(filter part,$(1)),$(BUILD)/part,$(HANDOFF_TOP))
+
+HANDOFF_INPUTS = $(foreach level,part top,$(addprefix $(call handoff_layout,$(level))/final.,odb def gds))
+HANDOFF_LAYOUTS = $(foreach level,part top,--layout $(level)=$(call handoff_layout,$(level)))
 
 handoff_design = $(if $(filter part,$(1)),mpc_part,muang_mpc)
 handoff_dir = $(HANDOFF)/$(call handoff_design,$(1))
@@ -41,22 +46,22 @@ define handoff_level
 	@echo "handoff: $(call handoff_design,$(1)) views"
 	$(foreach corner,$(HANDOFF_CORNERS),
 	$(call handoff_session,$(HANDOFF_LOGS)/$(call handoff_design,$(1))_views_$(corner).log,$(call handoff_env,$(1)) \
-	  MODE=$(HANDOFF_VIEW_MODE_$(1)) CORNER=$(corner) STAGE_INPUT=$(BUILD)/$(1)/final.odb \
+	  MODE=$(HANDOFF_VIEW_MODE_$(1)) CORNER=$(corner) STAGE_INPUT=$(call handoff_layout,$(1))/final.odb \
 	  STAGE_OUTPUT=$(call handoff_dir,$(1))/$(call handoff_design,$(1)) \
 	  VIEWS_SDC=$(HANDOFF_WORK)/$(call handoff_design,$(1))_views.sdc EXTRACTION_RULES=$(call handoff_rules,$(corner)),flow/abstract.tcl))
 	@echo "handoff: $(call handoff_design,$(1)) netlists and parasitics"
 	$(foreach corner,$(HANDOFF_CORNERS),
 	$(call handoff_session,$(HANDOFF_LOGS)/$(call handoff_design,$(1))_netlist_$(corner).log,$(call handoff_env,$(1)) \
-	  MODE=func CORNER=$(corner) STAGE_INPUT=$(BUILD)/$(1)/final.odb HANDOFF_RULES=$(call handoff_rules,$(corner)) \
+	  MODE=func CORNER=$(corner) STAGE_INPUT=$(call handoff_layout,$(1))/final.odb HANDOFF_RULES=$(call handoff_rules,$(corner)) \
 	  HANDOFF_STEM=$(call handoff_dir,$(1))/$(call handoff_design,$(1)),flow/handoff_netlist.tcl))
 	@echo "handoff: $(call handoff_design,$(1)) constraints"
 	$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),
 	$(call handoff_session,$(HANDOFF_LOGS)/$(call handoff_design,$(1))_sdc_$(mode)_$(corner).log,$(call handoff_env,$(1)) \
-	  SIGNOFF_MODE=$(mode) CORNER=$(corner) STAGE_INPUT=$(BUILD)/$(1)/final.odb \
+	  SIGNOFF_MODE=$(mode) CORNER=$(corner) STAGE_INPUT=$(call handoff_layout,$(1))/final.odb \
 	  HANDOFF_SPEF=$(call handoff_dir,$(1))/$(call handoff_design,$(1))_$(corner).spef \
 	  HANDOFF_SDC=$(call handoff_dir,$(1))/$(call handoff_design,$(1))_$(mode)_$(corner).sdc \
 	  HANDOFF_BUDGETS=$(HANDOFF_WORK)/budgets/$(call handoff_design,$(1))_$(mode)_$(corner).json,flow/handoff_sdc.tcl)))
-	@cp $(BUILD)/$(1)/final.gds $(call handoff_dir,$(1))/$(call handoff_design,$(1)).gds
+	@cp $(call handoff_layout,$(1))/final.gds $(call handoff_dir,$(1))/$(call handoff_design,$(1)).gds
 endef
 
 .PHONY: handoff handoff-views handoff-check handoff-check-cases
@@ -65,7 +70,7 @@ handoff:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory handoff-views && $(MAKE) --no-print-directory handoff-check; status=$$?; \
 	python3 flow/handoff_manifest.py --folder $(HANDOFF) --run $(HANDOFF_RUN) --readback $$status \
-	  --inputs "$(HANDOFF_INPUTS)" || status=1; \
+	  --inputs "$(HANDOFF_INPUTS)" $(HANDOFF_LAYOUTS) || status=1; \
 	echo "handoff: $$(( $$(date +%s) - start )) s"; exit $$status
 
 handoff-views:
@@ -84,7 +89,7 @@ HANDOFF_CHECK_ENV = PART_MACRO_LEFS="$(call macro_lefs,$(PART_MACROS))" TOP_MACR
   PART_MACRO_LIBS_SLOW="$(call macro_libs_slow,$(PART_MACROS))" TOP_MACRO_LIBS_SLOW="$(call macro_libs_slow,$(TOP_MACROS))" \
   PART_MACRO_LIBS_TYP="$(call macro_libs_typ,$(PART_MACROS))" TOP_MACRO_LIBS_TYP="$(call macro_libs_typ,$(TOP_MACROS))" \
   PART_MACRO_LIBS_FAST="$(call macro_libs_fast,$(PART_MACROS))" TOP_MACRO_LIBS_FAST="$(call macro_libs_fast,$(TOP_MACROS))"
-HANDOFF_CHECK = $(HANDOFF_CHECK_ENV) python3 checks/handoff_check.py --folder $(HANDOFF) --layouts $(BUILD) \
+HANDOFF_CHECK = $(HANDOFF_CHECK_ENV) python3 checks/handoff_check.py --folder $(HANDOFF) $(HANDOFF_LAYOUTS) \
   --pnr "$(PNR)" --klayout "$(KLAYOUT)" --allow-empty '$(GDS_ALLOW_EMPTY)' --expected tools/handoff_warnings.tsv \
   --constraints part=$(SDC_PART) --constraints top=$(SDC_TOP)
 

@@ -48,7 +48,12 @@ def main():
     parser.add_argument("--run", required=True)
     parser.add_argument("--readback", type=int, required=True)
     parser.add_argument("--inputs", required=True)
+    parser.add_argument("--layout", action="append", default=[], help="LEVEL=FOLDER, the folder of a level's routed layout")
     args = parser.parse_args()
+    layouts = dict(entry.split("=", 1) for entry in args.layout)
+    missing = [level for level in DESIGNS.values() if level not in layouts]
+    if missing:
+        parser.error("no --layout given for %s" % " ".join(missing))
     work = os.path.join(args.folder, "work")
     failures = []
 
@@ -80,7 +85,7 @@ def main():
             files.append(entry)
 
     # the partition's views that the top was built against
-    built = os.path.join(os.path.dirname(args.inputs.split()[0]), "views")
+    built = os.path.join(layouts["part"], "views")
     built_views = []
     for name in ["mpc_part.lef"] + ["mpc_part_%s.lib" % corner for corner in CORNERS]:
         path = os.path.join(built, name)
@@ -100,6 +105,7 @@ def main():
         "run": args.run,
         "commit": commit(),
         "written_utc": datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M:%S"),
+        "layouts": {design: layouts[level] for design, level in DESIGNS.items()},
         "inputs": inputs,
         "corners": CORNERS,
         "views": {
@@ -132,6 +138,7 @@ def main():
     text = ["Muang-MPC hand-off views", "",
             "run %s, commit %s, written %s UTC" % (args.run, manifest["commit"], manifest["written_utc"]),
             "read-back %s, %d results" % (manifest["readback"]["status"], manifest["readback"]["results"]), ""]
+    text += [table(["design", "routed layout from"], list(manifest["layouts"].items())), ""]
     text += [table(["layout read", "sha256"], [[entry["path"], entry["sha256"]] for entry in inputs]), ""]
     text += [table(["file", "level", "corner", "mode", "bytes", "sha256", "contents"],
                    [[entry["file"], entry["level"], entry.get("corner", "-"), entry.get("mode", "-"), entry["bytes"],
