@@ -93,7 +93,14 @@ HANDOFF_CHECK = $(HANDOFF_CHECK_ENV) python3 checks/handoff_check.py --folder $(
   --pnr "$(PNR)" --klayout "$(KLAYOUT)" --allow-empty '$(GDS_ALLOW_EMPTY)' --expected tools/handoff_warnings.tsv \
   --constraints part=$(SDC_PART) --constraints top=$(SDC_TOP)
 
+# stop when the views were made from other layouts, such as another HANDOFF_TOP
+define handoff_same_layouts
+	@sha256sum $(HANDOFF_INPUTS) | cmp -s - $(HANDOFF_WORK)/inputs.sha256 || \
+	  { echo "$@: the views in $(HANDOFF) were not made from $(HANDOFF_INPUTS)"; exit 1; }
+endef
+
 handoff-check:
+	$(handoff_same_layouts)
 	@rm -rf $(HANDOFF_WORK)/check
 	$(HANDOFF_CHECK) --work $(HANDOFF_WORK)/check --summary $(HANDOFF_WORK)/readback.json
 
@@ -103,6 +110,7 @@ HANDOFF_CASES = $(HANDOFF_WORK)/cases
 handoff-check-cases:
 	@rm -rf $(HANDOFF_CASES) && mkdir -p $(HANDOFF_CASES)
 	@[ -f $(HANDOFF)/muang_mpc/muang_mpc_slow.lib ] || { echo "handoff-check-cases: no views, run make handoff first"; exit 1; }
+	$(handoff_same_layouts)
 	@python3 tests/cases/handoff_liberty_arc/scale_arc.py $(HANDOFF)/muang_mpc/muang_mpc_slow.lib est_valid 1.05 \
 	  $(HANDOFF_CASES)/muang_mpc_slow.lib
 	@if $(HANDOFF_CHECK) --work $(HANDOFF_CASES)/liberty_arc --only compare --levels top --corners slow \
