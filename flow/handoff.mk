@@ -9,8 +9,9 @@ HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift capture bist
 HANDOFF_RUN ?= $(notdir $(realpath $(BUILD)))
 
-# the top's routed layout can come from another folder, such as the ECO's
-HANDOFF_TOP ?= $(BUILD)/top
+# the top's routed layout is the ECO's of release 1.2; release 1.1's views
+# come with HANDOFF_TOP=$(BUILD)/top
+HANDOFF_TOP ?= $(BUILD)/eco
 handoff_layout = $(if $(filter part,$(1)),$(BUILD)/part,$(HANDOFF_TOP))
 
 HANDOFF_INPUTS = $(foreach level,part top,$(addprefix $(call handoff_layout,$(level))/final.,odb def gds))
