@@ -150,9 +150,9 @@ def table(args):
         group = groups.setdefault(key, [0, [], 0.0])
         group[0] += 1
         if result != "pass":
-            group[1].append(str(run[4]))
+            group[1].append(run[4])
         group[2] = max(group[2], seconds or 0.0)
-    rows = [[bench, name, lanes, count - len(missed), " ".join(missed) or "-", "%.1f" % slowest]
+    rows = [[bench, name, lanes, count - len(missed), seed_text(missed) or "-", "%.1f" % slowest]
             for (bench, name, lanes), (count, missed, slowest) in groups.items()]
     lines += rst_table(["bench", "run", "lanes", "passed", "failed seeds", "slowest (s)"], rows)
     lines.append("")
