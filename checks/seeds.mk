@@ -10,19 +10,24 @@ endif
 
 BUILD ?= build
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-SWEEP = $(BUILD)/seeds
+SWEEP ?= $(BUILD)/seeds
 SWEEP_SEEDS ?= $(shell seq 1 16)
 SWEEP_JOBS ?= 3
 SWEEP_BUDGET ?= 300
 SWEEP_DESIGN ?= design.json
 SWEEP_TABLE ?= runs/seeds.rst
+# the ECO's patched copy: SWEEP_SOURCES=build/eco SWEEP_DESIGN=build/eco/design.json
+SWEEP_SOURCES ?= .
+SWEEP_NAME ?= release 1.1 (rtl/ and tb/)
+SWEEP_TITLE ?= Seed sweep
 
 SWEEP_SRAM = $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-SWEEP_TOP_FILES = rtl/common/*.sv rtl/part/*.sv rtl/top/*.sv tb/cells/*.v tb/memory/*.sv $(SWEEP_SRAM) \
-  model/mpc_model_pkg.sv tb/mpc_tb_pkg.sv tb/muang_mpc_tb.sv
-SWEEP_PART_FILES = rtl/common/*.sv rtl/part/*.sv tb/cells/*.v \
+S = $(SWEEP_SOURCES)
+SWEEP_TOP_FILES = $(S)/rtl/common/*.sv $(S)/rtl/part/*.sv $(S)/rtl/top/*.sv $(S)/tb/cells/*.v $(S)/tb/memory/*.sv $(SWEEP_SRAM) \
+  model/mpc_model_pkg.sv $(S)/tb/mpc_tb_pkg.sv $(S)/tb/muang_mpc_tb.sv
+SWEEP_PART_FILES = $(S)/rtl/common/*.sv $(S)/rtl/part/*.sv $(S)/tb/cells/*.v \
   $(SRAM_DIR)/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(SRAM_DIR)/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
-  $(SWEEP_SRAM) model/mpc_model_pkg.sv tb/mpc_tb_pkg.sv
+  $(SWEEP_SRAM) model/mpc_model_pkg.sv $(S)/tb/mpc_tb_pkg.sv
 SWEEP_SCRIPT = python3 checks/seeds.py --design $(SWEEP_DESIGN) --seeds "$(SWEEP_SEEDS)"
 
 # the run list comes from design.json when the sweep starts, so the sub-make
@@ -36,7 +41,7 @@ seed-sweep:
 	echo "seed-sweep: $$(echo $$runs | wc -w) runs, $(SWEEP_JOBS) side by side, logs in $(SWEEP)"; \
 	$(MAKE) --no-print-directory -k -j $(SWEEP_JOBS) seed-sweep-runs SWEEP_RUNS="$$runs"; \
 	$(SWEEP_SCRIPT) table --folder $(SWEEP) --output $(SWEEP_TABLE) --budget $(SWEEP_BUDGET) \
-	  --jobs $(SWEEP_JOBS) --started $$started
+	  --jobs $(SWEEP_JOBS) --started $$started --title "$(SWEEP_TITLE)" --sources "$(SWEEP_NAME)"
 
 seed-sweep-runs: $(foreach run,$(SWEEP_RUNS),$(SWEEP)/$(run).status)
 
@@ -66,7 +71,7 @@ $(SWEEP)/top3/%.status:
 	$(call sweep_run,$(SWEEP_TOP_FILES) checks/seeds_lanes3.sv,seeds_top_lanes3,$(sweep_plusargs))
 
 $(SWEEP)/part2/%.status:
-	$(call sweep_run,$(SWEEP_PART_FILES) tb/mpc_part_tb.sv,mpc_part_tb,true)
+	$(call sweep_run,$(SWEEP_PART_FILES) $(S)/tb/mpc_part_tb.sv,mpc_part_tb,true)
 
 $(SWEEP)/part3/%.status:
-	$(call sweep_run,$(SWEEP_PART_FILES) tb/mpc_part_lanes3_tb.sv,mpc_part_lanes3_tb,true)
+	$(call sweep_run,$(SWEEP_PART_FILES) $(S)/tb/mpc_part_lanes3_tb.sv,mpc_part_lanes3_tb,true)
