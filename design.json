@@ -99,8 +99,7 @@
       "+test=random_start",
       "+test=framing",
       "+test=stress",
-      "+test=bist_fault +mem_fault=part0.state@1:stuck0:37:12@5:alias:37:101@9:stuck1:255:5,part3.shape@2:stuck1:300:45@4:stuck0:44:3@7:alias:300:44,model2@3:alias:129:385@6:stuck0:385:30@8:stuck1:129:7",
-      "+test=bist_start"
+      "+test=bist_fault +mem_fault=part0.state@1:stuck0:37:12@5:alias:37:101@9:stuck1:255:5,part3.shape@2:stuck1:300:45@4:stuck0:44:3@7:alias:300:44,model2@3:alias:129:385@6:stuck0:385:30@8:stuck1:129:7"
     ]
   },
   "spec": "doc/interface.rst",
