@@ -612,7 +612,13 @@ of Rodzin, "Problems of functional design of self-testing VLSI", section 2.
 
 A run overwrites every memory, so the shapes, the models and the channel
 states must be loaded again before normal operation. A start while a run is
-busy is ignored.
+busy is ignored. A run needs ``test_mode`` low from its start to its end. A
+core reset with ``test_mode`` high cuts a run without the retimed order of
+the macro enables, address flops and port selects (section Resets), so the
+macros' rule of no operation in the cycle before and after their port
+select changes is broken and the words that the run was reaching are
+undefined. A run is therefore ended, or cut by a core reset with
+``test_mode`` low, before ``test_mode`` rises.
 
 Resets
 ------
@@ -668,7 +674,12 @@ reads low. That edge sees the request as it was on the first edge after
 ``rst_core_n`` rose. A request that is already high then, because the start
 came during the reset or was acknowledged before it, is acknowledged without
 effect: MBIST_STATUS shows neither busy nor done, and the start must be
-written to MBIST_CTRL again. A start never runs twice, and every request is
+written to MBIST_CTRL again. The TAP carries one update at a time, so an
+update written while an earlier one is still being carried waits for it. A
+core reset drops only the request that is up when the reset ends, and an
+update that waits behind it is carried afterwards, so a start written during
+the reset runs if an earlier update was still being carried then. A start
+never runs twice, and every request is
 acknowledged once the core domain is out of reset, whether ``tck`` runs
 meanwhile or not, so the TAP side is never left waiting. In shift and
 capture the macro enables' reset follows ``rst_core_n`` directly, so the
