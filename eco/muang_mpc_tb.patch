@@ -51,7 +51,7 @@
          end
        end
      join_none
-@@ -2541,7 +2555,6 @@
+@@ -2602,7 +2616,6 @@
    // leaves Update-DR on the 22nd rising edge after it, and the request to the
    // core rises on the 23rd.
    localparam int UPDATE_EDGE = 22;
@@ -59,7 +59,7 @@
    localparam bit [UPDATE_EDGE:2] UPDATE_TMS = 21'b011_000000000000000_001;
  
    // An update queued behind `ahead` others (0 or 1) starts on the edge that
-@@ -2568,6 +2581,10 @@
+@@ -2629,6 +2642,10 @@
      if (moves !== UPDATE_TMS) fail($sformatf("set-up: tms %b during an update of MBIST_CTRL, expected %b", moves, UPDATE_TMS));
    endtask
  
@@ -70,7 +70,7 @@
    function automatic real fraction(real value);
      return value - $floor(value);
    endfunction
-@@ -2581,17 +2598,28 @@
+@@ -2642,17 +2659,28 @@
    // Wait for the falling edge of tck, of the next four, that puts the update
    // edge farthest from the phases already used, or nearest to `phase` when
    // none are. Phases are fractions of a clk_core cycle from its falling edge,
@@ -101,7 +101,7 @@
        score = 1.0 - separation(candidate, phase);
        foreach (used[k]) begin
          if (k == 0) score = 1.0;
-@@ -2602,8 +2630,29 @@
+@@ -2663,8 +2691,29 @@
        if (score > best) begin
          best = score;
          pick = i;
@@ -131,7 +131,7 @@
      repeat (pick) @(negedge tck);
    endtask
  
-@@ -2617,6 +2666,18 @@
+@@ -2678,6 +2727,18 @@
      rise_ns = $realtime;
    endtask
  
@@ -150,7 +150,7 @@
    task automatic mbist_status(output bit [63:0] data);
      tap_ir(IR_MBIST_STATUS);
      tap_dr(32, 64'h0, data);
-@@ -2630,11 +2691,15 @@
+@@ -2691,11 +2752,15 @@
      realtime predicted;
      realtime update_ns;
      realtime rise_ns;
@@ -167,7 +167,7 @@
      fork
        ctrl_update(control | 16'h1, 0, 0, update_ns);
        release_core(predicted, cycle, rise_ns);
-@@ -2691,6 +2756,9 @@
+@@ -2752,6 +2817,9 @@
      real must_drop;
      bit zone_finished;
      bit [15:0] control;
@@ -177,7 +177,7 @@
  
      all_resets();
  
-@@ -2713,12 +2781,37 @@
+@@ -2774,12 +2842,37 @@
        $display("bist_start a, cycle %0d:%s", cycle, line);
      end
  
@@ -216,7 +216,7 @@
      latest_dropped = -1000.0;
      earliest_run = 0.0;
      finished = 1'b0;
-@@ -2793,7 +2886,7 @@
+@@ -2854,7 +2947,7 @@
        fork
          ctrl_update(16'h0001, 0, 0, update_ns);
          begin
@@ -225,7 +225,7 @@
            tms = 1'b1;
            trst_n = 1'b0;
            repeat (2) @(negedge tck);
-@@ -2803,7 +2896,7 @@
+@@ -2864,7 +2957,7 @@
          end
        join
        mbist_status(data);
@@ -234,7 +234,7 @@
        $display("bist_start d: trst_n %.0f ns after the update edge, first clk_core edge %.1f ns after the request: %s", trst_after[i],
                 edge_after, data[0] ? "run" : "none");
        if (data[1]) fail("tap: done set after trst_n during a start");
-@@ -2860,7 +2953,7 @@
+@@ -2921,7 +3014,7 @@
        core_reset_req = 1'b1;
        tap_ir(IR_MBIST_CTRL);
        tck_phase(fraction(0.618 * seed + 0.25 * cycle), none);
