@@ -4,7 +4,7 @@
 
 ECO = $(BUILD)/eco
 ECO_PATCHES = eco/mpc_bist_seq.patch eco/mpc_tap.patch
-ECO_TEST_PATCHES =
+ECO_TEST_PATCHES = eco/muang_mpc_tb.patch
 ECO_CHANGES = eco/bist_start.tcl
 ECO_RTL = $(patsubst %,$(ECO)/%,$(TOP_RTL))
 
