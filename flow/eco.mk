@@ -74,9 +74,16 @@ signoff-eco: back-eco
 ECO_CHECKS = $(CHECKS)/eco
 ECO_SIM_CHECKS = sim-scan-top sim-reset-top sim-bist-top sim-bist-case sim-bist-alias-case
 ECO_STATIC_CHECKS = check-timing check-clocks-top check-hold-area-top check-floorplan-final-top check-ir-top check-tm2-top \
-  check-timing-case
+  check-timing-case check-eco-paths
 checks-eco: back-eco
 	$(call run_all,eco,$(foreach check,$(ECO_SIM_CHECKS),$(check)@sim) $(foreach check,$(ECO_STATIC_CHECKS),$(check)@static))
+
+# setup and hold at every register whose pins the change moves, flat, in
+# every mode and corner
+.PHONY: check-eco-paths
+check-eco-paths: $(PART_SPEFS) $(TOP_SPEFS)
+	$(call check_sessions,$(CHECK_TOP)/eco_paths.log,$(FLAT_ENV) ECO_CHANGES=$(ECO_CHANGES) CHECK_NETLIST=$(top_netlist) \
+	  CHECK_SPEF=$(CHECK_TOP)/$$corner.spef PART_NETLIST=$(PART_LAYOUT).v PART_SPEF=$(CHECK_PART)/$$corner.spef,checks/eco_paths.tcl,$(CHECK_TOP)/eco_paths/flat)
 
 ECO_SIM_SETTINGS = SIM_TOP_NETLIST=$(ECO)/final.v SIM_LOGS=$(ECO_CHECKS) SIM_CASES=$(ECO_CHECKS)/cases
 ECO_STATIC_SETTINGS = TOP_LAYOUT=$(ECO)/final CHECK_TOP=$(ECO_CHECKS)/top CASE_OUT=$(ECO_CHECKS)/cases

@@ -180,3 +180,13 @@ A record of each run that decided something stands beside this table.
      - 7 tracks
      - 0 router markers
      - 349,303 with the tree, repair and spare cells (22,806 cells)
+   * - r7, ECO
+     - c61d70a
+     - ``muang_mpc`` (release 1.2)
+     - ECO on r7's routed top, GDS (runs/eco.rst)
+     - +0.965 (fast +3.029)
+     - 0.000
+     - +0.083 (fast), +0.276 (slow)
+     - not run (incremental route of 9 nets)
+     - 0 router markers
+     - 349,303, the same 22,806 cells in the same places
