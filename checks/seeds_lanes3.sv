@@ -2,7 +2,9 @@
 // its default, so the lane count is overridden from here
 module seeds_top_lanes3;
 
-  muang_mpc_tb bench ();
+  muang_mpc_tb #(
+    .LANES(3)
+  ) bench ();
 
   defparam bench.dut.u_part0.LANES = 3;
   defparam bench.dut.u_part1.LANES = 3;
