@@ -1,10 +1,12 @@
 Seed sweep notes
 ================
 
-These notes explain the failures in Seed sweep, from the sweep of commit
-7f0d564. Its RTL, model and benches are those of release 1.1. The sweep made
-416 runs, three side by side, in 308 s, and 382 of them passed. The 34
-failures come from three bench faults. No run points to a design fault.
+The first sweep, of commit 7f0d564 with release 1.1's RTL, model and
+benches, made 416 runs, three side by side, in 308 s, and 382 of them passed.
+The 34 failures came from three bench faults, and no run pointed to a design
+fault. The sweep also showed that the top bench's ``+seed`` reseeded only the
+process that read it, so the tests drew the same numbers at every seed; the
+sweep sets the simulator's seed as well.
 
 .. list-table::
    :header-rows: 1
@@ -13,22 +15,29 @@ failures come from three bench faults. No run points to a design fault.
      - lanes
      - failed seeds
      - cause
+     - fixed in the bench
    * - ``ring``
      - 2 and 3
      - 6
-     - bench: a race is settled on an NCO word that both orders share
+     - a race is settled on an NCO word that both orders share
+     - the race is settled only by an output whose two orders differ
    * - ``resets``
      - 3
      - 1 to 16
-     - bench: the reset delay of the state-update cut holds for two lanes only
+     - the reset delay of the state-update cut holds for two lanes only
+     - the delay follows the bench's ``LANES``, which the three-lane wrapper
+       sets
    * - ``bist``
      - 3
      - 1 to 16
-     - bench: beats are counted when a status poll ends, not when it is
-       captured
+     - beats are counted when a status poll ends, not when it is captured
+     - the hold is checked at ``dumpN_ready`` from the capture that reads
+       busy
 
-The two failures at three lanes come at every seed, because the timing of
-their steps is set by the lane count, not by the seed.
+With these fixes and the bench's ``+seed`` seeding the process that runs the
+tests, the sweeps in Seed sweep (release 1.1's RTL) and Seed sweep of
+release 1.2 (the ECO's patched RTL and bench) pass all 416 runs each. The
+failures below are those of the first sweep.
 
 Race settled on the NCO word
 ----------------------------
