@@ -9,7 +9,11 @@ behaviour are in the interface description (Muang-MPC interface, section
 Ports of the block). A figure that comes from a run of the flow or of
 sign-off names that run in parentheses: r7 for the layouts of release
 1.1, so_part9 and so_top6 for the sign-off of the partition and the top on
-them.
+them. Release 1.2 is the same block with a metal-only change of nine nets in
+the top (Muang-MPC engineering change of release 1.2): its outline, pins,
+placement, clock tree and partitions are those of run r7, its top is signed
+off in run so_eco1, and the figures below hold for both releases unless a
+line names so_eco1.
 
 Outline and placement
 ---------------------

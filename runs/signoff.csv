@@ -30,3 +30,19 @@ muang_mpc,setup_slack_ns,0.377381
 muang_mpc,synth_cells,14939
 muang_mpc,timed_endpoints,37790
 muang_mpc,wire_length_um,2.86414e+06
+muang_mpc_eco,bench_dump_cycles,512
+muang_mpc_eco,bench_traffic_end_ns,455640
+muang_mpc_eco,bench_traffic_start_ns,275683
+muang_mpc_eco,cell_area_um2,349303
+muang_mpc_eco,core_area_um2,1.64939e+06
+muang_mpc_eco,die_area_um2,8.81898e+06
+muang_mpc_eco,excepted_endpoints,2662
+muang_mpc_eco,exceptions,12
+muang_mpc_eco,hold_slack_ns,0.05331
+muang_mpc_eco,max_delays_ns,8
+muang_mpc_eco,period_ns,8.695
+muang_mpc_eco,power_mw,92.6848
+muang_mpc_eco,setup_slack_ns,0.377294
+muang_mpc_eco,synth_cells,14931
+muang_mpc_eco,timed_endpoints,37753
+muang_mpc_eco,wire_length_um,2.86443e+06

@@ -1,6 +1,24 @@
 Sign-off of the partition
 =========================
 
+Release 1.1 with the repaired bench, run so_part10
+--------------------------------------------------
+
+The whole sign-off command ran again on release 1.1's partition of run r7
+with the partition benches' new core-reset cases (commit b9f6f08), after its
+GDS had been streamed again with new date fields, with ``-j 8 --record``, in
+20 minutes. Every check passed, and the recorded figures did not change.
+
+.. code-block:: text
+
+   mutants all: 93.3%, 28 of 30; control: 90%, 18 of 20
+   lines 99.92%, branches 99.82%
+   slack: setup +0.227 ns, hold +0.065 ns
+   SIGNOFF PASS mpc_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Partition mutant 105 is caught by the new resets at a dump's last beat; 20,
+24, 93 and 95 survive with the reasons in signoff/pending.
+
 Release 1.1, run so_part9
 -------------------------
 

@@ -1,6 +1,59 @@
 Sign-off of the top
 ===================
 
+Release 1.2, the ECO's top, run so_eco1
+---------------------------------------
+
+The whole sign-off command ran on ``muang_mpc_eco``, the ECO of run r7's top
+(runs/eco.rst), with the patched RTL and bench of eco/ (commit 51a653a),
+against the partition's run so_part10, with ``-j 12 --record``, in 20
+minutes. Every check passed, the frozen layers and the change's goals among
+them. Its figures are in runs/signoff.csv.
+
+.. code-block:: text
+
+   frozen: ports, placement, base_layers, pins, pin_order, outline, clock_tree,
+           TopVia1, TopMetal1, TopVia2, TopMetal2: 0 changes
+   goals: cells_added 0, cells_removed 0, cells_moved 0, cells_resized 0 (at most 0),
+          nets_rerouted 9 (at most 9), synth_cells 14931, placed_cells 22806
+   slack: setup +0.377 ns, hold +0.053 ns
+   mutants all: 96.7%, 29 of 30; control: 100%, 20 of 20
+   lvs: compared 92598 instances, 22136 nets and 603 ports; 0 opens, 0 shorts
+   SIGNOFF PASS muang_mpc_eco: 31 passed; not applicable: rebuilt, faults, record
+
+Against release 1.1's top (so_top7), every mode's setup and hold slack at
+the three corners is within 0.2 ps, power within 0.001 mW and IR drop equal;
+the synthesized cells of the patched RTL are 14,931 against 14,939. The
+survivor of the draw is mutant 12, as in release 1.1.
+
+Release 1.1 with the repaired bench, run so_top7
+------------------------------------------------
+
+The whole sign-off command ran again on release 1.1's top of run r7 with the
+repaired testbench (commit 6517e8e), with ``-j 10 --record``, in 19
+minutes.
+Every check passed, and the recorded figures did not change
+(runs/signoff.csv).
+
+.. code-block:: text
+
+   mutants all: 96.7%, 29 of 30; control: 100%, 20 of 20
+   lines 99.74%, branches 99.65%
+   slack: setup +0.377 ns, hold +0.053 ns
+   SIGNOFF PASS muang_mpc: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Top mutant 9 is caught by the new state-order case of the bist run; 12
+survives (signoff/pending). A first start of this run failed its design
+check and did not build the bench, because the bench read the partitions'
+lane count through the design's hierarchy:
+
+.. code-block:: text
+
+   fail bench/inside: 1 places where the bench reaches inside the design: tb/muang_mpc_tb.sv:1647 dut.u_part0
+
+The lane count is now a parameter of the bench, which the three-lane wrapper
+of the seed sweep sets.
+
 Release 1.1, run so_top6
 ------------------------
 
