@@ -190,3 +190,13 @@ A record of each run that decided something stands beside this table.
      - not run (incremental route of 9 nets)
      - 0 router markers
      - 349,303, the same 22,806 cells in the same places
+   * - release12
+     - 29b5d91
+     - ``mpc_part``, ``muang_mpc``, ``muang_mpc_eco``
+     - GDS, views, ECO, sign-off with the release bars, hand-off of release 1.2
+     - as r7 and its ECO
+     - 0.000
+     - as r7 and its ECO
+     - 7 tracks (top)
+     - 0 router markers
+     - as r7; the three final DEFs equal byte for byte (runs/release.rst)

@@ -1,6 +1,50 @@
 Release runs
 ============
 
+Release 1.2, run release12
+--------------------------
+
+Release 1.2 was judged from a clean clone of commit 29b5d91, with an empty
+home folder, on 8 threads for the flow and 12 for sign-off:
+
+.. code-block:: text
+
+   make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12
+   make handoff HANDOFF_RUN=release12
+
+``make signoff`` rebuilt both levels of release 1.1 from RTL to GDS, then the
+ECO from release 1.1's routed top, ran the whole sign-off command with its
+release bars on the partition, on release 1.1's top and on the ECO's top,
+proved the ECO's routed netlist equal to the patched RTL, and ran the
+project's own checks with their bad cases on release 1.1's layouts and on
+the ECO's. Every step passed in 47 minutes 27 seconds, beside a CI run on
+the same machine:
+
+.. code-block:: text
+
+   SIGNOFF PASS mpc_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS muang_mpc: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS muang_mpc_eco: 32 passed; not applicable: rebuilt, faults
+   PASS  record       17 of 17 items passed (partition), 18 of 18 (top), 18 of 18 (ECO)
+   static: 11 passed, 0 failed
+   cases: 7 passed, 0 failed
+   eco: 13 passed, 0 failed
+   signoff: 2847 s
+   signoff: every step passed
+
+The final DEFs of the partition, of release 1.1's top and of the ECO, and
+the synthesized netlists of all three, are equal byte for byte to those of
+run r7 that so_part10, so_top7 and so_eco1 signed off. The ECO's frozen
+check found no change of ports, placement, base layers, pins, pin order,
+outline, clock tree or the top metals, and its goals held (no cell added,
+removed, moved or resized; 9 nets routed again). The pending list held only
+the project's own rows.
+
+``make handoff HANDOFF_RUN=release12`` then wrote every view of the partition
+and of the ECO's top and read them back (123 results, 68 s), and ``make
+handoff-check-cases`` failed on each of its three bad cases as it must.
+Release 1.2 is commit 29b5d91; the later commits change only documents.
+
 Release 1.1, run release11
 --------------------------
 
