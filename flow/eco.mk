@@ -27,16 +27,26 @@ $(ECO)/synth/muang_mpc.v: $(ECO)/synth.stamp
 	$(call synthesize,eco,muang_mpc,$(ECO_RTL),$(SDC_TOP),$(TOP_MACROS),mpc_part)
 	@cat $(ECO)/synth/cell_count.txt
 
-# the change on the routed top, then the top's own finishing stage
+# the change on the routed top with its incremental global route, then the
+# top's own detailed routing and finishing stages
 $(ECO)/eco.stamp: FORCE | $(BACK_TOP)/final.odb
 	$(call stamp,$(BACK_TOP)/final.odb $(ECO_CHANGES) flow/eco.tcl flow/load_corners.tcl flow/settings_top.tcl $(FLOW_COMMON) $(LIB_FAST) $(SDC_TOP) $(ROUTED_VIEWS),$(FLOW_SETTINGS))
 
-$(ECO)/route.odb: $(ECO)/eco.stamp
+$(ECO)/groute.odb: $(ECO)/eco.stamp
 	@mkdir -p $(ECO)/logs $(ECO)/reports
 	@start=$$(date +%s); \
 	$(TOP_ENV) ECO_CHANGES=$(ECO_CHANGES) STAGE_INPUT=$(BACK_TOP)/final.odb STAGE_OUTPUT=$@ REPORT_DIR=$(ECO)/reports \
 	$(PNR) flow/eco.tcl 2>&1 | tee $(ECO)/logs/eco.log; status=$$?; \
 	echo "stage time $$(( $$(date +%s) - start )) s" | tee -a $(ECO)/logs/eco.log; exit $$status
+
+$(ECO)/route.stamp: FORCE | $(ECO)/groute.odb
+	$(call stamp,$(ECO)/groute.odb flow/route.tcl flow/load_corners.tcl flow/settings_top.tcl $(FLOW_COMMON) $(LIB_FAST) $(SDC_TOP) $(ROUTED_VIEWS),$(FLOW_SETTINGS))
+
+$(ECO)/route.odb: $(ECO)/route.stamp
+	@start=$$(date +%s); \
+	$(TOP_ENV) STAGE_INPUT=$(ECO)/groute.odb STAGE_OUTPUT=$@ REPORT_DIR=$(ECO)/reports \
+	$(PNR) flow/route.tcl 2>&1 | tee $(ECO)/logs/route.log; status=$$?; \
+	echo "stage time $$(( $$(date +%s) - start )) s" | tee -a $(ECO)/logs/route.log; exit $$status
 
 $(ECO)/finish.stamp: FORCE | $(ECO)/route.odb
 	$(call stamp,$(ECO)/route.odb flow/finish.tcl flow/load_corners.tcl flow/settings_top.tcl $(FLOW_COMMON) $(LIB_FAST) $(SDC_TOP) $(ROUTED_VIEWS),$(FLOW_SETTINGS))

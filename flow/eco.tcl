@@ -5,7 +5,8 @@ source $::env(ECO_CHANGES)
 set report_dir $::env(REPORT_DIR)
 set failures {}
 
-# every cell of the start stays where it is
+# every cell of the start stays where it is; the top's own route stage then
+# routes the touched nets in detail
 set start_places {}
 foreach inst [$block getInsts] {
   lappend start_places [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
@@ -90,26 +91,6 @@ puts "eco: [llength $touched] nets to route: [join $touched {, }]"
 
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
-set start [clock seconds]
-detailed_route -output_drc $report_dir/eco_drc.rpt -droute_time_limit $route_time_limit -verbose 1
-set violations [detailed_route_num_drvs]
-puts "eco detailed route: [expr {[clock seconds] - $start}] s, $violations violations"
-if {$violations > 0} {
-  lappend failures "detailed routing left $violations violations, see $report_dir/eco_drc.rpt"
-}
-
-set antennas [check_antennas -report_file $report_dir/eco_antennas.txt]
-if {$antennas > 0} {
-  lappend failures "$antennas nets break the antenna rules"
-}
-set opens [check_wiring]
-if {$opens > 0} {
-  lappend failures "$opens wiring faults"
-}
-if {![design_is_routed -verbose]} {
-  lappend failures "nets are left unrouted"
-}
-
 set end_places {}
 foreach inst [$block getInsts] {
   lappend end_places [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
@@ -120,9 +101,6 @@ if {$end_places ne $start_places} {
 
 set report [open $report_dir/eco_summary.txt w]
 puts $report "nets changed [llength $touched]: [join $touched {, }]"
-puts $report "router violations $violations"
-puts $report "antenna nets $antennas"
-puts $report "wiring faults $opens"
 close $report
 
 write_db $::env(STAGE_OUTPUT)
