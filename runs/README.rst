@@ -200,3 +200,13 @@ A record of each run that decided something stands beside this table.
      - 7 tracks (top)
      - 0 router markers
      - as r7; the three final DEFs equal byte for byte (runs/release.rst)
+   * - release12b
+     - 6f08137
+     - ``mpc_part``, ``muang_mpc``, ``muang_mpc_eco``
+     - GDS, views, ECO with the top's route stage, sign-off with the release bars, hand-off of release 1.2
+     - as r7 and its ECO
+     - 0.000
+     - as r7 and its ECO
+     - 7 tracks (top)
+     - 0 router markers
+     - as r7; the three final DEFs equal byte for byte (runs/release.rst)

@@ -129,3 +129,14 @@ Over seeds 1 to 8 release 1.1 lost every start up to 2.5 cycles after the
 rise at 40 MHz, up to 3.5 at 20 MHz, and some up to 4.9 with the 25 MHz
 ``tck``; the patched RTL loses none and passes every run of the patched bench
 and of main's bench, in the simulator and in Verilator.
+
+Stage split
+-----------
+
+``flow/eco.tcl`` first ran its own detailed route and the route stage's
+checks. It now ends at the incremental global route (``build/eco/groute.odb``),
+and make runs the top's ``flow/route.tcl`` and ``flow/finish.tcl`` on it
+(commit 32bd652). On run r7's top the ECO's final DEF, netlist and SPEF came
+out equal byte for byte to those of the single stage, and run release12b
+passed with them (runs/release.rst).
+

@@ -1,6 +1,33 @@
 Release runs
 ============
 
+Release 1.2, run release12b
+---------------------------
+
+The ECO's detailed route then moved from ``flow/eco.tcl`` into the top's own
+route stage (commit 32bd652), which rebuilt the ECO's final DEF, netlist and
+SPEF equal byte for byte. Release 1.2 was judged again, from a clean clone of
+commit 6f08137 with an empty home folder, with the same commands
+(``HANDOFF_RUN=release12b``):
+
+.. code-block:: text
+
+   SIGNOFF PASS mpc_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS muang_mpc: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS muang_mpc_eco: 32 passed; not applicable: rebuilt, faults
+   PASS  record       17 of 17 items passed (partition), 18 of 18 (top), 18 of 18 (ECO)
+   static: 11 passed, 0 failed
+   cases: 7 passed, 0 failed
+   eco: 13 passed, 0 failed
+   signoff: 2975 s
+   signoff: every step passed
+   read-back: 123 passed, 0 failed
+
+The three final DEFs and the ECO's netlist and SPEF equal those of run r7
+and of run release12, and ``make ci`` passed from a clean clone of the same
+commit beside it (8 steps, 1245 s). Release 1.2 is commit 6f08137; the later
+commits change only documents.
+
 Release 1.2, run release12
 --------------------------
 
@@ -43,7 +70,8 @@ the project's own rows.
 ``make handoff HANDOFF_RUN=release12`` then wrote every view of the partition
 and of the ECO's top and read them back (123 results, 68 s), and ``make
 handoff-check-cases`` failed on each of its three bad cases as it must.
-Release 1.2 is commit 29b5d91; the later commits change only documents.
+Release 1.2 was first named at commit 29b5d91, and is now commit 6f08137
+(run release12b, above).
 
 Release 1.1, run release11
 --------------------------
