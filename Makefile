@@ -12,6 +12,7 @@ include flow/backend.mk
 include tools/netsim.mk
 include checks/netlist.mk
 include checks/static.mk
+include checks/timed.mk
 include checks/formal/formal.mk
 include checks/fit/fit_compare.mk
 include checks/seeds.mk

@@ -26,9 +26,17 @@ module part_reset_tb;
   logic        bist_idle;
   logic [5:0]  scan_out;
 
-  always begin
-    #4.347 clk_core = 1'b1;
-    #4.348 clk_core = 1'b0;
+  // a timed run holds the clock low until the inputs' first values have
+  // settled through the logic (+clock_start_ns)
+  initial begin
+    int start_ns;
+    if ($value$plusargs("clock_start_ns=%d", start_ns)) begin
+      #(start_ns * 1ns);
+    end
+    forever begin
+      #4.347 clk_core = 1'b1;
+      #4.348 clk_core = 1'b0;
+    end
   end
 
   // the top gives each partition one slot in a frame of four
