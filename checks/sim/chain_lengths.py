@@ -94,6 +94,14 @@ def flop_paths(scope, chain):
     return [f"{scope}.\\{name} .Q" for kind, name, domain in chain["elements"] if kind == "flop"]
 
 
+def flop_names(partition, scope, chain):
+    """(name below the top, hierarchical path, clock) of every flop"""
+    prefix = "" if partition is None else f"u_part{partition}/"
+    path = scope if partition is None else f"{scope}.u_part{partition}"
+    return [(prefix + name, f"{path}.\\{name} ", domain)
+            for kind, name, domain in chain["elements"] if kind == "flop"]
+
+
 def left_out(path, level, excluded):
     pattern, owner = LEFT_OUT[level]
     strays = [f"{name} ({domain})" for name, domain in excluded if not fnmatch.fnmatchcase(name, pattern)]
@@ -118,6 +126,7 @@ def main():
     parser.add_argument("--top-report")
     parser.add_argument("--scope", required=True, help="hierarchical name of the level in the bench")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--timed", help="also write the register names and the clock pins that the timed benches read")
     arguments = parser.parse_args()
 
     try:
@@ -126,11 +135,13 @@ def main():
         lengths = {}
         origins = {}
         registers = {}
+        names = {}
         if arguments.level == "part":
             for port, chain in part_chains.items():
                 lengths[port] = chain["length"]
                 origins[port] = f"chain {port} of {arguments.part_report}"
                 registers[port] = flop_paths(arguments.scope, chain)
+                names[port] = flop_names(None, arguments.scope, chain)
         else:
             if not arguments.top_report:
                 raise ReportError("the top needs --top-report")
@@ -145,6 +156,8 @@ def main():
                                      f"chain {chain} of {arguments.part_report}")
                     registers[port] = (flop_paths(arguments.scope, segment)
                                        + flop_paths(f"{arguments.scope}.u_part{partition}", part_chains[chain]))
+                    names[port] = (flop_names(None, arguments.scope, segment)
+                                   + flop_names(partition, arguments.scope, part_chains[chain]))
     except ReportError as error:
         print(f"FAIL chain report: {error}")
         return 1
@@ -184,7 +197,67 @@ def main():
         for port in ports:
             package.write(f"      {port}: return port{port}[position];\n")
         package.write("      default: return 1'bx;\n    endcase\n  endfunction\n\nendmodule\n")
+
+    if arguments.timed:
+        write_timed(arguments.timed, sources, ports, names)
     return 0
+
+
+def write_timed(path, sources, ports, names):
+    """Register names by chain position, and a module that measures when a
+    rising clock edge reaches the clock pins of the clk_core registers."""
+    longest = max(len(names[port]) for port in ports)
+    pins = [path for port in ports for name, path, domain in names[port] if domain == "clk_core"]
+    with open(path, "w") as output:
+        output.write(f"// written by checks/sim/chain_lengths.py from {sources}\n")
+        output.write("package chain_names_pkg;\n")
+        output.write(f"  localparam int LONGEST = {longest};\n")
+        output.write(f"  localparam string NAME [{len(ports)}][LONGEST] = '{{\n")
+        rows = []
+        for port in ports:
+            padded = [name for name, path, domain in names[port]] + [""] * (longest - len(names[port]))
+            rows.append("    '{" + ", ".join(f'"{name}"' for name in padded) + "}")
+        output.write(",\n".join(rows))
+        output.write("\n  };\nendpackage\n\n")
+
+        output.write("module clock_arrival (\n  input logic clock\n);\n\n")
+        output.write("  timeunit 1ns;\n  timeprecision 1ps;\n\n")
+        output.write(f"  localparam int REGISTERS = {len(pins)};\n\n")
+        output.write("  bit armed;\n  int seen;\n  realtime stamp [REGISTERS];\n\n")
+        for index, pin in enumerate(pins):
+            output.write(f"  initial begin wait (armed); @(posedge {pin}.CLK); "
+                         f"stamp[{index}] = $realtime; seen++; end\n")
+        output.write("""
+  // arrival of the next rising edge of the clock port at every register,
+  // from the port's edge; registers that see none within the limit are counted
+  task automatic measure(input realtime limit, output int count, output realtime mean,
+                         output realtime earliest, output realtime latest);
+    realtime start;
+    realtime total;
+    @(negedge clock);
+    armed = 1'b1;
+    @(posedge clock);
+    start = $realtime;
+    fork
+      wait (seen == REGISTERS);
+      #(limit);
+    join_any
+    disable fork;
+    count = seen;
+    total = 0.0;
+    earliest = limit;
+    latest = 0.0;
+    foreach (stamp[index]) begin
+      if (stamp[index] < start) continue;
+      total += stamp[index] - start;
+      if (stamp[index] - start < earliest) earliest = stamp[index] - start;
+      if (stamp[index] - start > latest) latest = stamp[index] - start;
+    end
+    mean = (count > 0) ? total / count : 0.0;
+  endtask
+
+endmodule
+""")
 
 
 if __name__ == "__main__":

@@ -1,5 +1,6 @@
 module scan_shift #(
-  parameter int PORTS = 5
+  parameter int PORTS = 5,
+  parameter bit TIMED = 1'b0
 ) (
   output logic             clk,
   output logic             rst_n,
@@ -16,6 +17,16 @@ module scan_shift #(
 
   localparam realtime PERIOD = 40ns;
   localparam int MARKER_LENGTH = 6;
+
+  // In a timed run the ports follow the shift mode's constraints, counted
+  // from the mean clock arrival at the registers, which the bench sets. The
+  // inputs change input_delay after it, and scan_out is strobed where the
+  // output budget leaves each bit valid: 24 ns after it (40 ns less the
+  // 16 ns budget) for the bit of this edge, and at it for the bit before.
+  localparam realtime OUTPUT_BUDGET = 16ns;
+  realtime arrival;
+  bit arrival_known;
+  realtime input_delay;
 
   int longest;
   int cycles;
@@ -60,7 +71,9 @@ module scan_shift #(
   endtask
 
   initial begin
+    int start_ns;
     clk = 1'b0;
+    if (TIMED && $value$plusargs("clock_start_ns=%d", start_ns)) #(start_ns * 1ns);
     forever begin
       #(PERIOD / 2) clk = 1'b1;
       #(PERIOD / 2) clk = 1'b0;
@@ -68,6 +81,10 @@ module scan_shift #(
   end
 
   initial begin
+    if (TIMED && !$value$plusargs("input_delay=%f", input_delay)) begin
+      $display("FAIL scan shift: a timed run needs +input_delay=<ns>");
+      $finish;
+    end
     longest = 0;
     foreach (LENGTH[port]) longest = (LENGTH[port] > longest) ? LENGTH[port] : longest;
     first_random = longest + 40;
@@ -94,19 +111,32 @@ module scan_shift #(
     scan_en = 1'b1;
     scan_in = '0;
     repeat (8) @(posedge clk);
-    #5ns rst_n = 1'b1;
+    if (TIMED) begin
+      wait (arrival_known);
+      #(arrival + input_delay) rst_n = 1'b1;
+    end else begin
+      #5ns rst_n = 1'b1;
+    end
     repeat (8) @(posedge clk);
 
     // bit k of the pattern is applied after edge k
     for (int edge_index = 0; edge_index <= cycles; edge_index++) begin
       if (edge_index > 0) @(posedge clk);
-      #5ns;
-      for (int port = 0; port < PORTS; port++) scan_in[port] = pattern(port, edge_index);
-      #10ns;
-      for (int port = 0; port < PORTS; port++) high_phase[port][edge_index] = scan_out[port];
-      @(negedge clk);
-      #10ns;
-      for (int port = 0; port < PORTS; port++) low_phase[port][edge_index] = scan_out[port];
+      if (TIMED) begin
+        fork
+          #(arrival) for (int port = 0; port < PORTS; port++) high_phase[port][edge_index] = scan_out[port];
+          #(arrival + input_delay) for (int port = 0; port < PORTS; port++) scan_in[port] = pattern(port, edge_index);
+          #(arrival + PERIOD - OUTPUT_BUDGET) for (int port = 0; port < PORTS; port++) low_phase[port][edge_index] = scan_out[port];
+        join
+      end else begin
+        #5ns;
+        for (int port = 0; port < PORTS; port++) scan_in[port] = pattern(port, edge_index);
+        #10ns;
+        for (int port = 0; port < PORTS; port++) high_phase[port][edge_index] = scan_out[port];
+        @(negedge clk);
+        #10ns;
+        for (int port = 0; port < PORTS; port++) low_phase[port][edge_index] = scan_out[port];
+      end
       if (edge_index inside {order_reads}) read_registers(edge_index);
     end
     check();
