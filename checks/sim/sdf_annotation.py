@@ -92,17 +92,19 @@ def main():
         if instance is not None and ROW.match(line):
             annotated[instance][1] += 1
 
+    # the top's outputs also have stubs of up to 0.2 ns behind their output
+    # buffers, so only the short ones are counted
     unapplied = counts["interconnect"] - counts["interconnect_applied"]
     stub_note = ""
     if unapplied:
-        longest = max(stubs, default=0.0)
-        if unapplied <= len(stubs) and longest <= PORT_STUB_LIMIT_NS:
-            stub_note = (f"; {unapplied} wire delays not applied, at most that many of the {len(stubs)} stubs to "
-                         f"output pins, none longer than {longest * 1000:.1f} ps")
+        short = [stub for stub in stubs if stub <= PORT_STUB_LIMIT_NS]
+        if unapplied <= len(short):
+            stub_note = (f"; {unapplied} wire delays not applied, at most that many of the {len(short)} stubs to "
+                         f"output pins of {PORT_STUB_LIMIT_NS * 1000:.0f} ps or less")
         else:
             failures.append(f"the simulator applied {counts['interconnect_applied']} of {counts['interconnect']} "
-                            f"wire delays, and only {len(stubs)} stubs to output pins, up to {longest * 1000:.1f} ps, "
-                            f"may go unapplied")
+                            f"wire delays, and only {len(short)} stubs to output pins, of "
+                            f"{PORT_STUB_LIMIT_NS * 1000:.0f} ps or less, may go unapplied")
 
     missing = sorted(name for name in instances if name not in annotated or annotated[name][1] == 0)
     if missing:
