@@ -303,7 +303,7 @@ module scan_capture #(
               if ($isunknown(bit_here)) lost++;
               else differ++;
               if (differ + lost <= SHOWN)
-                shown = {shown, $sformatf("%s position %0d %s read %b, reference %s", (shown == "") ? "" : ";",
+                shown = {shown, (shown == "") ? "" : "; ", $sformatf("position %0d %s read %b, reference %s",
                                           position, NAME[port][position], bit_here, string'(bit_there))};
             end else begin
               equal++;
