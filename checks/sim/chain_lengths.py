@@ -185,17 +185,17 @@ def main():
         package.write(",\n".join(f'    "{origins[port]}"' for port in ports))
         package.write("\n  };\nendpackage\n\n")
 
-        # every chain's registers by position, counted in flops
+        # every chain's registers by position, counted in flops; they are read
+        # only when asked, since a wire on every register output slowed a
+        # timed run by a third
         package.write("module chain_order;\n\n")
-        for port in ports:
-            items = ["1'b0"] + list(reversed(registers[port]))
-            package.write(f"  wire [{len(registers[port])}:0] port{port} = {{\n")
-            package.write(",\n".join(f"    {item}" for item in items))
-            package.write("\n  };\n\n")
         package.write("  function automatic logic register_value(int port, int position);\n")
         package.write("    case (port)\n")
         for port in ports:
-            package.write(f"      {port}: return port{port}[position];\n")
+            package.write(f"      {port}: case (position)\n")
+            for position, path in enumerate(registers[port]):
+                package.write(f"        {position}: return {path};\n")
+            package.write("        default: return 1'bx;\n      endcase\n")
         package.write("      default: return 1'bx;\n    endcase\n  endfunction\n\nendmodule\n")
 
     if arguments.timed:
