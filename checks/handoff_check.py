@@ -27,9 +27,11 @@ TOLERANCE_NS = 0.010
 TOLERANCE_SHARE = 0.02
 
 # port slack under the hand-off constraints against the project's: setup at
-# slow, hold at fast
+# slow, hold at fast; the hand-off file carries the clock path credit, so it
+# may differ only by its rounding to 0.1 ps on the tight side
 SLACK_SIDES = {"slow": "max", "fast": "min"}
-OPTIMISM_LIMIT_NS = 0.010
+OPTIMISM_LIMIT_NS = 0.0
+PESSIMISM_LIMIT_NS = 0.001
 
 
 class Check:
@@ -284,17 +286,17 @@ class Check:
                                  % (port, ours["direction"], ours["clock"], theirs["clock"])))
                 continue
             difference = float(theirs["value_ns"]) - float(ours["value_ns"])
-            bound = max(OPTIMISM_LIMIT_NS, spreads.get(ours["clock"], 0.0))
+            bound = PESSIMISM_LIMIT_NS
             rows.append({"port": port, "direction": ours["direction"], "clock": ours["clock"],
                          "project_ns": float(ours["value_ns"]), "handoff_ns": float(theirs["value_ns"]),
-                         "optimism_ns": round(difference, 5), "credit_ns": abs(float(ours["credit_ns"])),
+                         "optimism_ns": round(difference, 6), "credit_ns": abs(float(ours["credit_ns"])),
                          "pessimism_bound_ns": round(bound, 5), "project_pin": ours["pin"], "handoff_pin": theirs["pin"]})
             if difference > OPTIMISM_LIMIT_NS:
-                problems.append((difference, "%s %s: hand-off %.4f ns, project %.4f ns, %.4f ns optimistic over %.4f ns"
+                problems.append((difference, "%s %s: hand-off %.5f ns, project %.5f ns, %.5f ns optimistic over %.3f ns"
                                  % (port, ours["direction"], float(theirs["value_ns"]), float(ours["value_ns"]),
                                     difference, OPTIMISM_LIMIT_NS)))
             elif -difference > bound:
-                problems.append((-difference, "%s %s: hand-off %.4f ns, project %.4f ns, %.4f ns pessimistic over %.4f ns"
+                problems.append((-difference, "%s %s: hand-off %.5f ns, project %.5f ns, %.5f ns pessimistic over %.3f ns"
                                  % (port, ours["direction"], float(theirs["value_ns"]), float(ours["value_ns"]),
                                     -difference, bound)))
 
@@ -307,6 +309,7 @@ class Check:
         pessimistic = min(rows, key=lambda row: row["optimism_ns"], default=None)
         summary = {"check": "setup" if side == "max" else "hold", "ports_compared": len(rows),
                    "ports_untimed_in_both": untimed, "optimism_limit_ns": OPTIMISM_LIMIT_NS,
+                   "pessimism_limit_ns": PESSIMISM_LIMIT_NS,
                    "clock_spread_ns": spreads, "problems": [problem for _, problem in sorted(problems, reverse=True)]}
         for key, row, sign in (("most_optimistic", optimistic, 1), ("most_pessimistic", pessimistic, -1)):
             summary[key] = None if row is None else {
@@ -317,9 +320,9 @@ class Check:
 
         detail = "%d ports, %d untimed under both" % (len(rows), untimed)
         if rows:
-            detail += "; hand-off optimism at most %.4f ns at %s (limit %.3f ns), pessimism at most %.4f ns at %s (limit %.4f ns)" % (
-                round(optimistic["optimism_ns"], 4) + 0.0, optimistic["port"], OPTIMISM_LIMIT_NS,
-                round(-pessimistic["optimism_ns"], 4) + 0.0, pessimistic["port"], pessimistic["pessimism_bound_ns"])
+            detail += "; hand-off optimism at most %.5f ns at %s (limit %.3f ns), pessimism at most %.5f ns at %s (limit %.3f ns)" % (
+                round(optimistic["optimism_ns"], 5) + 0.0, optimistic["port"], OPTIMISM_LIMIT_NS,
+                round(-pessimistic["optimism_ns"], 5) + 0.0, pessimistic["port"], PESSIMISM_LIMIT_NS)
         if problems:
             listed = summary["problems"]
             detail += "; " + "; ".join(listed[:5]) + ("; %d more" % (len(listed) - 5) if len(listed) > 5 else "")

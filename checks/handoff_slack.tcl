@@ -87,7 +87,7 @@ foreach direction {input output} {
       set pin [get_full_name [$end startpoint]]
     }
     set clock [expr {$clock eq "NULL" || $clock eq "" ? "-" : [get_name $clock]}]
-    puts $handle [format "port\t%s\t%s\t%s\t%.5f\t%.5f\t%s" $name $direction $clock \
+    puts $handle [format "port\t%s\t%s\t%s\t%.6f\t%.6f\t%s" $name $direction $clock \
       [expr {[$end slack] * 1e9}] [expr {[$end check_crpr] * 1e9}] $pin]
   }
 }

@@ -133,3 +133,10 @@ handoff-check-cases:
 	  echo "handoff_sdc_loose: the read-back passed an output delay 0.5 ns loose"; exit 1; \
 	fi
 	$(call expect_failure,handoff_sdc_loose,$(HANDOFF_CASES)/sdc_loose.log,^FAIL port slack muang_mpc func slow: .*est_(valid|data\[[0-9]+\]) output: hand-off [0-9.]+ ns, project [0-9.]+ ns, [0-9.]+ ns optimistic)
+	@python3 tests/cases/handoff_sdc_loose/loosen_output.py $(HANDOFF)/muang_mpc/muang_mpc_func_slow.sdc est_valid -0.18 \
+	  $(HANDOFF_CASES)/muang_mpc_func_slow_credit.sdc
+	@if $(HANDOFF_CHECK) --work $(HANDOFF_CASES)/sdc_credit --only slack --levels top --corners slow --modes func \
+	  --replace muang_mpc/muang_mpc_func_slow.sdc=$(HANDOFF_CASES)/muang_mpc_func_slow_credit.sdc > $(HANDOFF_CASES)/sdc_credit.log 2>&1; then \
+	  echo "handoff_sdc_credit: the read-back passed output delays without the clock path credit"; exit 1; \
+	fi
+	$(call expect_failure,handoff_sdc_credit,$(HANDOFF_CASES)/sdc_credit.log,^FAIL port slack muang_mpc func slow: .*est_(valid|data\[[0-9]+\]) output: hand-off [0-9.]+ ns, project [0-9.]+ ns, [0-9.]+ ns pessimistic)

@@ -117,9 +117,10 @@ def main():
                           "typical uses them as they are",
             "constraints": "one file per mode and corner; port budgets are written as numbers that add the clock "
                            "arrival at the register nearest the mean arrival of each clock (the reference below)",
-            "output_budgets": "the project's constraints time an output against that register's clock pin, and the "
-                              "timer credits the clock path the two share; the written numbers carry no such credit, "
-                              "so output paths read tighter by up to that credit",
+            "budget_credit": "the project's constraints time a port against that register's clock pin, and the timer "
+                             "credits the clock path that the port's path shares with it; each written delay carries "
+                             "the least credit among the port's ten worst paths, and is rounded to 0.1 ps on the "
+                             "tight side",
         },
         "partition_views_as_built": built_views,
         "files": files,
@@ -161,9 +162,12 @@ def main():
         for budget in entry["budgets"]:
             rows.append([entry["design"], entry["mode"], entry["corner"], budget["command"].replace("set_", ""),
                          budget["side"], budget["clock"], "%.3f" % budget["budget_ns"],
-                         "%+.4f" % budget["offset_ns"], budget["ports"]])
-    text += ["Port budgets: the constraint's budget plus the reference's arrival gives the written delay", "",
-             table(["design", "mode", "corner", "delay", "side", "clock", "budget", "arrival", "ports"], rows), ""]
+                         "%+.4f" % budget["offset_ns"], "%.4f" % budget["credit_ns"], budget["written_ns"],
+                         budget["ports"]])
+    text += ["Port budgets: the constraint's budget plus the reference's arrival, loosened by the clock path credit "
+             "and rounded on the tight side, gives the written delay", "",
+             table(["design", "mode", "corner", "delay", "side", "clock", "budget", "arrival", "credit", "written",
+                    "ports"], rows), ""]
 
     for corner, result in manifest["comparison"].items():
         text += ["Timing view of muang_mpc against its routed netlist, %s corner" % corner, "",
@@ -185,15 +189,14 @@ def main():
                     rows.append([design, mode, corner, result["check"], 0] + ["-"] * 6)
                     continue
                 rows.append([design, mode, corner, result["check"], result["ports_compared"],
-                             "%+.4f" % (round(optimistic["value_ns"], 4) + 0.0), optimistic["port"],
-                             "%+.4f" % (round(pessimistic["value_ns"], 4) + 0.0), pessimistic["port"],
+                             "%+.5f" % (round(optimistic["value_ns"], 5) + 0.0), optimistic["port"],
+                             "%+.5f" % (round(pessimistic["value_ns"], 5) + 0.0), pessimistic["port"],
                              "%.4f" % pessimistic["credit_ns"], "%.4f" % pessimistic["bound_ns"]])
     if rows:
         text += ["Port slack under the hand-off constraints against the project's (ns)", "",
-                 "worst slack of each port under both, with the same parasitics; the hand-off may be at most "
-                 "10 ps optimistic, and at most as pessimistic as the spread of early and late arrival at the clock's "
-                 "reference register, the most that a shared clock path is credited; the credit is that of the "
-                 "project's worst path at the most pessimistic port", "",
+                 "worst slack of each port under both, with the same parasitics; the hand-off may be nowhere "
+                 "optimistic, and at most 1 ps pessimistic; the credit is that of the project's worst path at the "
+                 "most pessimistic port", "",
                  table(["design", "mode", "corner", "check", "ports", "optimism", "at", "pessimism", "at",
                         "credit there", "pessimism limit"], rows), ""]
         problems = ["problem %s %s %s: %s" % (design, mode, corner, problem)

@@ -174,9 +174,37 @@ proc handoff::above {line} {
   return $comments
 }
 
+# credit of the clock path that a port's paths share with the reference
+# register, which the timer gives under the project's constraints: the least
+# among the port's worst paths, so that no port reads looser than there
+proc handoff::credit {name port side} {
+  set through [expr {$name eq "set_input_delay" ? "-from" : "-to"}]
+  set credits {}
+  foreach path_end [find_timing_paths $through $port -path_delay [string range $side 1 end] \
+      -group_path_count 10 -endpoint_path_count 10] {
+    lappend credits [expr {abs([$path_end check_crpr]) * 1e9}]
+  }
+  if {![llength $credits]} {
+    return 0.0
+  }
+  return [expr {floor([tcl::mathfunc::min {*}$credits] * 1e4) / 1e4}]
+}
+
+# a written budget is rounded to 0.1 ps on the tight side, past the timer's
+# own rounding, so that it never reads looser than the project's constraints
+proc handoff::tight {value side} {
+  set guard 0.00005
+  if {$side eq "-max"} {
+    return [format %.4f [expr {ceil(($value + $guard) * 1e4) / 1e4}]]
+  }
+  return [format %.4f [expr {floor(($value - $guard) * 1e4) / 1e4}]]
+}
+
 # port budgets by reference pin: inputs add the late arrival to their
 # largest delay and the early one to their smallest; outputs take the early
-# arrival off their largest delay and the late one off their smallest
+# arrival off their largest delay and the late one off their smallest; the
+# credit then loosens each port as the project's constraints do, and ports
+# of one constraint with different credits get a line each
 proc handoff::budget {name arguments} {
   set index [lsearch -exact $arguments -reference_pin]
   set pin [lindex $arguments [expr {$index + 1}]]
@@ -197,6 +225,7 @@ proc handoff::budget {name arguments} {
   }
   set value_index [lsearch -regexp $rest {^-?[0-9.]+$}]
   set value [lindex $rest $value_index]
+  set ports [lindex $rest end]
   set commands {}
   foreach side $sides {
     if {$name eq "set_input_delay"} {
@@ -204,8 +233,19 @@ proc handoff::budget {name arguments} {
     } else {
       set offset [expr {$side eq "-max" ? -$early : -$late}]
     }
-    set written [format %.4f [expr {$value + $offset}]]
-    lappend commands [list [linsert [lreplace $rest $value_index $value_index $written] 0 $side] $value $offset]
+    set groups {}
+    foreach port $ports {
+      dict lappend groups [handoff::credit $name $port $side] $port
+    }
+    foreach {credit members} $groups {
+      set loosened [expr {$side eq "-max" ? -$credit : $credit}]
+      set written [handoff::tight [expr {$value + $offset + $loosened}] $side]
+      set words [lreplace $rest $value_index $value_index $written]
+      if {[dict size $groups] > 1} {
+        set words [lreplace $words end end $members]
+      }
+      lappend commands [list [linsert $words 0 $side] $value $offset $credit $written]
+    }
     dict set ::handoff::references $clock [list [get_full_name $pin] $early $late]
   }
   return $commands
@@ -219,7 +259,7 @@ set budgets {}
 foreach entry $handoff::entries {
   lassign $entry name arguments line
   set lines {}
-  set commands [list [list $arguments {} {}]]
+  set commands [list [list $arguments {} {} {} {}]]
   if {$name in {set_input_delay set_output_delay} && "-reference_pin" in $arguments} {
     set commands [handoff::budget $name $arguments]
   }
@@ -243,12 +283,12 @@ foreach entry $handoff::entries {
   }
   set last_comment {}
   foreach command $commands {
-    lassign $command words value offset
+    lassign $command words value offset credit written
     lappend lines [join [concat $name [lmap word $words {handoff::argument $word}]]]
     if {$value ne ""} {
       lappend budgets [dict create command $name ports [handoff::argument [lindex $words end]] \
-        side [lindex $words 0] budget $value offset [format %.4f $offset] \
-        clock [lindex $words [expr {[lsearch -exact $words -clock] + 1}]]]
+        side [lindex $words 0] budget $value offset [format %.4f $offset] credit [format %.4f $credit] \
+        written $written clock [lindex $words [expr {[lsearch -exact $words -clock] + 1}]]]
     }
   }
   lappend body {*}$lines
@@ -265,6 +305,8 @@ dict for {clock reference} $handoff::references {
     $clock $pin $early $late [mean_clock_arrival $clock]]
 }
 puts $handle "# inputs carry the late arrival in -max and the early one in -min, outputs carry them with the opposite sign"
+puts $handle "# each port is loosened by the clock path that its worst paths share with that register, which the project's constraints credit"
+puts $handle "# delays are rounded to 0.1 ps on the tight side"
 puts $handle [string trimleft [join $body \n] \n]
 puts $handle ""
 puts $handle "# the routed clock tree"
@@ -279,9 +321,9 @@ set clocks [lmap {clock reference} $handoff::references {
     $clock $pin $early $late [mean_clock_arrival $clock]
 }]
 set rows [lmap row $budgets {
-  format {{"command": "%s", "ports": "%s", "side": "%s", "clock": "%s", "budget_ns": %s, "offset_ns": %s}} \
+  format {{"command": "%s", "ports": "%s", "side": "%s", "clock": "%s", "budget_ns": %s, "offset_ns": %s, "credit_ns": %s, "written_ns": %s}} \
     [dict get $row command] [string map {\" \\\" \\ \\\\} [dict get $row ports]] [dict get $row side] \
-    [dict get $row clock] [dict get $row budget] [dict get $row offset]
+    [dict get $row clock] [dict get $row budget] [dict get $row offset] [dict get $row credit] [dict get $row written]
 }]
 puts $handle [format {{"design": "%s", "mode": "%s", "corner": "%s", "references": [%s], "budgets": [%s]}} \
   $design $mode $corner [join $clocks ", "] [join $rows ", "]]

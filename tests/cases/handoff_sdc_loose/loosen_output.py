@@ -23,7 +23,7 @@ def main():
     else:
         sys.exit("loosen_output: no maximum output delay on %s in %s" % (port, source))
     open(output, "w").write("\n".join(lines))
-    print("loosen_output: line %d of %s, %.4f ns down to %.4f ns" % (index + 1, output, value, value - shift))
+    print("loosen_output: line %d of %s, %.4f ns to %.4f ns" % (index + 1, output, value, value - shift))
 
 
 if __name__ == "__main__":
