@@ -26,6 +26,11 @@ PORT_ARCS = {
 TOLERANCE_NS = 0.010
 TOLERANCE_SHARE = 0.02
 
+# test_mode is static on the tester and has no input delay in any mode, so
+# its arcs in the top's view are listed and not compared
+STATIC_CONTROLS = {"test_mode"}
+TEST_CONTROLS = ("test_mode", "scan_en")
+
 # port slack under the hand-off constraints against the project's: setup at
 # slow, hold at fast; the hand-off file carries the clock path credit, so it
 # may differ only by its rounding to 0.1 ps on the tight side
@@ -149,17 +154,24 @@ class Check:
             "CHECK_SPEF": self.view(level, "%s_%s.spef" % (design, corner)), "CHECK_SDC": sdc})
         self.echo(output)
 
-    # the top's timing view against its routed netlist, under the same constraints
-    def compare(self, corner):
+    # the top's timing view against its routed netlist, under the same
+    # constraints: in the setting the view was written in, every arc within
+    # 2% or 10 ps both ways; in each mode, no routed path without an arc and
+    # no arc more optimistic than that, the view being the union of the modes
+    def compare(self, corner, mode=None):
         design = DESIGNS["top"]
         work = os.path.join(self.args.work, "compare")
         os.makedirs(work, exist_ok=True)
-        sdc_text = open(self.view("top", "%s_func_%s.sdc" % (design, corner))).read()
-        sdc = os.path.join(work, "%s_%s.sdc" % (design, corner))
+        setting = mode or "views"
+        sdc_text = open(self.view("top", "%s_%s_%s.sdc" % (design, mode or "shift", corner))).read()
+        if mode is None:
+            sdc_text = free_controls(sdc_text)
+        sdc = os.path.join(work, "%s_%s_%s.sdc" % (design, setting, corner))
         open(sdc, "w").write(comparison_constraints(sdc_text))
         wrapper = os.path.join(work, design + "_model.v")
         open(wrapper, "w").write(model_wrapper(open(self.view("top", design + ".v")).read(), design))
         library = self.view("top", "%s_%s.lib" % (design, corner))
+        rule = "compare %s %s%s" % (design, mode + " " if mode else "", corner)
 
         records = {}
         for side, environment in (
@@ -168,38 +180,45 @@ class Check:
                             "CHECK_SPEF": self.view("top", "%s_%s.spef" % (design, corner))}),
                 ("model", {"CHECK_LIBS": " ".join(os.environ["LIB_" + corner.upper()].split() + [library]),
                            "CHECK_NETLISTS": wrapper, "CHECK_TOP": design + "_model", "CHECK_SPEF": ""})):
-            table = os.path.join(work, "%s_%s.tsv" % (side, corner))
+            table = os.path.join(work, "%s_%s_%s.tsv" % (side, setting, corner))
             environment.update({"CHECK_SDC": sdc, "CHECK_PORTS_OUT": table})
             if os.path.exists(table):
                 os.remove(table)
-            status, text = self.run("compare_%s_%s" % (side, corner), self.pnr + ["checks/handoff_ports.tcl"], environment)
+            status, text = self.run("compare_%s_%s_%s" % (side, setting, corner), self.pnr + ["checks/handoff_ports.tcl"],
+                                    environment)
             if status != 0 or not os.path.exists(table):
-                self.result("compare %s %s" % (design, corner), False, "the %s session wrote no table" % side)
+                self.result(rule, False, "the %s session wrote no table" % side)
                 return
             records[side] = {(row["port"], row["side"], row["clock"], row["edge"]): row
                              for row in csv.DictReader(open(table), delimiter="\t")}
 
         arcs, clock_arcs, other = liberty_arcs(open(library).read(), design)
-        rule = "compare %s %s" % (design, corner)
         problems = []
+        static = sorted("%s %s %s %s" % key for key in arcs if key[0] in STATIC_CONTROLS)
+        static += sorted("%s %s from %s" % (name, kind, related) for name, kind, related in other
+                         if related in STATIC_CONTROLS)
         odd = [key for key in records["routed"] if records["routed"][key]["value_ns"] in ("through", "unclocked")]
         odd += [key for key in records["model"] if records["model"][key]["value_ns"] in ("through", "unclocked")]
         for key in sorted(set(odd)):
             problems.append("%s %s: a path that no setup, hold or clock-to-output arc describes" % (key[0], key[1]))
-        for name, kind in other:
-            problems.append("%s: a %s arc, which this comparison cannot time exactly" % (name, kind))
+        for name, kind, related in other:
+            if related not in STATIC_CONTROLS:
+                problems.append("%s: a %s arc, which this comparison cannot time exactly" % (name, kind))
         only_routed = sorted(set(records["routed"]) - set(records["model"]) - set(odd))
         only_model = sorted(set(records["model"]) - set(records["routed"]) - set(odd))
         for key in only_routed:
             problems.append("%s %s %s %s: a routed path without an arc in the view" % key)
-        for key in only_model:
-            problems.append("%s %s %s %s: an arc of the view without a routed path" % key)
+        if mode is None:
+            for key in only_model:
+                problems.append("%s %s %s %s: an arc of the view without a routed path" % key)
         holds_false = re.search(r"^set_false_path -hold\b", sdc_text, re.M) is not None
         unused = []
         for key in sorted(set(arcs) - set(records["model"])):
+            if key[0] in STATIC_CONTROLS:
+                continue
             if holds_false and arcs[key].startswith(("hold_", "removal_")):
                 unused.append(key)
-            else:
+            elif mode is None:
                 problems.append("%s %s %s %s: an arc of the view that no path of the model exercises" % key)
 
         rows = []
@@ -208,24 +227,39 @@ class Check:
             routed = float(records["routed"][key]["value_ns"])
             difference = routed - model
             limit = max(TOLERANCE_NS, TOLERANCE_SHARE * abs(model))
+            # the view is pessimistic where it asks more setup or hold of an
+            # input, or gives an output later on the max side and earlier on
+            # the min side
+            early_output = records["model"][key]["direction"] == "output" and key[1] == "min"
+            pessimism = difference if early_output else -difference
             rows.append({"port": key[0], "side": key[1], "clock": key[2], "edge": key[3],
                          "model_ns": round(model, 5), "routed_ns": round(routed, 5),
-                         "difference_ns": round(difference, 5), "limit_ns": round(limit, 5)})
-            if abs(difference) > limit:
+                         "difference_ns": round(difference, 5), "pessimism_ns": round(pessimism, 5),
+                         "limit_ns": round(limit, 5)})
+            if (abs(difference) if mode is None else -pessimism) > limit:
                 problems.append("%s %s %s %s: view %.4f ns, routed %.4f ns, difference %.4f ns over %.4f ns"
                                 % (key + (model, routed, difference, limit)))
-        with open(os.path.join(work, "arcs_%s.tsv" % corner), "w") as handle:
-            handle.write("port\tside\tclock\tedge\tmodel_ns\trouted_ns\tdifference_ns\tlimit_ns\n")
+        with open(os.path.join(work, "arcs_%s_%s.tsv" % (setting, corner)), "w") as handle:
+            handle.write("port\tside\tclock\tedge\tmodel_ns\trouted_ns\tdifference_ns\tpessimism_ns\tlimit_ns\n")
             for row in rows:
                 handle.write("\t".join(str(row[field]) for field in row) + "\n")
         worst = max(rows, key=lambda row: abs(row["difference_ns"]) / row["limit_ns"], default=None)
-        self.comparison[corner] = {
+        pessimistic = max(rows, key=lambda row: row["pessimism_ns"], default=None)
+        self.comparison.setdefault(setting, {})[corner] = {
             "arcs_compared": len(rows), "clock_pin_arcs_not_compared": sorted(clock_arcs),
+            "static_control_arcs_not_compared": static,
             "hold_arcs_false_in_constraints": ["%s %s %s %s" % key for key in unused],
-            "groups": group_rows(rows), "worst": worst, "problems": problems}
-        detail = "%d port paths, worst %s" % (len(rows), "none" if worst is None else
-                                              "%s %s %.4f ns against %.4f ns allowed" % (
-                                                  worst["port"], worst["side"], worst["difference_ns"], worst["limit_ns"]))
+            "view_paths_not_timed_in_mode": ["%s %s %s %s" % key for key in only_model] if mode else [],
+            "groups": group_rows(rows), "worst": worst, "most_pessimistic": pessimistic, "problems": problems}
+        if mode is None:
+            detail = "%d port paths, worst %s" % (len(rows), "none" if worst is None else
+                                                  "%s %s %.4f ns against %.4f ns allowed" % (
+                                                      worst["port"], worst["side"], worst["difference_ns"], worst["limit_ns"]))
+        else:
+            detail = "%d port paths, view pessimistic by at most %s, %d paths of the view not timed in %s" % (
+                len(rows), "none" if pessimistic is None else "%.4f ns at %s %s %s" % (
+                    pessimistic["pessimism_ns"], pessimistic["port"], pessimistic["side"], pessimistic["clock"]),
+                len(only_model), mode)
         if problems:
             detail += "; " + "; ".join(problems[:5]) + ("; %d more" % (len(problems) - 5) if len(problems) > 5 else "")
         self.result(rule, not problems and len(rows) > 0, detail)
@@ -328,7 +362,6 @@ class Check:
             detail += "; " + "; ".join(listed[:5]) + ("; %d more" % (len(listed) - 5) if len(listed) > 5 else "")
         self.result(rule, not problems and len(rows) > 0, detail)
 
-
 def group_rows(rows):
     groups = {}
     for row in rows:
@@ -391,7 +424,7 @@ def liberty_arcs(text, design):
                 for each in ([side] if side else ["max", "min"]):
                     arcs[(name, each, related.group(1), edge)] = kind
             else:
-                other.append((name, kind))
+                other.append((name, kind, related.group(1) if related else "-"))
     return arcs, clock_arcs, other
 
 
@@ -409,6 +442,13 @@ def comparison_constraints(text):
             line = re.sub(r" -?[0-9.]+ (\[get_ports)", r" 0.0 \1", line)
         lines.append(line)
     return "\n".join(lines) + "\n"
+
+
+# the setting of the top's views: the shift constraints without the case
+# analysis of the test controls
+def free_controls(text):
+    case = re.compile(r"^set_case_analysis \S+ \[get_ports \{?(%s)\}?\]$" % "|".join(TEST_CONTROLS))
+    return "\n".join(line for line in text.splitlines() if not case.match(line)) + "\n"
 
 
 def model_wrapper(netlist, design):
@@ -473,6 +513,8 @@ def main():
     if "compare" in steps and "top" in levels:
         for corner in corners:
             check.compare(corner)
+            for mode in args.modes.split():
+                check.compare(corner, mode)
     if "slack" in steps:
         for level in levels:
             if level not in args.constraints:
@@ -488,8 +530,7 @@ def main():
     print("read-back: %d passed, %d failed" % (len(check.results) - len(failed), len(failed)))
     if args.summary:
         with open(args.summary, "w") as handle:
-            json.dump({"results": check.results, "comparison": check.comparison, "port_slack": check.port_slack,
-                       "expected_warnings": check.allowed}, handle, indent=1)
+            json.dump({"results": check.results, "comparison": check.comparison, "port_slack": check.port_slack, "expected_warnings": check.allowed}, handle, indent=1)
     sys.exit(1 if failed or not check.results else 0)
 
 

@@ -27,11 +27,15 @@ HANDOFF_BLOCK_ENV = BLOCK_LEFS=$(HANDOFF)/mpc_part/mpc_part.lef \
   BLOCK_LIBS_FAST=$(HANDOFF)/mpc_part/mpc_part_fast.lib
 handoff_env = $(if $(filter part,$(1)),$(PART_ENV),$(TOP_ENV) $(HANDOFF_BLOCK_ENV))
 
-# the partition's timing views hold the arcs of every mode, as the top was
-# built against them; the top's constraints have no such mode, so its views
-# hold the functional arcs
+# the timing views hold the arcs of every mode, with test_mode and scan_en
+# free: the partition's in its constraints' own abstract mode, as the top was
+# built against them, and the top's from a copy of its constraints without
+# the case analysis of the two, read in shift mode, which also times
+# rst_core_n as a data input
 HANDOFF_VIEW_MODE_part = abstract
-HANDOFF_VIEW_MODE_top = func
+HANDOFF_VIEW_MODE_top = shift
+HANDOFF_VIEW_SDC_part = $(SDC_PART)
+HANDOFF_VIEW_SDC_top = $(HANDOFF_WORK)/muang_mpc_views_source.sdc
 
 # extraction rules by corner: the flow's nominal rules at typical, and the
 # copies 11% up and down that the static checks use at slow and fast
@@ -47,7 +51,7 @@ define handoff_level
 	@echo "handoff: $(call handoff_design,$(1)) views"
 	$(foreach corner,$(HANDOFF_CORNERS),
 	$(call handoff_session,$(HANDOFF_LOGS)/$(call handoff_design,$(1))_views_$(corner).log,$(call handoff_env,$(1)) \
-	  MODE=$(HANDOFF_VIEW_MODE_$(1)) CORNER=$(corner) STAGE_INPUT=$(call handoff_layout,$(1))/final.odb \
+	  SDC_FILE=$(HANDOFF_VIEW_SDC_$(1)) MODE=$(HANDOFF_VIEW_MODE_$(1)) CORNER=$(corner) STAGE_INPUT=$(call handoff_layout,$(1))/final.odb \
 	  STAGE_OUTPUT=$(call handoff_dir,$(1))/$(call handoff_design,$(1)) \
 	  VIEWS_SDC=$(HANDOFF_WORK)/$(call handoff_design,$(1))_views.sdc EXTRACTION_RULES=$(call handoff_rules,$(corner)),flow/abstract.tcl))
 	@echo "handoff: $(call handoff_design,$(1)) netlists and parasitics"
@@ -82,6 +86,7 @@ handoff-views:
 	@sha256sum $(HANDOFF_INPUTS) > $(HANDOFF_WORK)/inputs.sha256
 	@python3 checks/rc_corner.py $(PLATFORM_DIR)/rcx_patterns.rules $(RC_FACTOR_slow) $(RC_FACTOR_slow) $(HANDOFF_WORK)/rules/slow.rules
 	@python3 checks/rc_corner.py $(PLATFORM_DIR)/rcx_patterns.rules $(RC_FACTOR_fast) $(RC_FACTOR_fast) $(HANDOFF_WORK)/rules/fast.rules
+	@python3 flow/handoff_views_sdc.py $(SDC_TOP) $(HANDOFF_VIEW_SDC_top)
 	$(call handoff_level,part)
 	$(call handoff_level,top)
 
@@ -140,3 +145,10 @@ handoff-check-cases:
 	  echo "handoff_sdc_credit: the read-back passed output delays without the clock path credit"; exit 1; \
 	fi
 	$(call expect_failure,handoff_sdc_credit,$(HANDOFF_CASES)/sdc_credit.log,^FAIL port slack muang_mpc func slow: .*est_(valid|data\[[0-9]+\]) output: hand-off [0-9.]+ ns, project [0-9.]+ ns, [0-9.]+ ns pessimistic)
+	@python3 tests/cases/handoff_liberty_scan/drop_pin_arcs.py $(HANDOFF)/muang_mpc/muang_mpc_slow.lib scan_en \
+	  $(HANDOFF_CASES)/muang_mpc_slow_scan.lib
+	@if $(HANDOFF_CHECK) --work $(HANDOFF_CASES)/liberty_scan --only compare --levels top --corners slow --modes shift \
+	  --replace muang_mpc/muang_mpc_slow.lib=$(HANDOFF_CASES)/muang_mpc_slow_scan.lib > $(HANDOFF_CASES)/liberty_scan.log 2>&1; then \
+	  echo "handoff_liberty_scan: the read-back passed a view without the scan enable's arcs"; exit 1; \
+	fi
+	$(call expect_failure,handoff_liberty_scan,$(HANDOFF_CASES)/liberty_scan.log,^FAIL compare muang_mpc slow: .*scan_en max clk_core rise: a routed path without an arc in the view)

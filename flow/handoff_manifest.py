@@ -109,7 +109,8 @@ def main():
         "inputs": inputs,
         "corners": CORNERS,
         "views": {
-            "liberty_modes": {"mpc_part": "every mode (test controls free)", "muang_mpc": "func"},
+            "liberty_modes": {"mpc_part": "every mode (test controls free)",
+                              "muang_mpc": "every mode (test controls free, rst_core_n timed as in shift)"},
             "liberty_notes": "written from the routed layout with the corner's extraction rules and without the "
                              "outside driver; path exceptions with -to or -through and delay bounds are not in the "
                              "views and must be applied from the constraints",
@@ -169,17 +170,36 @@ def main():
              table(["design", "mode", "corner", "delay", "side", "clock", "budget", "arrival", "credit", "written",
                     "ports"], rows), ""]
 
-    for corner, result in manifest["comparison"].items():
-        text += ["Timing view of muang_mpc against its routed netlist, %s corner" % corner, "",
+    for corner, result in manifest["comparison"].get("views", {}).items():
+        text += ["Timing view of muang_mpc against its routed netlist, %s corner, test controls free" % corner, "",
                  "%d port paths compared; limit 2%% of the view's value or 10 ps, whichever is larger" % result["arcs_compared"]]
         rows = [[name, group["paths"], "%+.4f" % group["worst_difference_ns"], "%.2f%%" % (100 * group["worst_share"])]
                 for name, group in sorted(result["groups"].items())]
         text += ["", table(["ports side clock", "paths", "worst difference (ns)", "worst share"], rows), ""]
         if result["clock_pin_arcs_not_compared"]:
             text += ["clock pin arcs, no port paths, not compared: " + ", ".join(result["clock_pin_arcs_not_compared"])]
+        if result["static_control_arcs_not_compared"]:
+            text += ["arcs of test_mode, static, not compared: " + ", ".join(result["static_control_arcs_not_compared"])]
         if result["hold_arcs_false_in_constraints"]:
             text += ["hold arcs false in the constraints: " + ", ".join(result["hold_arcs_false_in_constraints"])]
         text += ["problem: " + problem for problem in result["problems"]] + [""]
+    rows = []
+    for mode, corners in manifest["comparison"].items():
+        if mode == "views":
+            continue
+        for corner, result in corners.items():
+            most = result["most_pessimistic"]
+            rows.append([mode, corner, result["arcs_compared"],
+                         "-" if most is None else "%.4f" % most["pessimism_ns"],
+                         "-" if most is None else "%s %s %s" % (most["port"], most["side"], most["clock"]),
+                         len(result["view_paths_not_timed_in_mode"]), len(result["problems"])])
+    if rows:
+        text += ["Timing view of muang_mpc against its routed netlist in each mode (ns): the view may be nowhere "
+                 "more optimistic than 2% or 10 ps", "",
+                 table(["mode", "corner", "port paths", "view pessimistic by", "at", "view paths not timed",
+                        "problems"], rows), ""]
+        text += ["problem %s %s: %s" % (mode, corner, problem) for mode, corners in manifest["comparison"].items()
+                 if mode != "views" for corner, result in corners.items() for problem in result["problems"]]
     rows = []
     for design, modes in manifest["port_slack"].items():
         for mode, corners in modes.items():
