@@ -9,6 +9,7 @@ import subprocess
 import sys
 
 DESIGNS = {"part": "mpc_part", "top": "muang_mpc"}
+PARTITIONS = ["u_part0", "u_part1", "u_part2", "u_part3"]
 CORNERS = ["slow", "typ", "fast"]
 MODES = ["func", "shift", "capture", "bist"]
 
@@ -38,6 +39,16 @@ SLACK_SIDES = {"slow": "max", "fast": "min"}
 OPTIMISM_LIMIT_NS = 0.0
 PESSIMISM_LIMIT_NS = 0.001
 
+# SDF: the corner's supply and temperature, the points whose worst paths
+# give the arcs that are compared with the timer, and the agreement allowed,
+# half the last digit of the file's four decimals and the timer's rounding
+SDF_CONDITIONS = {"slow": (1.08, 125.0), "typ": (1.20, 25.0), "fast": (1.32, -40.0)}
+SDF_POINTS = {
+    "part": ["cfg_rdata[18]", "bist_idle", "est_valid", "dump_data[0]", "mdl_rsp_data[0]"],
+    "top": ["est_valid", "ring_out_data[14]", "tdo", "dump0_data[0]", "u_part0/nco_valid", "u_part3/est_data[0]"],
+}
+SDF_TOLERANCE_NS = 0.0001
+
 
 class Check:
     def __init__(self, args):
@@ -47,6 +58,7 @@ class Check:
         self.results = []
         self.comparison = {}
         self.port_slack = {}
+        self.sdf_summary = {}
         self.allowed = {}
         self.expected = []
         for line in open(args.expected):
@@ -362,6 +374,266 @@ class Check:
             detail += "; " + "; ".join(listed[:5]) + ("; %d more" % (len(listed) - 5) if len(listed) > 5 else "")
         self.result(rule, not problems and len(rows) > 0, detail)
 
+    # a corner's SDF: it parses, names the design and the corner, holds every
+    # instance of the netlist that has timing arcs with its cell, and gives
+    # the arcs along the worst paths of some named points the delays that
+    # the timer gives on the hand-off netlist and parasitics
+    def sdf(self, level, corner):
+        design = DESIGNS[level]
+        work = os.path.join(self.args.work, "sdf")
+        os.makedirs(work, exist_ok=True)
+        label = "%s %s" % (design, corner)
+        netlists = [self.view(level, design + ".v")]
+        block_spefs = []
+        if level == "top":
+            netlists.insert(0, self.view("part", "mpc_part.v"))
+            for name in PARTITIONS:
+                block_spefs += [name, self.view("part", "mpc_part_%s.spef" % corner)]
+        instances_table = os.path.join(work, "%s_%s_instances.tsv" % (design, corner))
+        arcs_table = os.path.join(work, "%s_%s_arcs.tsv" % (design, corner))
+        for table in (instances_table, arcs_table):
+            if os.path.exists(table):
+                os.remove(table)
+        key = corner.upper()
+        libs = os.environ["LIB_" + key].split() + os.environ["PART_MACRO_LIBS_" + key].split()
+        if level == "top":
+            libs += os.environ["TOP_MACRO_LIBS_" + key].split()
+        status, text = self.run("sdf_%s_%s" % (design, corner), self.pnr + ["checks/handoff_sdf.tcl"], {
+            "CHECK_DESIGN": design, "CHECK_LIBS": " ".join(libs), "CHECK_NETLISTS": " ".join(netlists),
+            "CHECK_SPEF": self.view(level, "%s_%s.spef" % (design, corner)), "CHECK_BLOCK_SPEFS": " ".join(block_spefs),
+            "CHECK_SDC": self.view(level, "%s_func_%s.sdc" % (design, corner)),
+            "CHECK_POINTS": " ".join(SDF_POINTS[level]),
+            "CHECK_INSTANCES_OUT": instances_table, "CHECK_ARCS_OUT": arcs_table})
+        if status != 0 or not os.path.exists(arcs_table):
+            self.result("sdf timer " + label, False, "the timer session wrote no arcs, see its log")
+            return
+        timed = dict(sdf_plain(line).rstrip("\n").split("\t") for line in open(instances_table))
+        arcs = list(csv.DictReader(open(arcs_table), delimiter="\t"))
+        for row in arcs:
+            for field in ("instance", "from", "to"):
+                row[field] = sdf_plain(row[field])
+        cells = {(row["instance"], row["from"], row["to"]) for row in arcs if row["kind"] == "cell"}
+        wires = {(row["from"], row["to"]) for row in arcs if row["kind"] == "wire"}
+
+        path = self.view(level, "%s_%s.sdf" % (design, corner))
+        try:
+            sdf = read_sdf(path, cells, wires)
+        except (OSError, SdfError) as error:
+            self.result("sdf file " + label, False, "%s does not parse: %s" % (os.path.basename(path), error))
+            return
+        header = sdf["header"]
+        problems = []
+        if header.get("DESIGN") != design:
+            problems.append("names design %s" % header.get("DESIGN"))
+        voltage, temperature = SDF_CONDITIONS[corner]
+        named = (sdf_number(header.get("VOLTAGE")), sdf_number(header.get("TEMPERATURE")))
+        if named[0] is None or named[1] is None or abs(named[0] - voltage) > 1e-6 or abs(named[1] - temperature) > 1e-6:
+            problems.append("names %s V and %s C, where the %s corner is %.2f V and %.0f C"
+                            % (header.get("VOLTAGE"), header.get("TEMPERATURE"), corner, voltage, temperature))
+        if header.get("TIMESCALE") != "1ns":
+            problems.append("has time scale %s, not 1ns" % header.get("TIMESCALE"))
+        self.result("sdf file " + label, not problems,
+                    "%s: SDF %s of %s, %s V, %s C, %d cells, %d IOPATH, %d INTERCONNECT and %d timing check rows%s"
+                    % (os.path.basename(path), header.get("SDFVERSION"), header.get("DESIGN"), header.get("VOLTAGE"),
+                       header.get("TEMPERATURE"), len(sdf["instances"]), sdf["counts"]["IOPATH"],
+                       sdf["counts"]["INTERCONNECT"], sdf["counts"]["TIMINGCHECK"],
+                       "; " + "; ".join(problems) if problems else ""))
+
+        missing = sorted(set(timed) - set(sdf["instances"]))
+        extra = sorted(set(sdf["instances"]) - set(timed))
+        other = sorted(name for name in set(timed) & set(sdf["instances"]) if timed[name] != sdf["instances"][name])
+        detail = "%d instances of the netlist with timing arcs, %d in the SDF" % (len(timed), len(sdf["instances"]))
+        for count, what, names in ((len(missing), "missing from the SDF", missing),
+                                   (len(extra), "in the SDF but not timed in the netlist", extra),
+                                   (len(other), "of another cell in the SDF", other)):
+            if count:
+                detail += "; %d %s: %s" % (count, what, " ".join(names[:5]) + (" and more" if count > 5 else ""))
+        self.result("sdf instances " + label, len(timed) > 0 and not (missing or extra or other), detail)
+
+        rows = []
+        problems = []
+        for row in arcs:
+            if row["kind"] == "cell":
+                found = sdf["iopaths"].get((row["instance"], row["from"], row["to"]))
+                name = "%s %s->%s" % (row["instance"], row["from"], row["to"])
+            else:
+                found = sdf["interconnects"].get((row["from"], row["to"]))
+                name = "%s->%s" % (row["from"], row["to"])
+            if found is None:
+                problems.append((1.0, "%s: no %s row" % (name, "IOPATH" if row["kind"] == "cell" else "INTERCONNECT")))
+                continue
+            for edge in ("rise", "fall"):
+                for side in ("min", "max"):
+                    timer = row["%s_%s_ns" % (edge, side)]
+                    value = found.get((edge, side))
+                    if timer == "-":
+                        continue
+                    if value is None:
+                        problems.append((1.0, "%s %s %s: no value in the SDF" % (name, edge, side)))
+                        continue
+                    difference = value - float(timer)
+                    rows.append({"point": row["point"], "kind": row["kind"], "arc": name, "edge": edge, "side": side,
+                                 "sdf_ns": value, "timer_ns": float(timer), "difference_ns": round(difference, 6)})
+                    if abs(difference) > SDF_TOLERANCE_NS:
+                        problems.append((abs(difference), "%s %s %s: SDF %.4f ns, timer %.6f ns, %.6f ns apart over %.4f ns"
+                                         % (name, edge, side, value, float(timer), difference, SDF_TOLERANCE_NS)))
+        with open(os.path.join(work, "%s_%s.tsv" % (design, corner)), "w") as handle:
+            fields = ["point", "kind", "arc", "edge", "side", "sdf_ns", "timer_ns", "difference_ns"]
+            handle.write("\t".join(fields) + "\n")
+            for row in rows:
+                handle.write("\t".join(str(row[field]) for field in fields) + "\n")
+        worst = max(rows, key=lambda row: abs(row["difference_ns"]), default=None)
+        listed = [problem for _, problem in sorted(problems, reverse=True)]
+        self.sdf_summary.setdefault(design, {})[corner] = {
+            "file": os.path.basename(path), "design": header.get("DESIGN"), "voltage": header.get("VOLTAGE"),
+            "temperature": header.get("TEMPERATURE"), "instances": len(sdf["instances"]), "timed_instances": len(timed),
+            "counts": sdf["counts"], "points": SDF_POINTS[level], "arcs": len({row["arc"] for row in rows}),
+            "values": len(rows), "tolerance_ns": SDF_TOLERANCE_NS, "worst": worst, "problems": listed}
+        detail = "%d values of %d arcs on the worst paths of %s" % (len(rows), len({row["arc"] for row in rows}),
+                                                                     ", ".join(SDF_POINTS[level]))
+        if worst:
+            detail += "; at most %.6f ns apart (%s %s %s), limit %.4f ns" % (
+                abs(worst["difference_ns"]), worst["arc"], worst["edge"], worst["side"], SDF_TOLERANCE_NS)
+        if listed:
+            detail += "; " + "; ".join(listed[:5]) + ("; %d more" % (len(listed) - 5) if len(listed) > 5 else "")
+        self.result("sdf delays " + label, len(rows) > 0 and not problems, detail)
+
+
+class SdfError(Exception):
+    pass
+
+
+SDF_TOKEN = re.compile(r'\s*(?:(\()|(\))|("[^"]*")|((?:\\.|[^\s()"\\])+)|(\S))')
+
+
+def sdf_plain(name):
+    return name.replace("\\", "")
+
+
+def sdf_number(value):
+    try:
+        return max(float(part) for part in value.split(":") if part)
+    except (AttributeError, ValueError):
+        return None
+
+
+# rise and fall of a delay row, each a (min:typ:max) triple, by edge and side
+def sdf_values(entries):
+    values = {}
+    for edge, entry in zip(("rise", "fall"), entries):
+        if not isinstance(entry, list) or not entry:
+            continue
+        parts = entry[0].split(":")
+        if len(parts) == 1:
+            parts = parts * 3
+        if len(parts) != 3:
+            raise SdfError("delay value %s" % entry[0])
+        try:
+            values[(edge, "min")] = float(parts[0])
+            values[(edge, "max")] = float(parts[2])
+        except ValueError:
+            raise SdfError("delay value %s" % entry[0])
+    return values
+
+
+def sdf_merge(table, key, values):
+    known = table.setdefault(key, {})
+    for (edge, side), value in values.items():
+        if (edge, side) not in known:
+            known[(edge, side)] = value
+        else:
+            known[(edge, side)] = (min if side == "min" else max)(known[(edge, side)], value)
+
+
+def sdf_port(spec):
+    return spec[-1] if isinstance(spec, list) else spec
+
+
+# the whole file is tokenized and checked for balance; a CELL entry is read
+# and dropped as soon as it closes, and only the delays asked for are kept
+def read_sdf(path, cells, wires):
+    text = open(path).read()
+    stack = [[]]
+    result = {"header": {}, "instances": {}, "iopaths": {}, "interconnects": {},
+              "counts": {"IOPATH": 0, "INTERCONNECT": 0, "TIMINGCHECK": 0}}
+    for match in SDF_TOKEN.finditer(text):
+        opening, closing, string, word, bad = match.groups()
+        if bad is not None:
+            raise SdfError("unexpected %r at offset %d" % (bad, match.start(5)))
+        if opening:
+            entry = []
+            stack[-1].append(entry)
+            stack.append(entry)
+        elif closing:
+            if len(stack) == 1:
+                raise SdfError("unbalanced ) at offset %d" % match.start(2))
+            entry = stack.pop()
+            if len(stack) == 2 and stack[1] and stack[1][0] == "DELAYFILE":
+                if entry and entry[0] == "CELL":
+                    sdf_cell(entry, result, cells, wires)
+                    stack[-1].pop()
+                elif len(entry) >= 2 and isinstance(entry[1], str):
+                    result["header"][entry[0]] = entry[1].strip('"') + "".join(
+                        part for part in entry[2:] if isinstance(part, str))
+        elif string is not None:
+            stack[-1].append(string)
+        elif word is not None:
+            stack[-1].append(word)
+    if len(stack) != 1:
+        raise SdfError("%d entries left open at the end" % (len(stack) - 1))
+    if len(stack[0]) != 1 or not stack[0][0] or stack[0][0][0] != "DELAYFILE":
+        raise SdfError("the file is not one DELAYFILE entry")
+    if not result["instances"]:
+        raise SdfError("no CELL entry of an instance")
+    return result
+
+
+def sdf_cell(entry, result, cells, wires):
+    celltype = instance = None
+    for part in entry[1:]:
+        if not isinstance(part, list) or not part:
+            raise SdfError("CELL entry with %r" % (part,))
+        if part[0] == "CELLTYPE":
+            celltype = part[1].strip('"') if len(part) > 1 else None
+        elif part[0] == "INSTANCE":
+            instance = sdf_plain(" ".join(part[1:]))
+    if celltype is None or instance is None:
+        raise SdfError("CELL entry without CELLTYPE or INSTANCE")
+    if instance:
+        if instance in result["instances"]:
+            raise SdfError("instance %s twice" % instance)
+        result["instances"][instance] = celltype
+
+    def rows(items):
+        for item in items:
+            if not isinstance(item, list) or not item:
+                continue
+            if item[0] == "COND" or item[0] == "CONDELSE":
+                yield from rows(item[1:])
+            else:
+                yield item
+
+    for part in entry[1:]:
+        if part[0] == "DELAY":
+            for block in part[1:]:
+                if not isinstance(block, list) or not block or block[0] not in ("ABSOLUTE", "INCREMENT"):
+                    raise SdfError("DELAY of %s holds %r" % (instance, block[:1]))
+                for row in rows(block[1:]):
+                    if row[0] == "IOPATH":
+                        result["counts"]["IOPATH"] += 1
+                        key = (instance, sdf_port(row[1]), sdf_port(row[2]))
+                        if key in cells:
+                            sdf_merge(result["iopaths"], key, sdf_values(row[3:]))
+                    elif row[0] == "INTERCONNECT":
+                        result["counts"]["INTERCONNECT"] += 1
+                        prefix = instance + "/" if instance else ""
+                        key = (prefix + sdf_plain(row[1]), prefix + sdf_plain(row[2]))
+                        if key in wires:
+                            sdf_merge(result["interconnects"], key, sdf_values(row[3:]))
+        elif part[0] == "TIMINGCHECK":
+            result["counts"]["TIMINGCHECK"] += sum(1 for row in rows(part[1:]))
+
+
 def group_rows(rows):
     groups = {}
     for row in rows:
@@ -473,7 +745,7 @@ def main():
     parser.add_argument("--expected", required=True, help="warnings that good views give, a pattern and a reason a line")
     parser.add_argument("--constraints", action="append", default=[],
                         help="LEVEL=FILE, the project's constraints of a level")
-    parser.add_argument("--only", default="layout,ports,timing,compare,slack")
+    parser.add_argument("--only", default="layout,ports,timing,compare,slack,sdf")
     parser.add_argument("--levels", default="part top")
     parser.add_argument("--corners", default=" ".join(CORNERS))
     parser.add_argument("--modes", default=" ".join(MODES))
@@ -524,13 +796,19 @@ def main():
                 for mode in args.modes.split():
                     check.slack(level, corner, mode)
 
+    if "sdf" in steps:
+        for level in levels:
+            for corner in corners:
+                check.sdf(level, corner)
+
     for reason, count in sorted(check.allowed.items()):
         print("NOTE expected warning, %d times: %s" % (count, reason))
     failed = [result for result in check.results if not result["passed"]]
     print("read-back: %d passed, %d failed" % (len(check.results) - len(failed), len(failed)))
     if args.summary:
         with open(args.summary, "w") as handle:
-            json.dump({"results": check.results, "comparison": check.comparison, "port_slack": check.port_slack, "expected_warnings": check.allowed}, handle, indent=1)
+            json.dump({"results": check.results, "comparison": check.comparison, "port_slack": check.port_slack,
+                       "sdf": check.sdf_summary, "expected_warnings": check.allowed}, handle, indent=1)
     sys.exit(1 if failed or not check.results else 0)
 
 

@@ -66,8 +66,22 @@ define handoff_level
 	  HANDOFF_SPEF=$(call handoff_dir,$(1))/$(call handoff_design,$(1))_$(corner).spef \
 	  HANDOFF_SDC=$(call handoff_dir,$(1))/$(call handoff_design,$(1))_$(mode)_$(corner).sdc \
 	  HANDOFF_BUDGETS=$(HANDOFF_WORK)/budgets/$(call handoff_design,$(1))_$(mode)_$(corner).json,flow/handoff_sdc.tcl)))
+	@echo "handoff: $(call handoff_design,$(1)) SDF"
+	$(foreach corner,$(HANDOFF_CORNERS),
+	$(call write_sdf,$(call handoff_sdf_env,$(1),$(corner)),$(corner),$(HANDOFF_WORK)/sdf/$(call handoff_design,$(1))_$(corner).sdf,$(HANDOFF_SDF_MACROS_$(1)))
+	@mv $(HANDOFF_WORK)/sdf/$(call handoff_design,$(1))_$(corner).sdf $(call handoff_dir,$(1))/)
 	@cp $(call handoff_layout,$(1))/final.gds $(call handoff_dir,$(1))/$(call handoff_design,$(1)).gds
 endef
+
+# SDF of each corner by the timed simulations' writer, from the hand-off
+# netlists and parasitics, so that it agrees with them; the top's is flat,
+# with the partition's netlist and parasitics under each partition instance
+HANDOFF_SDF_MACROS_part = $(PART_MACROS)
+HANDOFF_SDF_MACROS_top = $(PART_MACROS) $(TOP_MACROS)
+handoff_sdf_env = $(if $(filter part,$(1)),$(PART_ENV),$(FLAT_ENV) \
+  SDF_PART_NETLIST=$(HANDOFF)/mpc_part/mpc_part.v SDF_PART_SPEF=$(HANDOFF)/mpc_part/mpc_part_$(2).spef) \
+  SDF_NETLIST=$(call handoff_dir,$(1))/$(call handoff_design,$(1)).v \
+  SDF_SPEF=$(call handoff_dir,$(1))/$(call handoff_design,$(1))_$(2).spef
 
 .PHONY: handoff handoff-views handoff-check handoff-check-cases
 
@@ -82,7 +96,7 @@ handoff-views:
 	@missing=; for file in $(HANDOFF_INPUTS); do [ -f $$file ] || missing="$$missing $$file"; done; \
 	  if [ -n "$$missing" ]; then echo "handoff: missing$$missing, so the layouts must be built first"; exit 1; fi
 	@rm -rf $(HANDOFF)
-	@mkdir -p $(HANDOFF)/mpc_part $(HANDOFF)/muang_mpc $(HANDOFF_LOGS) $(HANDOFF_WORK)/rules $(HANDOFF_WORK)/budgets
+	@mkdir -p $(HANDOFF)/mpc_part $(HANDOFF)/muang_mpc $(HANDOFF_LOGS) $(HANDOFF_WORK)/rules $(HANDOFF_WORK)/budgets $(HANDOFF_WORK)/sdf
 	@sha256sum $(HANDOFF_INPUTS) > $(HANDOFF_WORK)/inputs.sha256
 	@python3 checks/rc_corner.py $(PLATFORM_DIR)/rcx_patterns.rules $(RC_FACTOR_slow) $(RC_FACTOR_slow) $(HANDOFF_WORK)/rules/slow.rules
 	@python3 checks/rc_corner.py $(PLATFORM_DIR)/rcx_patterns.rules $(RC_FACTOR_fast) $(RC_FACTOR_fast) $(HANDOFF_WORK)/rules/fast.rules
@@ -152,3 +166,22 @@ handoff-check-cases:
 	  echo "handoff_liberty_scan: the read-back passed a view without the scan enable's arcs"; exit 1; \
 	fi
 	$(call expect_failure,handoff_liberty_scan,$(HANDOFF_CASES)/liberty_scan.log,^FAIL compare muang_mpc slow: .*scan_en max clk_core rise: a routed path without an arc in the view)
+	@python3 tests/cases/handoff_sdf_scaled/scale_sdf.py $(HANDOFF)/muang_mpc/muang_mpc_slow.sdf est_valid 1.05 \
+	  $(HANDOFF_CASES)/muang_mpc_slow_scaled.sdf
+	@if $(HANDOFF_CHECK) --work $(HANDOFF_CASES)/sdf_scaled --only sdf --levels top --corners slow \
+	  --replace muang_mpc/muang_mpc_slow.sdf=$(HANDOFF_CASES)/muang_mpc_slow_scaled.sdf > $(HANDOFF_CASES)/sdf_scaled.log 2>&1; then \
+	  echo "handoff_sdf_scaled: the read-back passed an SDF with one cell's delays 5% up"; exit 1; \
+	fi
+	$(call expect_failure,handoff_sdf_scaled,$(HANDOFF_CASES)/sdf_scaled.log,^FAIL sdf delays muang_mpc slow: .*output[0-9]+ A->X (rise|fall) (min|max): SDF [0-9.]+ ns)
+	@python3 tests/cases/sdf_instance_removed/edit_sdf.py --remove u_part0/u_back/u_loop_mem/u_macro \
+	  $(HANDOFF)/muang_mpc/muang_mpc_slow.sdf $(HANDOFF_CASES)/muang_mpc_slow_instance.sdf
+	@if $(HANDOFF_CHECK) --work $(HANDOFF_CASES)/sdf_instance --only sdf --levels top --corners slow \
+	  --replace muang_mpc/muang_mpc_slow.sdf=$(HANDOFF_CASES)/muang_mpc_slow_instance.sdf > $(HANDOFF_CASES)/sdf_instance.log 2>&1; then \
+	  echo "handoff_sdf_instance: the read-back passed an SDF without one instance"; exit 1; \
+	fi
+	$(call expect_failure,handoff_sdf_instance,$(HANDOFF_CASES)/sdf_instance.log,^FAIL sdf instances muang_mpc slow: .*1 missing from the SDF: u_part0/u_back/u_loop_mem/u_macro)
+	@if $(HANDOFF_CHECK) --work $(HANDOFF_CASES)/sdf_corner --only sdf --levels top --corners slow \
+	  --replace muang_mpc/muang_mpc_slow.sdf=$(HANDOFF)/muang_mpc/muang_mpc_fast.sdf > $(HANDOFF_CASES)/sdf_corner.log 2>&1; then \
+	  echo "handoff_sdf_corner: the read-back passed the fast SDF as the slow one"; exit 1; \
+	fi
+	$(call expect_failure,handoff_sdf_corner,$(HANDOFF_CASES)/sdf_corner.log,^FAIL sdf file muang_mpc slow: .*names 1.320::1.320 V and -40.000::-40.000 C)

@@ -19,6 +19,7 @@ KINDS = [
     (r"^(?P<design>\w+)\.v$", "logical netlist without supply pins, fill or decap cells"),
     (r"^(?P<design>\w+)_(?P<corner>slow|typ|fast)\.spef$", "parasitics"),
     (r"^(?P<design>\w+)_(?P<mode>func|shift|capture|bist)_(?P<corner>slow|typ|fast)\.sdc$", "constraints"),
+    (r"^(?P<design>\w+)_(?P<corner>slow|typ|fast)\.sdf$", "SDF from the netlist and the corner's parasitics"),
 ]
 
 
@@ -114,6 +115,10 @@ def main():
             "liberty_notes": "written from the routed layout with the corner's extraction rules and without the "
                              "outside driver; path exceptions with -to or -through and delay bounds are not in the "
                              "views and must be applied from the constraints",
+            "sdf": "written by the timed simulations' SDF writer from the hand-off netlist and parasitics of the "
+                   "corner, without on-chip variation and with test_mode and scan_en free; the top's is flat, with "
+                   "the partition's netlist and parasitics under u_part0 to u_part3; each memory's BIST read arc "
+                   "carries its A_CLK read delay",
             "extraction": "slow and fast use the flow's rules with resistance and capacitance 11% up and down, "
                           "typical uses them as they are",
             "constraints": "one file per mode and corner; port budgets are written as numbers that add the clock "
@@ -132,6 +137,7 @@ def main():
                      "expected_warnings": readback.get("expected_warnings", {})},
         "comparison": readback.get("comparison", {}),
         "port_slack": readback.get("port_slack", {}),
+        "sdf": readback.get("sdf", {}),
         "failures": failures,
     }
     with open(os.path.join(args.folder, "manifest.json"), "w") as handle:
@@ -200,6 +206,23 @@ def main():
                         "problems"], rows), ""]
         text += ["problem %s %s: %s" % (mode, corner, problem) for mode, corners in manifest["comparison"].items()
                  if mode != "views" for corner, result in corners.items() for problem in result["problems"]]
+    rows = []
+    for design, corners in manifest["sdf"].items():
+        for corner, result in corners.items():
+            worst = result["worst"]
+            rows.append([design, corner, result["design"], "%s V, %s C" % (result["voltage"], result["temperature"]),
+                         "%d of %d" % (result["instances"], result["timed_instances"]), result["arcs"],
+                         "-" if worst is None else "%.6f" % abs(worst["difference_ns"]),
+                         "%.4f" % result["tolerance_ns"], len(result["problems"])])
+    if rows:
+        text += ["SDF read back against the timer on the hand-off netlist and parasitics: the arcs along the worst "
+                 "paths of %s at the top and %s in the partition" % (
+                     ", ".join(next(iter(manifest["sdf"].get("muang_mpc", {}).values()), {}).get("points", [])),
+                     ", ".join(next(iter(manifest["sdf"].get("mpc_part", {}).values()), {}).get("points", []))), "",
+                 table(["design", "corner", "names", "conditions", "instances", "arcs", "most apart (ns)", "limit",
+                        "problems"], rows), ""]
+        text += ["problem sdf %s %s: %s" % (design, corner, problem) for design, corners in manifest["sdf"].items()
+                 for corner, result in corners.items() for problem in result["problems"]]
     rows = []
     for design, modes in manifest["port_slack"].items():
         for mode, corners in modes.items():
