@@ -83,7 +83,7 @@ handoff_sdf_env = $(if $(filter part,$(1)),$(PART_ENV),$(FLAT_ENV) \
   SDF_NETLIST=$(call handoff_dir,$(1))/$(call handoff_design,$(1)).v \
   SDF_SPEF=$(call handoff_dir,$(1))/$(call handoff_design,$(1))_$(2).spef
 
-.PHONY: handoff handoff-views handoff-check handoff-check-cases
+.PHONY: handoff handoff-views handoff-check handoff-check-cases handoff-sdf-signoff
 
 handoff:
 	@start=$$(date +%s); \
@@ -123,6 +123,13 @@ handoff-check:
 	$(handoff_same_layouts)
 	@rm -rf $(HANDOFF_WORK)/check
 	$(HANDOFF_CHECK) --work $(HANDOFF_WORK)/check --summary $(HANDOFF_WORK)/readback.json
+
+# the hand-off SDF against the timed simulations' SDF from sign-off's
+# parasitics, path by path on the arcs that the read-back compared; a report
+# outside CI, which has no sign-off parasitics
+handoff-sdf-signoff: $(foreach corner,$(SDF_CORNERS),$(TIMED_SDF)/mpc_part_$(corner).sdf $(TIMED_SDF)/muang_mpc_$(corner).sdf)
+	$(handoff_same_layouts)
+	@python3 checks/handoff_sdf_signoff.py --folder $(HANDOFF) --signoff $(TIMED_SDF) --output $(HANDOFF_WORK)/sdf_signoff.tsv
 
 # bad cases, each passing only when the read-back fails on the fault it holds
 HANDOFF_CASES = $(HANDOFF_WORK)/cases
