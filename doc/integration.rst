@@ -313,15 +313,8 @@ top with these budgets in all four modes. Its worst setup slack,
 |slack_port|, is on a path from ``scan_in[3]``, and the chip must keep
 within the budgets.
 
-The hand-off folder holds these constraints as plain SDC, one file for each
-mode and corner (``make handoff``), each naming its reference register and
-that register's early and late clock arrival in its header. There the
-output budgets are plain numbers, so the clock path that the launching
-register shares with the reference register is not credited, as the
-project's constraints credit it. The read-back times every port with both
-and compares: on run r7 the hand-off SDC was nowhere more than 0.1 ps
-optimistic, and at most 0.236 ns pessimistic (``ring_out_data[14]``, slow),
-within the clock-path credit at that port.
+The hand-off folder holds these budgets as plain SDC of each mode and
+corner (section Hand-off views).
 
 Resets
 ------
@@ -336,6 +329,237 @@ directly, with ``tms`` high while it rises. A memory BIST started through the
 TAP needs the core domain out of reset (Muang-MPC TAP procedures). In test
 modes the top's resets act directly and a partition's core reset four
 ``clk_core`` edges later (Muang-MPC interface, section Resets).
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels to build/handoff, a folder
+for each design, with a manifest that lists every file with its checksum
+and the figures of the read-back. The timing views of a corner all come
+from the routed layout extracted with the same rules: the flow's rules at
+the typical corner, and the same rules with resistance and capacitance 11%
+up at the slow corner and 11% down at the fast one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``DESIGN.gds``, ``DESIGN.lef``
+     - the layout with every cell it places, and its abstract with pins,
+       obstructions and supply pins
+   * - ``DESIGN.v``, ``DESIGN_pg.v``
+     - the netlist without supply pins, fill or decap cells, and the one with
+       supply pins and every physical cell
+   * - ``DESIGN_CORNER.spef``
+     - parasitics of the corner
+   * - ``DESIGN_CORNER.lib``
+     - Liberty timing view of the corner
+   * - ``DESIGN_CORNER.sdf``
+     - SDF of the netlist with the corner's parasitics, the top's flat
+   * - ``DESIGN_MODE_CORNER.sdc``
+     - constraints of the mode (func, shift, capture, bist) at the corner
+
+Timing views
+~~~~~~~~~~~~
+
+Each Liberty view holds the arcs of every mode. Both levels' views are
+written with ``test_mode`` and ``scan_en`` free: the partition's in its
+constraints' own abstract mode, the top's from its constraints read in
+shift mode with the case analysis of the two taken out, which also times
+``rst_core_n`` as a data input. No arc carries a condition, so a case
+analysis at the chip removes only the arcs of the pin that it ties, and the
+arcs of the other pins stay those of the most demanding mode.
+
+.. list-table:: Arcs of the top's views
+   :header-rows: 1
+
+   * - ports
+     - arcs
+     - used in
+   * - data ports of the correlator, the navigation processor, the ring and
+       the TAP
+     - setup and hold, or clock to output, at their own clock
+     - every mode
+   * - ``scan_in``
+     - setup and hold at ``clk_core``, and at ``clk_ring`` for
+       ``scan_in[21]`` to ``scan_in[23]``, the scan inputs of each chain's
+       first register
+     - shift
+   * - ``scan_en``
+     - setup and hold at ``clk_core`` and ``clk_ring``
+     - shift, held at 0 in the other modes
+   * - ``scan_out``
+     - clock to output from the falling edge of ``clk_core``, through each
+       chain's lockup latch
+     - shift, not strobed in the other modes
+   * - ``rst_core_n``
+     - setup and hold at ``clk_core`` and ``clk_ring``, over the direct
+       reset paths of test mode as well
+     - shift as a timed input, held high in capture, asynchronous in func
+       and bist
+   * - ``rst_ring_n``, ``trst_n``
+     - setup at their own clock
+     - asynchronous in every mode
+   * - ``test_mode``
+     - setup and hold at ``clk_core`` and ``clk_ring``, and a
+       combinational arc to every ``scan_out``
+     - none, static
+
+.. list-table:: Scan arcs of the top's views (run handoff13)
+   :header-rows: 1
+
+   * - arc
+     - slow
+     - fast
+   * - ``scan_en`` setup and hold at ``clk_core``
+     - 15.81 / 1.43 ns
+     - 5.84 / 0.62 ns
+   * - ``scan_en`` setup and hold at ``clk_ring``
+     - 1.33 / 0.82 ns
+     - 0.43 / 0.41 ns
+   * - ``scan_in`` setup at ``clk_core``, ``clk_ring``
+     - -0.90 to 1.18 ns, -1.54 to -1.46 ns
+     - -0.37 to 0.33 ns, -0.64 to -0.61 ns
+   * - ``scan_out`` from the falling edge of ``clk_core``, earliest to
+       latest
+     - 3.24 to 4.66 ns
+     - 1.29 to 1.80 ns
+
+The read-back compares the top's view with the routed top under the same
+constraints, once in the setting that the view is written in and once in
+each mode. In the first every port path must agree within 2% or 10 ps, and
+no arc may lack a path or a path an arc. In a mode every routed path must
+have an arc, and no arc may be more optimistic than that limit.
+
+.. list-table:: Top's view against the routed top (run handoff13)
+   :header-rows: 1
+
+   * - mode
+     - view pessimistic by, slow / fast
+     - at
+   * - func, bist
+     - 4.43 / 1.57 ns
+     - ``rst_core_n``, whose arc is that of the direct reset paths of test
+       mode. ``rst_ring_n`` is 1.10 / 0.43 ns pessimistic, every other port
+       5.4 / 0.9 ps.
+   * - shift
+     - 5.3 / 0.9 ps
+     - ``dump1_ready`` / ``rst_core_n``
+   * - capture
+     - 5.4 / 0.9 ps
+     - ``dump1_ready`` / ``nco_data[0]``
+
+To time chip-level scan against the views, the integrator sets the block's
+pins as the tester drives them and keeps the clocks of the mode:
+
+* Shift: ``test_mode`` tied to 1 and ``scan_en`` free, ``clk_core`` and
+  ``clk_ring`` in phase at 40 ns and timed as one clock, ``tck``
+  independent. ``scan_in``, ``scan_en`` and ``rst_core_n`` are timed inputs
+  against the arcs above, and ``scan_out`` is launched on the falling edge
+  of ``clk_core``.
+* Capture: ``test_mode`` tied to 1, ``scan_en`` to 0 and ``rst_core_n`` to 1,
+  at 8.695 ns. ``scan_out`` is not strobed.
+* Func and bist: ``test_mode`` and ``scan_en`` tied to 0. The three resets
+  are asynchronous with the bound of 8 ns, as the block's own constraints
+  treat them, because their arcs in the view include the paths of test
+  mode.
+
+The SDC of each mode in the hand-off folder gives the budgets that the
+block assumes in that mode.
+
+Constraints
+~~~~~~~~~~~
+
+The hand-off SDC holds the project's constraints of each mode and corner,
+evaluated on the routed layout with the corner's parasitics, and carries
+every exception with its reason. Each file names the reference register of
+each clock and that register's early and late clock arrival in its header.
+The project's constraints count a port's budget from the clock at that
+register's pin, and the timer then credits the clock path that the port's
+path shares with it. A plain SDC names no pin inside the block, so each
+budget is written as a number: the budget plus the reference's arrival, less
+that credit. The credit of a port is the least among its ten worst paths,
+and the port's own worst path is one of them, so no port reads looser than
+under the project's constraints. Ports of one constraint with different
+credits get a line each, and every number is rounded to 0.1 ps on the tight
+side.
+
+The read-back times every port under the project's constraints on the
+routed layout and under the hand-off file alone on the hand-off netlist,
+with the same parasitics, setup at the slow corner and hold at the fast
+one. It allows no optimism at all and 1 ps of pessimism. Release 1.2's
+files were up to 0.236 ns pessimistic (``ring_out_data[14]``, slow), the
+credit that they did not carry.
+
+.. list-table:: Hand-off SDC against the project's constraints, most pessimistic port (run handoff13)
+   :header-rows: 1
+
+   * - design
+     - check
+     - func
+     - shift
+     - capture
+     - bist
+   * - ``mpc_part``
+     - setup, slow
+     - 0.20 ps
+     - 0.20 ps
+     - 0.20 ps
+     - 0.20 ps
+   * - ``mpc_part``
+     - hold, fast
+     - 0.12 ps
+     - 0.17 ps
+     - 0.12 ps
+     - 0.12 ps
+   * - ``muang_mpc``
+     - setup, slow
+     - 0.21 ps
+     - 0.21 ps
+     - 0.21 ps
+     - 0.21 ps
+   * - ``muang_mpc``
+     - hold, fast
+     - 0.21 ps
+     - 0.21 ps
+     - 0.21 ps
+     - 0.21 ps
+
+No port of either level is optimistic in any mode or corner.
+
+SDF
+~~~
+
+The SDF of each corner is written by the same script as the SDF of the
+timed simulations, from the hand-off netlists and parasitics, so that it
+agrees with the SPEF beside it. It holds the corner's own delays, without
+the on-chip variation of the constraints, with ``test_mode`` and
+``scan_en`` free so that every arc of every mode has its delay, and with
+the same value as minimum and maximum. The top's SDF is flat: it holds the
+partition's netlist and parasitics under ``u_part0`` to ``u_part3``, and its
+scope is the instance of ``muang_mpc``, with both netlists read. Each
+memory's BIST read arc carries the delay of its ``A_CLK`` read arc, which
+the memories' timing views lack.
+
+The read-back parses each file and requires its design, the corner's supply
+and temperature, every instance of the netlists that has timing arcs with
+its cell (149,380 at the top, 32,291 in the partition), and the delays of
+the arcs along the worst paths of named points, clock paths included, to
+agree with the timer on the hand-off netlist and SPEF within 0.1 ps. The
+points are ``est_valid``, ``ring_out_data[14]``, ``tdo``,
+``dump0_data[0]``, ``u_part0/nco_valid`` and ``u_part3/est_data[0]`` at
+the top (184 arcs, the partition's included), and ``cfg_rdata[18]``,
+``bist_idle``, ``est_valid``, ``dump_data[0]`` and ``mdl_rsp_data[0]`` in
+the partition (61 arcs). On run handoff13 every value agrees within
+0.05 ps, half the last of the file's four decimals.
+
+The timed simulations run with SDF from sign-off's extraction, not with
+these files. On the same named paths sign-off's parasitics give longer
+delays, by up to 0.114 ns (3.6%) at the slow corner, 0.120 ns (6.6%) at the
+typical one and 0.140 ns (10.6%) at the fast one (``make
+handoff-sdf-signoff``). The largest shares are on the partition's path to
+``bist_idle``.
 
 Not run or not verified
 -----------------------
@@ -354,6 +578,14 @@ Not run or not verified
   block's share is the sum of two separately computed worst drops.
 * The port budgets are assumptions of the block. Nothing here checks that
   the chip meets them.
+* The hand-off views come from the flow's own extraction, whose paths read
+  up to 3.6% shorter at the slow corner and 10.6% shorter at the fast one
+  than with sign-off's parasitics. The hand-off SDF was not used in a
+  simulation.
+* The Liberty views carry no mode conditions, so in func and bist the top's
+  view asks up to 4.43 ns more of ``rst_core_n`` than the functional paths
+  need. Only the top's view is compared with its routed netlist, the
+  partition's is not.
 * No antenna figures for the pins are given here, so the chip's antenna
   check of its wires into the block's pins rests on its own data.
 * The figures come from run r7. A later run of the flow changes the
