@@ -60,16 +60,19 @@ sim_scan_top = $(call sim_check,sim-scan-top,$(1),$(SIM_PART_NETLIST) $(2) $(SIM
 sim_reset_part = $(call sim_check,sim-reset-part,$(1),$(2),true,\
   $(SIM_PART_MODELS) $(2) checks/sim/output_watch.sv checks/sim/part_reset_tb.sv,part_reset_tb,reset)
 
+# the top's benches drive and read every port at the times that the
+# constraints give, and run the TAP through one driver
+SIM_SIGNATURES = model/mpc_model_pkg.sv tb/mpc_tb_pkg.sv
+SIM_PORT_TIMING = checks/sim/port_timing.sv checks/sim/tap_driver.sv
+
 sim_reset_top = $(call sim_check,sim-reset-top,$(1),$(SIM_PART_NETLIST) $(2),true,\
-  $(SIM_TOP_MODELS) $(SIM_PART_NETLIST) $(2) checks/sim/output_watch.sv checks/sim/top_reset_tb.sv,top_reset_tb,reset)
+  $(SIM_TOP_MODELS) $(SIM_PART_NETLIST) $(2) $(SIM_SIGNATURES) $(SIM_PORT_TIMING) checks/sim/port_watch.sv checks/sim/top_reset_tb.sv,top_reset_tb,reset)
 
 # memory BIST through the TAP, against the signatures of the reference model
 
-SIM_SIGNATURES = model/mpc_model_pkg.sv tb/mpc_tb_pkg.sv
-
 # $(call sim_bist_top,log,top netlist,plusargs)
 sim_bist_top = $(call sim_check,sim-bist-top,$(1),$(SIM_PART_NETLIST) $(2),true,\
-  $(SIM_TOP_MODELS) $(SIM_PART_NETLIST) $(2) $(SIM_SIGNATURES) checks/sim/top_bist_tb.sv,top_bist_tb $(3),bist)
+  $(SIM_TOP_MODELS) $(SIM_PART_NETLIST) $(2) $(SIM_SIGNATURES) $(SIM_PORT_TIMING) checks/sim/top_bist_tb.sv,top_bist_tb $(3),bist)
 
 .PHONY: sim-netlist sim-netlist-part sim-netlist-top sim-scan-part sim-scan-top sim-reset-part sim-reset-top sim-bist-top
 sim-netlist: sim-netlist-part sim-netlist-top

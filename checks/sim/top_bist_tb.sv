@@ -5,6 +5,7 @@ module top_bist_tb;
 
   import mpc_model_pkg::*;
   import mpc_tb_pkg::*;
+  import port_timing::*;
 
   // even data bits 1, odd bits 0, so neighbouring bits always differ
   localparam bit [15:0] CONTROL = 16'h0002;
@@ -16,32 +17,36 @@ module top_bist_tb;
   logic        tck = 1'b0;
   logic        rst_core_n = 1'b0;
   logic        rst_ring_n = 1'b0;
-  logic        trst_n = 1'b0;
-  logic        tms = 1'b1;
-  logic        tdi = 1'b0;
+  logic        trst_n;
+  logic        tms;
+  logic        tdi;
   logic        tdo;
   logic [23:0] scan_out;
 
-  always begin
-    #4.347 clk_core = 1'b1;
-    #4.348 clk_core = 1'b0;
-  end
-
   initial begin
-    #3.1;
+    #(CORE_START);
     forever begin
-      clk_ring = 1'b1;
-      #20.0 clk_ring = 1'b0;
-      #20.0;
+      clk_core = 1'b1;
+      #(CORE_HIGH) clk_core = 1'b0;
+      #(CORE_PERIOD - CORE_HIGH);
     end
   end
 
   initial begin
-    #7.3;
+    #(RING_START);
+    forever begin
+      clk_ring = 1'b1;
+      #(RING_PERIOD / 2) clk_ring = 1'b0;
+      #(RING_PERIOD / 2);
+    end
+  end
+
+  initial begin
+    #(TCK_START);
     forever begin
       tck = 1'b1;
-      #25.0 tck = 1'b0;
-      #25.0;
+      #(TCK_PERIOD / 2) tck = 1'b0;
+      #(TCK_PERIOD / 2);
     end
   end
 
@@ -83,41 +88,12 @@ module top_bist_tb;
     .scan_out      (scan_out)
   );
 
-  // test access port, tms and tdi changed on the falling edge of tck and
-  // tdo taken on the rising edge
-
-  task automatic tap_moves(bit [7:0] moves, int count);
-    for (int i = 0; i < count; i++) begin
-      @(negedge tck);
-      tms = moves[i];
-      tdi = 1'b0;
-    end
-  endtask
-
-  // from Run-Test/Idle through a shift state and back
-  task automatic tap_shift(input int length, input logic [63:0] value, output logic [63:0] captured);
-    captured = '0;
-    for (int i = 0; i < length; i++) begin
-      @(negedge tck);
-      tms = (i == length - 1);
-      tdi = value[i];
-      @(posedge tck);
-      captured[i] = tdo;
-    end
-    tap_moves(8'b01, 2);
-    @(posedge tck);
-  endtask
+  tap_driver u_tap (.tck(tck), .tdo(tdo), .trst_n(trst_n), .tms(tms), .tdi(tdi));
 
   task automatic tap_ir(input bit [3:0] code);
-    logic [63:0] captured;
-    tap_moves(8'b0011, 4);
-    tap_shift(4, 64'(code), captured);
-    if (captured[3:0] !== 4'b0001) fail($sformatf("instruction register captured %b, not 0001", captured[3:0]));
-  endtask
-
-  task automatic tap_dr(input int length, input logic [63:0] value, output logic [63:0] captured);
-    tap_moves(8'b001, 3);
-    tap_shift(length, value, captured);
+    logic [3:0] captured;
+    u_tap.ir(code, captured);
+    if (captured !== 4'b0001) fail($sformatf("instruction register captured %b, not 0001", captured));
   endtask
 
   int failures = 0;
@@ -210,41 +186,39 @@ module top_bist_tb;
     string name;
     realtime started;
 
-    // all three resets for their minimum lengths, tms high while trst_n rises
+    // All three resets for their minimum lengths, tms high while trst_n
+    // rises. The core and ring resets are released on a falling edge of
+    // their clocks, half a cycle from the edges that the synchronizers take.
     fork
       begin
         repeat (32) @(posedge clk_core);
-        #1 rst_core_n = 1'b1;
-        repeat (2) @(posedge clk_core);
+        @(negedge clk_core) rst_core_n = 1'b1;
       end
       begin
         repeat (8) @(posedge clk_ring);
-        #1 rst_ring_n = 1'b1;
-        repeat (2) @(posedge clk_ring);
+        @(negedge clk_ring) rst_ring_n = 1'b1;
       end
-      begin
-        repeat (2) @(posedge tck);
-        #1 trst_n = 1'b1;
-        repeat (2) @(posedge tck);
-      end
+      u_tap.reset(2);
     join
+    $display("note %s corner: clock arrival clk_core %0.3f, clk_ring %0.3f, tck %0.3f ns", u_tap.timing.name,
+             u_tap.timing.core / 1ns, u_tap.timing.ring / 1ns, u_tap.timing.tap / 1ns);
 
     // Test-Logic-Reset to Run-Test/Idle, and the identification code
-    tap_moves(8'b0, 1);
-    tap_dr(32, '0, data);
+    u_tap.moves(8'b0, 1);
+    u_tap.dr(32, '0, data);
     if (data[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE read %h, expected %h", data[31:0], IDCODE_VALUE));
     else $display("PASS IDCODE: %h", data[31:0]);
 
     // start, then poll MBIST_STATUS until the run was seen busy and then done
     tap_ir(IR_MBIST_CTRL);
-    tap_dr(16, 64'(CONTROL | 16'h0001), data);
+    u_tap.dr(16, 64'(CONTROL | 16'h0001), data);
     started = $realtime;
     tap_ir(IR_MBIST_STATUS);
     busy_seen = 1'b0;
     polls = 0;
     do begin
-      repeat (20) @(posedge tck);
-      tap_dr(32, '0, data);
+      u_tap.idle(20);
+      u_tap.dr(32, '0, data);
       polls++;
       if ($isunknown(data[18:0])) begin
         fail($sformatf("MBIST_STATUS unknown: %b", data[18:0]));
@@ -271,9 +245,9 @@ module top_bist_tb;
       name = (macro >= 12) ? $sformatf("model %0d", macro - 12) : $sformatf("u_part%0d memory %0d", macro / 3, macro % 3);
       expected = mpc_model::bist_signature(width, depth, CONTROL[1], CONTROL[2]);
       tap_ir(IR_MBIST_CTRL);
-      tap_dr(16, 64'(CONTROL & 16'h0006) | 64'(macro << 8), data);
+      u_tap.dr(16, 64'(CONTROL & 16'h0006) | 64'(macro << 8), data);
       tap_ir(IR_MBIST_SIG);
-      tap_dr(64, '0, data);
+      u_tap.dr(64, '0, data);
       if (data !== expected) begin
         fail($sformatf("macro %0d (%s, %0dx%0d): signature %h, expected %h", macro, name, depth, width, data, expected));
       end else begin
@@ -289,7 +263,7 @@ module top_bist_tb;
       end
     end
     tap_ir(IR_MBIST_STATUS);
-    tap_dr(32, '0, data);
+    u_tap.dr(32, '0, data);
     for (int macro = 0; macro < MACROS; macro++) begin
       if (data[3 + macro] !== 1'b1) fail($sformatf("macro %0d: pass flag %b", macro, data[3 + macro]));
     end
@@ -300,6 +274,7 @@ module top_bist_tb;
                      data[3 + fault_macro], planted_pass));
     if (data[18:3] === 16'hFFFF) $display("PASS pass flags %h: all %0d macros", data[18:3], MACROS);
 
+    failures += u_tap.report();
     if (failures == 0) $display("PASS bist: %0d macros, background %04h, signatures from mpc_model::bist_signature", MACROS, CONTROL);
     else $display("FAIL bist: %0d failures", failures);
     $finish;
