@@ -25,8 +25,9 @@ module port_watch #(
   int free_unknown = 0;
   int wrong = 0;
   realtime first_wrong = 0;
-  logic [WIDTH-1:0] first_value;
-  logic [WIDTH-1:0] first_expected;
+  logic [WIDTH-1:0] first_early;
+  logic [WIDTH-1:0] first_late;
+  string first_rule;
   logic [WIDTH-1:0] checked_value;
   bit value_seen = 1'b0;
 
@@ -72,11 +73,11 @@ module port_watch #(
               checked_value = wanted;
               value_seen = 1'b1;
             end
-            if (early !== wanted || late !== wanted) miss(early, late, wanted);
+            if (early !== wanted || late !== wanted) miss(early, late, $sformatf("defined %b", wanted));
           end
           KNOWN: begin
             known_samples++;
-            if ($isunknown(early) || $isunknown(late) || early !== late) miss(early, late, 'x);
+            if ($isunknown(early) || $isunknown(late) || early !== late) miss(early, late, "defined as known and held");
           end
           default: begin
             free_samples++;
@@ -87,11 +88,12 @@ module port_watch #(
     join_none
   end
 
-  function automatic void miss(logic [WIDTH-1:0] early, logic [WIDTH-1:0] late, logic [WIDTH-1:0] wanted);
+  function automatic void miss(logic [WIDTH-1:0] early, logic [WIDTH-1:0] late, string rule);
     if (wrong == 0) begin
       first_wrong = $realtime;
-      first_value = (early !== late) ? early : late;
-      first_expected = wanted;
+      first_early = early;
+      first_late = late;
+      first_rule = rule;
     end
     wrong++;
   endfunction
@@ -107,8 +109,8 @@ module port_watch #(
       return 1'b0;
     end
     if (wrong > 0) begin
-      $display("FAIL %s: %0d of %0d samples wrong, first in the window ending at %0.3f ns (%b, defined %b)", NAME, wrong,
-               equal_samples + known_samples, first_wrong / 1ns, first_value, first_expected);
+      $display("FAIL %s: %0d of %0d samples wrong, first in the window ending at %0.3f ns (%b, then %b; %s)", NAME, wrong,
+               equal_samples + known_samples, first_wrong / 1ns, first_early, first_late, first_rule);
       return 1'b1;
     end
     $display("PASS %s: %s%s", NAME, checked,
