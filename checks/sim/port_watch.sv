@@ -29,6 +29,7 @@ module port_watch #(
   logic [WIDTH-1:0] first_late;
   string first_rule;
   logic [WIDTH-1:0] checked_value;
+  logic [WIDTH-1:0] last_known;
   bit value_seen = 1'b0;
 
   initial begin
@@ -77,6 +78,7 @@ module port_watch #(
           end
           KNOWN: begin
             known_samples++;
+            last_known = late;
             if ($isunknown(early) || $isunknown(late) || early !== late) miss(early, late, "defined as known and held");
           end
           default: begin
@@ -103,7 +105,9 @@ module port_watch #(
     string checked;
     checked = "";
     if (equal_samples > 0) checked = $sformatf("%h in %0d samples", checked_value, equal_samples);
-    if (known_samples > 0) checked = {checked, checked == "" ? "" : ", ", $sformatf("known in %0d", known_samples)};
+    if (known_samples > 0) begin
+      checked = {checked, checked == "" ? "" : ", ", $sformatf("known in %0d (last %h)", known_samples, last_known)};
+    end
     if (equal_samples + known_samples == 0) begin
       $display("note %s: not defined here, unknown in %0d of %0d samples", NAME, free_unknown, free_samples);
       return 1'b0;
