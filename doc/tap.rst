@@ -87,9 +87,13 @@ Not verified
 ------------
 
 The procedure was applied to the RTL without delays, with the clocks at the
-rates above. The project's netlist check of the BIST (``make sim-bist-top``)
-runs the same scans with the same background on the routed netlists, with
-polling in place of the fixed wait, but the vector file itself has not been
-run on the netlists or on a tester. The other backgrounds and runs that meet
-traffic are checked on the RTL by the testbench's ``bist`` run, with scans
-of its own. Other clock rates were not run.
+rates above. The vector file was also applied to release 1.2's final
+netlists with the delays of the slow and the fast corner, with ``tms``,
+``tdi`` and ``trst_n`` changed 10 ns after the mean arrival of ``tck`` at the
+registers and ``tdo`` held over the 20 ns before the next arrival, and every
+expected bit matched (Netlist simulations, section Timed runs of the top).
+The project's netlist check of the BIST runs the same scans with the same
+background, with polling in place of the fixed wait. The vector file has
+not been run on a tester. The other backgrounds and runs that meet traffic
+are checked on the RTL by the testbench's ``bist`` run, with scans of its
+own. Other clock rates were not run.
