@@ -13,6 +13,7 @@ include tools/netsim.mk
 include checks/netlist.mk
 include checks/static.mk
 include checks/timed.mk
+include checks/sdf_paths.mk
 include checks/formal/formal.mk
 include checks/fit/fit_compare.mk
 include checks/seeds.mk
