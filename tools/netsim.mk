@@ -11,3 +11,7 @@ timed_simulate = $(POPPY) sim $(SIM_TIMED_OPTIONS) $(1) --top $(2) -sdf $(3):$(4
 
 # the simulator's annotation line and violation report in the project's form
 SIM_LOG_READER = python3 tools/simlog.py
+
+# the simulator's own runs of a bench on the RTL, four threads to compile and
+# to run
+SIM_RTL_OPTIONS = --threads 4 --build-threads 4
