@@ -56,6 +56,17 @@ sim-timed-ring-slow sim-timed-ring-fast: sim-timed-ring-%: $(TIMED_SDF)/muang_mp
 	$(call timed_words,sim-timed-ring-$*,$(TIMED_FUNC)/rtl_ring.words,$(TIMED_FUNC)/ring_$*.words); words=$$?; \
 	[ $$run -eq 0 ] && [ $$words -eq 0 ]
 
+# the same bench on the netlists without delays, read and driven as the RTL
+# is: a third column beside the RTL and the timed runs
+.PHONY: sim-zero-func sim-zero-ring
+sim-zero-func sim-zero-ring: sim-zero-%: sim-rtl-%
+	@rm -f $(TIMED_FUNC)/$*_zero.words
+	@$(call sim_check,sim-zero-$*,$(TIMED_FUNC)/$*_zero.log,$(SDF_PART_NETLIST) $(SDF_TOP_NETLIST),true,\
+	  $(SIM_TOP_MODELS) $(SDF_PART_NETLIST) $(SDF_TOP_NETLIST) $(TIMED_FUNC_BENCH) checks/sim/timed_probe_rtl.sv,timed_func_tb +corner=rtl +record=$(TIMED_FUNC)/$*_zero.words $(timed_$*_args),$*); \
+	run=$$?; \
+	$(call timed_words,sim-zero-$*,$(TIMED_FUNC)/rtl_$*.words,$(TIMED_FUNC)/$*_zero.words,$(if $(filter func,$*),--traffic)); words=$$?; \
+	[ $$run -eq 0 ] && [ $$words -eq 0 ]
+
 .PHONY: sim-timed-func
 sim-timed-func: sim-timed-func-slow sim-timed-func-fast sim-timed-ring-slow sim-timed-ring-fast
 
@@ -107,7 +118,7 @@ timed-unknown-case: $(TIMED_SDF)/muang_mpc_slow.sdf $(SYNC_STAGES)
 	  $(SDF_TOP_NETLIST) $(TIMED_FUNC_CASES)/timed_output_open.v > $(TIMED_FUNC_CASES)/timed_output_open.out
 	@$(call timed_case_run,$(TIMED_FUNC_CASES)/timed_output_open.log,$(TIMED_FUNC_CASES)/timed_output_open.v,\
 	  $(TIMED_SDF)/muang_mpc_slow.sdf,+test=func +dumps=$(TIMED_CASE_DUMPS),func) >> $(TIMED_FUNC_CASES)/timed_output_open.out || true
-	$(call timed_func_verdict,timed_output_open,$(TIMED_FUNC_CASES)/timed_output_open.out,"func: est_data unknown" "func: antenna [0-3]: estimate [0-9]*, [0-9a-fx]*, matches none expected")
+	$(call timed_func_verdict,timed_output_open,$(TIMED_FUNC_CASES)/timed_output_open.out,"func: est_data unknown" "func: antenna [0-3]: estimate [0-9]*. [0-9a-fxX]*. matches none expected")
 
 # ring_out_data[7] held low
 timed-ring-case: $(TIMED_SDF)/muang_mpc_slow.sdf $(SYNC_STAGES)

@@ -257,7 +257,7 @@ module timed_func_tb;
   int nco_stalls = 0;
   int est_stalls = 0;
 
-  function automatic void check_nco(bit [47:0] word);
+  function automatic void check_nco(logic [47:0] word);
     int p;
     expect_t entry;
     p = int'(word[47:46]);
@@ -275,7 +275,7 @@ module timed_func_tb;
   endfunction
 
   // an estimate may be dropped, so the block's are an in-order subsequence
-  function automatic void check_est(bit [63:0] word);
+  function automatic void check_est(logic [63:0] word);
     int p;
     expect_t entry;
     p = int'(word[63:62]);

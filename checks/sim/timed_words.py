@@ -7,7 +7,7 @@ import argparse
 import re
 import sys
 
-LINE = re.compile(r"^(nco|est) (-?\d+) ([0-9a-fxz]+)$|^(read) ([0-9a-f]{4}) ([0-9a-fxz]{16})$")
+LINE = re.compile(r"^(nco|est) (-?\d+) ([0-9a-fxzXZ]+)$|^(read) ([0-9a-f]{4}) ([0-9a-fxzXZ]{16})$")
 KINDS = {"nco": "NCO words", "est": "estimates", "read": "register reads"}
 
 
