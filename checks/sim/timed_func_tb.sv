@@ -98,7 +98,7 @@ module timed_func_tb;
   string record_name = "";
   int record_file = 0;
   int seed = 1;
-  int dumps = 8;
+  int dumps = 40;
   longint traffic_cycle = 40000;
   int errors = 0;
   mpc_model model;
