@@ -64,15 +64,10 @@ filter. Neither is a fault of the design: the causes are below.
      - annotation FAIL
      - 19 s
 
-The times include the RTL run and the words check. The simulator's
-annotation line was the same in every timed run apart from the scope and
-the values taken:
-
-.. code-block:: text
-
-   [sdf] build/checks/timed/sdf/muang_mpc_slow.sdf (Max, scope timed_func_tb.dut): cells 149381/149381 matched
-   (0 not found, 0 CELLTYPE mismatch); IOPATH 578123 (578123 applied); INTERCONNECT/PORT 389841 (389838 applied,
-   0 unresolved); TIMINGCHECK 378640 (378640 applied); ... parse errors 0
+The times include the RTL run and the words check. In every timed run the
+simulator matched all 149,381 cells of the SDF and applied all 578,123 cell
+delays, all 378,640 timing checks and 389,838 of the 389,841 wire delays,
+with no parse error and no entry left unresolved.
 
 In ``func`` the set-up took 472 ring accesses and ended in core cycle
 31,940 at the slow corner (31,876 in the RTL), and the dumps began in cycle
