@@ -77,7 +77,7 @@ $(SYNC_STAGES): FORCE
 	@python3 checks/sim/sync_stages.py --yosys $(YOSYS) --top muang_mpc --wrapper $(TIMED_RTL)/common/mpc_sync2.sv \
 	  $(addprefix --model ,$(TIMED_MODELS)) --output $@.new $(TIMED_RTL_FILES) && mv $@.new $@
 
-# $(call timed_sim,name,log,inputs,files,bench top,scope,sdf,min|max,summary,plusargs)
+# $(call timed_sim,name,log,inputs,files,bench top,scope,sdf,min|max,summary,plusargs[,filter options])
 # A run passes only if every input is there, the simulator ends normally
 # within the budget, every timed instance and connection was annotated, no
 # timing check fired outside the synchronizers' first stages, no line reads
@@ -98,18 +98,20 @@ define timed_sim
     2>&1 | tee $$stem.checks; \
   { $(SIM_LOG_READER) violations $(2) $$stem.tchk $(6) $$stem.violations.tsv && \
     python3 checks/sim/timing_checks.py --name $(1) --violations $$stem.violations.tsv \
-      --first-stages $(SYNC_STAGES) --excepted $$stem.excepted.tsv; } 2>&1 | tee -a $$stem.checks; \
+      --first-stages $(SYNC_STAGES) --excepted $$stem.excepted.tsv \
+      --list $(patsubst %.sdf,%.list,$(strip $(7))) --sdf $(strip $(7)) $(11); } 2>&1 | tee -a $$stem.checks; \
   cat $$stem.checks >> $(2); \
   if grep -q '^FAIL' $(2) || ! grep -q '^PASS $(9):' $(2) || ! grep -q '^PASS $(1) annotation:' $(2) || \
      ! grep -q '^PASS $(1) timing checks:' $(2); then echo "FAIL $(1): see $(2)"; exit 1; fi; \
   echo "PASS $(1): in $$(( $$(date +%s) - start )) s, log $(2)" )
 endef
 
-# $(call timed_top,name,corner,log,inputs,bench files,bench top,summary,plusargs)
-# the partition's netlist inside the ECO's top, the bench's instance named dut
+# $(call timed_top,name,corner,log,inputs,bench files,bench top,summary,plusargs[,filter options])
+# the partition's netlist inside the ECO's top, the bench's instance named dut;
+# a bench that holds scan_en low throughout passes --scan-disabled
 timed_top = $(call timed_sim,$(1),$(3),$(SDF_PART_NETLIST) $(SDF_TOP_NETLIST) $(4),\
   $(SIM_TOP_MODELS) $(SDF_PART_NETLIST) $(SDF_TOP_NETLIST) $(5),$(6),$(6).dut,\
-  $(TIMED_SDF)/muang_mpc_$(2).sdf,$(sdf_values_$(2)),$(7),$(8))
+  $(TIMED_SDF)/muang_mpc_$(2).sdf,$(sdf_values_$(2)),$(7),$(8),$(9))
 
 # $(call timed_part,name,corner,log,inputs,bench files,bench top,summary,plusargs[,sdf])
 timed_part = $(call timed_sim,$(1),$(3),$(SDF_PART_NETLIST) $(4),\
@@ -159,3 +161,16 @@ define timed_case_verdict
 	  { tail -n 20 $(4); echo "$(1): no failed $(subst +, ,$(2)) line naming $(3) in $(4)"; exit 1; }
 	@echo "$(1): failed as expected"
 endef
+
+# a setup violation on the data input of a register whose scan input a
+# lockup latch drives must still fail a run that holds scan_en low
+.PHONY: timing-check-scan-case
+sim-timed-cases: timing-check-scan-case
+timing-check-scan-case: $(TIMED_SDF)/muang_mpc_slow.sdf $(SYNC_STAGES)
+	@mkdir -p $(TIMED_CASES)
+	@python3 tests/cases/timing_check_scan_data/make_case.py --list $(TIMED_SDF)/muang_mpc_slow.list \
+	  --sdf $(TIMED_SDF)/muang_mpc_slow.sdf --output $(TIMED_CASES)/timing_check_scan_data.tsv > $(TIMED_CASES)/timing_check_scan_data.out
+	@python3 checks/sim/timing_checks.py --name sim-timed-case --violations $(TIMED_CASES)/timing_check_scan_data.tsv \
+	  --first-stages $(SYNC_STAGES) --excepted $(TIMED_CASES)/timing_check_scan_data.excepted.tsv --scan-disabled \
+	  --list $(TIMED_SDF)/muang_mpc_slow.list --sdf $(TIMED_SDF)/muang_mpc_slow.sdf >> $(TIMED_CASES)/timing_check_scan_data.out || true
+	$(call timed_case_verdict,timing_check_scan_data,timing+checks:,$(shell sed -n 's/^scan_input \([^ ]*\) .*/\1/p' $(TIMED_SDF)/muang_mpc_slow.list 2>/dev/null | head -1 | tr . / | sed 's/\[.*//'),$(TIMED_CASES)/timing_check_scan_data.out)

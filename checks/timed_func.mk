@@ -43,7 +43,7 @@ sim-rtl-ring:
 sim-timed-func-slow sim-timed-func-fast: sim-timed-func-%: $(TIMED_SDF)/muang_mpc_%.sdf $(SYNC_STAGES) sim-rtl-func
 	@rm -f $(TIMED_FUNC)/func_$*.words
 	@$(call timed_top,sim-timed-func-$*,$*,$(TIMED_FUNC)/func_$*.log,,\
-	  $(TIMED_FUNC_BENCH) checks/sim/timed_probe.sv,timed_func_tb,func,+corner=$* +record=$(TIMED_FUNC)/func_$*.words $(timed_func_args)); \
+	  $(TIMED_FUNC_BENCH) checks/sim/timed_probe.sv,timed_func_tb,func,+corner=$* +record=$(TIMED_FUNC)/func_$*.words $(timed_func_args),--scan-disabled); \
 	run=$$?; \
 	$(call timed_words,sim-timed-func-$*,$(TIMED_FUNC)/rtl_func.words,$(TIMED_FUNC)/func_$*.words,--traffic); words=$$?; \
 	[ $$run -eq 0 ] && [ $$words -eq 0 ]
@@ -51,7 +51,7 @@ sim-timed-func-slow sim-timed-func-fast: sim-timed-func-%: $(TIMED_SDF)/muang_mp
 sim-timed-ring-slow sim-timed-ring-fast: sim-timed-ring-%: $(TIMED_SDF)/muang_mpc_%.sdf $(SYNC_STAGES) sim-rtl-ring
 	@rm -f $(TIMED_FUNC)/ring_$*.words
 	@$(call timed_top,sim-timed-ring-$*,$*,$(TIMED_FUNC)/ring_$*.log,,\
-	  $(TIMED_FUNC_BENCH) checks/sim/timed_probe.sv,timed_func_tb,ring,+corner=$* +record=$(TIMED_FUNC)/ring_$*.words $(timed_ring_args)); \
+	  $(TIMED_FUNC_BENCH) checks/sim/timed_probe.sv,timed_func_tb,ring,+corner=$* +record=$(TIMED_FUNC)/ring_$*.words $(timed_ring_args),--scan-disabled); \
 	run=$$?; \
 	$(call timed_words,sim-timed-ring-$*,$(TIMED_FUNC)/rtl_ring.words,$(TIMED_FUNC)/ring_$*.words); words=$$?; \
 	[ $$run -eq 0 ] && [ $$words -eq 0 ]
@@ -87,7 +87,7 @@ endef
 # $(call timed_case_run,log,netlist,sdf,plusargs,summary)
 timed_case_run = $(call timed_sim,sim-timed-case,$(1),$(SDF_PART_NETLIST) $(2),\
   $(SIM_TOP_MODELS) $(SDF_PART_NETLIST) $(2) $(TIMED_FUNC_BENCH) checks/sim/timed_probe.sv,timed_func_tb,timed_func_tb.dut,\
-  $(3),max,$(5),+corner=slow $(4))
+  $(3),max,$(5),+corner=slow $(4),--scan-disabled)
 
 .PHONY: sim-timed-func-cases timed-words-case timed-window-case timed-unknown-case timed-ring-case
 sim-timed-func-cases: timed-words-case timed-window-case timed-unknown-case timed-ring-case

@@ -82,5 +82,48 @@ foreach connection [dict keys $connections] {
   puts $handle "connection $connection"
 }
 set connections [dict size $connections]
+# scan inputs that a lockup latch drives, through buffers at most; in a run
+# with scan_en low they are deselected and change at any phase of the
+# register's clock
+proc latch_driver {pin} {
+  set net [$pin net]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set iterator [$net connected_pin_iterator]
+  set driver ""
+  while {[$iterator has_next]} {
+    set other [$iterator next]
+    if {[$other is_leaf] && [$other is_driver]} {
+      set driver $other
+    }
+  }
+  $iterator finish
+  if {$driver eq ""} {
+    return ""
+  }
+  set cell [[$driver instance] liberty_cell]
+  if {$cell eq "NULL"} {
+    return ""
+  }
+  if {[$cell is_buffer]} {
+    return [latch_driver [[$driver instance] find_pin A]]
+  }
+  foreach arcs [$cell timing_arc_sets] {
+    if {[$arcs role] eq "Latch D to Q"} {
+      return [get_full_name [$driver instance]]
+    }
+  }
+  return ""
+}
+set fed 0
+foreach pin [get_pins -quiet -hierarchical */SCD] {
+  set latch [latch_driver $pin]
+  if {$latch ne ""} {
+    puts $handle "scan_input [get_full_name [$pin instance]] $latch"
+    incr fed
+  }
+}
 close $handle
+puts "sdf: $fed scan inputs driven by lockup latches"
 puts "sdf: $timed timed instances and $connections connections listed; without arcs: $untimed"

@@ -59,6 +59,8 @@ def main():
             instances[plain(fields[1])] = fields[2]
         elif len(fields) == 3 and fields[0] == "connection":
             connections.add((plain(fields[1]), plain(fields[2])))
+        elif len(fields) == 3 and fields[0] == "scan_input":
+            continue
         else:
             print(f"FAIL {args.name} annotation: a line of {args.list} is not understood: {line.strip()[:200]}")
             sys.exit(1)

@@ -1,14 +1,44 @@
 #!/usr/bin/env python3
 """Fails a timed simulation on every timing-check violation, except setup and
 hold at the first stage of a synchronizer, which samples an asynchronous
-input by design. The first stages come from the query of the synchronizer
-wrapper (sync_stages.py); the excepted violations are written out with the
+input by design, and, in a run that holds scan_en low, setup and hold of a
+scan input that a lockup latch drives. The first stages come from the query
+of the synchronizer wrapper (sync_stages.py), the latch-driven scan inputs
+from the SDF's list; the excepted violations are written out with the
 reason."""
 import argparse
+import re
 import sys
 
 EXPECTED = ("setup", "hold", "setuphold")
 REASON = "first stage of a synchronizer, which samples an asynchronous input"
+SCAN_REASON = ("scan input deselected while scan_en is low, driven by lockup latch {latch} of another clock, "
+               "limit {limit} ps of its SCD check")
+CELL = re.compile(r'^\s*\(CELLTYPE "([^"]+)"\)')
+INSTANCE = re.compile(r"^\s*\(INSTANCE\s*(.*?)\)\s*$")
+CHECK = re.compile(r"^\s*\((SETUP|HOLD|SETUPHOLD)\s+\((?:posedge|negedge)\s+(\w+)\)\s+\([^)]*\)\s+(.*)$")
+VALUE = re.compile(r"-?[0-9]+\.?[0-9]*")
+
+
+def scan_limits(sdf, names):
+    """The setup and hold limits in ps of each named register, by data pin."""
+    limits = {name: {} for name in names}
+    instance = None
+    for line in open(sdf, errors="replace"):
+        if CELL.match(line):
+            instance = None
+            continue
+        match = INSTANCE.match(line)
+        if match:
+            name = match.group(1).replace("\\", "")
+            instance = name if name in limits else None
+            continue
+        if instance is not None:
+            match = CHECK.match(line)
+            if match:
+                values = {round(float(value) * 1000) for value in VALUE.findall(match.group(3))}
+                limits[instance].setdefault(match.group(2), set()).update(values)
+    return limits
 
 
 def main():
@@ -18,6 +48,9 @@ def main():
     parser.add_argument("--first-stages", required=True)
     parser.add_argument("--prefix", default="", help="the synchronizers' place in the design, such as u_part0/")
     parser.add_argument("--excepted", required=True, help="where the excepted violations are written")
+    parser.add_argument("--scan-disabled", action="store_true", help="the run holds scan_en low throughout")
+    parser.add_argument("--list", help="the SDF's list, with the scan inputs that lockup latches drive")
+    parser.add_argument("--sdf", help="the run's SDF, for those registers' limits")
     args = parser.parse_args()
 
     stages = [args.prefix + line.strip() for line in open(args.first_stages) if line.strip()]
@@ -28,6 +61,35 @@ def main():
     def first_stage(instance):
         return any(instance == stage or instance.startswith((stage + "$", stage + "[")) for stage in stages)
 
+    fed = {}
+    if args.scan_disabled:
+        if not args.list or not args.sdf:
+            print(f"FAIL {args.name} timing checks: --scan-disabled needs the SDF and its list")
+            sys.exit(1)
+        for line in open(args.list):
+            fields = line.split()
+            if fields[:1] == ["scan_input"] and len(fields) == 3:
+                fed[fields[1].replace("\\", "")] = fields[2]
+        limits = scan_limits(args.sdf, fed) if fed else {}
+        empty = sorted(name for name in fed if "SCD" not in limits[name])
+        if empty:
+            print(f"FAIL {args.name} timing checks: no SCD check of {', '.join(empty[:3])} in {args.sdf}")
+            sys.exit(1)
+
+    def deselected(instance, check, limit):
+        """The latch's name when the violation is an SCD check of a latch-driven scan input."""
+        for name, latch in fed.items():
+            # the violation report joins every level with a dot, as some
+            # netlist names hold one
+            if instance == name.replace(".", "/") and check in EXPECTED:
+                value = round(float(limit))
+                near = lambda values: any(abs(value - other) <= 1 for other in values)
+                scan = near(limits[name].get("SCD", ()))
+                data = any(near(values) for pin, values in limits[name].items() if pin != "SCD")
+                if scan and not data:
+                    return latch
+        return None
+
     lines = open(args.violations).read().splitlines()
     if not lines or not lines[0].startswith("time_ps\tinstance"):
         print(f"FAIL {args.name} timing checks: {args.violations} is not understood")
@@ -36,16 +98,19 @@ def main():
     failed = []
     for line in lines[1:]:
         time, instance, cell, check, limit, short = line.split("\t")
+        latch = deselected(instance, check, limit) if fed else None
         if check in EXPECTED and first_stage(instance):
-            excepted.append((time, instance, cell, check, limit, short))
+            excepted.append((time, instance, cell, check, limit, short, REASON))
+        elif latch is not None:
+            excepted.append((time, instance, cell, check, limit, short,
+                             SCAN_REASON.format(latch=latch, limit=limit)))
         else:
             failed.append((time, instance, cell, check, limit, short))
 
     with open(args.excepted, "w") as handle:
         handle.write("time_ps\tinstance\tcell\tcheck\tlimit_ps\tshort_by_ps\treason\n")
         for row in excepted:
-            handle.write("\t".join(row) + f"\t{REASON}\n")
-    instances = sorted({row[1] for row in excepted})
+            handle.write("\t".join(row) + "\n")
     if failed:
         for time, instance, cell, check, limit, short in failed[:20]:
             print(f"FAIL {args.name} timing checks: {check} at {instance} ({cell}) at {time} ps, "
@@ -53,8 +118,13 @@ def main():
         print(f"FAIL {args.name} timing checks: {len(failed)} violations outside the synchronizers' first stages, "
               f"{len(excepted)} at them")
         sys.exit(1)
-    print(f"PASS {args.name} timing checks: no violation outside the synchronizers' first stages; "
-          f"{len(excepted)} at {len(instances)} of the {len(stages)} first stages, written to {args.excepted}")
+    scan = sum(1 for row in excepted if row[6] != REASON)
+    synchronizers = len(excepted) - scan
+    stage_instances = len({row[1] for row in excepted if row[6] == REASON})
+    scan_note = (f", and {scan} at scan inputs deselected with scan_en low, of the {len(fed)} that lockup latches drive"
+                 if fed else "")
+    print(f"PASS {args.name} timing checks: no violation outside the synchronizers' first stages{' and deselected scan inputs' if fed else ''}; "
+          f"{synchronizers} at {stage_instances} of the {len(stages)} first stages{scan_note}, written to {args.excepted}")
 
 
 if __name__ == "__main__":
