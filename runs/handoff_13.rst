@@ -5,7 +5,10 @@ Run handoff13 built the hand-off views of release 1.2's layouts (the
 partition of run r7 and the ECO's top) at commit 46b9c07 with ``make handoff
 HANDOFF_RUN=handoff13``, then ran ``make handoff-check-cases`` and ``make
 handoff-sdf-signoff``. The read-back passed with 153 results in 183 s, and
-each of the eight bad cases failed on its own fault.
+each of the eight bad cases failed on its own fault. After main was merged
+(commit 8be2d3a, with the SDF writer's list of latch-driven scan inputs),
+``make handoff`` and ``make handoff-check-cases`` ran again with the same
+figures.
 
 .. code-block:: text
 
