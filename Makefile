@@ -382,7 +382,25 @@ sim-lanes3:
 SIGNOFF_JOBS ?= 8
 # --release for the release bars, --record to write the figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS = signoff-part signoff-top signoff-eco equiv-eco sim-netlist sim-netlist-cases check-static check-static-cases checks-eco
+SIGNOFF_STEPS = signoff-part signoff-top signoff-eco equiv-eco sim-netlist sim-netlist-cases check-static check-static-cases checks-eco \
+  sim-timed-signoff
+
+# timed simulations of release 1.2's final netlists at the slow and fast
+# corners, with SDF from the parasitics that sign-off just extracted; the
+# runs of a set go side by side, four threads each
+TIMED_JOBS ?= 3
+TIMED_SIGNOFF = check-sdf-paths check-sdf-paths-case sim-timed-cases sim-timed-top sim-timed-top-cases \
+  sim-timed-func sim-timed-func-cases
+TIMED_ALL = $(TIMED_SIGNOFF)
+
+.PHONY: sim-timed-signoff sim-timed-all
+sim-timed-signoff:
+	$(MAKE) --no-print-directory sdf sync-stages
+	$(MAKE) --no-print-directory -j$(TIMED_JOBS) --output-sync=target $(TIMED_SIGNOFF)
+
+sim-timed-all:
+	$(MAKE) --no-print-directory sdf sync-stages
+	$(MAKE) --no-print-directory -j$(TIMED_JOBS) --output-sync=target $(TIMED_ALL)
 
 .PHONY: signoff signoff-part signoff-top
 signoff:
