@@ -16,6 +16,7 @@ include checks/timed.mk
 include checks/sdf_paths.mk
 include checks/timed_bist.mk
 include checks/timed_func.mk
+include checks/timed_scan.mk
 include checks/formal/formal.mk
 include checks/fit/fit_compare.mk
 include checks/seeds.mk
@@ -389,8 +390,8 @@ SIGNOFF_STEPS = signoff-part signoff-top signoff-eco equiv-eco sim-netlist sim-n
 # corners, with SDF from the parasitics that sign-off just extracted; the
 # runs of a set go side by side, four threads each
 TIMED_JOBS ?= 3
-TIMED_SIGNOFF = check-sdf-paths check-sdf-paths-case sim-timed-cases sim-timed-top sim-timed-top-cases \
-  sim-timed-func sim-timed-func-cases
+TIMED_SIGNOFF = sim-timed-scan-slow sim-timed-scan-fast sim-timed-capture sim-timed-func sim-timed-top \
+  sim-timed-scan-cases sim-timed-func-cases sim-timed-top-cases sim-timed-cases check-sdf-paths check-sdf-paths-case
 TIMED_ALL = $(TIMED_SIGNOFF)
 
 .PHONY: sim-timed-signoff sim-timed-all
