@@ -9,6 +9,7 @@ import subprocess
 import sys
 
 DESIGNS = {"part": "mpc_part", "top": "muang_mpc"}
+PARTITIONS = ["u_part0", "u_part1", "u_part2", "u_part3"]
 CORNERS = ["slow", "typ", "fast"]
 MODES = ["func", "shift", "capture", "bist"]
 
@@ -26,10 +27,27 @@ PORT_ARCS = {
 TOLERANCE_NS = 0.010
 TOLERANCE_SHARE = 0.02
 
+# test_mode is static on the tester and has no input delay in any mode, so
+# its arcs in the top's view are listed and not compared
+STATIC_CONTROLS = {"test_mode"}
+TEST_CONTROLS = ("test_mode", "scan_en")
+
 # port slack under the hand-off constraints against the project's: setup at
-# slow, hold at fast
+# slow, hold at fast; the hand-off file carries the clock path credit, so it
+# may differ only by its rounding to 0.1 ps on the tight side
 SLACK_SIDES = {"slow": "max", "fast": "min"}
-OPTIMISM_LIMIT_NS = 0.010
+OPTIMISM_LIMIT_NS = 0.0
+PESSIMISM_LIMIT_NS = 0.001
+
+# SDF: the corner's supply and temperature, the points whose worst paths
+# give the arcs that are compared with the timer, and the agreement allowed,
+# half the last digit of the file's four decimals and the timer's rounding
+SDF_CONDITIONS = {"slow": (1.08, 125.0), "typ": (1.20, 25.0), "fast": (1.32, -40.0)}
+SDF_POINTS = {
+    "part": ["cfg_rdata[18]", "bist_idle", "est_valid", "dump_data[0]", "mdl_rsp_data[0]"],
+    "top": ["est_valid", "ring_out_data[14]", "tdo", "dump0_data[0]", "u_part0/nco_valid", "u_part3/est_data[0]"],
+}
+SDF_TOLERANCE_NS = 0.0001
 
 
 class Check:
@@ -40,6 +58,7 @@ class Check:
         self.results = []
         self.comparison = {}
         self.port_slack = {}
+        self.sdf_summary = {}
         self.allowed = {}
         self.expected = []
         for line in open(args.expected):
@@ -147,17 +166,24 @@ class Check:
             "CHECK_SPEF": self.view(level, "%s_%s.spef" % (design, corner)), "CHECK_SDC": sdc})
         self.echo(output)
 
-    # the top's timing view against its routed netlist, under the same constraints
-    def compare(self, corner):
+    # the top's timing view against its routed netlist, under the same
+    # constraints: in the setting the view was written in, every arc within
+    # 2% or 10 ps both ways; in each mode, no routed path without an arc and
+    # no arc more optimistic than that, the view being the union of the modes
+    def compare(self, corner, mode=None):
         design = DESIGNS["top"]
         work = os.path.join(self.args.work, "compare")
         os.makedirs(work, exist_ok=True)
-        sdc_text = open(self.view("top", "%s_func_%s.sdc" % (design, corner))).read()
-        sdc = os.path.join(work, "%s_%s.sdc" % (design, corner))
+        setting = mode or "views"
+        sdc_text = open(self.view("top", "%s_%s_%s.sdc" % (design, mode or "shift", corner))).read()
+        if mode is None:
+            sdc_text = free_controls(sdc_text)
+        sdc = os.path.join(work, "%s_%s_%s.sdc" % (design, setting, corner))
         open(sdc, "w").write(comparison_constraints(sdc_text))
         wrapper = os.path.join(work, design + "_model.v")
         open(wrapper, "w").write(model_wrapper(open(self.view("top", design + ".v")).read(), design))
         library = self.view("top", "%s_%s.lib" % (design, corner))
+        rule = "compare %s %s%s" % (design, mode + " " if mode else "", corner)
 
         records = {}
         for side, environment in (
@@ -166,38 +192,45 @@ class Check:
                             "CHECK_SPEF": self.view("top", "%s_%s.spef" % (design, corner))}),
                 ("model", {"CHECK_LIBS": " ".join(os.environ["LIB_" + corner.upper()].split() + [library]),
                            "CHECK_NETLISTS": wrapper, "CHECK_TOP": design + "_model", "CHECK_SPEF": ""})):
-            table = os.path.join(work, "%s_%s.tsv" % (side, corner))
+            table = os.path.join(work, "%s_%s_%s.tsv" % (side, setting, corner))
             environment.update({"CHECK_SDC": sdc, "CHECK_PORTS_OUT": table})
             if os.path.exists(table):
                 os.remove(table)
-            status, text = self.run("compare_%s_%s" % (side, corner), self.pnr + ["checks/handoff_ports.tcl"], environment)
+            status, text = self.run("compare_%s_%s_%s" % (side, setting, corner), self.pnr + ["checks/handoff_ports.tcl"],
+                                    environment)
             if status != 0 or not os.path.exists(table):
-                self.result("compare %s %s" % (design, corner), False, "the %s session wrote no table" % side)
+                self.result(rule, False, "the %s session wrote no table" % side)
                 return
             records[side] = {(row["port"], row["side"], row["clock"], row["edge"]): row
                              for row in csv.DictReader(open(table), delimiter="\t")}
 
         arcs, clock_arcs, other = liberty_arcs(open(library).read(), design)
-        rule = "compare %s %s" % (design, corner)
         problems = []
+        static = sorted("%s %s %s %s" % key for key in arcs if key[0] in STATIC_CONTROLS)
+        static += sorted("%s %s from %s" % (name, kind, related) for name, kind, related in other
+                         if related in STATIC_CONTROLS)
         odd = [key for key in records["routed"] if records["routed"][key]["value_ns"] in ("through", "unclocked")]
         odd += [key for key in records["model"] if records["model"][key]["value_ns"] in ("through", "unclocked")]
         for key in sorted(set(odd)):
             problems.append("%s %s: a path that no setup, hold or clock-to-output arc describes" % (key[0], key[1]))
-        for name, kind in other:
-            problems.append("%s: a %s arc, which this comparison cannot time exactly" % (name, kind))
+        for name, kind, related in other:
+            if related not in STATIC_CONTROLS:
+                problems.append("%s: a %s arc, which this comparison cannot time exactly" % (name, kind))
         only_routed = sorted(set(records["routed"]) - set(records["model"]) - set(odd))
         only_model = sorted(set(records["model"]) - set(records["routed"]) - set(odd))
         for key in only_routed:
             problems.append("%s %s %s %s: a routed path without an arc in the view" % key)
-        for key in only_model:
-            problems.append("%s %s %s %s: an arc of the view without a routed path" % key)
+        if mode is None:
+            for key in only_model:
+                problems.append("%s %s %s %s: an arc of the view without a routed path" % key)
         holds_false = re.search(r"^set_false_path -hold\b", sdc_text, re.M) is not None
         unused = []
         for key in sorted(set(arcs) - set(records["model"])):
+            if key[0] in STATIC_CONTROLS:
+                continue
             if holds_false and arcs[key].startswith(("hold_", "removal_")):
                 unused.append(key)
-            else:
+            elif mode is None:
                 problems.append("%s %s %s %s: an arc of the view that no path of the model exercises" % key)
 
         rows = []
@@ -206,24 +239,39 @@ class Check:
             routed = float(records["routed"][key]["value_ns"])
             difference = routed - model
             limit = max(TOLERANCE_NS, TOLERANCE_SHARE * abs(model))
+            # the view is pessimistic where it asks more setup or hold of an
+            # input, or gives an output later on the max side and earlier on
+            # the min side
+            early_output = records["model"][key]["direction"] == "output" and key[1] == "min"
+            pessimism = difference if early_output else -difference
             rows.append({"port": key[0], "side": key[1], "clock": key[2], "edge": key[3],
                          "model_ns": round(model, 5), "routed_ns": round(routed, 5),
-                         "difference_ns": round(difference, 5), "limit_ns": round(limit, 5)})
-            if abs(difference) > limit:
+                         "difference_ns": round(difference, 5), "pessimism_ns": round(pessimism, 5),
+                         "limit_ns": round(limit, 5)})
+            if (abs(difference) if mode is None else -pessimism) > limit:
                 problems.append("%s %s %s %s: view %.4f ns, routed %.4f ns, difference %.4f ns over %.4f ns"
                                 % (key + (model, routed, difference, limit)))
-        with open(os.path.join(work, "arcs_%s.tsv" % corner), "w") as handle:
-            handle.write("port\tside\tclock\tedge\tmodel_ns\trouted_ns\tdifference_ns\tlimit_ns\n")
+        with open(os.path.join(work, "arcs_%s_%s.tsv" % (setting, corner)), "w") as handle:
+            handle.write("port\tside\tclock\tedge\tmodel_ns\trouted_ns\tdifference_ns\tpessimism_ns\tlimit_ns\n")
             for row in rows:
                 handle.write("\t".join(str(row[field]) for field in row) + "\n")
         worst = max(rows, key=lambda row: abs(row["difference_ns"]) / row["limit_ns"], default=None)
-        self.comparison[corner] = {
+        pessimistic = max(rows, key=lambda row: row["pessimism_ns"], default=None)
+        self.comparison.setdefault(setting, {})[corner] = {
             "arcs_compared": len(rows), "clock_pin_arcs_not_compared": sorted(clock_arcs),
+            "static_control_arcs_not_compared": static,
             "hold_arcs_false_in_constraints": ["%s %s %s %s" % key for key in unused],
-            "groups": group_rows(rows), "worst": worst, "problems": problems}
-        detail = "%d port paths, worst %s" % (len(rows), "none" if worst is None else
-                                              "%s %s %.4f ns against %.4f ns allowed" % (
-                                                  worst["port"], worst["side"], worst["difference_ns"], worst["limit_ns"]))
+            "view_paths_not_timed_in_mode": ["%s %s %s %s" % key for key in only_model] if mode else [],
+            "groups": group_rows(rows), "worst": worst, "most_pessimistic": pessimistic, "problems": problems}
+        if mode is None:
+            detail = "%d port paths, worst %s" % (len(rows), "none" if worst is None else
+                                                  "%s %s %.4f ns against %.4f ns allowed" % (
+                                                      worst["port"], worst["side"], worst["difference_ns"], worst["limit_ns"]))
+        else:
+            detail = "%d port paths, view pessimistic by at most %s, %d paths of the view not timed in %s" % (
+                len(rows), "none" if pessimistic is None else "%.4f ns at %s %s %s" % (
+                    pessimistic["pessimism_ns"], pessimistic["port"], pessimistic["side"], pessimistic["clock"]),
+                len(only_model), mode)
         if problems:
             detail += "; " + "; ".join(problems[:5]) + ("; %d more" % (len(problems) - 5) if len(problems) > 5 else "")
         self.result(rule, not problems and len(rows) > 0, detail)
@@ -284,17 +332,17 @@ class Check:
                                  % (port, ours["direction"], ours["clock"], theirs["clock"])))
                 continue
             difference = float(theirs["value_ns"]) - float(ours["value_ns"])
-            bound = max(OPTIMISM_LIMIT_NS, spreads.get(ours["clock"], 0.0))
+            bound = PESSIMISM_LIMIT_NS
             rows.append({"port": port, "direction": ours["direction"], "clock": ours["clock"],
                          "project_ns": float(ours["value_ns"]), "handoff_ns": float(theirs["value_ns"]),
-                         "optimism_ns": round(difference, 5), "credit_ns": abs(float(ours["credit_ns"])),
+                         "optimism_ns": round(difference, 6), "credit_ns": abs(float(ours["credit_ns"])),
                          "pessimism_bound_ns": round(bound, 5), "project_pin": ours["pin"], "handoff_pin": theirs["pin"]})
             if difference > OPTIMISM_LIMIT_NS:
-                problems.append((difference, "%s %s: hand-off %.4f ns, project %.4f ns, %.4f ns optimistic over %.4f ns"
+                problems.append((difference, "%s %s: hand-off %.5f ns, project %.5f ns, %.5f ns optimistic over %.3f ns"
                                  % (port, ours["direction"], float(theirs["value_ns"]), float(ours["value_ns"]),
                                     difference, OPTIMISM_LIMIT_NS)))
             elif -difference > bound:
-                problems.append((-difference, "%s %s: hand-off %.4f ns, project %.4f ns, %.4f ns pessimistic over %.4f ns"
+                problems.append((-difference, "%s %s: hand-off %.5f ns, project %.5f ns, %.5f ns pessimistic over %.3f ns"
                                  % (port, ours["direction"], float(theirs["value_ns"]), float(ours["value_ns"]),
                                     -difference, bound)))
 
@@ -307,6 +355,7 @@ class Check:
         pessimistic = min(rows, key=lambda row: row["optimism_ns"], default=None)
         summary = {"check": "setup" if side == "max" else "hold", "ports_compared": len(rows),
                    "ports_untimed_in_both": untimed, "optimism_limit_ns": OPTIMISM_LIMIT_NS,
+                   "pessimism_limit_ns": PESSIMISM_LIMIT_NS,
                    "clock_spread_ns": spreads, "problems": [problem for _, problem in sorted(problems, reverse=True)]}
         for key, row, sign in (("most_optimistic", optimistic, 1), ("most_pessimistic", pessimistic, -1)):
             summary[key] = None if row is None else {
@@ -317,13 +366,272 @@ class Check:
 
         detail = "%d ports, %d untimed under both" % (len(rows), untimed)
         if rows:
-            detail += "; hand-off optimism at most %.4f ns at %s (limit %.3f ns), pessimism at most %.4f ns at %s (limit %.4f ns)" % (
-                round(optimistic["optimism_ns"], 4) + 0.0, optimistic["port"], OPTIMISM_LIMIT_NS,
-                round(-pessimistic["optimism_ns"], 4) + 0.0, pessimistic["port"], pessimistic["pessimism_bound_ns"])
+            detail += "; hand-off optimism at most %.5f ns at %s (limit %.3f ns), pessimism at most %.5f ns at %s (limit %.3f ns)" % (
+                round(optimistic["optimism_ns"], 5) + 0.0, optimistic["port"], OPTIMISM_LIMIT_NS,
+                round(-pessimistic["optimism_ns"], 5) + 0.0, pessimistic["port"], PESSIMISM_LIMIT_NS)
         if problems:
             listed = summary["problems"]
             detail += "; " + "; ".join(listed[:5]) + ("; %d more" % (len(listed) - 5) if len(listed) > 5 else "")
         self.result(rule, not problems and len(rows) > 0, detail)
+
+    # a corner's SDF: it parses, names the design and the corner, holds every
+    # instance of the netlist that has timing arcs with its cell, and gives
+    # the arcs along the worst paths of some named points the delays that
+    # the timer gives on the hand-off netlist and parasitics
+    def sdf(self, level, corner):
+        design = DESIGNS[level]
+        work = os.path.join(self.args.work, "sdf")
+        os.makedirs(work, exist_ok=True)
+        label = "%s %s" % (design, corner)
+        netlists = [self.view(level, design + ".v")]
+        block_spefs = []
+        if level == "top":
+            netlists.insert(0, self.view("part", "mpc_part.v"))
+            for name in PARTITIONS:
+                block_spefs += [name, self.view("part", "mpc_part_%s.spef" % corner)]
+        instances_table = os.path.join(work, "%s_%s_instances.tsv" % (design, corner))
+        arcs_table = os.path.join(work, "%s_%s_arcs.tsv" % (design, corner))
+        for table in (instances_table, arcs_table):
+            if os.path.exists(table):
+                os.remove(table)
+        key = corner.upper()
+        libs = os.environ["LIB_" + key].split() + os.environ["PART_MACRO_LIBS_" + key].split()
+        if level == "top":
+            libs += os.environ["TOP_MACRO_LIBS_" + key].split()
+        status, text = self.run("sdf_%s_%s" % (design, corner), self.pnr + ["checks/handoff_sdf.tcl"], {
+            "CHECK_DESIGN": design, "CHECK_LIBS": " ".join(libs), "CHECK_NETLISTS": " ".join(netlists),
+            "CHECK_SPEF": self.view(level, "%s_%s.spef" % (design, corner)), "CHECK_BLOCK_SPEFS": " ".join(block_spefs),
+            "CHECK_SDC": self.view(level, "%s_func_%s.sdc" % (design, corner)),
+            "CHECK_POINTS": " ".join(SDF_POINTS[level]),
+            "CHECK_INSTANCES_OUT": instances_table, "CHECK_ARCS_OUT": arcs_table})
+        if status != 0 or not os.path.exists(arcs_table):
+            self.result("sdf timer " + label, False, "the timer session wrote no arcs, see its log")
+            return
+        timed = dict(sdf_plain(line).rstrip("\n").split("\t") for line in open(instances_table))
+        arcs = list(csv.DictReader(open(arcs_table), delimiter="\t"))
+        for row in arcs:
+            for field in ("instance", "from", "to"):
+                row[field] = sdf_plain(row[field])
+        cells = {(row["instance"], row["from"], row["to"]) for row in arcs if row["kind"] == "cell"}
+        wires = {(row["from"], row["to"]) for row in arcs if row["kind"] == "wire"}
+
+        path = self.view(level, "%s_%s.sdf" % (design, corner))
+        try:
+            sdf = read_sdf(path, cells, wires)
+        except (OSError, SdfError) as error:
+            self.result("sdf file " + label, False, "%s does not parse: %s" % (os.path.basename(path), error))
+            return
+        header = sdf["header"]
+        problems = []
+        if header.get("DESIGN") != design:
+            problems.append("names design %s" % header.get("DESIGN"))
+        voltage, temperature = SDF_CONDITIONS[corner]
+        named = (sdf_number(header.get("VOLTAGE")), sdf_number(header.get("TEMPERATURE")))
+        if named[0] is None or named[1] is None or abs(named[0] - voltage) > 1e-6 or abs(named[1] - temperature) > 1e-6:
+            problems.append("names %s V and %s C, where the %s corner is %.2f V and %.0f C"
+                            % (header.get("VOLTAGE"), header.get("TEMPERATURE"), corner, voltage, temperature))
+        if header.get("TIMESCALE") != "1ns":
+            problems.append("has time scale %s, not 1ns" % header.get("TIMESCALE"))
+        self.result("sdf file " + label, not problems,
+                    "%s: SDF %s of %s, %s V, %s C, %d cells, %d IOPATH, %d INTERCONNECT and %d timing check rows%s"
+                    % (os.path.basename(path), header.get("SDFVERSION"), header.get("DESIGN"), header.get("VOLTAGE"),
+                       header.get("TEMPERATURE"), len(sdf["instances"]), sdf["counts"]["IOPATH"],
+                       sdf["counts"]["INTERCONNECT"], sdf["counts"]["TIMINGCHECK"],
+                       "; " + "; ".join(problems) if problems else ""))
+
+        missing = sorted(set(timed) - set(sdf["instances"]))
+        extra = sorted(set(sdf["instances"]) - set(timed))
+        other = sorted(name for name in set(timed) & set(sdf["instances"]) if timed[name] != sdf["instances"][name])
+        detail = "%d instances of the netlist with timing arcs, %d in the SDF" % (len(timed), len(sdf["instances"]))
+        for count, what, names in ((len(missing), "missing from the SDF", missing),
+                                   (len(extra), "in the SDF but not timed in the netlist", extra),
+                                   (len(other), "of another cell in the SDF", other)):
+            if count:
+                detail += "; %d %s: %s" % (count, what, " ".join(names[:5]) + (" and more" if count > 5 else ""))
+        self.result("sdf instances " + label, len(timed) > 0 and not (missing or extra or other), detail)
+
+        rows = []
+        problems = []
+        for row in arcs:
+            if row["kind"] == "cell":
+                found = sdf["iopaths"].get((row["instance"], row["from"], row["to"]))
+                name = "%s %s->%s" % (row["instance"], row["from"], row["to"])
+            else:
+                found = sdf["interconnects"].get((row["from"], row["to"]))
+                name = "%s->%s" % (row["from"], row["to"])
+            if found is None:
+                problems.append((1.0, "%s: no %s row" % (name, "IOPATH" if row["kind"] == "cell" else "INTERCONNECT")))
+                continue
+            for edge in ("rise", "fall"):
+                for side in ("min", "max"):
+                    timer = row["%s_%s_ns" % (edge, side)]
+                    value = found.get((edge, side))
+                    if timer == "-":
+                        continue
+                    if value is None:
+                        problems.append((1.0, "%s %s %s: no value in the SDF" % (name, edge, side)))
+                        continue
+                    difference = value - float(timer)
+                    rows.append({"point": row["point"], "kind": row["kind"], "arc": name, "edge": edge, "side": side,
+                                 "sdf_ns": value, "timer_ns": float(timer), "difference_ns": round(difference, 6)})
+                    if abs(difference) > SDF_TOLERANCE_NS:
+                        problems.append((abs(difference), "%s %s %s: SDF %.4f ns, timer %.6f ns, %.6f ns apart over %.4f ns"
+                                         % (name, edge, side, value, float(timer), difference, SDF_TOLERANCE_NS)))
+        with open(os.path.join(work, "%s_%s.tsv" % (design, corner)), "w") as handle:
+            fields = ["point", "kind", "arc", "edge", "side", "sdf_ns", "timer_ns", "difference_ns"]
+            handle.write("\t".join(fields) + "\n")
+            for row in rows:
+                handle.write("\t".join(str(row[field]) for field in fields) + "\n")
+        worst = max(rows, key=lambda row: abs(row["difference_ns"]), default=None)
+        listed = [problem for _, problem in sorted(problems, reverse=True)]
+        self.sdf_summary.setdefault(design, {})[corner] = {
+            "file": os.path.basename(path), "design": header.get("DESIGN"), "voltage": header.get("VOLTAGE"),
+            "temperature": header.get("TEMPERATURE"), "instances": len(sdf["instances"]), "timed_instances": len(timed),
+            "counts": sdf["counts"], "points": SDF_POINTS[level], "arcs": len({row["arc"] for row in rows}),
+            "values": len(rows), "tolerance_ns": SDF_TOLERANCE_NS, "worst": worst, "problems": listed}
+        detail = "%d values of %d arcs on the worst paths of %s" % (len(rows), len({row["arc"] for row in rows}),
+                                                                     ", ".join(SDF_POINTS[level]))
+        if worst:
+            detail += "; at most %.6f ns apart (%s %s %s), limit %.4f ns" % (
+                abs(worst["difference_ns"]), worst["arc"], worst["edge"], worst["side"], SDF_TOLERANCE_NS)
+        if listed:
+            detail += "; " + "; ".join(listed[:5]) + ("; %d more" % (len(listed) - 5) if len(listed) > 5 else "")
+        self.result("sdf delays " + label, len(rows) > 0 and not problems, detail)
+
+
+class SdfError(Exception):
+    pass
+
+
+SDF_TOKEN = re.compile(r'\s*(?:(\()|(\))|("[^"]*")|((?:\\.|[^\s()"\\])+)|(\S))')
+
+
+def sdf_plain(name):
+    return name.replace("\\", "")
+
+
+def sdf_number(value):
+    try:
+        return max(float(part) for part in value.split(":") if part)
+    except (AttributeError, ValueError):
+        return None
+
+
+# rise and fall of a delay row, each a (min:typ:max) triple, by edge and side
+def sdf_values(entries):
+    values = {}
+    for edge, entry in zip(("rise", "fall"), entries):
+        if not isinstance(entry, list) or not entry:
+            continue
+        parts = entry[0].split(":")
+        if len(parts) == 1:
+            parts = parts * 3
+        if len(parts) != 3:
+            raise SdfError("delay value %s" % entry[0])
+        try:
+            values[(edge, "min")] = float(parts[0])
+            values[(edge, "max")] = float(parts[2])
+        except ValueError:
+            raise SdfError("delay value %s" % entry[0])
+    return values
+
+
+def sdf_merge(table, key, values):
+    known = table.setdefault(key, {})
+    for (edge, side), value in values.items():
+        if (edge, side) not in known:
+            known[(edge, side)] = value
+        else:
+            known[(edge, side)] = (min if side == "min" else max)(known[(edge, side)], value)
+
+
+def sdf_port(spec):
+    return spec[-1] if isinstance(spec, list) else spec
+
+
+# the whole file is tokenized and checked for balance; a CELL entry is read
+# and dropped as soon as it closes, and only the delays asked for are kept
+def read_sdf(path, cells, wires):
+    text = open(path).read()
+    stack = [[]]
+    result = {"header": {}, "instances": {}, "iopaths": {}, "interconnects": {},
+              "counts": {"IOPATH": 0, "INTERCONNECT": 0, "TIMINGCHECK": 0}}
+    for match in SDF_TOKEN.finditer(text):
+        opening, closing, string, word, bad = match.groups()
+        if bad is not None:
+            raise SdfError("unexpected %r at offset %d" % (bad, match.start(5)))
+        if opening:
+            entry = []
+            stack[-1].append(entry)
+            stack.append(entry)
+        elif closing:
+            if len(stack) == 1:
+                raise SdfError("unbalanced ) at offset %d" % match.start(2))
+            entry = stack.pop()
+            if len(stack) == 2 and stack[1] and stack[1][0] == "DELAYFILE":
+                if entry and entry[0] == "CELL":
+                    sdf_cell(entry, result, cells, wires)
+                    stack[-1].pop()
+                elif len(entry) >= 2 and isinstance(entry[1], str):
+                    result["header"][entry[0]] = entry[1].strip('"') + "".join(
+                        part for part in entry[2:] if isinstance(part, str))
+        elif string is not None:
+            stack[-1].append(string)
+        elif word is not None:
+            stack[-1].append(word)
+    if len(stack) != 1:
+        raise SdfError("%d entries left open at the end" % (len(stack) - 1))
+    if len(stack[0]) != 1 or not stack[0][0] or stack[0][0][0] != "DELAYFILE":
+        raise SdfError("the file is not one DELAYFILE entry")
+    if not result["instances"]:
+        raise SdfError("no CELL entry of an instance")
+    return result
+
+
+def sdf_cell(entry, result, cells, wires):
+    celltype = instance = None
+    for part in entry[1:]:
+        if not isinstance(part, list) or not part:
+            raise SdfError("CELL entry with %r" % (part,))
+        if part[0] == "CELLTYPE":
+            celltype = part[1].strip('"') if len(part) > 1 else None
+        elif part[0] == "INSTANCE":
+            instance = sdf_plain(" ".join(part[1:]))
+    if celltype is None or instance is None:
+        raise SdfError("CELL entry without CELLTYPE or INSTANCE")
+    if instance:
+        if instance in result["instances"]:
+            raise SdfError("instance %s twice" % instance)
+        result["instances"][instance] = celltype
+
+    def rows(items):
+        for item in items:
+            if not isinstance(item, list) or not item:
+                continue
+            if item[0] == "COND" or item[0] == "CONDELSE":
+                yield from rows(item[1:])
+            else:
+                yield item
+
+    for part in entry[1:]:
+        if part[0] == "DELAY":
+            for block in part[1:]:
+                if not isinstance(block, list) or not block or block[0] not in ("ABSOLUTE", "INCREMENT"):
+                    raise SdfError("DELAY of %s holds %r" % (instance, block[:1]))
+                for row in rows(block[1:]):
+                    if row[0] == "IOPATH":
+                        result["counts"]["IOPATH"] += 1
+                        key = (instance, sdf_port(row[1]), sdf_port(row[2]))
+                        if key in cells:
+                            sdf_merge(result["iopaths"], key, sdf_values(row[3:]))
+                    elif row[0] == "INTERCONNECT":
+                        result["counts"]["INTERCONNECT"] += 1
+                        prefix = instance + "/" if instance else ""
+                        key = (prefix + sdf_plain(row[1]), prefix + sdf_plain(row[2]))
+                        if key in wires:
+                            sdf_merge(result["interconnects"], key, sdf_values(row[3:]))
+        elif part[0] == "TIMINGCHECK":
+            result["counts"]["TIMINGCHECK"] += sum(1 for row in rows(part[1:]))
 
 
 def group_rows(rows):
@@ -388,7 +696,7 @@ def liberty_arcs(text, design):
                 for each in ([side] if side else ["max", "min"]):
                     arcs[(name, each, related.group(1), edge)] = kind
             else:
-                other.append((name, kind))
+                other.append((name, kind, related.group(1) if related else "-"))
     return arcs, clock_arcs, other
 
 
@@ -406,6 +714,13 @@ def comparison_constraints(text):
             line = re.sub(r" -?[0-9.]+ (\[get_ports)", r" 0.0 \1", line)
         lines.append(line)
     return "\n".join(lines) + "\n"
+
+
+# the setting of the top's views: the shift constraints without the case
+# analysis of the test controls
+def free_controls(text):
+    case = re.compile(r"^set_case_analysis \S+ \[get_ports \{?(%s)\}?\]$" % "|".join(TEST_CONTROLS))
+    return "\n".join(line for line in text.splitlines() if not case.match(line)) + "\n"
 
 
 def model_wrapper(netlist, design):
@@ -430,7 +745,7 @@ def main():
     parser.add_argument("--expected", required=True, help="warnings that good views give, a pattern and a reason a line")
     parser.add_argument("--constraints", action="append", default=[],
                         help="LEVEL=FILE, the project's constraints of a level")
-    parser.add_argument("--only", default="layout,ports,timing,compare,slack")
+    parser.add_argument("--only", default="layout,ports,timing,compare,slack,sdf")
     parser.add_argument("--levels", default="part top")
     parser.add_argument("--corners", default=" ".join(CORNERS))
     parser.add_argument("--modes", default=" ".join(MODES))
@@ -470,6 +785,8 @@ def main():
     if "compare" in steps and "top" in levels:
         for corner in corners:
             check.compare(corner)
+            for mode in args.modes.split():
+                check.compare(corner, mode)
     if "slack" in steps:
         for level in levels:
             if level not in args.constraints:
@@ -479,6 +796,11 @@ def main():
                 for mode in args.modes.split():
                     check.slack(level, corner, mode)
 
+    if "sdf" in steps:
+        for level in levels:
+            for corner in corners:
+                check.sdf(level, corner)
+
     for reason, count in sorted(check.allowed.items()):
         print("NOTE expected warning, %d times: %s" % (count, reason))
     failed = [result for result in check.results if not result["passed"]]
@@ -486,7 +808,7 @@ def main():
     if args.summary:
         with open(args.summary, "w") as handle:
             json.dump({"results": check.results, "comparison": check.comparison, "port_slack": check.port_slack,
-                       "expected_warnings": check.allowed}, handle, indent=1)
+                       "sdf": check.sdf_summary, "expected_warnings": check.allowed}, handle, indent=1)
     sys.exit(1 if failed or not check.results else 0)
 
 

@@ -27,11 +27,15 @@ HANDOFF_BLOCK_ENV = BLOCK_LEFS=$(HANDOFF)/mpc_part/mpc_part.lef \
   BLOCK_LIBS_FAST=$(HANDOFF)/mpc_part/mpc_part_fast.lib
 handoff_env = $(if $(filter part,$(1)),$(PART_ENV),$(TOP_ENV) $(HANDOFF_BLOCK_ENV))
 
-# the partition's timing views hold the arcs of every mode, as the top was
-# built against them; the top's constraints have no such mode, so its views
-# hold the functional arcs
+# the timing views hold the arcs of every mode, with test_mode and scan_en
+# free: the partition's in its constraints' own abstract mode, as the top was
+# built against them, and the top's from a copy of its constraints without
+# the case analysis of the two, read in shift mode, which also times
+# rst_core_n as a data input
 HANDOFF_VIEW_MODE_part = abstract
-HANDOFF_VIEW_MODE_top = func
+HANDOFF_VIEW_MODE_top = shift
+HANDOFF_VIEW_SDC_part = $(SDC_PART)
+HANDOFF_VIEW_SDC_top = $(HANDOFF_WORK)/muang_mpc_views_source.sdc
 
 # extraction rules by corner: the flow's nominal rules at typical, and the
 # copies 11% up and down that the static checks use at slow and fast
@@ -47,7 +51,7 @@ define handoff_level
 	@echo "handoff: $(call handoff_design,$(1)) views"
 	$(foreach corner,$(HANDOFF_CORNERS),
 	$(call handoff_session,$(HANDOFF_LOGS)/$(call handoff_design,$(1))_views_$(corner).log,$(call handoff_env,$(1)) \
-	  MODE=$(HANDOFF_VIEW_MODE_$(1)) CORNER=$(corner) STAGE_INPUT=$(call handoff_layout,$(1))/final.odb \
+	  SDC_FILE=$(HANDOFF_VIEW_SDC_$(1)) MODE=$(HANDOFF_VIEW_MODE_$(1)) CORNER=$(corner) STAGE_INPUT=$(call handoff_layout,$(1))/final.odb \
 	  STAGE_OUTPUT=$(call handoff_dir,$(1))/$(call handoff_design,$(1)) \
 	  VIEWS_SDC=$(HANDOFF_WORK)/$(call handoff_design,$(1))_views.sdc EXTRACTION_RULES=$(call handoff_rules,$(corner)),flow/abstract.tcl))
 	@echo "handoff: $(call handoff_design,$(1)) netlists and parasitics"
@@ -62,10 +66,24 @@ define handoff_level
 	  HANDOFF_SPEF=$(call handoff_dir,$(1))/$(call handoff_design,$(1))_$(corner).spef \
 	  HANDOFF_SDC=$(call handoff_dir,$(1))/$(call handoff_design,$(1))_$(mode)_$(corner).sdc \
 	  HANDOFF_BUDGETS=$(HANDOFF_WORK)/budgets/$(call handoff_design,$(1))_$(mode)_$(corner).json,flow/handoff_sdc.tcl)))
+	@echo "handoff: $(call handoff_design,$(1)) SDF"
+	$(foreach corner,$(HANDOFF_CORNERS),
+	$(call write_sdf,$(call handoff_sdf_env,$(1),$(corner)),$(corner),$(HANDOFF_WORK)/sdf/$(call handoff_design,$(1))_$(corner).sdf,$(HANDOFF_SDF_MACROS_$(1)))
+	@mv $(HANDOFF_WORK)/sdf/$(call handoff_design,$(1))_$(corner).sdf $(call handoff_dir,$(1))/)
 	@cp $(call handoff_layout,$(1))/final.gds $(call handoff_dir,$(1))/$(call handoff_design,$(1)).gds
 endef
 
-.PHONY: handoff handoff-views handoff-check handoff-check-cases
+# SDF of each corner by the timed simulations' writer, from the hand-off
+# netlists and parasitics, so that it agrees with them; the top's is flat,
+# with the partition's netlist and parasitics under each partition instance
+HANDOFF_SDF_MACROS_part = $(PART_MACROS)
+HANDOFF_SDF_MACROS_top = $(PART_MACROS) $(TOP_MACROS)
+handoff_sdf_env = $(if $(filter part,$(1)),$(PART_ENV),$(FLAT_ENV) \
+  SDF_PART_NETLIST=$(HANDOFF)/mpc_part/mpc_part.v SDF_PART_SPEF=$(HANDOFF)/mpc_part/mpc_part_$(2).spef) \
+  SDF_NETLIST=$(call handoff_dir,$(1))/$(call handoff_design,$(1)).v \
+  SDF_SPEF=$(call handoff_dir,$(1))/$(call handoff_design,$(1))_$(2).spef
+
+.PHONY: handoff handoff-views handoff-check handoff-check-cases handoff-sdf-signoff
 
 handoff:
 	@start=$$(date +%s); \
@@ -78,10 +96,11 @@ handoff-views:
 	@missing=; for file in $(HANDOFF_INPUTS); do [ -f $$file ] || missing="$$missing $$file"; done; \
 	  if [ -n "$$missing" ]; then echo "handoff: missing$$missing, so the layouts must be built first"; exit 1; fi
 	@rm -rf $(HANDOFF)
-	@mkdir -p $(HANDOFF)/mpc_part $(HANDOFF)/muang_mpc $(HANDOFF_LOGS) $(HANDOFF_WORK)/rules $(HANDOFF_WORK)/budgets
+	@mkdir -p $(HANDOFF)/mpc_part $(HANDOFF)/muang_mpc $(HANDOFF_LOGS) $(HANDOFF_WORK)/rules $(HANDOFF_WORK)/budgets $(HANDOFF_WORK)/sdf
 	@sha256sum $(HANDOFF_INPUTS) > $(HANDOFF_WORK)/inputs.sha256
 	@python3 checks/rc_corner.py $(PLATFORM_DIR)/rcx_patterns.rules $(RC_FACTOR_slow) $(RC_FACTOR_slow) $(HANDOFF_WORK)/rules/slow.rules
 	@python3 checks/rc_corner.py $(PLATFORM_DIR)/rcx_patterns.rules $(RC_FACTOR_fast) $(RC_FACTOR_fast) $(HANDOFF_WORK)/rules/fast.rules
+	@python3 flow/handoff_views_sdc.py $(SDC_TOP) $(HANDOFF_VIEW_SDC_top)
 	$(call handoff_level,part)
 	$(call handoff_level,top)
 
@@ -104,6 +123,13 @@ handoff-check:
 	$(handoff_same_layouts)
 	@rm -rf $(HANDOFF_WORK)/check
 	$(HANDOFF_CHECK) --work $(HANDOFF_WORK)/check --summary $(HANDOFF_WORK)/readback.json
+
+# the hand-off SDF against the timed simulations' SDF from sign-off's
+# parasitics, path by path on the arcs that the read-back compared; a report
+# outside CI, which has no sign-off parasitics
+handoff-sdf-signoff: $(foreach corner,$(SDF_CORNERS),$(TIMED_SDF)/mpc_part_$(corner).sdf $(TIMED_SDF)/muang_mpc_$(corner).sdf)
+	$(handoff_same_layouts)
+	@python3 checks/handoff_sdf_signoff.py --folder $(HANDOFF) --signoff $(TIMED_SDF) --output $(HANDOFF_WORK)/sdf_signoff.tsv
 
 # bad cases, each passing only when the read-back fails on the fault it holds
 HANDOFF_CASES = $(HANDOFF_WORK)/cases
@@ -133,3 +159,36 @@ handoff-check-cases:
 	  echo "handoff_sdc_loose: the read-back passed an output delay 0.5 ns loose"; exit 1; \
 	fi
 	$(call expect_failure,handoff_sdc_loose,$(HANDOFF_CASES)/sdc_loose.log,^FAIL port slack muang_mpc func slow: .*est_(valid|data\[[0-9]+\]) output: hand-off [0-9.]+ ns, project [0-9.]+ ns, [0-9.]+ ns optimistic)
+	@python3 tests/cases/handoff_sdc_loose/loosen_output.py $(HANDOFF)/muang_mpc/muang_mpc_func_slow.sdc est_valid -0.18 \
+	  $(HANDOFF_CASES)/muang_mpc_func_slow_credit.sdc
+	@if $(HANDOFF_CHECK) --work $(HANDOFF_CASES)/sdc_credit --only slack --levels top --corners slow --modes func \
+	  --replace muang_mpc/muang_mpc_func_slow.sdc=$(HANDOFF_CASES)/muang_mpc_func_slow_credit.sdc > $(HANDOFF_CASES)/sdc_credit.log 2>&1; then \
+	  echo "handoff_sdc_credit: the read-back passed output delays without the clock path credit"; exit 1; \
+	fi
+	$(call expect_failure,handoff_sdc_credit,$(HANDOFF_CASES)/sdc_credit.log,^FAIL port slack muang_mpc func slow: .*est_(valid|data\[[0-9]+\]) output: hand-off [0-9.]+ ns, project [0-9.]+ ns, [0-9.]+ ns pessimistic)
+	@python3 tests/cases/handoff_liberty_scan/drop_pin_arcs.py $(HANDOFF)/muang_mpc/muang_mpc_slow.lib scan_en \
+	  $(HANDOFF_CASES)/muang_mpc_slow_scan.lib
+	@if $(HANDOFF_CHECK) --work $(HANDOFF_CASES)/liberty_scan --only compare --levels top --corners slow --modes shift \
+	  --replace muang_mpc/muang_mpc_slow.lib=$(HANDOFF_CASES)/muang_mpc_slow_scan.lib > $(HANDOFF_CASES)/liberty_scan.log 2>&1; then \
+	  echo "handoff_liberty_scan: the read-back passed a view without the scan enable's arcs"; exit 1; \
+	fi
+	$(call expect_failure,handoff_liberty_scan,$(HANDOFF_CASES)/liberty_scan.log,^FAIL compare muang_mpc slow: .*scan_en max clk_core rise: a routed path without an arc in the view)
+	@python3 tests/cases/handoff_sdf_scaled/scale_sdf.py $(HANDOFF)/muang_mpc/muang_mpc_slow.sdf est_valid 1.05 \
+	  $(HANDOFF_CASES)/muang_mpc_slow_scaled.sdf
+	@if $(HANDOFF_CHECK) --work $(HANDOFF_CASES)/sdf_scaled --only sdf --levels top --corners slow \
+	  --replace muang_mpc/muang_mpc_slow.sdf=$(HANDOFF_CASES)/muang_mpc_slow_scaled.sdf > $(HANDOFF_CASES)/sdf_scaled.log 2>&1; then \
+	  echo "handoff_sdf_scaled: the read-back passed an SDF with one cell's delays 5% up"; exit 1; \
+	fi
+	$(call expect_failure,handoff_sdf_scaled,$(HANDOFF_CASES)/sdf_scaled.log,^FAIL sdf delays muang_mpc slow: .*output[0-9]+ A->X (rise|fall) (min|max): SDF [0-9.]+ ns)
+	@python3 tests/cases/sdf_instance_removed/edit_sdf.py --remove u_part0/u_back/u_loop_mem/u_macro \
+	  $(HANDOFF)/muang_mpc/muang_mpc_slow.sdf $(HANDOFF_CASES)/muang_mpc_slow_instance.sdf
+	@if $(HANDOFF_CHECK) --work $(HANDOFF_CASES)/sdf_instance --only sdf --levels top --corners slow \
+	  --replace muang_mpc/muang_mpc_slow.sdf=$(HANDOFF_CASES)/muang_mpc_slow_instance.sdf > $(HANDOFF_CASES)/sdf_instance.log 2>&1; then \
+	  echo "handoff_sdf_instance: the read-back passed an SDF without one instance"; exit 1; \
+	fi
+	$(call expect_failure,handoff_sdf_instance,$(HANDOFF_CASES)/sdf_instance.log,^FAIL sdf instances muang_mpc slow: .*1 missing from the SDF: u_part0/u_back/u_loop_mem/u_macro)
+	@if $(HANDOFF_CHECK) --work $(HANDOFF_CASES)/sdf_corner --only sdf --levels top --corners slow \
+	  --replace muang_mpc/muang_mpc_slow.sdf=$(HANDOFF)/muang_mpc/muang_mpc_fast.sdf > $(HANDOFF_CASES)/sdf_corner.log 2>&1; then \
+	  echo "handoff_sdf_corner: the read-back passed the fast SDF as the slow one"; exit 1; \
+	fi
+	$(call expect_failure,handoff_sdf_corner,$(HANDOFF_CASES)/sdf_corner.log,^FAIL sdf file muang_mpc slow: .*names 1.320::1.320 V and -40.000::-40.000 C)

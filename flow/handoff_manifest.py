@@ -19,6 +19,7 @@ KINDS = [
     (r"^(?P<design>\w+)\.v$", "logical netlist without supply pins, fill or decap cells"),
     (r"^(?P<design>\w+)_(?P<corner>slow|typ|fast)\.spef$", "parasitics"),
     (r"^(?P<design>\w+)_(?P<mode>func|shift|capture|bist)_(?P<corner>slow|typ|fast)\.sdc$", "constraints"),
+    (r"^(?P<design>\w+)_(?P<corner>slow|typ|fast)\.sdf$", "SDF from the netlist and the corner's parasitics"),
 ]
 
 
@@ -109,17 +110,23 @@ def main():
         "inputs": inputs,
         "corners": CORNERS,
         "views": {
-            "liberty_modes": {"mpc_part": "every mode (test controls free)", "muang_mpc": "func"},
+            "liberty_modes": {"mpc_part": "every mode (test controls free)",
+                              "muang_mpc": "every mode (test controls free, rst_core_n timed as in shift)"},
             "liberty_notes": "written from the routed layout with the corner's extraction rules and without the "
                              "outside driver; path exceptions with -to or -through and delay bounds are not in the "
                              "views and must be applied from the constraints",
+            "sdf": "written by the timed simulations' SDF writer from the hand-off netlist and parasitics of the "
+                   "corner, without on-chip variation and with test_mode and scan_en free; the top's is flat, with "
+                   "the partition's netlist and parasitics under u_part0 to u_part3; each memory's BIST read arc "
+                   "carries its A_CLK read delay",
             "extraction": "slow and fast use the flow's rules with resistance and capacitance 11% up and down, "
                           "typical uses them as they are",
             "constraints": "one file per mode and corner; port budgets are written as numbers that add the clock "
                            "arrival at the register nearest the mean arrival of each clock (the reference below)",
-            "output_budgets": "the project's constraints time an output against that register's clock pin, and the "
-                              "timer credits the clock path the two share; the written numbers carry no such credit, "
-                              "so output paths read tighter by up to that credit",
+            "budget_credit": "the project's constraints time a port against that register's clock pin, and the timer "
+                             "credits the clock path that the port's path shares with it; each written delay carries "
+                             "the least credit among the port's ten worst paths, and is rounded to 0.1 ps on the "
+                             "tight side",
         },
         "partition_views_as_built": built_views,
         "files": files,
@@ -130,6 +137,7 @@ def main():
                      "expected_warnings": readback.get("expected_warnings", {})},
         "comparison": readback.get("comparison", {}),
         "port_slack": readback.get("port_slack", {}),
+        "sdf": readback.get("sdf", {}),
         "failures": failures,
     }
     with open(os.path.join(args.folder, "manifest.json"), "w") as handle:
@@ -161,21 +169,60 @@ def main():
         for budget in entry["budgets"]:
             rows.append([entry["design"], entry["mode"], entry["corner"], budget["command"].replace("set_", ""),
                          budget["side"], budget["clock"], "%.3f" % budget["budget_ns"],
-                         "%+.4f" % budget["offset_ns"], budget["ports"]])
-    text += ["Port budgets: the constraint's budget plus the reference's arrival gives the written delay", "",
-             table(["design", "mode", "corner", "delay", "side", "clock", "budget", "arrival", "ports"], rows), ""]
+                         "%+.4f" % budget["offset_ns"], "%.4f" % budget["credit_ns"], budget["written_ns"],
+                         budget["ports"]])
+    text += ["Port budgets: the constraint's budget plus the reference's arrival, loosened by the clock path credit "
+             "and rounded on the tight side, gives the written delay", "",
+             table(["design", "mode", "corner", "delay", "side", "clock", "budget", "arrival", "credit", "written",
+                    "ports"], rows), ""]
 
-    for corner, result in manifest["comparison"].items():
-        text += ["Timing view of muang_mpc against its routed netlist, %s corner" % corner, "",
+    for corner, result in manifest["comparison"].get("views", {}).items():
+        text += ["Timing view of muang_mpc against its routed netlist, %s corner, test controls free" % corner, "",
                  "%d port paths compared; limit 2%% of the view's value or 10 ps, whichever is larger" % result["arcs_compared"]]
         rows = [[name, group["paths"], "%+.4f" % group["worst_difference_ns"], "%.2f%%" % (100 * group["worst_share"])]
                 for name, group in sorted(result["groups"].items())]
         text += ["", table(["ports side clock", "paths", "worst difference (ns)", "worst share"], rows), ""]
         if result["clock_pin_arcs_not_compared"]:
             text += ["clock pin arcs, no port paths, not compared: " + ", ".join(result["clock_pin_arcs_not_compared"])]
+        if result["static_control_arcs_not_compared"]:
+            text += ["arcs of test_mode, static, not compared: " + ", ".join(result["static_control_arcs_not_compared"])]
         if result["hold_arcs_false_in_constraints"]:
             text += ["hold arcs false in the constraints: " + ", ".join(result["hold_arcs_false_in_constraints"])]
         text += ["problem: " + problem for problem in result["problems"]] + [""]
+    rows = []
+    for mode, corners in manifest["comparison"].items():
+        if mode == "views":
+            continue
+        for corner, result in corners.items():
+            most = result["most_pessimistic"]
+            rows.append([mode, corner, result["arcs_compared"],
+                         "-" if most is None else "%.4f" % most["pessimism_ns"],
+                         "-" if most is None else "%s %s %s" % (most["port"], most["side"], most["clock"]),
+                         len(result["view_paths_not_timed_in_mode"]), len(result["problems"])])
+    if rows:
+        text += ["Timing view of muang_mpc against its routed netlist in each mode (ns): the view may be nowhere "
+                 "more optimistic than 2% or 10 ps", "",
+                 table(["mode", "corner", "port paths", "view pessimistic by", "at", "view paths not timed",
+                        "problems"], rows), ""]
+        text += ["problem %s %s: %s" % (mode, corner, problem) for mode, corners in manifest["comparison"].items()
+                 if mode != "views" for corner, result in corners.items() for problem in result["problems"]]
+    rows = []
+    for design, corners in manifest["sdf"].items():
+        for corner, result in corners.items():
+            worst = result["worst"]
+            rows.append([design, corner, result["design"], "%s V, %s C" % (result["voltage"], result["temperature"]),
+                         "%d of %d" % (result["instances"], result["timed_instances"]), result["arcs"],
+                         "-" if worst is None else "%.6f" % abs(worst["difference_ns"]),
+                         "%.4f" % result["tolerance_ns"], len(result["problems"])])
+    if rows:
+        text += ["SDF read back against the timer on the hand-off netlist and parasitics: the arcs along the worst "
+                 "paths of %s at the top and %s in the partition" % (
+                     ", ".join(next(iter(manifest["sdf"].get("muang_mpc", {}).values()), {}).get("points", [])),
+                     ", ".join(next(iter(manifest["sdf"].get("mpc_part", {}).values()), {}).get("points", []))), "",
+                 table(["design", "corner", "names", "conditions", "instances", "arcs", "most apart (ns)", "limit",
+                        "problems"], rows), ""]
+        text += ["problem sdf %s %s: %s" % (design, corner, problem) for design, corners in manifest["sdf"].items()
+                 for corner, result in corners.items() for problem in result["problems"]]
     rows = []
     for design, modes in manifest["port_slack"].items():
         for mode, corners in modes.items():
@@ -185,15 +232,14 @@ def main():
                     rows.append([design, mode, corner, result["check"], 0] + ["-"] * 6)
                     continue
                 rows.append([design, mode, corner, result["check"], result["ports_compared"],
-                             "%+.4f" % (round(optimistic["value_ns"], 4) + 0.0), optimistic["port"],
-                             "%+.4f" % (round(pessimistic["value_ns"], 4) + 0.0), pessimistic["port"],
+                             "%+.5f" % (round(optimistic["value_ns"], 5) + 0.0), optimistic["port"],
+                             "%+.5f" % (round(pessimistic["value_ns"], 5) + 0.0), pessimistic["port"],
                              "%.4f" % pessimistic["credit_ns"], "%.4f" % pessimistic["bound_ns"]])
     if rows:
         text += ["Port slack under the hand-off constraints against the project's (ns)", "",
-                 "worst slack of each port under both, with the same parasitics; the hand-off may be at most "
-                 "10 ps optimistic, and at most as pessimistic as the spread of early and late arrival at the clock's "
-                 "reference register, the most that a shared clock path is credited; the credit is that of the "
-                 "project's worst path at the most pessimistic port", "",
+                 "worst slack of each port under both, with the same parasitics; the hand-off may be nowhere "
+                 "optimistic, and at most 1 ps pessimistic; the credit is that of the project's worst path at the "
+                 "most pessimistic port", "",
                  table(["design", "mode", "corner", "check", "ports", "optimism", "at", "pessimism", "at",
                         "credit there", "pessimism limit"], rows), ""]
         problems = ["problem %s %s %s: %s" % (design, mode, corner, problem)

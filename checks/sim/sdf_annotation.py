@@ -19,8 +19,10 @@ VALUE = re.compile(r"[-0-9.]+")
 
 # the wire from an output buffer to the level's own output pin; the
 # simulator can leave a few of these stubs unapplied, which is tolerated only
-# while every such stub is under a tenth of the constraints' 50 ps hold
-# uncertainty
+# while there are at least that many stubs under a tenth of the constraints'
+# 50 ps hold uncertainty
+# The stubs that were seen unapplied are all under 1 ps, which the simulator's
+# 1 ps precision takes as 0, and the top's longest stubs reach 0.2 ns.
 PORT_STUB_LIMIT_NS = 0.005
 
 
@@ -57,6 +59,8 @@ def main():
             instances[plain(fields[1])] = fields[2]
         elif len(fields) == 3 and fields[0] == "connection":
             connections.add((plain(fields[1]), plain(fields[2])))
+        elif len(fields) == 3 and fields[0] == "scan_input":
+            continue
         else:
             print(f"FAIL {args.name} annotation: a line of {args.list} is not understood: {line.strip()[:200]}")
             sys.exit(1)
@@ -92,19 +96,17 @@ def main():
         if instance is not None and ROW.match(line):
             annotated[instance][1] += 1
 
-    # the top's outputs also have stubs of up to 0.2 ns behind their output
-    # buffers, so only the short ones are counted
     unapplied = counts["interconnect"] - counts["interconnect_applied"]
     stub_note = ""
     if unapplied:
         short = [stub for stub in stubs if stub <= PORT_STUB_LIMIT_NS]
         if unapplied <= len(short):
             stub_note = (f"; {unapplied} wire delays not applied, at most that many of the {len(short)} stubs to "
-                         f"output pins of {PORT_STUB_LIMIT_NS * 1000:.0f} ps or less")
+                         f"output pins no longer than {PORT_STUB_LIMIT_NS * 1000:.1f} ps")
         else:
             failures.append(f"the simulator applied {counts['interconnect_applied']} of {counts['interconnect']} "
-                            f"wire delays, and only {len(short)} stubs to output pins, of "
-                            f"{PORT_STUB_LIMIT_NS * 1000:.0f} ps or less, may go unapplied")
+                            f"wire delays, and only {len(short)} stubs to output pins, none longer than "
+                            f"{PORT_STUB_LIMIT_NS * 1000:.1f} ps, may go unapplied")
 
     missing = sorted(name for name in instances if name not in annotated or annotated[name][1] == 0)
     if missing:
