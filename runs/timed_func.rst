@@ -16,7 +16,7 @@ Results
 The bench passed at both corners in both tests. Every NCO word, estimate and
 register read of the netlist runs equals the RTL run's in value, order and
 cycle, every output held still through its window, and no output was
-unknown where a value is required. Every target still ends in FAIL, on the
+unknown where a value is required. In these first runs every target ended in FAIL, on the
 harness's annotation check and, in three of the four runs, on its timing-check
 filter. Neither is a fault of the design: the causes are below.
 
@@ -139,6 +139,29 @@ Those stubs are at most 0.9 ps and 1.3 ps long, so the outputs' timing is
 off by no more than that. The check compares the count with the longest of
 all stubs rather than with those that can be unapplied, which the top's
 long scan and ring stubs break. The harness's check is at fault.
+
+After the harness's repairs
+---------------------------
+
+Both harness faults were mended on main: the annotation check now counts
+the unapplied wires against the stubs of 5 ps or less only (commit 9819a76),
+and the timing-check filter excepts, in a run declared with
+``--scan-disabled``, setup and hold at a scan input that a lockup latch
+drives when the limit is that of the register's ``SCD`` check (commit
+b68584e). The functional targets pass that flag. In the timed set of commit
+f08a3a7 on run r7's layouts (``make sim-timed-signoff``, three runs side by
+side), all four targets passed:
+
+.. code-block:: text
+
+   PASS sim-timed-func-slow timing checks: no violation outside the synchronizers' first stages and deselected scan inputs; 9 at 2 of the 8 first stages, and 4 at scan inputs deselected with scan_en low, of the 3 that lockup latches drive
+   PASS sim-timed-func-slow words: 160 NCO words, 160 estimates, 38 register reads, each equal to the RTL run's in order
+   PASS sim-timed-func-slow: in 165 s
+   PASS sim-timed-func-fast timing checks: no violation outside the synchronizers' first stages and deselected scan inputs; 4 at 2 of the 8 first stages, and 2 at scan inputs deselected with scan_en low, of the 3 that lockup latches drive
+   PASS sim-timed-func-fast: in 149 s
+   PASS sim-timed-ring-slow timing checks: no violation outside the synchronizers' first stages and deselected scan inputs; 2 at 1 of the 8 first stages, and 2 at scan inputs deselected with scan_en low, of the 3 that lockup latches drive
+   PASS sim-timed-ring-slow: in 24 s
+   PASS sim-timed-ring-fast: in 20 s
 
 Bad cases
 ---------
