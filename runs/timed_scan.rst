@@ -7,7 +7,10 @@ fast corner (minimum values), written by ``make sdf`` from sign-off's
 parasitics of run r7 with the ECO. The benches, their port times and the
 comparison are described in the netlist simulations' description (section
 Scan shift and capture). The runs below were made on commit df8b259 with four
-threads each, two side by side.
+threads each, two side by side. After the merge of main, with the harness's
+new SDF writer and timing-check filter (commit 8f2ab24), ``sim-timed-scan-slow``
+and ``sim-timed-capture-fast`` passed again with the same figures, in 305 and
+294 s.
 
 Results
 -------
