@@ -210,3 +210,14 @@ A record of each run that decided something stands beside this table.
      - 7 tracks (top)
      - 0 router markers
      - as r7; the three final DEFs equal byte for byte (runs/release.rst)
+   * - release13
+     - 8f2ab24
+     - ``mpc_part``, ``muang_mpc``, ``muang_mpc_eco``
+     - GDS, views, ECO, sign-off with the release bars, timed simulations of
+       both corners, hand-off of release 1.3
+     - as r7 and its ECO
+     - 0.000
+     - as r7 and its ECO
+     - 7 tracks (top)
+     - 0 router markers
+     - as r7; the three final DEFs equal byte for byte (runs/release.rst)

@@ -1,6 +1,63 @@
 Release runs
 ============
 
+Release 1.3, run release13
+--------------------------
+
+Release 1.3 was judged from a clean clone of commit 8f2ab24 with an empty
+home folder, on 8 threads for the flow, 12 for sign-off and three timed
+simulations of four threads side by side:
+
+.. code-block:: text
+
+   make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12
+   make handoff HANDOFF_RUN=release13
+
+``make signoff`` rebuilt the partition, release 1.1's top and the ECO, ran
+the sign-off command with its release bars on all three, the ECO's
+equivalence proof and every own check with its bad cases, and then wrote
+the SDF from the parasitics that sign-off had just extracted and ran the
+SDF path check and every timed simulation at the slow and fast corners
+with their bad cases:
+
+.. code-block:: text
+
+   SIGNOFF PASS mpc_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS muang_mpc: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   SIGNOFF PASS muang_mpc_eco: 31 passed; not applicable: lock, rebuilt, faults
+   PASS  record       17 of 17 items passed (partition), 18 of 18 (top), 18 of 18 (ECO)
+   static: 11 passed, 0 failed
+   cases: 7 passed, 0 failed
+   eco: 13 passed, 0 failed
+   PASS sdf paths: 52 of 52 paths agree
+   PASS sim-timed-scan-slow: in 350 s
+   PASS sim-timed-scan-fast: in 347 s
+   PASS sim-timed-capture-slow: in 345 s
+   PASS sim-timed-capture-fast: in 303 s
+   PASS sim-timed-func-slow: in 177 s
+   PASS sim-timed-func-fast: in 161 s
+   PASS sim-timed-ring-slow: in 26 s
+   PASS sim-timed-ring-fast: in 21 s
+   PASS sim-timed-bist-slow: in 39 s
+   PASS sim-timed-bist-fast: in 37 s
+   PASS sim-timed-reset-slow: in 20 s
+   PASS sim-timed-reset-fast: in 14 s
+   PASS sim-timed-tap-slow: in 42 s
+   PASS sim-timed-tap-fast: in 37 s
+   signoff: 4056 s
+   signoff: every step passed
+   read-back: 153 passed, 0 failed
+
+The two BIST runs with a stuck memory cell failed as they must, and each of
+the 13 bad cases of the timed runs and the SDF path check failed on its
+own fault. The final DEFs of both levels and of the ECO, the three routed
+netlists and the ECO's SPEF equal those of run r7 byte for byte.
+Sign-off's lock check found no specification's limits beside the clone
+and had nothing to judge; ``signoff lock`` in the working tree found both
+locked files unchanged. ``make ci`` passed from a clean clone of the same
+commit beside the release run (8 steps, 1400 s). The later commits change
+only documents and the list of open items.
+
 Release 1.2, run release12b
 ---------------------------
 
