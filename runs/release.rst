@@ -55,8 +55,9 @@ netlists and the ECO's SPEF equal those of run r7 byte for byte.
 Sign-off's lock check found no specification's limits beside the clone
 and had nothing to judge; ``signoff lock`` in the working tree found both
 locked files unchanged. ``make ci`` passed from a clean clone of the same
-commit beside the release run (8 steps, 1400 s). The later commits change
-only documents and the list of open items.
+commit beside the release run (8 steps, 1400 s), and again from commit
+adad728 (8 steps, 1282 s). The later commits change only documents, the
+tools' log excerpts and the list of open items.
 
 Release 1.2, run release12b
 ---------------------------
