@@ -60,7 +60,7 @@ The clock arrival is the mean over the clock pins of 1,309 scanned
 ``clk_core`` registers, from 2.190 to 2.562 ns at the slow corner and from
 0.966 to 1.139 ns at the fast one. Earlier runs that watched all 20,937 gave
 the same means. A session of the static timer on the same netlists and
-parasitics, with the constraints' mean-arrival helper in shift mode, gave
+parasitics, with the constraints' mean-arrival procedure in shift mode, gave
 2.320 and 1.029 ns; that session was not committed. The three wires that the
 simulator left unapplied are output stubs (section Annotation check), and the
 simulator's own annotation and timing-check lines are kept with the tools
