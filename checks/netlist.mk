@@ -44,15 +44,32 @@ endef
 
 SIM_SCAN_BENCH = checks/sim/scan_shift.sv
 
+# the tester's reset in test mode before a shift: cycles of rst_core_n low
+# with scan_en low, then high before the first shift edge (Muang-MPC
+# interface, section Resets)
+SCAN_RESET_LOW ?= 5
+SCAN_RESET_HIGH ?= 4
+SCAN_RESET = +reset_low=$(SCAN_RESET_LOW) +reset_high=$(SCAN_RESET_HIGH)
+
 # $(call sim_scan_part,log,netlist)
 sim_scan_part = $(call sim_check,sim-scan-part,$(1),$(2) $(SIM_PART_CHAINS),\
   python3 checks/sim/chain_lengths.py --level part --part-report $(SIM_PART_CHAINS) --scope part_scan_tb.dut --output $(SIM_WORK)/part_chains_pkg.sv,\
-  $(SIM_PART_MODELS) $(2) $(SIM_WORK)/part_chains_pkg.sv $(SIM_SCAN_BENCH) checks/sim/part_scan_tb.sv,part_scan_tb,scan shift)
+  $(SIM_PART_MODELS) $(2) $(SIM_WORK)/part_chains_pkg.sv $(SIM_SCAN_BENCH) checks/sim/part_scan_tb.sv,part_scan_tb $(SCAN_RESET),scan shift)
 
 # $(call sim_scan_top,log,top netlist)
 sim_scan_top = $(call sim_check,sim-scan-top,$(1),$(SIM_PART_NETLIST) $(2) $(SIM_PART_CHAINS) $(SIM_TOP_CHAINS),\
   python3 checks/sim/chain_lengths.py --level top --part-report $(SIM_PART_CHAINS) --top-report $(SIM_TOP_CHAINS) --scope top_scan_tb.dut --output $(SIM_WORK)/top_chains_pkg.sv,\
-  $(SIM_TOP_MODELS) $(SIM_PART_NETLIST) $(2) $(SIM_WORK)/top_chains_pkg.sv $(SIM_SCAN_BENCH) checks/sim/top_scan_tb.sv,top_scan_tb,scan shift)
+  $(SIM_TOP_MODELS) $(SIM_PART_NETLIST) $(2) $(SIM_WORK)/top_chains_pkg.sv $(SIM_SCAN_BENCH) checks/sim/top_scan_tb.sv,top_scan_tb $(SCAN_RESET),scan shift)
+
+# every memory macro's pins against the port rules of the macros' datasheet,
+# bound into the top's scan and test-mode benches; a run passes only with
+# the monitor's own PASS line
+MACRO_MONITOR = checks/sim/macro_monitor.sv
+MACRO_MONITOR_MACROS = 16
+MACRO_MONITOR_PLUSARGS = +macro_monitor_macros=$(MACRO_MONITOR_MACROS)
+
+# $(call monitor_verdict,check,log)
+monitor_verdict = grep -q '^PASS macro monitor:' $(2) || { echo "FAIL $(1): no PASS line of the macro monitor in $(2)"; exit 1; }
 
 # reset from an unknown state
 
@@ -93,6 +110,18 @@ sim-reset-top:
 
 sim-bist-top:
 	@$(call sim_bist_top,$(SIM_LOGS)/sim_bist_top.log,$(SIM_TOP_NETLIST))
+
+# the top's testbench case bist_test_mode (make sim-bist-test-mode runs it
+# on the RTL) on both netlists, with the macro monitor bound: a core reset in
+# test mode cuts a BIST run, once started in test mode and once with
+# test_mode rising during the run
+.PHONY: sim-net-bist-test-mode
+sim-net-bist-test-mode:
+	@$(call sim_check,sim-net-bist-test-mode,$(SIM_LOGS)/sim_net_bist_test_mode.log,$(SIM_PART_NETLIST) $(SIM_TOP_NETLIST),true,\
+	  $(SIM_TOP_MODELS) $(SIM_PART_NETLIST) $(SIM_TOP_NETLIST) $(SIM_SIGNATURES) tb/muang_mpc_tb.sv $(MACRO_MONITOR),\
+	  muang_mpc_tb +test=bist_test_mode $(MACRO_MONITOR_PLUSARGS),macro monitor)
+	@grep -q '^BENCH PASS$$' $(SIM_LOGS)/sim_net_bist_test_mode.log || \
+	  { grep -m 4 '^ERROR' $(SIM_LOGS)/sim_net_bist_test_mode.log; echo "FAIL sim-net-bist-test-mode: no BENCH PASS in $(SIM_LOGS)/sim_net_bist_test_mode.log"; exit 1; }
 
 # stand-in for the top's routed netlist, written from an earlier stage
 SIM_TOP_STAGE ?= cts

@@ -30,7 +30,7 @@ TIMED_RTL_FILES = $(patsubst $(RTL_DIR)/%,$(TIMED_RTL)/%,$(TOP_RTL))
 TIMED_MODELS = tb/cells/sg13g2_slgcp_1.v tb/cells/sg13g2_dllrq_1.v $(call sim_memories,$(PART_MACROS) $(TOP_MACROS))
 SYNC_STAGES = $(TIMED)/sync_first_stages.txt
 
-$(TIMED)/%: override NUM_THREADS = 4
+$(TIMED)/%: override NUM_THREADS = $(SIM_THREADS)
 .PRECIOUS: $(TIMED_SDF)/%.stamp
 
 .PHONY: sdf sdf-part sdf-top sync-stages

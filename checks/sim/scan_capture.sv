@@ -30,10 +30,12 @@ module scan_capture #(
   realtime arrival;
   bit arrival_known;
   realtime input_delay;
+  int reset_low;
+  int reset_high;
   string reference_file;
   string unload_file;
-  string mask_file;
-  bit masked [string];
+  string left_out_file;
+  bit left_out [string];
   int longest;
   logic loaded [PATTERNS][PORTS][];
   logic unloaded [PATTERNS][PORTS][];
@@ -129,6 +131,7 @@ module scan_capture #(
     logic [PORTS-1:0] seen;
     logic [PORTS-1:0] next_in;
     logic next_scan_en;
+    bit last;
     int start_ns;
 
     if (!$value$plusargs("input_delay=%f", input_delay)) begin
@@ -141,7 +144,12 @@ module scan_capture #(
       $display("FAIL capture: no +unload=<file> or +reference=<file>");
       $finish;
     end
-    if (reference_file != "" && !read_mask()) $finish;
+    if (!$value$plusargs("reset_low=%d", reset_low) || !$value$plusargs("reset_high=%d", reset_high) ||
+        reset_low < 1 || reset_high < 1) begin
+      $display("FAIL capture: no +reset_low=<cycles> and +reset_high=<cycles> of at least 1");
+      $finish;
+    end
+    if (reference_file != "" && !read_left_out()) $finish;
     if (!$value$plusargs("patterns=%d", patterns)) patterns = PATTERNS;
     if (patterns < 1 || patterns > PATTERNS) begin
       $display("FAIL capture: +patterns=%0d, the bench has 1 to %0d", patterns, PATTERNS);
@@ -153,20 +161,25 @@ module scan_capture #(
 
     clk_core = 1'b0;
     clk_ring = 1'b0;
-    rst_n = 1'b0;
-    rst_ring_n = 1'b0;
+    rst_n = 1'b1;
+    rst_ring_n = 1'b1;
     test_mode = 1'b1;
-    scan_en = 1'b1;
+    scan_en = 1'b0;
     scan_in = '0;
 
     // a timed run holds the clocks low while the first values settle
     if ($value$plusargs("clock_start_ns=%d", start_ns)) #(start_ns * 1ns);
     #(SHIFT_PERIOD / 2);
 
-    // the shift bench's reset: 8 edges low and 8 high, with scan_en high
-    for (int cycle = 0; cycle < 16; cycle++) begin
-      if (cycle == 7) wait (arrival_known);
-      shift_cycle(cycle >= 7, 1'b1, (cycle == 15) ? load_bits(0, 1) : '0, seen);
+    // The tester's reset in test mode, reset_low edges with rst_core_n low
+    // and reset_high edges high, scan_en low throughout, then the first
+    // shift edge. It starts after the fourth edge, once the clock arrival is
+    // known, so that the reset's edges are timed like the shift's.
+    for (int cycle = 0; cycle < 3; cycle++) shift_cycle(1'b1, 1'b0, '0, seen);
+    wait (arrival_known);
+    for (int cycle = 0; cycle <= reset_low + reset_high; cycle++) begin
+      last = cycle == reset_low + reset_high;
+      shift_cycle(cycle >= reset_low, last, last ? load_bits(0, 1) : '0, seen);
     end
 
     // each load unloads the capture before it
@@ -188,27 +201,22 @@ module scan_capture #(
     $finish;
   end
 
-  // registers that capture the memories' read data (memory_cone.py)
-  function automatic bit read_mask();
+  // +left_out=<file> names registers whose bits are not compared, one a
+  // line; without it every register is compared
+  function automatic bit read_left_out();
     int file;
+    string line;
     string register;
-    int depth;
-    if (!$value$plusargs("mask=%s", mask_file)) begin
-      $display("FAIL capture: no +mask=<file> of the registers that capture read data");
-      return 0;
-    end
-    file = $fopen(mask_file, "r");
+    if (!$value$plusargs("left_out=%s", left_out_file)) return 1;
+    file = $fopen(left_out_file, "r");
     if (file == 0) begin
-      $display("FAIL capture: the mask %s cannot be read", mask_file);
+      $display("FAIL capture: the list of registers left out, %s, cannot be read", left_out_file);
       return 0;
     end
-    void'($fgets(register, file));
-    while ($fscanf(file, "%s %d\n", register, depth) == 2) masked[register] = 1'b1;
+    while ($fgets(line, file)) begin
+      if ($sscanf(line, "%s", register) == 1 && register[0] != "#") left_out[register] = 1'b1;
+    end
     $fclose(file);
-    if (masked.num() == 0) begin
-      $display("FAIL capture: the mask %s lists no register", mask_file);
-      return 0;
-    end
     return 1;
   endfunction
 
@@ -239,10 +247,8 @@ module scan_capture #(
              (reference_file == "") ? "PASS" : "note", patterns, PORTS, bits, unload_file, unknown);
   endtask
 
-  // Every bit is compared but those of the masked registers, which the
-  // memories feed: shifting writes the memories through their scanned
-  // enables and switches their BIST ports, against the macros' rule, so
-  // their words and read data after a load are undefined.
+  // Every bit is compared but those of the registers left out, which are
+  // counted along with how many of them differ.
   task automatic compare();
     int file;
     int number;
@@ -253,8 +259,8 @@ module scan_capture #(
     int equal;
     int both_unknown;
     int known_here;
-    int masked_bits;
-    int masked_differ;
+    int left_bits;
+    int left_differ;
     int pattern_unknown;
     string first_unknown;
 
@@ -272,8 +278,8 @@ module scan_capture #(
     equal = 0;
     both_unknown = 0;
     known_here = 0;
-    masked_bits = 0;
-    masked_differ = 0;
+    left_bits = 0;
+    left_differ = 0;
     for (number = 0; number < patterns; number++) begin
       pattern_unknown = 0;
       first_unknown = "";
@@ -295,9 +301,9 @@ module scan_capture #(
           byte bit_there;
           bit_here = unloaded[number][port][position];
           bit_there = expected[number][port][position];
-          if (masked.exists(NAME[port][position])) begin
-            masked_bits++;
-            if (bit_here !== ((bit_there == "1") ? 1'b1 : (bit_there == "0") ? 1'b0 : 1'bx)) masked_differ++;
+          if (left_out.exists(NAME[port][position])) begin
+            left_bits++;
+            if (bit_here !== ((bit_there == "1") ? 1'b1 : (bit_there == "0") ? 1'b0 : 1'bx)) left_differ++;
           end else if (bit_there inside {"0", "1"}) begin
             if ($isunknown(bit_here) || bit_here !== (bit_there == "1")) begin
               if ($isunknown(bit_here)) lost++;
@@ -322,17 +328,20 @@ module scan_capture #(
                    number, port, differ, LENGTH[port], lost, shown);
         end
       end
-      $display("note capture pattern %0d: %0d bits unknown in both runs outside the mask%s", number, pattern_unknown,
+      $display("note capture pattern %0d: %0d bits unknown in both runs%s", number, pattern_unknown,
                (first_unknown == "") ? "" : {", the first at ", first_unknown});
     end
 
-    $display("note capture: %0d bits of the %0d registers in %s not compared, %0d of them unlike the zero-delay run",
-             masked_bits, masked.num(), mask_file, masked_differ);
+    if (left_out.num() > 0)
+      $display("note capture: %0d bits of the %0d registers in %s not compared, %0d of them unlike the zero-delay run",
+               left_bits, left_out.num(), left_out_file, left_differ);
+    else
+      $display("note capture: every register compared, none left out");
     if (known_here > 0)
       $display("note capture: %0d bits unknown in the zero-delay run have a value here", known_here);
     if (failures == 0)
-      $display("PASS capture: %0d patterns into %0d chains, %0d bits equal to the zero-delay run, %0d unknown in both, %0d known here only, %0d masked (%s)",
-               patterns, PORTS, equal, both_unknown, known_here, masked_bits, reference_file);
+      $display("PASS capture: %0d patterns into %0d chains, %0d bits equal to the zero-delay run, %0d unknown in both, %0d known here only, %0d left out (%s)",
+               patterns, PORTS, equal, both_unknown, known_here, left_bits, reference_file);
     else
       $display("FAIL capture: %0d of %0d chain unloads differ from the zero-delay run", failures, patterns * PORTS);
   endtask

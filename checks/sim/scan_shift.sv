@@ -27,6 +27,8 @@ module scan_shift #(
   realtime arrival;
   bit arrival_known;
   realtime input_delay;
+  int reset_low;
+  int reset_high;
 
   int longest;
   int cycles;
@@ -80,9 +82,23 @@ module scan_shift #(
     end
   end
 
+  // the next inputs, input_delay after the clock arrival in a timed run and
+  // 5 ns after the edge in one without delays
+  task automatic apply(input logic next_rst_n, input logic next_scan_en);
+    if (TIMED) #(arrival + input_delay);
+    else #5ns;
+    rst_n = next_rst_n;
+    scan_en = next_scan_en;
+  endtask
+
   initial begin
     if (TIMED && !$value$plusargs("input_delay=%f", input_delay)) begin
       $display("FAIL scan shift: a timed run needs +input_delay=<ns>");
+      $finish;
+    end
+    if (!$value$plusargs("reset_low=%d", reset_low) || !$value$plusargs("reset_high=%d", reset_high) ||
+        reset_low < 1 || reset_high < 1) begin
+      $display("FAIL scan shift: no +reset_low=<cycles> and +reset_high=<cycles> of at least 1");
       $finish;
     end
     longest = 0;
@@ -101,23 +117,22 @@ module scan_shift #(
     order_reads.push_back(first_random);
     for (int i = 0; i < 16; i++) order_reads.push_back(first_random + longest + 8 + i);
 
-    // The reset is pulsed in test mode before the first shift, because the
-    // partitions' reset retiming is not scanned and starts unknown. Eight
-    // cycles low and eight high cover the five and four that the retiming
-    // needs (Muang-MPC interface, section Resets). scan_en stays high, as the
-    // shift needs none of the flops that a reset clears on a clock edge.
-    rst_n = 1'b0;
+    // The tester's reset in test mode comes before the first shift, because
+    // the partitions' reset retiming is not scanned and starts unknown:
+    // reset_low edges with rst_core_n low and reset_high edges high, scan_en
+    // low throughout. It starts after the fourth edge, once a timed run knows
+    // the clock arrival.
+    rst_n = 1'b1;
     test_mode = 1'b1;
-    scan_en = 1'b1;
+    scan_en = 1'b0;
     scan_in = '0;
-    repeat (8) @(posedge clk);
-    if (TIMED) begin
-      wait (arrival_known);
-      #(arrival + input_delay) rst_n = 1'b1;
-    end else begin
-      #5ns rst_n = 1'b1;
-    end
-    repeat (8) @(posedge clk);
+    repeat (3) @(posedge clk);
+    if (TIMED) wait (arrival_known);
+    @(posedge clk);
+    apply(1'b0, 1'b0);
+    repeat (reset_low) @(posedge clk);
+    apply(1'b1, 1'b0);
+    repeat (reset_high) @(posedge clk);
 
     // bit k of the pattern is applied after edge k
     for (int edge_index = 0; edge_index <= cycles; edge_index++) begin
@@ -125,11 +140,15 @@ module scan_shift #(
       if (TIMED) begin
         fork
           #(arrival) for (int port = 0; port < PORTS; port++) high_phase[port][edge_index] = scan_out[port];
-          #(arrival + input_delay) for (int port = 0; port < PORTS; port++) scan_in[port] = pattern(port, edge_index);
+          #(arrival + input_delay) begin
+            scan_en = 1'b1;
+            for (int port = 0; port < PORTS; port++) scan_in[port] = pattern(port, edge_index);
+          end
           #(arrival + PERIOD - OUTPUT_BUDGET) for (int port = 0; port < PORTS; port++) low_phase[port][edge_index] = scan_out[port];
         join
       end else begin
         #5ns;
+        scan_en = 1'b1;
         for (int port = 0; port < PORTS; port++) scan_in[port] = pattern(port, edge_index);
         #10ns;
         for (int port = 0; port < PORTS; port++) high_phase[port][edge_index] = scan_out[port];
@@ -163,6 +182,7 @@ module scan_shift #(
     int failures;
     int length;
     int measured;
+    int head;
     int compared;
     int wrong_low;
     int wrong_high;
@@ -172,12 +192,17 @@ module scan_shift #(
     for (int port = 0; port < PORTS; port++) begin
       length = LENGTH[port];
 
+      // The length is where the pattern's head, from its first bit through
+      // the marker and 32 bits beyond, first comes out. The marker alone is
+      // not enough, because the state that the reset leaves in the chain can
+      // hold a run of six ones.
       measured = -1;
-      for (int t = 1; t + MARKER_LENGTH < cycles && measured < 0; t++) begin
-        bit run;
-        run = low_phase[port][t - 1] === 1'b0 && low_phase[port][t + MARKER_LENGTH] === 1'b0;
-        for (int i = 0; i < MARKER_LENGTH; i++) run &= (low_phase[port][t + i] === 1'b1);
-        if (run) measured = t - marker_start(port);
+      head = marker_start(port) + MARKER_LENGTH + 32;
+      for (int t = 1; t + head < cycles && measured < 0; t++) begin
+        bit match;
+        match = 1'b1;
+        for (int i = 0; i < head && match; i++) match = low_phase[port][t + i] === pattern(port, i);
+        if (match) measured = t;
       end
 
       compared = 0;
