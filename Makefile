@@ -340,17 +340,17 @@ layout-image: $(TOP)/final.gds $(PART)/final.gds flow/gds_picture.py
 	convert $(TOP)/layout.png -resize 720x720 -colors 64 doc/images/layout.png
 	convert $(PART)/layout.png -resize 720x720 -colors 64 doc/images/partition.png
 
-# a core reset with test_mode high during a BIST run, a listed miss of
-# releases 1.1 and 1.2: the macros' port selects fall with their enables, so
-# the memory wrappers' switch assertions fire (Design review, row
-# E10); it runs outside the sign-off bench and CI, and fails until the design
-# changes
+# a core reset with test_mode high during a BIST run, started in test mode
+# and with test_mode rising during it, a listed miss of releases 1.1 to 1.3:
+# the macros' port selects fall with their enables, so the memory wrappers'
+# switch assertions fire (Design review, row E10); it runs outside the
+# sign-off bench and CI, and fails until the design changes
 TOP_BENCH_FILES = $(RTL_COMMON) $(RTL_PART) $(RTL_TOP) tb/cells/*.v tb/memory/*.sv \
   $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v model/mpc_model_pkg.sv tb/mpc_tb_pkg.sv tb/muang_mpc_tb.sv
 .PHONY: sim-bist-test-mode
 sim-bist-test-mode:
 	@mkdir -p $(BUILD)/sim
-	$(call simulate,$(TOP_BENCH_FILES),muang_mpc_tb) +test=bist_test_mode > $(BUILD)/sim/bist_test_mode.log 2>&1; \
+	$(call simulate,$(SIM_RTL_OPTIONS) $(TOP_BENCH_FILES),muang_mpc_tb) +test=bist_test_mode > $(BUILD)/sim/bist_test_mode.log 2>&1; \
 	  status=$$?; grep -E 'Assertion|ERROR' $(BUILD)/sim/bist_test_mode.log | head -n 4; tail -n 1 $(BUILD)/sim/bist_test_mode.log; \
 	  if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(BUILD)/sim/bist_test_mode.log)" != "BENCH PASS" ]; then exit 1; fi
 
@@ -383,15 +383,16 @@ sim-lanes3:
 SIGNOFF_JOBS ?= 8
 # --release for the release bars, --record to write the figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS = signoff-part signoff-top signoff-eco equiv-eco sim-netlist sim-netlist-cases check-static check-static-cases checks-eco \
-  sim-timed-signoff
+SIGNOFF_STEPS = signoff-part signoff-top signoff-eco equiv-eco sim-netlist sim-netlist-cases sim-net-bist-test-mode check-static \
+  check-static-cases checks-eco sim-timed-signoff
 
 # timed simulations of release 1.2's final netlists at the slow and fast
 # corners, with SDF from the parasitics that sign-off just extracted; the
 # runs of a set go side by side, four threads each
 TIMED_JOBS ?= 3
-TIMED_SIGNOFF = sim-timed-scan-slow sim-timed-scan-fast sim-timed-capture sim-timed-func sim-timed-top \
-  sim-timed-scan-cases sim-timed-func-cases sim-timed-top-cases sim-timed-cases check-sdf-paths check-sdf-paths-case
+TIMED_SIGNOFF = sim-timed-scan-slow sim-timed-scan-fast sim-timed-capture sim-capture sim-timed-func sim-timed-top \
+  sim-timed-scan-cases sim-macro-monitor-case sim-timed-func-cases sim-timed-top-cases sim-timed-cases check-sdf-paths \
+  check-sdf-paths-case
 TIMED_ALL = $(TIMED_SIGNOFF)
 
 .PHONY: sim-timed-signoff sim-timed-all

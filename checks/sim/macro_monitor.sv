@@ -133,9 +133,17 @@ module macro_monitor_top (
   input wire test_mode
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import macro_monitor_pkg::*;
 
   assign macro_monitor_pkg::test_mode = test_mode;
+
+  // the counts so far at each change of test_mode, by phase of the bench
+  always @(test_mode)
+    $display("note macro monitor: test_mode %b at %.3f ns; so far %0d edges, %0d with an access next to a change of A_BIST_EN, %0d operations with test_mode high",
+             test_mode, $realtime, edges, switch_errors, test_errors);
 
   final begin
     int expected;
