@@ -221,7 +221,7 @@ module scan_shift #(
         end
       end
 
-      found = (measured < 0) ? "marker never seen" : $sformatf("length %0d", measured);
+      found = (measured < 0) ? "pattern never seen" : $sformatf("length %0d", measured);
       if (measured == length && wrong_low == 0 && wrong_high == 0 && order_wrong[port] == 0) begin
         $display("PASS scan port %0d: length %0d, report %0d, %0d bits read back in both clock phases, %0d registers in the report's order at %0d reads (%s)",
                  port, measured, length, compared, length, order_reads.size(), ORIGIN[port]);
