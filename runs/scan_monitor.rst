@@ -9,7 +9,7 @@ levels written from their scan stage. The macro monitor was bound to all 16
 macros (Netlist simulations, section Macro monitor), the capture compared
 every register, and the scan benches ran the tester's reset with
 ``rst_core_n`` 5 cycles low and 4 high (``SCAN_RESET_LOW``,
-``SCAN_RESET_HIGH``). The runs were made on commit 230ac5a, one at a time
+``SCAN_RESET_HIGH``). The runs were made on commits e351c5a (the capture runs of the shipped top) and 230ac5a (the others), one at a time
 with three threads each (``SIM_THREADS=3``), with the SDF written from
 sign-off's parasitics of run release13.
 
@@ -49,6 +49,21 @@ Results
      - the same failures with the same counts; the scan-stage capture
        equal to this top's reference in every bit
      - 4, 4, 3, 355, 335 s
+   * - ``sim-timed-scan-slow``, ``-fast``
+     - shipped top, final
+     - FAIL, monitor; all 24 chains pass their shift check with the new
+       reset
+     - 339, 317 s
+   * - ``sim-timed-scan-case``
+     - shipped top, fast SDF with the late clock
+     - failed as expected: scan port 8 one register short, 924 of 1,839
+       bits wrong in each phase, first wrong register at position 511, as
+       in release 1.3's record
+     - 333 s
+   * - ``sim-scan-top``, ``sim-scan-part``, ``sim-scan-case``
+     - release 1.3's final netlists
+     - PASS, PASS, failed as expected, with the new reset and length check
+     - 4, 2, 1 s
    * - ``sim-net-bist-test-mode``
      - both tops, final
      - FAIL, monitor; the testbench passes
@@ -62,8 +77,12 @@ Results
      - failed as expected, naming macro 13
      - 2 s
 
-The times of the timed runs include writing the corner's SDF and the
-synchronizer query, about 40 s. Their annotation was as in run release13
+The times of the timed capture runs include writing the corner's SDF and
+the synchronizer query, about 40 s. The scan shift check now takes a
+chain's length from where the pattern's head comes out, not its marker of
+six ones alone, because the state that the new reset leaves in a chain
+held such a run in one chain of ``sim-scan-top`` (port 11, found at 803
+instead of 878). Their annotation was as in run release13
 (149,381 cells, 578,123 delays, 389,838 of 389,841 wires, 378,640 timing
 checks), and no timing check fired. The simulator ended with status 1 on
 the monitor's errors, so the harness did not run its own annotation and
@@ -72,8 +91,10 @@ timing-check filters.
 Macro monitor in scan test
 --------------------------
 
-Every capture run, with and without delays, on every netlist, gave the same
-picture: all 16 macros were clocked at each of the 4,416 edges of the run,
+The timed shift runs gave 43,680 edges checked, 18,401 changes of
+``A_BIST_EN``, 36,430 edges with an access next to a change and 23,745
+operations with ``test_mode`` high, at both corners. Every capture run,
+with and without delays, on every netlist, gave the same picture: all 16 macros were clocked at each of the 4,416 edges of the run,
 every edge with ``test_mode`` high, and all 16 broke both rules.
 
 .. code-block:: text
@@ -187,8 +208,8 @@ Not run or not checked
   have not yet been seen to pass, and the monitor's bad case could not show
   that it names the planted macro alone, since on release 1.3 every macro
   is named.
-* The timed shift runs bind the monitor too; on the shipped top they are
-  listed below once they have run. The typical corner was not simulated.
+* The timed shift runs were made on the shipped top only. The typical
+  corner was not simulated.
 * ``sim-timed-capture-case`` was not run again, and ``bist_test_mode`` was
   not run with delays: the testbench drives the ports at fixed offsets from
   the clocks, not at the constraints' times.
