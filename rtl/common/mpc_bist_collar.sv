@@ -6,6 +6,8 @@ module mpc_bist_collar #(
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  mem_rst_n,
+  input  logic                  test_mode,
+  input  logic                  scan_en,
   input  logic                  bist_en,
   input  logic                  bist_men,
   input  logic                  bist_wen,
@@ -43,6 +45,7 @@ module mpc_bist_collar #(
   logic                  expect_odd_q;
   logic                  captured_q;
   logic [WIDTH-1:0]      dout_q;
+  logic                  dout_clk;
   logic                  captured_even_q;
   logic                  captured_odd_q;
   logic                  check_q;
@@ -133,15 +136,29 @@ module mpc_bist_collar #(
 
   // Read data is registered at the macro's pins, with no enable in front, because
   // the macro's clock-to-output leaves too little of the cycle for a mux and the compare.
+  // Its clock gate holds it in capture, where the macro does not operate.
+  mpc_cg u_dout_cg (
+    .clk    (clk),
+    .en     (!test_mode),
+    .test_en(scan_en),
+    .gclk   (dout_clk)
+  );
+
+  always_ff @(posedge dout_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dout_q <= '0;
+    end else begin
+      dout_q <= macro_dout;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       captured_q <= 1'b0;
-      dout_q <= '0;
       captured_even_q <= 1'b0;
       captured_odd_q <= 1'b0;
     end else begin
       captured_q <= read_q;
-      dout_q <= macro_dout;
       if (read_q) begin
         captured_even_q <= expect_even_q;
         captured_odd_q <= expect_odd_q;

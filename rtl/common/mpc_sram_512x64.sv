@@ -2,6 +2,8 @@ module mpc_sram_512x64 (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             mem_rst_n,
+  input  logic             test_mode,
+  input  logic             scan_en,
   input  logic             men,
   input  logic             wen,
   input  logic             ren,
@@ -26,6 +28,13 @@ module mpc_sram_512x64 (
   logic             macro_bist_ren;
   logic [8:0]       macro_bist_addr;
   logic [63:0]      macro_bist_din;
+  logic             idle;
+  logic             pin_men;
+  logic             pin_wen;
+  logic             pin_ren;
+  logic             pin_bist_men;
+  logic             pin_bist_wen;
+  logic             pin_bist_ren;
 
   mpc_bist_collar #(
     .WIDTH(64),
@@ -34,6 +43,8 @@ module mpc_sram_512x64 (
     .clk            (clk),
     .rst_n          (rst_n),
     .mem_rst_n      (mem_rst_n),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .bist_en        (bist_en),
     .bist_men       (bist_men),
     .bist_wen       (bist_wen),
@@ -53,11 +64,21 @@ module mpc_sram_512x64 (
     .macro_dout     (dout)
   );
 
+  // no operation in shift or capture, so a scan load may set A_BIST_EN freely
+  // and no capture writes a word that a later pattern reads
+  assign idle = !test_mode;
+  assign pin_men = men && idle;
+  assign pin_wen = wen && idle;
+  assign pin_ren = ren && idle;
+  assign pin_bist_men = macro_bist_men && idle;
+  assign pin_bist_wen = macro_bist_wen && idle;
+  assign pin_bist_ren = macro_bist_ren && idle;
+
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
     .A_CLK      (clk),
-    .A_MEN      (men),
-    .A_WEN      (wen),
-    .A_REN      (ren),
+    .A_MEN      (pin_men),
+    .A_WEN      (pin_wen),
+    .A_REN      (pin_ren),
     .A_ADDR     (addr),
     .A_DIN      (din),
     .A_DLY      (1'b1),
@@ -65,9 +86,9 @@ module mpc_sram_512x64 (
     .A_BM       ({64{1'b1}}),
     .A_BIST_CLK (clk),
     .A_BIST_EN  (macro_bist_en),
-    .A_BIST_MEN (macro_bist_men),
-    .A_BIST_WEN (macro_bist_wen),
-    .A_BIST_REN (macro_bist_ren),
+    .A_BIST_MEN (pin_bist_men),
+    .A_BIST_WEN (pin_bist_wen),
+    .A_BIST_REN (pin_bist_ren),
     .A_BIST_ADDR(macro_bist_addr),
     .A_BIST_DIN (macro_bist_din),
     .A_BIST_BM  ({64{1'b1}})
@@ -77,11 +98,15 @@ module mpc_sram_512x64 (
   // after a change of A_BIST_EN.
   a_switch_before : assert property (
     @(posedge clk) (macro_bist_en != $past(macro_bist_en)) |->
-      !$past(men) && !$past(macro_bist_men) && !men && !macro_bist_men
+      !$past(pin_men) && !$past(pin_bist_men) && !pin_men && !pin_bist_men
   );
 
   a_switch_after : assert property (
-    @(posedge clk) ($past(macro_bist_en) != $past(macro_bist_en, 2)) |-> !men && !macro_bist_men
+    @(posedge clk) ($past(macro_bist_en) != $past(macro_bist_en, 2)) |-> !pin_men && !pin_bist_men
+  );
+
+  a_test_mode_idle : assert property (
+    @(posedge clk) test_mode |-> !pin_men && !pin_wen && !pin_ren && !pin_bist_men && !pin_bist_wen && !pin_bist_ren
   );
 
 endmodule

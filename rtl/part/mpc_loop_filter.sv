@@ -3,6 +3,7 @@ module mpc_loop_filter (
   input  logic        rst_n,
   input  logic        mem_rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,
   input  logic        start,
   input  logic [6:0]  channel,
   input  logic [15:0] phase,
@@ -263,7 +264,7 @@ module mpc_loop_filter (
   // read data at the macro
   mpc_cg u_dout_cg (
     .clk    (clk),
-    .en     (read_q),
+    .en     (read_q && !test_mode),
     .test_en(scan_en),
     .gclk   (dout_clk)
   );

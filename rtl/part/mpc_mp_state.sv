@@ -3,6 +3,7 @@ module mpc_mp_state (
   input  logic        rst_n,
   input  logic        mem_rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,
   input  logic        start,
   input  logic [6:0]  channel,
   input  logic        weak_dump,
@@ -333,7 +334,7 @@ module mpc_mp_state (
   // read data at the macro
   mpc_cg u_dout_cg (
     .clk    (clk),
-    .en     (read_q),
+    .en     (read_q && !test_mode),
     .test_en(scan_en),
     .gclk   (dout_clk)
   );

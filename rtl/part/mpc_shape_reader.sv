@@ -5,6 +5,7 @@ module mpc_shape_reader #(
   input  logic                 rst_n,
   input  logic                 mem_rst_n,
   input  logic                 scan_en,
+  input  logic                 test_mode,
   input  logic                 read_req,
   input  logic [8:0]           read_addr,
   input  logic                 sh_cfg_req,
@@ -115,6 +116,8 @@ module mpc_shape_reader #(
     .clk       (clk),
     .rst_n     (rst_n),
     .mem_rst_n (mem_rst_n),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .men       (men_q),
     .wen       (wen_q),
     .ren       (ren_q),
@@ -155,7 +158,7 @@ module mpc_shape_reader #(
   // read data, registered next to the macro
   mpc_cg u_rdata_gate (
     .clk    (clk),
-    .en     (read2_q),
+    .en     (read2_q && !test_mode),
     .test_en(scan_en),
     .gclk   (rdata_clk)
   );

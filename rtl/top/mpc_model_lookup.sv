@@ -2,6 +2,8 @@ module mpc_model_lookup (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         mem_rst_n,
+  input  logic         test_mode,
+  input  logic         scan_en,
   output logic [3:0]   mdl_slot,
   input  logic [3:0]   mdl_req_valid,
   input  logic [67:0]  mdl_req_data,
@@ -38,6 +40,7 @@ module mpc_model_lookup (
   logic [35:0]  addr;
   logic [127:0] dout;
   logic [127:0] dout_q;
+  logic         dout_clk;
 
   logic [16:0]  entry_request;
   logic         entry_valid;
@@ -189,8 +192,15 @@ module mpc_model_lookup (
     assign mdl_acc_done[m] = access_done_q;
   end
 
-  // read data, one cycle after the macro edge
-  always_ff @(posedge clk or negedge rst_n) begin
+  // read data, one cycle after the macro edge, held in capture
+  mpc_cg u_dout_cg (
+    .clk    (clk),
+    .en     (!test_mode),
+    .test_en(scan_en),
+    .gclk   (dout_clk)
+  );
+
+  always_ff @(posedge dout_clk or negedge rst_n) begin
     if (!rst_n) begin
       dout_q <= '0;
     end else begin
@@ -274,6 +284,8 @@ module mpc_model_lookup (
     .clk       (clk),
     .rst_n     (rst_n),
     .mem_rst_n (mem_rst_n),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .men       (men[0]),
     .wen       (wen[0]),
     .ren       (ren[0]),
@@ -296,6 +308,8 @@ module mpc_model_lookup (
     .clk       (clk),
     .rst_n     (rst_n),
     .mem_rst_n (mem_rst_n),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .men       (men[1]),
     .wen       (wen[1]),
     .ren       (ren[1]),
@@ -318,6 +332,8 @@ module mpc_model_lookup (
     .clk       (clk),
     .rst_n     (rst_n),
     .mem_rst_n (mem_rst_n),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .men       (men[2]),
     .wen       (wen[2]),
     .ren       (ren[2]),
@@ -340,6 +356,8 @@ module mpc_model_lookup (
     .clk       (clk),
     .rst_n     (rst_n),
     .mem_rst_n (mem_rst_n),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .men       (men[3]),
     .wen       (wen[3]),
     .ren       (ren[3]),

@@ -356,6 +356,8 @@ module muang_mpc (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
     .mem_rst_n      (core_mem_rst_n),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .mdl_slot       (mdl_slot),
     .mdl_req_valid  (mdl_req_valid),
     .mdl_req_data   (mdl_req_data),
