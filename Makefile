@@ -22,7 +22,6 @@ include checks/fit/fit_compare.mk
 include checks/seeds.mk
 include flow/handoff.mk
 include doc/doc.mk
-include flow/eco.mk
 
 FLOW_DIR = flow
 export FLOW_DIR PLATFORM_DIR TECH_LEF SC_LEF LIB_SLOW LIB_FAST LIB_TYP MODE NUM_THREADS PNR_DONT_USE_CELLS
@@ -204,11 +203,11 @@ clean-top:
 # ci runs the steps in order and stops at the first failure, or goes on under
 # make -k, and a step that does not run counts as failed
 
-CI_STEPS = function flow-part equiv-part early flow-top eco checks handoff
+CI_STEPS = function flow-part equiv-part early flow-top checks handoff
 CI_THREADS = 8
 keep_going = $(findstring k,$(firstword -$(MAKEFLAGS)))
 
-.PHONY: ci tools-check ci-function ci-flow-part ci-equiv-part ci-early ci-flow-top ci-eco ci-checks
+.PHONY: ci tools-check ci-function ci-flow-part ci-equiv-part ci-early ci-flow-top ci-checks
 ci:
 	@passed=0; failed=0; stopped=; \
 	for step in $(CI_STEPS); do \
@@ -235,11 +234,6 @@ ci-equiv-part: equiv-part
 ci-early: early-part early-top
 
 ci-flow-top: back-top check-floorplan-top
-
-# the ECO of release 1.2 on the routed top: its patches, its bench runs and
-# its frozen layers
-ci-eco: back-eco equiv-eco
-	signoff run signoff/muang_mpc_eco.toml --only lock,design,bench,frozen -j $(NUM_THREADS) --out $(BUILD)/signoff/muang_mpc_eco.ci
 
 # the project's own checks on the routed levels, and on their bad inputs
 ci-checks: sim-netlist sim-netlist-cases check-static check-static-cases
@@ -340,11 +334,8 @@ layout-image: $(TOP)/final.gds $(PART)/final.gds flow/gds_picture.py
 	convert $(TOP)/layout.png -resize 720x720 -colors 64 doc/images/layout.png
 	convert $(PART)/layout.png -resize 720x720 -colors 64 doc/images/partition.png
 
-# a core reset with test_mode high during a BIST run, a listed miss of
-# releases 1.1 and 1.2: the macros' port selects fall with their enables, so
-# the memory wrappers' switch assertions fire (Design review, row
-# E10); it runs outside the sign-off bench and CI, and fails until the design
-# changes
+# a core reset with test_mode high during a BIST run (Design review, row E10),
+# which releases 1.0 to 1.3 fail; the sign-off bench runs it too
 TOP_BENCH_FILES = $(RTL_COMMON) $(RTL_PART) $(RTL_TOP) tb/cells/*.v tb/memory/*.sv \
   $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v model/mpc_model_pkg.sv tb/mpc_tb_pkg.sv tb/muang_mpc_tb.sv
 .PHONY: sim-bist-test-mode
@@ -374,19 +365,17 @@ sim-lanes3:
 	  status=$$?; tail -n 2 $(BUILD)/sim/lanes3.log; \
 	  if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(BUILD)/sim/lanes3.log)" != "BENCH PASS" ]; then exit 1; fi
 
-# sign-off: both levels from the RTL to GDS and the ECO of release 1.2 on the
-# routed top, the sign-off command on each, and the project's own checks on
-# release 1.1's layouts and on the ECO's; every step runs, and any failure
-# fails the target
+# sign-off: both levels from the RTL to GDS, the sign-off command on each, and
+# the project's own checks on the routed levels; every step runs, and any
+# failure fails the target
 # signoff's configurations name build/, so this runs only there
 
 SIGNOFF_JOBS ?= 8
 # --release for the release bars, --record to write the figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS = signoff-part signoff-top signoff-eco equiv-eco sim-netlist sim-netlist-cases check-static check-static-cases checks-eco \
-  sim-timed-signoff
+SIGNOFF_STEPS = signoff-part signoff-top sim-netlist sim-netlist-cases check-static check-static-cases sim-timed-signoff
 
-# timed simulations of release 1.2's final netlists at the slow and fast
+# timed simulations of the final netlists at the slow and fast
 # corners, with SDF from the parasitics that sign-off just extracted; the
 # runs of a set go side by side, four threads each
 TIMED_JOBS ?= 3
@@ -410,7 +399,7 @@ signoff:
 	fi
 	@failed=; start=$$(date +%s); \
 	echo "signoff: build"; \
-	$(MAKE) --no-print-directory back-top back-eco || failed="$$failed build"; \
+	$(MAKE) --no-print-directory back-top || failed="$$failed build"; \
 	for step in $(SIGNOFF_STEPS); do \
 	  if [ -n "$$failed" ] && [ "$${failed# build}" != "$$failed" ]; then \
 	    echo "signoff: $$step not run, the build failed"; failed="$$failed $$step"; continue; \

@@ -1,7 +1,7 @@
 # the timed runs' SDF against static timing on named paths
 
 SDF_PATHS = $(CHECKS)/sdf_paths
-SDF_PATHS_RUN ?= r7 with the ECO
+SDF_PATHS_RUN ?= r8
 # the record in runs/ is written with SDF_PATHS_TABLE=runs/sdf_paths.rst
 SDF_PATHS_TABLE ?= $(SDF_PATHS)/sdf_paths.rst
 SDF_PATHS_REPORTS = $(foreach corner,$(TIMED_CORNERS),$(foreach mode,$(CHECK_MODES),$(SDF_PATHS)/$(mode)_$(corner).txt))

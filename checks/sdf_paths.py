@@ -269,8 +269,8 @@ def ps(value):
 
 
 INTRODUCTION = [
-    "The timed simulations read one SDF a corner for the whole block. It is written from release "
-    "1.2's routed netlists, with the partition's netlist inside each ``u_partN`` of the ECO's top, "
+    "The timed simulations read one SDF a corner for the whole block. It is written from the "
+    "routed netlists, with the partition's netlist inside each ``u_partN`` of the top, "
     "from sign-off's parasitics and with the on-chip variation derates at 1. This check times named "
     "paths in the same netlists and parasitics, with the same derates and propagated clocks, at the "
     "slow and the fast corner in each mode of the constraints. For each path it adds up the SDF's "

@@ -16,9 +16,8 @@ SWEEP_JOBS ?= 3
 SWEEP_BUDGET ?= 300
 SWEEP_DESIGN ?= design.json
 SWEEP_TABLE ?= runs/seeds.rst
-# the ECO's patched copy: SWEEP_SOURCES=build/eco SWEEP_DESIGN=build/eco/design.json
 SWEEP_SOURCES ?= .
-SWEEP_NAME ?= release 1.1 (rtl/ and tb/)
+SWEEP_NAME ?= rtl/ and tb/
 SWEEP_TITLE ?= Seed sweep
 
 SWEEP_SRAM = $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v

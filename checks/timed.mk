@@ -9,11 +9,11 @@ TIMED_BUDGET ?= 1800
 TIMED_CORNERS = slow fast
 SDF_CORNERS = slow typ fast
 
-# release 1.2's netlists and sign-off's extraction of them
+# the final netlists and sign-off's extraction of them
 SDF_PART_NETLIST ?= $(PART)/final.v
-SDF_TOP_NETLIST ?= $(BUILD)/eco/final.v
+SDF_TOP_NETLIST ?= $(TOP)/final.v
 SDF_PART_PARASITICS ?= $(BUILD)/signoff/mpc_part/parasitics
-SDF_TOP_PARASITICS ?= $(BUILD)/signoff/muang_mpc_eco/parasitics
+SDF_TOP_PARASITICS ?= $(BUILD)/signoff/muang_mpc/parasitics
 signoff_corner_slow = slow_1p08V_125C
 signoff_corner_typ = typ_1p20V_25C
 signoff_corner_fast = fast_1p32V_m40C
@@ -25,7 +25,7 @@ sdf_values_typ = max
 sdf_values_fast = min
 
 # the RTL that the top's netlist was built from, for the synchronizer query
-TIMED_RTL ?= $(BUILD)/eco/rtl
+TIMED_RTL ?= $(RTL_DIR)
 TIMED_RTL_FILES = $(patsubst $(RTL_DIR)/%,$(TIMED_RTL)/%,$(TOP_RTL))
 TIMED_MODELS = tb/cells/sg13g2_slgcp_1.v tb/cells/sg13g2_dllrq_1.v $(call sim_memories,$(PART_MACROS) $(TOP_MACROS))
 SYNC_STAGES = $(TIMED)/sync_first_stages.txt
@@ -107,7 +107,7 @@ define timed_sim
 endef
 
 # $(call timed_top,name,corner,log,inputs,bench files,bench top,summary,plusargs[,filter options])
-# the partition's netlist inside the ECO's top, the bench's instance named dut;
+# the partition's netlist inside the top, the bench's instance named dut;
 # a bench that holds scan_en low throughout passes --scan-disabled
 timed_top = $(call timed_sim,$(1),$(3),$(SDF_PART_NETLIST) $(SDF_TOP_NETLIST) $(4),\
   $(SIM_TOP_MODELS) $(SDF_PART_NETLIST) $(SDF_TOP_NETLIST) $(5),$(6),$(6).dut,\

@@ -17,7 +17,7 @@ define timed_rtl
 ( mkdir -p $(dir $(2)); start=$$(date +%s); rm -f $(3); \
   missing=; \
   for file in $(TIMED_RTL_FILES); do [ -f "$$file" ] || missing="$$missing $$file"; done; \
-  if [ -n "$$missing" ]; then echo "FAIL $(1): missing$$missing (the patched RTL comes from make eco-sources)" | tee $(2); exit 1; fi; \
+  if [ -n "$$missing" ]; then echo "FAIL $(1): missing$$missing" | tee $(2); exit 1; fi; \
   timeout $(TIMED_BUDGET) $(call simulate,$(SIM_RTL_OPTIONS) $(TIMED_RTL_FILES) $(TIMED_FUNC_RTL_MODELS) \
     $(TIMED_FUNC_BENCH) checks/sim/timed_probe_rtl.sv,timed_func_tb) +corner=rtl +record=$(3) $(4) > $(2) 2>&1; status=$$?; \
   grep -E '^(PASS|FAIL|note)' $(2); \

@@ -1,4 +1,4 @@
-# the top's settings, which release 1.1 and its ECO share
+# the top's settings
 patience = 4
 
 # kit memories, with the faults that a run's +mem_fault plants
