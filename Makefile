@@ -14,6 +14,7 @@ include checks/netlist.mk
 include checks/static.mk
 include checks/timed.mk
 include checks/sdf_paths.mk
+include checks/budgets.mk
 include checks/timed_bist.mk
 include checks/timed_func.mk
 include checks/timed_scan.mk
