@@ -53,25 +53,82 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
-# data ports: the top's flop and its wire take 5.0 ns of the cycle
+# port budgets: the top's share of the cycle after the partition's mean clock
+# arrival, from the top's flat timing; hold budgets are the top's earliest
 set outside [at_mean_arrival clk_core]
-set data_inputs [get_ports {rst_core_n dump_valid dump_data[*] nco_ready est_ready mdl_slot mdl_rsp_valid mdl_rsp_data[*] cfg_valid cfg_write cfg_addr[*] cfg_wdata[*] bist_en bist_men bist_wen bist_ren bist_addr[*] bist_inv bist_bg[*] bist_clear bist_sig_sel[*]}]
-set data_outputs [get_ports {dump_ready nco_valid nco_data[*] est_valid est_data[*] mdl_req_valid mdl_req_data[*] cfg_done cfg_rdata[*] bist_pass[*] bist_sig[*] bist_idle}]
-set_input_delay {*}$outside -max 5.0 $data_inputs
-set_input_delay {*}$outside -min 0.2 $data_inputs
-set_output_delay {*}$outside -max 5.0 $data_outputs
-set_output_delay {*}$outside -min 0.0 $data_outputs
 
-# scan ports: the block's 16 ns budget in shift plus the top's wire
-set scan_budget 3.0
+# reset
+# in shift the tester drives rst_core_n as a timed input, which reaches the partitions in the second half of the cycle
+set reset_budget 4.2
 if {$mode eq "shift"} {
-  set scan_budget 18.0
-} elseif {$mode ni {func bist capture}} {
-  set scan_budget 1.0
+  set reset_budget 21.8
 }
-set_input_delay {*}$outside -max $scan_budget [get_ports {scan_in[*] scan_en test_mode}]
+set_input_delay {*}$outside -max $reset_budget [get_ports rst_core_n]
+set_input_delay {*}$outside -min 0.2 [get_ports rst_core_n]
+
+# dump stream and nco words
+set_input_delay {*}$outside -max 3.0 [get_ports {dump_valid dump_data[*]}]
+set_input_delay {*}$outside -min 0.05 [get_ports {dump_valid dump_data[*]}]
+set_output_delay {*}$outside -max 5.9 [get_ports dump_ready]
+set_output_delay {*}$outside -min 0.0 [get_ports dump_ready]
+set_input_delay {*}$outside -max 3.0 [get_ports nco_ready]
+set_input_delay {*}$outside -min 0.1 [get_ports nco_ready]
+set_output_delay {*}$outside -max 4.9 [get_ports {nco_valid nco_data[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {nco_valid nco_data[*]}]
+
+# estimates
+set_input_delay {*}$outside -max 3.0 [get_ports est_ready]
+set_input_delay {*}$outside -min 0.15 [get_ports est_ready]
+set_output_delay {*}$outside -max 5.0 [get_ports {est_valid est_data[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {est_valid est_data[*]}]
+
+# model lookup
+set_input_delay {*}$outside -max 3.8 [get_ports {mdl_slot mdl_rsp_valid mdl_rsp_data[*]}]
+set_input_delay {*}$outside -min 0.1 [get_ports {mdl_slot mdl_rsp_valid mdl_rsp_data[*]}]
+set_output_delay {*}$outside -max 5.0 [get_ports {mdl_req_valid mdl_req_data[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {mdl_req_valid mdl_req_data[*]}]
+
+# register access
+# one register of the top drives cfg_wdata to all four partitions, so it has a budget of its own
+set_input_delay {*}$outside -max 4.2 [get_ports {cfg_valid cfg_write cfg_addr[*]}]
+set_input_delay {*}$outside -min 0.2 [get_ports {cfg_valid cfg_write cfg_addr[*]}]
+set_input_delay {*}$outside -max 6.5 [get_ports {cfg_wdata[*]}]
+set_input_delay {*}$outside -min 0.1 [get_ports {cfg_wdata[*]}]
+set_output_delay {*}$outside -max 3.0 [get_ports {cfg_done cfg_rdata[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {cfg_done cfg_rdata[*]}]
+
+# bist
+# bist_pass also goes to the tap, whose crossing the top bounds at 8 ns whatever the period, so in shift that bound sets its budget
+set bist_pass_budget 4.9
+if {$mode eq "shift"} {
+  set bist_pass_budget 36.2
+}
+set_input_delay {*}$outside -max 3.8 [get_ports {bist_en bist_men bist_wen bist_ren bist_addr[*] bist_inv bist_bg[*] bist_clear bist_sig_sel[*]}]
+set_input_delay {*}$outside -min 0.2 [get_ports {bist_en bist_men bist_wen bist_ren bist_addr[*] bist_inv bist_bg[*] bist_clear bist_sig_sel[*]}]
+set_output_delay {*}$outside -max 4.9 [get_ports {bist_sig[*] bist_idle}]
+set_output_delay {*}$outside -max $bist_pass_budget [get_ports {bist_pass[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {bist_pass[*] bist_sig[*] bist_idle}]
+
+# scan ports
+# in shift the scan inputs come from the top's lockup latches, open from the half cycle, and scan_en reaches every partition flop late in the cycle
+# the flow times the at-speed capture, where a scan input still comes from a latch open in the low phase
+set scan_in_budget 3.0
+set scan_en_budget 3.0
+set scan_out_budget 3.0
+if {$mode eq "shift"} {
+  set scan_in_budget 22.5
+  set scan_en_budget 24.0
+  set scan_out_budget 18.0
+} elseif {$mode eq "capture"} {
+  set scan_in_budget 6.8
+} elseif {$mode ni {func bist}} {
+  set scan_in_budget 6.8
+  set scan_en_budget 1.0
+}
+set_input_delay {*}$outside -max $scan_in_budget [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max $scan_en_budget [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*] scan_en test_mode}]
-set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max $scan_out_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # scan outputs in capture
