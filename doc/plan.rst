@@ -313,11 +313,242 @@ A cycle of 8.695 ns less 0.26 ns of uncertainty leaves 8.435 ns. The slowest
 macro read, the 512x64 shape memory, takes 6.4 ns from clock to data at the
 slow corner and 6.7 ns with the 5% derate, which leaves about 1.4 ns for the
 wire and the setup of a capture register that stands in the macro's strip,
-so read data is registered there with no logic in front. A partition's data
-port is one flop-to-flop hop, split as 5.0 ns outside the partition (the
-top's flop and its wire) and the rest inside. The four models are read in a
-fixed four-cycle frame, which gives the model lookup a constant round trip
-of 9 cycles against a limit of 10.
+so read data is registered there with no logic in front. The four models are
+read in a fixed four-cycle frame, which gives the model lookup a constant
+round trip of 9 cycles against a limit of 10.
+
+A partition's data port is one flop-to-flop hop that the top and the
+partition share. The partition's constraints give the top a budget at each
+port, counted from the partition's mean clock arrival: at an input, the time
+by which the top's data reaches the pin, and at an output, the part of the
+cycle that the top needs after the pin (the period less the uncertainty less
+the top's required time there). The top's side, the margin and the
+partition's share then add up to the period.
+
+The budgets come from the flat timing of release 1.3 (run budgets): both of
+its routed tops, release 1.1's and the ECO's, each with the partition's
+netlist and sign-off's parasitics under all four instances, in every mode at
+the slow and fast corners. A budget is the top's worst figure over the four
+instances, both tops and both corners, plus a margin of at least 0.3 ns,
+rounded up to 0.1 ns. It is never below sign-off's least port budget of
+3.0 ns (18 ns for the scan ports in shift). One budget serves each interface
+and direction, except ``cfg_wdata``, which one register of the top drives to
+all four partitions. The margin covers the late or early clock arrival at
+which the partition's own timing counts a budget, about 0.1 ns from the
+mean at the slow corner, and changes in the top's repair when it is built
+again. A hold budget is the top's earliest arrival at the fast corner less
+0.05 ns, rounded down to 0.05 ns and at most sign-off's 0.2 ns. Outputs and
+scan ports keep a hold budget of 0, which the top's hold requirements allow
+by at least 0.07 ns.
+
+.. list-table:: Port budgets (run budgets; periods 8.695 ns, and 40 ns in shift)
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - modes
+     - top's worst (ns)
+     - margin (ns)
+     - budget (ns)
+     - partition's share (ns)
+     - top's hold figure (ns)
+     - hold budget (ns)
+   * - reset
+     - ``rst_core_n`` in
+     - func, bist
+     - 3.87
+     - 0.33
+     - 4.2
+     - 4.50
+     - 0.84
+     - 0.2
+   * - dump stream
+     - ``dump_valid``, ``dump_data`` in
+     - all
+     - 2.04
+     - 0.96
+     - 3.0
+     - 5.70
+     - 0.12
+     - 0.05
+   * - dump stream
+     - ``dump_ready`` out
+     - all
+     - 5.56
+     - 0.34
+     - 5.9
+     - 2.80
+     - 0.14
+     - 0
+   * - NCO words
+     - ``nco_ready`` in
+     - all
+     - 2.08
+     - 0.92
+     - 3.0
+     - 5.70
+     - 0.15
+     - 0.1
+   * - NCO words
+     - ``nco_valid``, ``nco_data`` out
+     - all
+     - 4.51
+     - 0.39
+     - 4.9
+     - 3.80
+     - 0.11
+     - 0
+   * - estimates
+     - ``est_ready`` in
+     - all
+     - 2.47
+     - 0.53
+     - 3.0
+     - 5.70
+     - 0.20
+     - 0.15
+   * - estimates
+     - ``est_valid``, ``est_data`` out
+     - all
+     - 4.66
+     - 0.34
+     - 5.0
+     - 3.70
+     - 0.08
+     - 0
+   * - model lookup
+     - ``mdl_slot``, ``mdl_rsp_valid``, ``mdl_rsp_data`` in
+     - all
+     - 3.45
+     - 0.35
+     - 3.8
+     - 4.90
+     - 0.17
+     - 0.1
+   * - model lookup
+     - ``mdl_req_valid``, ``mdl_req_data`` out
+     - all
+     - 4.65
+     - 0.35
+     - 5.0
+     - 3.70
+     - 0.07
+     - 0
+   * - register access
+     - ``cfg_valid``, ``cfg_write``, ``cfg_addr`` in
+     - all
+     - 3.81
+     - 0.39
+     - 4.2
+     - 4.50
+     - 0.33
+     - 0.2
+   * - register access
+     - ``cfg_wdata`` in
+     - all
+     - 6.17
+     - 0.33
+     - 6.5
+     - 2.20
+     - 0.19
+     - 0.1
+   * - register access
+     - ``cfg_done``, ``cfg_rdata`` out
+     - all
+     - 2.29
+     - 0.71
+     - 3.0
+     - 5.70
+     - 0.07
+     - 0
+   * - BIST
+     - command in (``bist_en`` to ``bist_sig_sel``)
+     - all
+     - 3.46
+     - 0.34
+     - 3.8
+     - 4.90
+     - 0.38
+     - 0.2
+   * - BIST
+     - ``bist_pass``, ``bist_sig``, ``bist_idle`` out
+     - func, bist, capture
+     - 4.52
+     - 0.38
+     - 4.9
+     - 3.80
+     - 0.09
+     - 0
+   * - BIST
+     - ``bist_pass`` out
+     - shift
+     - 35.82
+     - 0.38
+     - 36.2
+     - 3.80
+     - 0.24
+     - 0
+   * - reset
+     - ``rst_core_n`` in
+     - shift
+     - 21.47
+     - 0.33
+     - 21.8
+     - 18.20
+     - 1.33
+     - 0.2
+   * - scan
+     - ``scan_in`` in
+     - capture
+     - 6.47
+     - 0.33
+     - 6.8
+     - 1.90
+     - 4.48
+     - 0
+   * - scan
+     - ``scan_in`` in
+     - shift
+     - 22.12
+     - 0.38
+     - 22.5
+     - 17.50
+     - 20.13
+     - 0
+   * - scan
+     - ``scan_en`` in
+     - shift
+     - 23.63
+     - 0.37
+     - 24.0
+     - 16.00
+     - 1.05
+     - 0
+   * - scan
+     - ``scan_out`` out
+     - shift
+     - 17.29
+     - 0.71
+     - 18.0
+     - 22.00
+     - 0.19
+     - 0
+
+The top's figures do not depend on the mode, except where a row names one,
+and the shift mode keeps the at-speed budgets for the other ports. The
+hold figure is the top's earliest arrival at an input, and at an output the
+largest hold budget that the top's hold requirement allows. ``bist_pass``
+also feeds the TAP, whose crossing the top bounds at 8 ns without clock
+latency, so in shift that bound and not the 40 ns cycle limits it; the figure
+counts the bound from the partition's mean clock arrival and so overstates
+the top's side by the partition's insertion delay. The other ports carry no
+timed path in some modes, and keep a budget there: ``test_mode`` is constant
+in every mode, ``scan_en`` outside shift, ``scan_in`` and ``scan_out`` are
+held at 0 in func and bist, ``scan_out`` is not timed in capture at either
+level, and the top holds ``rst_core_n`` high in capture. The flow's own mode
+gives ``scan_in`` the capture budget, since the at-speed capture is the
+tightest use of that path. ``make check-budgets`` compares every port bit of
+every instance with its budget in every mode and corner.
 
 Reset
 ~~~~~
@@ -686,17 +917,14 @@ every input is driven by a register of the top. In release 1.1 the top takes
 some outputs into logic before its register: the merges grant from
 ``nco_valid`` and ``est_valid``, the model lookup reads ``mdl_req_data``
 during the request's slot, and the register access ends on ``cfg_done``. The
-constraints give the top 5.0 ns of the cycle outside the partition (section
-Budgets). In run r7 the top's inputs reached the partitions' pins within that
-budget except ``cfg_wdata``, which one register of the register access
-drives to all four partitions, 5.4 ns after the partitions' mean clock
-arrival. In shift a scan input comes from a lockup latch of the top that
-opens at the half cycle, 21.8 ns after it, ``scan_en`` 23.2 ns after it,
-against the 18 ns of the constraints, and ``rst_core_n`` 21.1 ns after it
-against 5.0 ns. The partition's constraints are not split again for these, and
-the flat timing check across the hierarchy (``make check-timing``) times the
-real paths. The clock, reset, ``test_mode``, ``scan_en`` and scan ports are
-the exceptions to the registered rule.
+constraints give the top a budget at each port, derived from the top's flat
+timing (section Budgets). ``cfg_wdata``, which one register of the register
+access drives to all four partitions, arrives last, 6.17 ns after the
+partitions' mean clock arrival at the slow corner. In shift a scan input
+comes from a lockup latch of the top that opens at the half cycle, 22.1 ns
+after it, ``scan_en`` 23.6 ns and ``rst_core_n`` 21.5 ns after it. The clock,
+reset, ``test_mode``, ``scan_en`` and scan ports are the exceptions to the
+registered rule.
 
 .. list-table::
    :header-rows: 1

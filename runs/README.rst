@@ -221,3 +221,14 @@ A record of each run that decided something stands beside this table.
      - 7 tracks (top)
      - 0 router markers
      - as r7; the three final DEFs equal byte for byte (runs/release.rst)
+   * - budgets
+     - 34e30f5
+     - ``mpc_part``
+     - detailed route and finish with the port budgets from the top's flat
+       timing, sign-off's timing checks (runs/budgets.rst)
+     - +0.403 (fast +1.149)
+     - 0.000
+     - +0.049 (fast), +0.035 (slow)
+     - 0
+     - 0 router markers
+     - 562,867 with the tree, repair and spare cells (32,972 cells)
