@@ -436,29 +436,43 @@ dict for {bus entries} $verdicts {
     set failing [lsearch -all -inline -index 1 $own 0]
     set measured [lsearch -all -inline -not -exact -index 2 $own ""]
     set label "$side $mode $corner $bus"
+    set order [expr {$side eq "setup" ? "-decreasing" : "-increasing"}]
     if {[llength $failing]} {
-      lassign [lindex $failing 0] - - top budget where note
-      if {$note ne ""} {
-        result $label 0 "$note at $where, [llength $failing] of [llength $own] pins"
-      } else {
-        set worst [lindex [lsort -real -index 2 [expr {$side eq "setup" ? "-decreasing" : "-increasing"}] $failing] 0]
-        lassign $worst - - top budget where
-        result $label 0 [format "the top takes %.3f ns at %s against a budget of %s ns, %d of %d pins over" \
-          $top $where $budget [llength $failing] [llength $own]]
+      set noted [lsearch -all -inline -not -exact -index 5 $failing ""]
+      set over [lsearch -all -inline -exact -index 5 $failing ""]
+      if {[llength $noted]} {
+        lassign [lindex $noted 0] - - - - where note
+        result $label 0 "$note at $where, [llength $noted] of [llength $own] pins"
+      }
+      if {[llength $over]} {
+        lassign [lindex [lsort -real -index 2 $order $over] 0] - - top budget where
+        if {$side eq "setup"} {
+          set text "the top takes %.3f ns at %s against a budget of %s ns"
+        } else {
+          set text "the top's hold figure is %.3f ns at %s, under the hold budget of %s ns"
+        }
+        result $label 0 [format "$text, %d of %d pins over" $top $where $budget [llength $over] [llength $own]]
       }
       dict incr tally failed
     } elseif {[llength $measured]} {
-      set worst [lindex [lsort -real -index 2 [expr {$side eq "setup" ? "-decreasing" : "-increasing"}] $measured] 0]
-      lassign $worst - - top budget where
-      set word [expr {$side eq "setup" ? "takes" : "allows"}]
-      result $label 1 [format "the top %s %.3f ns at %s, budget %s ns, %.3f ns to spare" \
-        $word $top $where $budget [expr {$side eq "setup" ? $budget - $top : $top - $budget}]]
+      lassign [lindex [lsort -real -index 2 $order $measured] 0] - - top budget where
+      if {$side eq "setup"} {
+        set text "the top takes %.3f ns at %s, budget %s ns"
+      } else {
+        set text "the top's hold figure is %.3f ns at %s, hold budget %s ns"
+      }
+      result $label 1 [format "$text, %.3f ns to spare" $top $where $budget [expr {$side eq "setup" ? $budget - $top : $top - $budget}]]
       dict incr tally passed
     } else {
       puts "NOTE $label: [lindex $own 0 5] in every partition"
       dict incr tally untimed
     }
   }
+}
+
+# a session that measures nothing has checked nothing
+if {![lookup $tally passed 0] && ![lookup $tally failed 0]} {
+  result "budgets $mode $corner" 0 "no port of $first has a timed path at the top"
 }
 set read_note $files_read
 result "budgets $mode $corner" [expr {!$failed}] [format "%d ports and sides within their budgets, %d over, %d untimed, figures in %s" \
