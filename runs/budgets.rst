@@ -5,13 +5,13 @@ Run budgets measured the top's side of every partition port on release
 1.3's routed layouts (run release13): the partition, release 1.1's top and
 the ECO's top, each top with the partition's netlist and sign-off's
 parasitics under all four instances, in func, bist, shift and capture at the
-slow and fast corners. ``make check-budgets`` (commit d8f8f4c) reads each
-port's budget from the partition's constraints in each mode and compares it
-with the top's arrival at the partition pin, or with what the top needs
-after an output pin, both counted from the mean clock arrival at that
-partition's registers. It took 57 to 65 s for the eight sessions on 3
-threads. The two tops differ by at most 0.07 ns at any pin (at
-``rst_core_n``), and every budget covers both.
+slow and fast corners. ``make check-budgets`` (commit b227f2e) reads each port's
+budget from the partition's constraints in each mode and compares it with
+the top's arrival at the partition pin, or with what the top needs after an
+output pin, both counted from the mean clock arrival at that partition's
+registers. The eight sessions took 57 to 65 s on 3 threads, and ``make
+check-budgets-case`` 15 s. The two tops differ by at most 0.07 ns at any pin
+(at ``rst_core_n``), and every budget covers both.
 
 Before
 ------
@@ -28,7 +28,7 @@ both tops:
    FAIL setup shift slow scan_in: the top takes 22.118 ns at u_part1/scan_in[3] against a budget of 18.0 ns, 24 of 24 pins over
    FAIL setup shift slow bist_pass: the top takes 35.822 ns at u_part2/bist_pass[0] against a budget of 5.0 ns, 12 of 12 pins over
    FAIL setup capture slow scan_in: the top takes 6.465 ns at u_part1/scan_in[3] against a budget of 3.0 ns, 24 of 24 pins over
-   FAIL hold func fast dump_data: the top takes 0.116 ns at u_part2/dump_data[26] against a budget of 0.2 ns, 171 of 384 pins over
+   FAIL hold func fast dump_data: the top's hold figure is 0.116 ns at u_part2/dump_data[26], under the hold budget of 0.2 ns, 171 of 384 pins over
    FAIL budgets shift fast: 63 ports and sides within their budgets, 9 over, 2 untimed
 
 Besides the four ports known from run r7, ``dump_ready`` leaves the top less
@@ -62,7 +62,7 @@ and 18 ns, and hold budgets of the earliest arrival less 0.05 ns. With them
 The untimed ones are constant at the pins in that mode (``test_mode``,
 ``scan_en`` outside shift, the scan ports in func and bist, ``rst_core_n`` in
 capture) or, for ``scan_out`` in capture, excepted at both levels.
-``make check-budgets-case`` (16 s) failed on both bad cases as it must:
+``make check-budgets-case`` failed on both bad cases as it must:
 
 .. code-block:: text
 
