@@ -374,7 +374,7 @@ sim-lanes3:
 SIGNOFF_JOBS ?= 8
 # --release for the release bars, --record to write the figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS = signoff-part signoff-top sim-netlist sim-netlist-cases check-static check-static-cases sim-timed-signoff
+SIGNOFF_STEPS = signoff-part signoff-top check-budgets check-budgets-case sim-netlist sim-netlist-cases check-static check-static-cases sim-timed-signoff
 
 # timed simulations of the final netlists at the slow and fast
 # corners, with SDF from the parasitics that sign-off just extracted; the

@@ -612,13 +612,15 @@ of Rodzin, "Problems of functional design of self-testing VLSI", section 2.
 
 A run overwrites every memory, so the shapes, the models and the channel
 states must be loaded again before normal operation. A start while a run is
-busy is ignored. A run needs ``test_mode`` low from its start to its end. A
-core reset with ``test_mode`` high cuts a run without the retimed order of
-the macro enables, address flops and port selects (section Resets), so the
-macros' rule of no operation in the cycle before and after their port
-select changes is broken and the words that the run was reaching are
-undefined. A run is therefore ended, or cut by a core reset with
-``test_mode`` low, before ``test_mode`` rises.
+busy is ignored. A run needs ``test_mode`` low from its start to its end,
+because no macro operates while ``test_mode`` is high (section Test mode): a
+run in test mode writes and reads nothing, and its pass flags and signatures
+mean nothing. When ``test_mode`` rises during a run, the macros' enables fall
+at once and ``A_BIST_EN`` keeps its value, so the macros' rule of no
+operation in the cycle before and after their port select changes still
+holds, but the word that was being written as ``test_mode`` rose is
+undefined. A core reset during a run, with ``test_mode`` high or low, ends it
+the same way.
 
 Resets
 ------
@@ -719,5 +721,22 @@ shift, or the partitions' flops are still held in reset while their chains
 shift. A shorter pulse still reaches the partitions, four edges later and
 after the top has left reset, and a pulse during shift clears the top's
 flops that have an asynchronous clear at once and the partitions' four
-edges later. In release 1.2 the BIST start synchronizer has no reset, and it
-takes its input on every edge outside shift.
+edges later. The BIST start synchronizer has no reset, and it takes its
+input on every edge outside shift.
+
+``test_mode`` selects the reset bypass and holds the macros idle, and no
+constraint times it, since it is constant in every mode. It must therefore
+be steady for at least one ``clk_core`` cycle before the first edge that
+sees ``rst_core_n`` low in test mode, and before ``scan_en`` first rises.
+None of the flops that retime the core reset in test mode (the partitions'
+four) is scanned, so a shift never drives a reset.
+
+Test mode
+---------
+
+While ``test_mode`` is high no macro operates: every enable of both ports
+is held low at the macros' pins, in shift and capture alike, and
+``A_BIST_EN`` follows its register. The registers that take the macros'
+read data hold their value in capture, and ``scan_en`` opens their clock for
+shift, so the read data never reach a register in test mode. The macros keep
+their contents through a scan test.
