@@ -417,3 +417,14 @@ signoff-part: back-part
 
 signoff-top: back-top
 	signoff run signoff/muang_mpc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/muang_mpc
+
+# mutants drawn only on the units whose logic release 2.0 changed, at each
+# level, with the level's own benches and bars
+.PHONY: mutants-changed mutants-changed-part mutants-changed-top
+mutants-changed: mutants-changed-part mutants-changed-top
+
+mutants-changed-part:
+	signoff run signoff/mutants_part.toml --only mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mutants_part
+
+mutants-changed-top:
+	signoff run signoff/mutants_top.toml --only mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mutants_top
