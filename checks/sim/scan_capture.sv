@@ -164,7 +164,7 @@ module scan_capture #(
     rst_n = 1'b1;
     rst_ring_n = 1'b1;
     test_mode = 1'b1;
-    scan_en = 1'b0;
+    scan_en = 1'b1;
     scan_in = '0;
 
     // a timed run holds the clocks low while the first values settle
@@ -174,8 +174,10 @@ module scan_capture #(
     // The tester's reset in test mode, reset_low edges with rst_core_n low
     // and reset_high edges high, scan_en low throughout, then the first
     // shift edge. It starts after the fourth edge, once the clock arrival is
-    // known, so that the reset's edges are timed like the shift's.
-    for (int cycle = 0; cycle < 3; cycle++) shift_cycle(1'b1, 1'b0, '0, seen);
+    // known, so that the reset's edges are timed like the shift's. The edges
+    // before it shift, because only scan_en opens every clock gate in test
+    // mode, and the arrival is measured on the third.
+    for (int cycle = 0; cycle < 3; cycle++) shift_cycle(1'b1, 1'b1, '0, seen);
     wait (arrival_known);
     for (int cycle = 0; cycle <= reset_low + reset_high; cycle++) begin
       last = cycle == reset_low + reset_high;

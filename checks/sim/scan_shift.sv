@@ -121,10 +121,12 @@ module scan_shift #(
     // the partitions' reset retiming is not scanned and starts unknown:
     // reset_low edges with rst_core_n low and reset_high edges high, scan_en
     // low throughout. It starts after the fourth edge, once a timed run knows
-    // the clock arrival.
+    // the clock arrival. The edges before it shift, because only scan_en
+    // opens every clock gate in test mode, and the arrival is measured on the
+    // third.
     rst_n = 1'b1;
     test_mode = 1'b1;
-    scan_en = 1'b0;
+    scan_en = 1'b1;
     scan_in = '0;
     repeat (3) @(posedge clk);
     if (TIMED) wait (arrival_known);
