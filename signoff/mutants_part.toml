@@ -1,4 +1,5 @@
 # mutants of release 2.0 drawn only on the units whose logic release 2.0 changed
+# and on the level's top module, which sign-off cannot keep
 # (mpc_bist_collar, mpc_loop_filter, mpc_mp_state, mpc_shape_reader, mpc_sram_256x64, mpc_sram_512x64); every other module is kept as written
 include = ["signoff/mpc_part.toml"]
 
@@ -53,10 +54,6 @@ reason = "only a port connection changed in release 2.0"
 [[mutants.keep]]
 module = "mpc_lane"
 reason = "unchanged in release 2.0"
-
-[[mutants.keep]]
-module = "mpc_part"
-reason = "only a port connection changed in release 2.0"
 
 [[mutants.keep]]
 module = "mpc_part_regs"

@@ -1,4 +1,5 @@
 # mutants of release 2.0 drawn only on the units whose logic release 2.0 changed
+# and on the level's top module, which sign-off cannot keep
 # (mpc_bist_collar, mpc_bist_seq, mpc_model_lookup, mpc_sram_512x32, mpc_tap); every other module is kept as written
 include = ["signoff/muang_mpc.toml"]
 
@@ -138,6 +139,3 @@ reason = "unchanged in release 2.0"
 module = "mpc_top_reset"
 reason = "unchanged in release 2.0"
 
-[[mutants.keep]]
-module = "muang_mpc"
-reason = "only a port connection changed in release 2.0"
