@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import hashlib
 import json
 import os
 import re
@@ -49,6 +50,9 @@ SDF_POINTS = {
 }
 SDF_TOLERANCE_NS = 0.0001
 
+# sign-off's names of the corners, one SPEF each in its parasitics folder
+SIGNOFF_CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
+
 
 class Check:
     def __init__(self, args):
@@ -59,6 +63,8 @@ class Check:
         self.comparison = {}
         self.port_slack = {}
         self.sdf_summary = {}
+        self.sources = {}
+        self.digests = {}
         self.allowed = {}
         self.expected = []
         for line in open(args.expected):
@@ -101,6 +107,66 @@ class Check:
         if level == "top":
             libs.append(self.view("part", "mpc_part_%s.lib" % corner))
         return libs
+
+    def digest(self, path):
+        key = os.path.realpath(path)
+        if key not in self.digests:
+            digest = hashlib.sha256()
+            with open(path, "rb") as handle:
+                for block in iter(lambda: handle.read(1 << 20), b""):
+                    digest.update(block)
+            self.digests[key] = digest.hexdigest()
+        return self.digests[key]
+
+    def signoff_spef(self, level, corner):
+        return os.path.join(self.args.signoff[level], "parasitics", SIGNOFF_CORNERS[corner] + ".spef")
+
+    # each SPEF is sign-off's of its corner, unchanged, and each SDF is the
+    # file that the timed simulations read, whose stamp names the routed
+    # netlists and sign-off's SPEFs that it was written from
+    def source(self, level, corner):
+        design = DESIGNS[level]
+        label = "%s %s" % (design, corner)
+        entry = self.sources.setdefault(design, {}).setdefault(corner, {})
+        levels = ["part", "top"] if level == "top" else ["part"]
+        missing = [name for name in levels if name not in self.args.signoff or name not in self.args.layout]
+        if missing or not self.args.timed_sdf:
+            for rule in ("spef source ", "sdf source "):
+                self.result(rule + label, False, "no sign-off folder, layout or timed SDF folder given for %s"
+                            % " ".join(missing or levels))
+            return
+
+        spef = self.view(level, "%s_%s.spef" % (design, corner))
+        signoff = self.signoff_spef(level, corner)
+        try:
+            same = self.digest(spef) == self.digest(signoff)
+            detail = "%s %s sign-off's %s (sha256 %s)" % (
+                os.path.basename(spef), "is" if same else "differs from", signoff, self.digest(signoff)[:16])
+        except OSError as error:
+            same, detail = False, "cannot be compared: %s" % error
+        entry["spef"] = {"file": os.path.basename(spef), "source": signoff, "same": same}
+        self.result("spef source " + label, same, detail)
+
+        sdf = self.view(level, "%s_%s.sdf" % (design, corner))
+        timed = os.path.join(self.args.timed_sdf, "%s_%s.sdf" % (design, corner))
+        stamp = timed[:-len(".sdf")] + ".stamp"
+        problems = []
+        try:
+            if self.digest(sdf) != self.digest(timed):
+                problems.append("differs from the timed runs' %s" % timed)
+            stamped = {line.split()[0] for line in open(stamp) if re.match(r"^[0-9a-f]{64}\s", line)}
+            written_from = [("netlist", os.path.join(self.args.layout[name], "final.v")) for name in levels]
+            written_from += [("sign-off parasitics", self.signoff_spef(name, corner)) for name in levels]
+            for what, path in written_from:
+                if self.digest(path) not in stamped:
+                    problems.append("%s was not written from the %s %s, by its stamp" % (timed, what, path))
+        except OSError as error:
+            problems.append("cannot be compared: %s" % error)
+        entry["sdf"] = {"file": os.path.basename(sdf), "source": timed, "stamp": stamp, "problems": problems}
+        self.result("sdf source " + label, not problems, "%s is the timed runs' %s, written from %s" % (
+            os.path.basename(sdf), timed, " and ".join(os.path.basename(self.signoff_spef(name, corner))
+                                                      + " of " + DESIGNS[name] for name in levels))
+                    if not problems else "%s: %s" % (os.path.basename(sdf), "; ".join(problems)))
 
     # outline, pins and layers
     def layout(self, level):
@@ -745,7 +811,10 @@ def main():
     parser.add_argument("--expected", required=True, help="warnings that good views give, a pattern and a reason a line")
     parser.add_argument("--constraints", action="append", default=[],
                         help="LEVEL=FILE, the project's constraints of a level")
-    parser.add_argument("--only", default="layout,ports,timing,compare,slack,sdf")
+    parser.add_argument("--signoff", action="append", default=[],
+                        help="LEVEL=FOLDER, sign-off's output folder of a level, with its parasitics")
+    parser.add_argument("--timed-sdf", help="the folder of the timed simulations' SDF and their stamps")
+    parser.add_argument("--only", default="sources,layout,ports,timing,compare,slack,sdf")
     parser.add_argument("--levels", default="part top")
     parser.add_argument("--corners", default=" ".join(CORNERS))
     parser.add_argument("--modes", default=" ".join(MODES))
@@ -756,6 +825,7 @@ def main():
     args.replace = dict(entry.split("=", 1) for entry in args.replace)
     args.constraints = dict(entry.split("=", 1) for entry in args.constraints)
     args.layout = dict(entry.split("=", 1) for entry in args.layout)
+    args.signoff = dict(entry.split("=", 1) for entry in args.signoff)
     steps = args.only.split(",")
     levels = args.levels.split()
     corners = args.corners.split()
@@ -763,6 +833,11 @@ def main():
     if missing and {"layout", "slack"} & set(steps):
         parser.error("no --layout given for %s" % " ".join(missing))
     check = Check(args)
+
+    if "sources" in steps:
+        for level in levels:
+            for corner in corners:
+                check.source(level, corner)
 
     sizes = {}
     for level in levels:
@@ -808,7 +883,7 @@ def main():
     if args.summary:
         with open(args.summary, "w") as handle:
             json.dump({"results": check.results, "comparison": check.comparison, "port_slack": check.port_slack,
-                       "sdf": check.sdf_summary, "expected_warnings": check.allowed}, handle, indent=1)
+                       "sdf": check.sdf_summary, "sources": check.sources, "expected_warnings": check.allowed}, handle, indent=1)
     sys.exit(1 if failed or not check.results else 0)
 
 

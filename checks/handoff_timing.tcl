@@ -22,13 +22,22 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   exit 1
 }
 
-# a driver whose net reaches no load and no port has no wire to annotate
+# a driver whose net reaches no load and no port has no wire to annotate,
+# and neither has an input port that nothing reads (sign-off's extraction
+# writes no net for it)
 set bare {}
 set open 0
 foreach line [split $annotation \n] {
   if {[regexp {^\s*(\S+/\S+)\s*$} $line -> name]} {
     set net [[get_pins $name] net]
     if {$net eq "NULL" || ([llength [get_pins -of_objects $net]] == 1 && [llength [get_ports -quiet -of_objects $net]] == 0)} {
+      incr open
+    } else {
+      lappend bare $name
+    }
+  } elseif {[regexp {^\s+(\S+)\s*$} $line -> name] && [llength [get_ports -quiet $name]] == 1} {
+    set net [get_nets -quiet -of_objects [get_ports $name]]
+    if {[llength $net] == 0 || [llength [get_pins -quiet -of_objects $net]] == 0} {
       incr open
     } else {
       lappend bare $name

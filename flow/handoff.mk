@@ -1,6 +1,7 @@
 # hand-off views of both levels for chip integration
-# the routed layouts are no prerequisites, so that no stage of the flow runs
-# again: the target checks that they exist and stops if one is missing
+# the routed layouts, sign-off's parasitics and the timed runs' SDF are no
+# prerequisites, so that nothing of the flow, sign-off or the timed runs is
+# made again: the target checks that they exist and stops if one is missing
 
 HANDOFF = $(BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF)/work
@@ -9,16 +10,31 @@ HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift capture bist
 HANDOFF_RUN ?= $(notdir $(realpath $(BUILD)))
 
-# the top's routed layout is the ECO's of release 1.2; release 1.1's views
-# come with HANDOFF_TOP=$(BUILD)/top
-HANDOFF_TOP ?= $(BUILD)/eco
-handoff_layout = $(if $(filter part,$(1)),$(BUILD)/part,$(HANDOFF_TOP))
-
-HANDOFF_INPUTS = $(foreach level,part top,$(addprefix $(call handoff_layout,$(level))/final.,odb def gds))
-HANDOFF_LAYOUTS = $(foreach level,part top,--layout $(level)=$(call handoff_layout,$(level)))
+# the top's routed layout and sign-off: release 2.0's top by default, and
+# with HANDOFF_TOP=eco the ECO's top that releases 1.2 and 1.3 shipped
+HANDOFF_TOP ?= top
+handoff_top_signoff_top = muang_mpc
+handoff_top_signoff_eco = muang_mpc_eco
+HANDOFF_TOP_LAYOUT = $(BUILD)/$(HANDOFF_TOP)
+HANDOFF_TOP_SIGNOFF = $(BUILD)/signoff/$(handoff_top_signoff_$(HANDOFF_TOP))
+handoff_layout = $(if $(filter part,$(1)),$(BUILD)/part,$(HANDOFF_TOP_LAYOUT))
+handoff_signoff = $(if $(filter part,$(1)),$(BUILD)/signoff/mpc_part,$(HANDOFF_TOP_SIGNOFF))
 
 handoff_design = $(if $(filter part,$(1)),mpc_part,muang_mpc)
 handoff_dir = $(HANDOFF)/$(call handoff_design,$(1))
+
+# every SPEF is sign-off's of the corner, and every SDF the one that the
+# timed simulations read, both copied unchanged
+# $(call handoff_signoff_spef,level,corner), $(call handoff_timed_sdf,level,corner)
+handoff_signoff_spef = $(call handoff_signoff,$(1))/parasitics/$(signoff_corner_$(2)).spef
+handoff_timed_sdf = $(TIMED_SDF)/$(call handoff_design,$(1))_$(2).sdf
+
+HANDOFF_LAYOUT_INPUTS = $(foreach level,part top,$(addprefix $(call handoff_layout,$(level))/final.,odb def gds v))
+HANDOFF_INPUTS = $(HANDOFF_LAYOUT_INPUTS) \
+  $(foreach level,part top,$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_signoff_spef,$(level),$(corner)) \
+  $(call handoff_timed_sdf,$(level),$(corner)) $(patsubst %.sdf,%.stamp,$(call handoff_timed_sdf,$(level),$(corner)))))
+HANDOFF_LAYOUTS = $(foreach level,part top,--layout $(level)=$(call handoff_layout,$(level)))
+HANDOFF_SOURCES = $(foreach level,part top,--signoff $(level)=$(call handoff_signoff,$(level))) --timed-sdf $(TIMED_SDF)
 
 # the top's sessions read the partition's hand-off views
 HANDOFF_BLOCK_ENV = BLOCK_LEFS=$(HANDOFF)/mpc_part/mpc_part.lef \
@@ -37,10 +53,6 @@ HANDOFF_VIEW_MODE_top = shift
 HANDOFF_VIEW_SDC_part = $(SDC_PART)
 HANDOFF_VIEW_SDC_top = $(HANDOFF_WORK)/muang_mpc_views_source.sdc
 
-# extraction rules by corner: the flow's nominal rules at typical, and the
-# copies 11% up and down that the static checks use at slow and fast
-handoff_rules = $(if $(filter typ,$(1)),$(PLATFORM_DIR)/rcx_patterns.rules,$(HANDOFF_WORK)/rules/$(1).rules)
-
 # $(call handoff_session,log,environment,script)
 define handoff_session
 	@$(2) $(PNR) $(3) > $(1) 2>&1 || { tail -n 20 $(1); echo "handoff: $(3) failed, see $(1)"; exit 1; }
@@ -48,17 +60,20 @@ endef
 
 # $(call handoff_level,level)
 define handoff_level
+	@echo "handoff: $(call handoff_design,$(1)) parasitics from $(call handoff_signoff,$(1))/parasitics"
+	$(foreach corner,$(HANDOFF_CORNERS),
+	@cp $(call handoff_signoff_spef,$(1),$(corner)) $(call handoff_dir,$(1))/$(call handoff_design,$(1))_$(corner).spef)
 	@echo "handoff: $(call handoff_design,$(1)) views"
 	$(foreach corner,$(HANDOFF_CORNERS),
 	$(call handoff_session,$(HANDOFF_LOGS)/$(call handoff_design,$(1))_views_$(corner).log,$(call handoff_env,$(1)) \
 	  SDC_FILE=$(HANDOFF_VIEW_SDC_$(1)) MODE=$(HANDOFF_VIEW_MODE_$(1)) CORNER=$(corner) STAGE_INPUT=$(call handoff_layout,$(1))/final.odb \
-	  STAGE_OUTPUT=$(call handoff_dir,$(1))/$(call handoff_design,$(1)) \
-	  VIEWS_SDC=$(HANDOFF_WORK)/$(call handoff_design,$(1))_views.sdc EXTRACTION_RULES=$(call handoff_rules,$(corner)),flow/abstract.tcl))
-	@echo "handoff: $(call handoff_design,$(1)) netlists and parasitics"
-	$(foreach corner,$(HANDOFF_CORNERS),
-	$(call handoff_session,$(HANDOFF_LOGS)/$(call handoff_design,$(1))_netlist_$(corner).log,$(call handoff_env,$(1)) \
-	  MODE=func CORNER=$(corner) STAGE_INPUT=$(call handoff_layout,$(1))/final.odb HANDOFF_RULES=$(call handoff_rules,$(corner)) \
-	  HANDOFF_STEM=$(call handoff_dir,$(1))/$(call handoff_design,$(1)),flow/handoff_netlist.tcl))
+	  HANDOFF_STEM=$(call handoff_dir,$(1))/$(call handoff_design,$(1)) \
+	  HANDOFF_SPEF=$(call handoff_dir,$(1))/$(call handoff_design,$(1))_$(corner).spef \
+	  VIEWS_SDC=$(HANDOFF_WORK)/$(call handoff_design,$(1))_views.sdc,flow/handoff_views.tcl))
+	@echo "handoff: $(call handoff_design,$(1)) netlists"
+	$(call handoff_session,$(HANDOFF_LOGS)/$(call handoff_design,$(1))_netlist.log,$(call handoff_env,$(1)) \
+	  MODE=func STAGE_INPUT=$(call handoff_layout,$(1))/final.odb \
+	  HANDOFF_STEM=$(call handoff_dir,$(1))/$(call handoff_design,$(1)),flow/handoff_netlist.tcl)
 	@echo "handoff: $(call handoff_design,$(1)) constraints"
 	$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),
 	$(call handoff_session,$(HANDOFF_LOGS)/$(call handoff_design,$(1))_sdc_$(mode)_$(corner).log,$(call handoff_env,$(1)) \
@@ -66,22 +81,11 @@ define handoff_level
 	  HANDOFF_SPEF=$(call handoff_dir,$(1))/$(call handoff_design,$(1))_$(corner).spef \
 	  HANDOFF_SDC=$(call handoff_dir,$(1))/$(call handoff_design,$(1))_$(mode)_$(corner).sdc \
 	  HANDOFF_BUDGETS=$(HANDOFF_WORK)/budgets/$(call handoff_design,$(1))_$(mode)_$(corner).json,flow/handoff_sdc.tcl)))
-	@echo "handoff: $(call handoff_design,$(1)) SDF"
+	@echo "handoff: $(call handoff_design,$(1)) SDF from $(TIMED_SDF)"
 	$(foreach corner,$(HANDOFF_CORNERS),
-	$(call write_sdf,$(call handoff_sdf_env,$(1),$(corner)),$(corner),$(HANDOFF_WORK)/sdf/$(call handoff_design,$(1))_$(corner).sdf,$(HANDOFF_SDF_MACROS_$(1)))
-	@mv $(HANDOFF_WORK)/sdf/$(call handoff_design,$(1))_$(corner).sdf $(call handoff_dir,$(1))/)
+	@cp $(call handoff_timed_sdf,$(1),$(corner)) $(call handoff_dir,$(1))/)
 	@cp $(call handoff_layout,$(1))/final.gds $(call handoff_dir,$(1))/$(call handoff_design,$(1)).gds
 endef
-
-# SDF of each corner by the timed simulations' writer, from the hand-off
-# netlists and parasitics, so that it agrees with them; the top's is flat,
-# with the partition's netlist and parasitics under each partition instance
-HANDOFF_SDF_MACROS_part = $(PART_MACROS)
-HANDOFF_SDF_MACROS_top = $(PART_MACROS) $(TOP_MACROS)
-handoff_sdf_env = $(if $(filter part,$(1)),$(PART_ENV),$(FLAT_ENV) \
-  SDF_PART_NETLIST=$(HANDOFF)/mpc_part/mpc_part.v SDF_PART_SPEF=$(HANDOFF)/mpc_part/mpc_part_$(2).spef) \
-  SDF_NETLIST=$(call handoff_dir,$(1))/$(call handoff_design,$(1)).v \
-  SDF_SPEF=$(call handoff_dir,$(1))/$(call handoff_design,$(1))_$(2).spef
 
 .PHONY: handoff handoff-views handoff-check handoff-check-cases handoff-sdf-signoff
 
@@ -93,13 +97,13 @@ handoff:
 	echo "handoff: $$(( $$(date +%s) - start )) s"; exit $$status
 
 handoff-views:
+	@[ -n "$(handoff_top_signoff_$(HANDOFF_TOP))" ] || { echo "handoff: HANDOFF_TOP is top or eco, not $(HANDOFF_TOP)"; exit 1; }
 	@missing=; for file in $(HANDOFF_INPUTS); do [ -f $$file ] || missing="$$missing $$file"; done; \
-	  if [ -n "$$missing" ]; then echo "handoff: missing$$missing, so the layouts must be built first"; exit 1; fi
+	  if [ -n "$$missing" ]; then echo "handoff: missing$$missing"; \
+	  echo "handoff: the layouts come from the flow, the parasitics from make signoff, the SDF from make sdf"; exit 1; fi
 	@rm -rf $(HANDOFF)
-	@mkdir -p $(HANDOFF)/mpc_part $(HANDOFF)/muang_mpc $(HANDOFF_LOGS) $(HANDOFF_WORK)/rules $(HANDOFF_WORK)/budgets $(HANDOFF_WORK)/sdf
+	@mkdir -p $(HANDOFF)/mpc_part $(HANDOFF)/muang_mpc $(HANDOFF_LOGS) $(HANDOFF_WORK)/budgets
 	@sha256sum $(HANDOFF_INPUTS) > $(HANDOFF_WORK)/inputs.sha256
-	@python3 checks/rc_corner.py $(PLATFORM_DIR)/rcx_patterns.rules $(RC_FACTOR_slow) $(RC_FACTOR_slow) $(HANDOFF_WORK)/rules/slow.rules
-	@python3 checks/rc_corner.py $(PLATFORM_DIR)/rcx_patterns.rules $(RC_FACTOR_fast) $(RC_FACTOR_fast) $(HANDOFF_WORK)/rules/fast.rules
 	@python3 flow/handoff_views_sdc.py $(SDC_TOP) $(HANDOFF_VIEW_SDC_top)
 	$(call handoff_level,part)
 	$(call handoff_level,top)
@@ -111,12 +115,12 @@ HANDOFF_CHECK_ENV = PART_MACRO_LEFS="$(call macro_lefs,$(PART_MACROS))" TOP_MACR
   PART_MACRO_LIBS_FAST="$(call macro_libs_fast,$(PART_MACROS))" TOP_MACRO_LIBS_FAST="$(call macro_libs_fast,$(TOP_MACROS))"
 HANDOFF_CHECK = $(HANDOFF_CHECK_ENV) python3 checks/handoff_check.py --folder $(HANDOFF) $(HANDOFF_LAYOUTS) \
   --pnr "$(PNR)" --klayout "$(KLAYOUT)" --allow-empty '$(GDS_ALLOW_EMPTY)' --expected tools/handoff_warnings.tsv \
-  --constraints part=$(SDC_PART) --constraints top=$(SDC_TOP)
+  --constraints part=$(SDC_PART) --constraints top=$(SDC_TOP) $(HANDOFF_SOURCES)
 
-# stop when the views were made from other layouts, such as another HANDOFF_TOP
+# stop when the views were made from other inputs, such as another HANDOFF_TOP
 define handoff_same_layouts
 	@sha256sum $(HANDOFF_INPUTS) | cmp -s - $(HANDOFF_WORK)/inputs.sha256 || \
-	  { echo "$@: the views in $(HANDOFF) were not made from $(HANDOFF_INPUTS)"; exit 1; }
+	  { echo "$@: the views in $(HANDOFF) were not made from the layouts, parasitics and SDF of HANDOFF_TOP=$(HANDOFF_TOP)"; exit 1; }
 endef
 
 handoff-check:
@@ -124,10 +128,10 @@ handoff-check:
 	@rm -rf $(HANDOFF_WORK)/check
 	$(HANDOFF_CHECK) --work $(HANDOFF_WORK)/check --summary $(HANDOFF_WORK)/readback.json
 
-# the hand-off SDF against the timed simulations' SDF from sign-off's
-# parasitics, path by path on the arcs that the read-back compared; a report
-# outside CI, which has no sign-off parasitics
-handoff-sdf-signoff: $(foreach corner,$(SDF_CORNERS),$(TIMED_SDF)/mpc_part_$(corner).sdf $(TIMED_SDF)/muang_mpc_$(corner).sdf)
+# the hand-off SDF against the timed simulations' SDF, path by path on the
+# arcs that the read-back compared; it writes no SDF, so that a stale one
+# shows as a difference instead of being replaced
+handoff-sdf-signoff:
 	$(handoff_same_layouts)
 	@python3 checks/handoff_sdf_signoff.py --folder $(HANDOFF) --signoff $(TIMED_SDF) --output $(HANDOFF_WORK)/sdf_signoff.tsv
 
@@ -192,3 +196,21 @@ handoff-check-cases:
 	  echo "handoff_sdf_corner: the read-back passed the fast SDF as the slow one"; exit 1; \
 	fi
 	$(call expect_failure,handoff_sdf_corner,$(HANDOFF_CASES)/sdf_corner.log,^FAIL sdf file muang_mpc slow: .*names 1.320::1.320 V and -40.000::-40.000 C)
+	@if $(HANDOFF_CHECK) --work $(HANDOFF_CASES)/sdf_simulated --only sources --levels top --corners slow \
+	  --replace muang_mpc/muang_mpc_slow.sdf=$(HANDOFF_CASES)/muang_mpc_slow_scaled.sdf > $(HANDOFF_CASES)/sdf_simulated.log 2>&1; then \
+	  echo "handoff_sdf_simulated: the read-back passed an SDF that the timed runs did not read"; exit 1; \
+	fi
+	$(call expect_failure,handoff_sdf_simulated,$(HANDOFF_CASES)/sdf_simulated.log,^FAIL sdf source muang_mpc slow: muang_mpc_slow.sdf: differs from the timed runs' .*/muang_mpc_slow.sdf)
+	@mkdir -p $(HANDOFF_CASES)/timed_sdf
+	@ln -s $(abspath $(TIMED_SDF))/muang_mpc_slow.sdf $(HANDOFF_CASES)/timed_sdf/
+	@sed -E 's/^[0-9a-f]{64}(  .*parasitics)/$(subst x,0000000000000000,xxxx)\1/' $(TIMED_SDF)/muang_mpc_slow.stamp > $(HANDOFF_CASES)/timed_sdf/muang_mpc_slow.stamp
+	@if $(HANDOFF_CHECK) --work $(HANDOFF_CASES)/sdf_stamp --only sources --levels top --corners slow \
+	  --timed-sdf $(HANDOFF_CASES)/timed_sdf > $(HANDOFF_CASES)/sdf_stamp.log 2>&1; then \
+	  echo "handoff_sdf_stamp: the read-back passed an SDF written from other parasitics"; exit 1; \
+	fi
+	$(call expect_failure,handoff_sdf_stamp,$(HANDOFF_CASES)/sdf_stamp.log,^FAIL sdf source muang_mpc slow: .* was not written from the sign-off parasitics .*/slow_1p08V_125C.spef)
+	@if $(HANDOFF_CHECK) --work $(HANDOFF_CASES)/spef_source --only sources --levels part --corners fast \
+	  --replace mpc_part/mpc_part_fast.spef=$(call handoff_signoff_spef,part,typ) > $(HANDOFF_CASES)/spef_source.log 2>&1; then \
+	  echo "handoff_spef_source: the read-back passed sign-off's typical SPEF as the fast one"; exit 1; \
+	fi
+	$(call expect_failure,handoff_spef_source,$(HANDOFF_CASES)/spef_source.log,^FAIL spef source mpc_part fast: mpc_part_fast.spef differs from sign-off's .*/fast_1p32V_m40C.spef)

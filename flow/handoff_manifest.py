@@ -9,17 +9,19 @@ import subprocess
 import sys
 
 DESIGNS = {"mpc_part": "part", "muang_mpc": "top"}
-CORNERS = {"slow": "slow (1.08 V, 125 C), max RC", "typ": "typical (1.20 V, 25 C), nominal RC",
-           "fast": "fast (1.32 V, -40 C; memories -55 C), min RC"}
+CORNERS = {"slow": "slow (1.08 V, 125 C), sign-off's slow_1p08V_125C parasitics",
+           "typ": "typical (1.20 V, 25 C), sign-off's typ_1p20V_25C parasitics",
+           "fast": "fast (1.32 V, -40 C; memories -55 C), sign-off's fast_1p32V_m40C parasitics"}
 KINDS = [
     (r"^(?P<design>\w+)\.gds$", "GDS, merged with every cell it places"),
     (r"^(?P<design>\w+)\.lef$", "LEF abstract with pins, obstructions and supply pins"),
-    (r"^(?P<design>\w+)_(?P<corner>slow|typ|fast)\.lib$", "Liberty timing view"),
+    (r"^(?P<design>\w+)_(?P<corner>slow|typ|fast)\.lib$", "Liberty timing view on sign-off's parasitics"),
     (r"^(?P<design>\w+)_pg\.v$", "netlist with supply pins and every physical cell"),
     (r"^(?P<design>\w+)\.v$", "logical netlist without supply pins, fill or decap cells"),
-    (r"^(?P<design>\w+)_(?P<corner>slow|typ|fast)\.spef$", "parasitics"),
-    (r"^(?P<design>\w+)_(?P<mode>func|shift|capture|bist)_(?P<corner>slow|typ|fast)\.sdc$", "constraints"),
-    (r"^(?P<design>\w+)_(?P<corner>slow|typ|fast)\.sdf$", "SDF from the netlist and the corner's parasitics"),
+    (r"^(?P<design>\w+)_(?P<corner>slow|typ|fast)\.spef$", "sign-off's parasitics, copied"),
+    (r"^(?P<design>\w+)_(?P<mode>func|shift|capture|bist)_(?P<corner>slow|typ|fast)\.sdc$",
+     "constraints on sign-off's parasitics"),
+    (r"^(?P<design>\w+)_(?P<corner>slow|typ|fast)\.sdf$", "the timed simulations' SDF, copied"),
 ]
 
 
@@ -112,15 +114,18 @@ def main():
         "views": {
             "liberty_modes": {"mpc_part": "every mode (test controls free)",
                               "muang_mpc": "every mode (test controls free, rst_core_n timed as in shift)"},
-            "liberty_notes": "written from the routed layout with the corner's extraction rules and without the "
-                             "outside driver; path exceptions with -to or -through and delay bounds are not in the "
-                             "views and must be applied from the constraints",
-            "sdf": "written by the timed simulations' SDF writer from the hand-off netlist and parasitics of the "
-                   "corner, without on-chip variation and with test_mode and scan_en free; the top's is flat, with "
-                   "the partition's netlist and parasitics under u_part0 to u_part3; each memory's BIST read arc "
-                   "carries its A_CLK read delay",
-            "extraction": "slow and fast use the flow's rules with resistance and capacitance 11% up and down, "
-                          "typical uses them as they are",
+            "liberty_notes": "written from the routed layout with sign-off's parasitics of the corner, in a "
+                             "session that loads that corner alone, and without the outside driver; path "
+                             "exceptions with -to or -through and delay bounds are not in the views and must be "
+                             "applied from the constraints",
+            "sdf": "the file of the corner that the timed simulations read (the typical one is written by the same "
+                   "writer and not simulated), copied unchanged; it is written from the routed netlists and "
+                   "sign-off's parasitics, without on-chip variation and with test_mode and scan_en free; the "
+                   "top's is flat, with the partition's netlist and parasitics under u_part0 to u_part3; each "
+                   "memory's BIST read arc carries its A_CLK read delay",
+            "extraction": "every SPEF is sign-off's parasitics of its corner, copied unchanged, and the Liberty "
+                          "views, constraints and SDF are timed on them; sign-off extracts each level once with "
+                          "the kit's rules and scales the capacitance of the slow and fast corners",
             "constraints": "one file per mode and corner; port budgets are written as numbers that add the clock "
                            "arrival at the register nearest the mean arrival of each clock (the reference below)",
             "budget_credit": "the project's constraints time a port against that register's clock pin, and the timer "
@@ -138,6 +143,7 @@ def main():
         "comparison": readback.get("comparison", {}),
         "port_slack": readback.get("port_slack", {}),
         "sdf": readback.get("sdf", {}),
+        "sources": readback.get("sources", {}),
         "failures": failures,
     }
     with open(os.path.join(args.folder, "manifest.json"), "w") as handle:
@@ -147,14 +153,27 @@ def main():
             "run %s, commit %s, written %s UTC" % (args.run, manifest["commit"], manifest["written_utc"]),
             "read-back %s, %d results" % (manifest["readback"]["status"], manifest["readback"]["results"]), ""]
     text += [table(["design", "routed layout from"], list(manifest["layouts"].items())), ""]
-    text += [table(["layout read", "sha256"], [[entry["path"], entry["sha256"]] for entry in inputs]), ""]
+    text += [table(["input read", "sha256"], [[entry["path"], entry["sha256"]] for entry in inputs]), ""]
+    rows = []
+    for design, corners in readback.get("sources", {}).items():
+        for corner, entry in corners.items():
+            for kind in ("spef", "sdf"):
+                if kind in entry:
+                    same = entry[kind].get("same", not entry[kind].get("problems"))
+                    rows.append([design, corner, entry[kind]["file"], entry[kind]["source"], "yes" if same else "no"])
+    if rows:
+        text += ["Where the SPEF and SDF come from: sign-off's parasitics and the timed simulations' SDF, compared "
+                 "byte for byte, each SDF also by its stamp of the netlists and parasitics it was written from", "",
+                 table(["design", "corner", "file", "copy of", "same"], rows), ""]
     text += [table(["file", "level", "corner", "mode", "bytes", "sha256", "contents"],
                    [[entry["file"], entry["level"], entry.get("corner", "-"), entry.get("mode", "-"), entry["bytes"],
                      entry["sha256"], entry["kind"]] for entry in files]), ""]
     text += ["Corners", ""] + ["%s: %s" % item for item in CORNERS.items()] + [""]
     text += ["Views", ""] + ["%s: %s" % item for item in manifest["views"].items() if isinstance(item[1], str)]
     text += ["Liberty mode of %s: %s" % item for item in manifest["views"]["liberty_modes"].items()] + [""]
-    text += [table(["partition view the top was built against", "same as the hand-off's"],
+    text += ["The top was built against the partition's views from the flow's own extraction; the hand-off's "
+             "Liberty views are timed on sign-off's parasitics, so they differ from those", "",
+             table(["partition view the top was built against", "same as the hand-off's"],
                    [[entry["file"], "yes" if entry["same_as_handoff"] else "no"] for entry in built_views]), ""]
 
     rows = []

@@ -1,24 +1,16 @@
 source $::env(FLOW_DIR)/load.tcl
 
 set stem $::env(HANDOFF_STEM)
-set corner $::env(CORNER)
 
-# netlists once, from the typical session
 # the logical netlist keeps tie cells and antenna diodes, whose pins the
 # parasitics name, and leaves out fill and decap cells, which have no signal pin
-if {$corner eq "typ"} {
-  set physical $fill_cells
-  foreach library [$db getLibs] {
-    foreach master [$library getMasters] {
-      if {[string match sg13g2_decap_* [$master getName]]} {
-        lappend physical [$master getName]
-      }
+set physical $fill_cells
+foreach library [$db getLibs] {
+  foreach master [$library getMasters] {
+    if {[string match sg13g2_decap_* [$master getName]]} {
+      lappend physical [$master getName]
     }
   }
-  write_verilog -remove_cells $physical $stem.v
-  write_verilog -include_pwr_gnd ${stem}_pg.v
 }
-
-extract_parasitics -ext_model_file $::env(HANDOFF_RULES)
-write_spef ${stem}_$corner.spef
-puts "parasitics: $corner corner extracted with $::env(HANDOFF_RULES)"
+write_verilog -remove_cells $physical $stem.v
+write_verilog -include_pwr_gnd ${stem}_pg.v
