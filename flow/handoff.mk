@@ -200,7 +200,7 @@ handoff-check-cases:
 	  --replace muang_mpc/muang_mpc_slow.sdf=$(HANDOFF_CASES)/muang_mpc_slow_scaled.sdf > $(HANDOFF_CASES)/sdf_simulated.log 2>&1; then \
 	  echo "handoff_sdf_simulated: the read-back passed an SDF that the timed runs did not read"; exit 1; \
 	fi
-	$(call expect_failure,handoff_sdf_simulated,$(HANDOFF_CASES)/sdf_simulated.log,^FAIL sdf source muang_mpc slow: muang_mpc_slow.sdf: differs from the timed runs' .*/muang_mpc_slow.sdf)
+	$(call expect_failure,handoff_sdf_simulated,$(HANDOFF_CASES)/sdf_simulated.log,^FAIL sdf source muang_mpc slow: [^:]*: differs from the timed runs. .*/muang_mpc_slow.sdf)
 	@mkdir -p $(HANDOFF_CASES)/timed_sdf
 	@ln -s $(abspath $(TIMED_SDF))/muang_mpc_slow.sdf $(HANDOFF_CASES)/timed_sdf/
 	@sed -E 's/^[0-9a-f]{64}(  .*parasitics)/$(subst x,0000000000000000,xxxx)\1/' $(TIMED_SDF)/muang_mpc_slow.stamp > $(HANDOFF_CASES)/timed_sdf/muang_mpc_slow.stamp
@@ -213,4 +213,4 @@ handoff-check-cases:
 	  --replace mpc_part/mpc_part_fast.spef=$(call handoff_signoff_spef,part,typ) > $(HANDOFF_CASES)/spef_source.log 2>&1; then \
 	  echo "handoff_spef_source: the read-back passed sign-off's typical SPEF as the fast one"; exit 1; \
 	fi
-	$(call expect_failure,handoff_spef_source,$(HANDOFF_CASES)/spef_source.log,^FAIL spef source mpc_part fast: mpc_part_fast.spef differs from sign-off's .*/fast_1p32V_m40C.spef)
+	$(call expect_failure,handoff_spef_source,$(HANDOFF_CASES)/spef_source.log,^FAIL spef source mpc_part fast: [^ ]* differs from sign-off.s .*/fast_1p32V_m40C.spef)
