@@ -123,9 +123,10 @@ def main():
                    "sign-off's parasitics, without on-chip variation and with test_mode and scan_en free; the "
                    "top's is flat, with the partition's netlist and parasitics under u_part0 to u_part3; each "
                    "memory's BIST read arc carries its A_CLK read delay",
-            "extraction": "every SPEF is sign-off's parasitics of its corner, copied unchanged, and the Liberty "
-                          "views, constraints and SDF are timed on them; sign-off extracts each level once with "
-                          "the kit's rules and scales the capacitance of the slow and fast corners",
+            "extraction": "every SPEF is sign-off's parasitics of its corner, copied unchanged; the Liberty "
+                          "views and constraints are timed on them and the SDF is written from them; sign-off "
+                          "extracts each level once with the kit's rules and scales the capacitance of the slow "
+                          "and fast corners",
             "constraints": "one file per mode and corner; port budgets are written as numbers that add the clock "
                            "arrival at the register nearest the mean arrival of each clock (the reference below)",
             "budget_credit": "the project's constraints time a port against that register's clock pin, and the timer "
