@@ -335,38 +335,57 @@ Hand-off views
 
 ``make handoff`` writes the views of both levels to build/handoff, a folder
 for each design, with a manifest that lists every file with its checksum
-and the figures of the read-back. The timing views of a corner all come
-from the routed layout extracted with the same rules: the flow's rules at
-the typical corner, and the same rules with resistance and capacitance 11%
-up at the slow corner and 11% down at the fast one.
+and its source, and the figures of the read-back. Every timing view rests
+on sign-off's parasitics of the signed-off layouts. The SPEF of each corner
+is sign-off's own file, copied unchanged, the Liberty views and the
+constraints are timed on it, and the SDF is the file that the timed
+simulations read. Sign-off extracts each level once with the kit's rules
+and writes that extraction for each corner with its capacitance scaled,
+by 1.12 at the slow corner and 0.88 at the fast one.
+
+The top is release 2.0's, from build/top and its sign-off in
+build/signoff/muang_mpc. ``make handoff HANDOFF_TOP=eco`` hands over the
+ECO's top of releases 1.2 and 1.3 instead, from build/eco and
+build/signoff/muang_mpc_eco. The partition comes from build/part and
+build/signoff/mpc_part in both cases.
 
 .. list-table::
    :header-rows: 1
 
    * - file
      - contents
+     - source
    * - ``DESIGN.gds``, ``DESIGN.lef``
      - the layout with every cell it places, and its abstract with pins,
        obstructions and supply pins
+     - the routed layout
    * - ``DESIGN.v``, ``DESIGN_pg.v``
      - the netlist without supply pins, fill or decap cells, and the one with
        supply pins and every physical cell
+     - the routed layout
    * - ``DESIGN_CORNER.spef``
      - parasitics of the corner
+     - sign-off's parasitics of the corner, copied
    * - ``DESIGN_CORNER.lib``
      - Liberty timing view of the corner
+     - the routed layout timed on sign-off's parasitics of the corner
    * - ``DESIGN_CORNER.sdf``
-     - SDF of the netlist with the corner's parasitics, the top's flat
+     - SDF of the corner, the top's flat
+     - the timed simulations' SDF, copied
    * - ``DESIGN_MODE_CORNER.sdc``
      - constraints of the mode (func, shift, capture, bist) at the corner
+     - the project's constraints evaluated on sign-off's parasitics of the
+       corner
 
 Timing views
 ~~~~~~~~~~~~
 
-Each Liberty view holds the arcs of every mode. Both levels' views are
+Each Liberty view is written in a session that loads its own corner alone,
+because with several corners loaded the fast view takes the slow corner's
+clock-to-output. It holds the arcs of every mode. Both levels' views are
 written with ``test_mode`` and ``scan_en`` free: the partition's in its
-constraints' own abstract mode, the top's from its constraints read in
-shift mode with the case analysis of the two taken out, which also times
+constraints' own abstract mode, the top's from its constraints read in shift
+mode with the case analysis of the two taken out, which also times
 ``rst_core_n`` as a data input. No arc carries a condition, so a case
 analysis at the chip removes only the arcs of the pin that it ties, and the
 arcs of the other pins stay those of the most demanding mode.
@@ -406,25 +425,25 @@ arcs of the other pins stay those of the most demanding mode.
        combinational arc to every ``scan_out``
      - none, static
 
-.. list-table:: Scan arcs of the top's views (run handoff13)
+.. list-table:: Scan arcs of the top's views (run handoff20)
    :header-rows: 1
 
    * - arc
      - slow
      - fast
    * - ``scan_en`` setup and hold at ``clk_core``
-     - 15.81 / 1.43 ns
-     - 5.84 / 0.62 ns
+     - 15.88 / 1.45 ns
+     - 5.80 / 0.70 ns
    * - ``scan_en`` setup and hold at ``clk_ring``
-     - 1.33 / 0.82 ns
-     - 0.43 / 0.41 ns
+     - 1.40 / 0.76 ns
+     - 0.47 / 0.39 ns
    * - ``scan_in`` setup at ``clk_core``, ``clk_ring``
-     - -0.90 to 1.18 ns, -1.54 to -1.46 ns
-     - -0.37 to 0.33 ns, -0.64 to -0.61 ns
+     - -0.96 to 1.24 ns, -1.51 to -1.40 ns
+     - -0.48 to 0.32 ns, -0.62 to -0.57 ns
    * - ``scan_out`` from the falling edge of ``clk_core``, earliest to
        latest
-     - 3.24 to 4.66 ns
-     - 1.29 to 1.80 ns
+     - 3.36 to 4.86 ns
+     - 1.44 to 2.00 ns
 
 The read-back compares the top's view with the routed top under the same
 constraints, once in the setting that the view is written in and once in
@@ -432,23 +451,23 @@ each mode. In the first every port path must agree within 2% or 10 ps, and
 no arc may lack a path or a path an arc. In a mode every routed path must
 have an arc, and no arc may be more optimistic than that limit.
 
-.. list-table:: Top's view against the routed top (run handoff13)
+.. list-table:: Top's view against the routed top (run handoff20)
    :header-rows: 1
 
    * - mode
      - view pessimistic by, slow / fast
      - at
    * - func, bist
-     - 4.43 / 1.57 ns
+     - 4.47 / 1.57 ns
      - ``rst_core_n``, whose arc is that of the direct reset paths of test
-       mode. ``rst_ring_n`` is 1.10 / 0.43 ns pessimistic, every other port
-       5.4 / 0.9 ps.
+       mode. ``rst_ring_n`` is 1.08 / 0.42 ns pessimistic, every other port
+       5.8 / 1.5 ps.
    * - shift
-     - 5.3 / 0.9 ps
-     - ``dump1_ready`` / ``rst_core_n``
+     - 5.7 / 1.5 ps
+     - ``dump1_ready`` / ``scan_out[19]``
    * - capture
-     - 5.4 / 0.9 ps
-     - ``dump1_ready`` / ``nco_data[0]``
+     - 5.8 / 1.5 ps
+     - ``dump1_ready`` / ``scan_out[19]``
 
 To time chip-level scan against the views, the integrator sets the block's
 pins as the tester drives them and keeps the clocks of the mode:
@@ -472,16 +491,16 @@ Constraints
 ~~~~~~~~~~~
 
 The hand-off SDC holds the project's constraints of each mode and corner,
-evaluated on the routed layout with the corner's parasitics, and carries
-every exception with its reason. Each file names the reference register of
-each clock and that register's early and late clock arrival in its header.
-The project's constraints count a port's budget from the clock at that
-register's pin, and the timer then credits the clock path that the port's
-path shares with it. A plain SDC names no pin inside the block, so each
-budget is written as a number: the budget plus the reference's arrival, less
-that credit. The credit of a port is the least among its ten worst paths,
-and the port's own worst path is one of them, so no port reads looser than
-under the project's constraints. Ports of one constraint with different
+evaluated on the routed layout with sign-off's parasitics of the corner, and
+carries every exception with its reason. Each file names the reference
+register of each clock and that register's early and late clock arrival in
+its header. The project's constraints count a port's budget from the clock
+at that register's pin, and the timer then credits the clock path that the
+port's path shares with it. A plain SDC names no pin inside the block, so
+each budget is written as a number: the budget plus the reference's arrival,
+less that credit. The credit of a port is the least among its ten worst
+paths, and the port's own worst path is one of them, so no port reads looser
+than under the project's constraints. Ports of one constraint with different
 credits get a line each, and every number is rounded to 0.1 ps on the tight
 side.
 
@@ -492,7 +511,7 @@ one. It allows no optimism at all and 1 ps of pessimism. Release 1.2's
 files were up to 0.236 ns pessimistic (``ring_out_data[14]``, slow), the
 credit that they did not carry.
 
-.. list-table:: Hand-off SDC against the project's constraints, most pessimistic port (run handoff13)
+.. list-table:: Hand-off SDC against the project's constraints, most pessimistic port (run handoff20)
    :header-rows: 1
 
    * - design
@@ -503,63 +522,67 @@ credit that they did not carry.
      - bist
    * - ``mpc_part``
      - setup, slow
-     - 0.20 ps
-     - 0.20 ps
-     - 0.20 ps
-     - 0.20 ps
+     - 0.16 ps
+     - 0.16 ps
+     - 0.16 ps
+     - 0.16 ps
    * - ``mpc_part``
      - hold, fast
-     - 0.12 ps
-     - 0.17 ps
-     - 0.12 ps
-     - 0.12 ps
+     - 0.16 ps
+     - 0.20 ps
+     - 0.16 ps
+     - 0.16 ps
    * - ``muang_mpc``
      - setup, slow
-     - 0.21 ps
-     - 0.21 ps
-     - 0.21 ps
-     - 0.21 ps
+     - 0.22 ps
+     - 0.22 ps
+     - 0.22 ps
+     - 0.22 ps
    * - ``muang_mpc``
      - hold, fast
-     - 0.21 ps
-     - 0.21 ps
-     - 0.21 ps
-     - 0.21 ps
+     - 0.17 ps
+     - 0.17 ps
+     - 0.17 ps
+     - 0.17 ps
 
 No port of either level is optimistic in any mode or corner.
 
 SDF
 ~~~
 
-The SDF of each corner is written by the same script as the SDF of the
-timed simulations, from the hand-off netlists and parasitics, so that it
-agrees with the SPEF beside it. It holds the corner's own delays, without
-the on-chip variation of the constraints, with ``test_mode`` and
-``scan_en`` free so that every arc of every mode has its delay, and with
+The SDF of each corner is the file that the timed simulations read, copied
+unchanged from build/checks/timed/sdf. The timed runs simulate the slow and
+fast files. The typical one is written by the same writer and is not
+simulated. Each is written from the routed netlists and sign-off's
+parasitics, so it agrees with the SPEF beside it. It holds the corner's own
+delays, without the on-chip variation of the constraints, with ``test_mode``
+and ``scan_en`` free so that every arc of every mode has its delay, and with
 the same value as minimum and maximum. The top's SDF is flat: it holds the
 partition's netlist and parasitics under ``u_part0`` to ``u_part3``, and its
 scope is the instance of ``muang_mpc``, with both netlists read. Each
 memory's BIST read arc carries the delay of its ``A_CLK`` read arc, which
 the memories' timing views lack.
 
-The read-back parses each file and requires its design, the corner's supply
-and temperature, every instance of the netlists that has timing arcs with
-its cell (149,380 at the top, 32,291 in the partition), and the delays of
-the arcs along the worst paths of named points, clock paths included, to
-agree with the timer on the hand-off netlist and SPEF within 0.1 ps. The
-points are ``est_valid``, ``ring_out_data[14]``, ``tdo``,
-``dump0_data[0]``, ``u_part0/nco_valid`` and ``u_part3/est_data[0]`` at
-the top (184 arcs, the partition's included), and ``cfg_rdata[18]``,
-``bist_idle``, ``est_valid``, ``dump_data[0]`` and ``mdl_rsp_data[0]`` in
-the partition (61 arcs). On run handoff13 every value agrees within
-0.05 ps, half the last of the file's four decimals.
+The read-back first requires each SPEF to equal sign-off's file of its
+corner and each SDF to equal the timed runs' file, byte for byte, and the
+stamp that the timed runs' writer keeps beside each SDF to name the routed
+netlists and sign-off's SPEFs that the hand-off holds. It then parses each
+file and requires its design, the corner's supply and temperature, every
+instance of the netlists that has timing arcs with its cell (149,380 at the
+top, 32,291 in the partition), and the delays of the arcs along the worst
+paths of named points, clock paths included, to agree with the timer on the
+hand-off netlist and SPEF within 0.1 ps. The points are ``est_valid``,
+``ring_out_data[14]``, ``tdo``, ``dump0_data[0]``, ``u_part0/nco_valid`` and
+``u_part3/est_data[0]`` at the top (184 arcs, the partition's included), and
+``cfg_rdata[18]``, ``bist_idle``, ``est_valid``, ``dump_data[0]`` and
+``mdl_rsp_data[0]`` in the partition (61 arcs). On run handoff20 every value
+agrees within 0.05 ps, half the last of the file's four decimals.
 
-The timed simulations run with SDF from sign-off's extraction, not with
-these files. On the same named paths sign-off's parasitics give longer
-delays, by up to 0.114 ns (3.6%) at the slow corner, 0.120 ns (6.6%) at the
-typical one and 0.140 ns (10.6%) at the fast one (``make
-handoff-sdf-signoff``). The largest shares are on the partition's path to
-``bist_idle``.
+Until release 1.3 the hand-off's parasitics were the flow's own
+extraction, whose named paths read up to 3.6% shorter at the slow corner
+and 10.6% at the fast one than sign-off's (run handoff13). On run
+handoff20 ``make handoff-sdf-signoff`` finds no difference on any named
+path at any corner.
 
 Not run or not verified
 -----------------------
@@ -578,10 +601,13 @@ Not run or not verified
   block's share is the sum of two separately computed worst drops.
 * The port budgets are assumptions of the block. Nothing here checks that
   the chip meets them.
-* The hand-off views come from the flow's own extraction, whose paths read
-  up to 3.6% shorter at the slow corner and 10.6% shorter at the fast one
-  than with sign-off's parasitics. The hand-off SDF was not used in a
-  simulation.
+* The typical SDF is not simulated. Sign-off's slow and fast parasitics
+  are one extraction with the capacitance scaled, and the resistance is
+  that of the extraction at every corner.
+* The top was built against the partition's views from the flow's own
+  extraction, and the hand-off's partition views are timed on sign-off's
+  parasitics, so the two differ. The read-back compares the top's view
+  with its routed netlist on the hand-off's partition views.
 * The Liberty views carry no mode conditions, so in func and bist the top's
   view asks up to 4.43 ns more of ``rst_core_n`` than the functional paths
   need. Only the top's view is compared with its routed netlist, the
