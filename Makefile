@@ -425,13 +425,18 @@ signoff-part: back-part
 signoff-top: back-top
 	signoff run signoff/muang_mpc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/muang_mpc
 
-# mutants drawn only on the units whose logic release 2.0 changed, at each
-# level, with the level's own benches and bars
+# mutants drawn only on the units whose logic changed since release 1.3, and
+# on the modules above them, at each level with the level's own benches and bars
+MUTANTS_SINCE ?= 8f2ab24
 .PHONY: mutants-changed mutants-changed-part mutants-changed-top
 mutants-changed: mutants-changed-part mutants-changed-top
 
 mutants-changed-part:
-	signoff run signoff/mutants_part.toml --only mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mutants_part
+	python3 checks/mutants_changed.py --design designs/mpc_part.json --base signoff/mpc_part.toml \
+	  --since $(MUTANTS_SINCE) --output $(BUILD)/mutants/mutants_part.toml
+	signoff run $(BUILD)/mutants/mutants_part.toml --only mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mutants_part
 
 mutants-changed-top:
-	signoff run signoff/mutants_top.toml --only mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mutants_top
+	python3 checks/mutants_changed.py --design design.json --base signoff/muang_mpc.toml \
+	  --since $(MUTANTS_SINCE) --output $(BUILD)/mutants/mutants_top.toml
+	signoff run $(BUILD)/mutants/mutants_top.toml --only mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mutants_top
