@@ -239,8 +239,15 @@ ci-flow-top: back-top check-floorplan-top
 # the project's own checks on the routed levels, and on their bad inputs
 ci-checks: sim-netlist sim-netlist-cases check-static check-static-cases
 
-# the hand-off views with their read-back, and the generated documents' bad cases
-ci-handoff: handoff handoff-check-cases tap-doc-case
+# the hand-off views with their read-back, and the generated documents' bad
+# cases; CI runs no whole sign-off and no timed simulation, so sign-off's
+# parasitics check writes the SPEF of both levels and the timed runs' writer
+# the SDF that the hand-off copies
+ci-handoff:
+	signoff run signoff/mpc_part.toml --only parasitics -j $(NUM_THREADS) --out $(BUILD)/signoff/mpc_part
+	signoff run signoff/$(handoff_top_signoff_$(HANDOFF_TOP)).toml --only parasitics -j $(NUM_THREADS) --out $(HANDOFF_TOP_SIGNOFF)
+	$(MAKE) --no-print-directory sdf SDF_TOP_NETLIST=$(HANDOFF_TOP_LAYOUT)/final.v SDF_TOP_PARASITICS=$(HANDOFF_TOP_SIGNOFF)/parasitics
+	$(MAKE) --no-print-directory handoff handoff-check-cases tap-doc-case
 
 # sources and bench
 # the top's bench tests the partition too, so the partition's run leaves it out
@@ -425,13 +432,18 @@ signoff-part: back-part
 signoff-top: back-top
 	signoff run signoff/muang_mpc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/muang_mpc
 
-# mutants drawn only on the units whose logic release 2.0 changed, at each
-# level, with the level's own benches and bars
+# mutants drawn only on the units whose logic changed since release 1.3, and
+# on the modules above them, at each level with the level's own benches and bars
+MUTANTS_SINCE ?= 8f2ab24
 .PHONY: mutants-changed mutants-changed-part mutants-changed-top
 mutants-changed: mutants-changed-part mutants-changed-top
 
 mutants-changed-part:
-	signoff run signoff/mutants_part.toml --only mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mutants_part
+	python3 checks/mutants_changed.py --design designs/mpc_part.json --base signoff/mpc_part.toml \
+	  --since $(MUTANTS_SINCE) --output $(BUILD)/mutants/mutants_part.toml
+	signoff run $(BUILD)/mutants/mutants_part.toml --only mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mutants_part
 
 mutants-changed-top:
-	signoff run signoff/mutants_top.toml --only mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mutants_top
+	python3 checks/mutants_changed.py --design design.json --base signoff/muang_mpc.toml \
+	  --since $(MUTANTS_SINCE) --output $(BUILD)/mutants/mutants_top.toml
+	signoff run $(BUILD)/mutants/mutants_top.toml --only mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mutants_top
