@@ -226,7 +226,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-ci-function: function-top function-part sim-lanes3 sim-part
+ci-function: function-top function-part sim-lanes3 sim-part sim-bist-test-mode
 
 ci-flow-part: back-part check-floorplan-part
 
@@ -344,8 +344,9 @@ layout-image: $(TOP)/final.gds $(PART)/final.gds flow/gds_picture.py
 
 # a core reset with test_mode high during a BIST run, started in test mode
 # and with test_mode rising during it (Design review, row E10), which
-# releases 1.0 to 1.3 fail; the sign-off bench runs it too, and here the
-# macro monitor watches the memory models' pins as well
+# releases 1.0 to 1.3 fail; the macro monitor watches the memory models'
+# pins as well, and sign-off runs it as a step of its own, since its bench
+# takes at most 12 runs
 TOP_BENCH_FILES = $(RTL_COMMON) $(RTL_PART) $(RTL_TOP) tb/cells/*.v tb/memory/*.sv \
   $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v model/mpc_model_pkg.sv tb/mpc_tb_pkg.sv tb/muang_mpc_tb.sv
 .PHONY: sim-bist-test-mode
@@ -386,7 +387,7 @@ sim-lanes3:
 SIGNOFF_JOBS ?= 8
 # --release for the release bars, --record to write the figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS = signoff-part signoff-top check-budgets check-budgets-case sim-netlist sim-netlist-cases sim-net-bist-test-mode \
+SIGNOFF_STEPS = signoff-part signoff-top check-budgets check-budgets-case sim-bist-test-mode sim-netlist sim-netlist-cases sim-net-bist-test-mode \
   check-static check-static-cases sim-timed-signoff
 
 # timed simulations of the final netlists at the slow and fast

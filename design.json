@@ -94,7 +94,6 @@
       "+test=lookups",
       "+test=ring",
       "+test=bist",
-      "+test=bist_test_mode",
       "+test=arith",
       "+test=b2b",
       "+test=random_start",
