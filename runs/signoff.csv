@@ -2,34 +2,34 @@ name,figure,value
 mpc_part,bench_dump_cycles,512
 mpc_part,bench_traffic_end_ns,455640
 mpc_part,bench_traffic_start_ns,275683
-mpc_part,cell_area_um2,562471
+mpc_part,cell_area_um2,563536
 mpc_part,core_area_um2,1.62466e+06
 mpc_part,die_area_um2,1.65882e+06
 mpc_part,excepted_endpoints,6
 mpc_part,exceptions,6
-mpc_part,hold_slack_ns,0.064916
+mpc_part,hold_slack_ns,0.057917
 mpc_part,period_ns,8.695
-mpc_part,power_mw,19.188
-mpc_part,setup_slack_ns,0.227335
-mpc_part,synth_cells,27303
-mpc_part,timed_endpoints,62904
-mpc_part,wire_length_um,2.2155e+06
+mpc_part,power_mw,19.0205
+mpc_part,setup_slack_ns,0.585864
+mpc_part,synth_cells,27499
+mpc_part,timed_endpoints,58811
+mpc_part,wire_length_um,2.22269e+06
 muang_mpc,bench_dump_cycles,512
 muang_mpc,bench_traffic_end_ns,455640
 muang_mpc,bench_traffic_start_ns,275683
-muang_mpc,cell_area_um2,349303
+muang_mpc,cell_area_um2,351322
 muang_mpc,core_area_um2,1.64939e+06
 muang_mpc,die_area_um2,8.81898e+06
-muang_mpc,excepted_endpoints,2718
+muang_mpc,excepted_endpoints,2660
 muang_mpc,exceptions,12
-muang_mpc,hold_slack_ns,0.05347
+muang_mpc,hold_slack_ns,0.034127
 muang_mpc,max_delays_ns,8
 muang_mpc,period_ns,8.695
-muang_mpc,power_mw,92.6846
-muang_mpc,setup_slack_ns,0.377381
-muang_mpc,synth_cells,14939
-muang_mpc,timed_endpoints,37790
-muang_mpc,wire_length_um,2.86414e+06
+muang_mpc,power_mw,92.2403
+muang_mpc,setup_slack_ns,0.331158
+muang_mpc,synth_cells,14958
+muang_mpc,timed_endpoints,35458
+muang_mpc,wire_length_um,2.90049e+06
 muang_mpc_eco,bench_dump_cycles,512
 muang_mpc_eco,bench_traffic_end_ns,455640
 muang_mpc_eco,bench_traffic_start_ns,275683
