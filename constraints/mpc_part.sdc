@@ -83,10 +83,10 @@ set_output_delay {*}$outside -max 5.0 [get_ports {est_valid est_data[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {est_valid est_data[*]}]
 
 # model lookup
-set_input_delay {*}$outside -max 3.8 [get_ports {mdl_slot mdl_rsp_valid mdl_rsp_data[*]}]
+set_input_delay {*}$outside -max 4.3 [get_ports {mdl_slot mdl_rsp_valid mdl_rsp_data[*]}]
 set_input_delay {*}$outside -min 0.1 [get_ports {mdl_slot mdl_rsp_valid mdl_rsp_data[*]}]
 set_output_delay {*}$outside -max 5.0 [get_ports {mdl_req_valid mdl_req_data[*]}]
-set_output_delay {*}$outside -min 0.0 [get_ports {mdl_req_valid mdl_req_data[*]}]
+set_output_delay {*}$outside -min -0.1 [get_ports {mdl_req_valid mdl_req_data[*]}]
 
 # register access
 # one register of the top drives cfg_wdata to all four partitions, so it has a budget of its own
@@ -116,13 +116,13 @@ set scan_in_budget 3.0
 set scan_en_budget 3.0
 set scan_out_budget 3.0
 if {$mode eq "shift"} {
-  set scan_in_budget 22.5
-  set scan_en_budget 24.0
+  set scan_in_budget 23.0
+  set scan_en_budget 24.7
   set scan_out_budget 18.0
 } elseif {$mode eq "capture"} {
-  set scan_in_budget 6.8
+  set scan_in_budget 7.3
 } elseif {$mode ni {func bist}} {
-  set scan_in_budget 6.8
+  set scan_in_budget 7.3
   set scan_en_budget 1.0
 }
 set_input_delay {*}$outside -max $scan_in_budget [get_ports {scan_in[*]}]

@@ -330,7 +330,10 @@ its routed tops, release 1.1's and the ECO's, each with the partition's
 netlist and sign-off's parasitics under all four instances, in every mode at
 the slow and fast corners. A budget is the top's worst figure over the four
 instances, both tops and both corners, plus a margin of at least 0.3 ns,
-rounded up to 0.1 ns. It is never below sign-off's least port budget of
+rounded up to 0.1 ns. Release 2.0's first top (run r8) took up to 0.23 ns
+more at four interfaces and 0.01 ns of hold at the model requests, so those
+budgets were derived again over all three tops with a margin of at least
+0.4 ns, and the model requests' hold budget with 0.05 ns. It is never below sign-off's least port budget of
 3.0 ns (18 ns for the scan ports in shift). One budget serves each interface
 and direction, except ``cfg_wdata``, which one register of the top drives to
 all four partitions. The margin covers the late or early clock arrival at
@@ -338,8 +341,11 @@ which the partition's own timing counts a budget, about 0.1 ns from the
 mean at the slow corner, and changes in the top's repair when it is built
 again. A hold budget is the top's earliest arrival at the fast corner less
 0.05 ns, rounded down to 0.05 ns and at most sign-off's 0.2 ns. Outputs and
-scan ports keep a hold budget of 0, which the top's hold requirements allow
-by at least 0.07 ns.
+scan ports keep a hold budget of 0, which release 1.3's tops allow by at
+least 0.07 ns. Release 2.0's first top needed 0.01 ns of hold from the
+partition at ``mdl_req_valid``, so the model requests' hold budget is
+-0.1 ns: the partition's own hold check then keeps them 0.1 ns past its
+clock edge.
 
 .. list-table:: Port budgets (run budgets; periods 8.695 ns, and 40 ns in shift)
    :header-rows: 1
@@ -419,10 +425,10 @@ by at least 0.07 ns.
    * - model lookup
      - ``mdl_slot``, ``mdl_rsp_valid``, ``mdl_rsp_data`` in
      - all
-     - 3.45
-     - 0.35
-     - 3.8
-     - 4.90
+     - 3.89
+     - 0.41
+     - 4.3
+     - 4.40
      - 0.17
      - 0.1
    * - model lookup
@@ -432,8 +438,8 @@ by at least 0.07 ns.
      - 0.35
      - 5.0
      - 3.70
-     - 0.07
-     - 0
+     - -0.01
+     - -0.1
    * - register access
      - ``cfg_valid``, ``cfg_write``, ``cfg_addr`` in
      - all
@@ -500,28 +506,28 @@ by at least 0.07 ns.
    * - scan
      - ``scan_in`` in
      - capture
-     - 6.47
-     - 0.33
-     - 6.8
-     - 1.90
+     - 6.88
+     - 0.42
+     - 7.3
+     - 1.40
      - 4.48
      - 0
    * - scan
      - ``scan_in`` in
      - shift
-     - 22.12
-     - 0.38
-     - 22.5
-     - 17.50
+     - 22.53
+     - 0.47
+     - 23.0
+     - 17.00
      - 20.13
      - 0
    * - scan
      - ``scan_en`` in
      - shift
-     - 23.63
-     - 0.37
-     - 24.0
-     - 16.00
+     - 24.23
+     - 0.47
+     - 24.7
+     - 15.30
      - 1.05
      - 0
    * - scan
