@@ -18,6 +18,7 @@ include checks/timed_bist.mk
 include checks/timed_func.mk
 include checks/timed_scan.mk
 include checks/formal/formal.mk
+include checks/equiv_release.mk
 include checks/fit/fit_compare.mk
 include checks/seeds.mk
 include flow/handoff.mk
