@@ -27,7 +27,7 @@ def problems_of(report, exit_code, golden, candidate):
     if report.get("verdict") != "EQUIVALENT":
         problems.append(f"verdict {report.get('verdict')}")
     compared = report.get("counted", {}).get("outputs_compared")
-    for role, netlist in (("reference", golden), ("netlist", candidate)):
+    for role, netlist in (("golden", golden), ("candidate", candidate)):
         bits = output_bits(netlist)
         if compared != bits:
             problems.append(f"{compared} outputs compared of the {role}'s {bits}")
@@ -52,6 +52,7 @@ def main():
     parser.add_argument("--folder", required=True, type=Path)
     parser.add_argument("--name", required=True)
     parser.add_argument("--seconds", type=int, default=0)
+    parser.add_argument("--golden", default="ref.v")
     parser.add_argument("--expect-difference", action="store_true")
     args = parser.parse_args()
 
@@ -80,7 +81,7 @@ def main():
         print(f"{args.name}: FAIL, a difference was expected: {summary}")
         return 1
 
-    problems = problems_of(report, exit_code, folder / "in" / "ref.v", folder / "in" / "net.v")
+    problems = problems_of(report, exit_code, folder / "in" / args.golden, folder / "in" / "net.v")
     if problems:
         print(f"{args.name}: FAIL, {summary}; " + "; ".join(problems))
         for reason in report.get("reasons", [])[:4]:

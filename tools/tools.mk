@@ -29,7 +29,8 @@ EQUIV = $(EQCHECK) --config
 equiv_reference = $(GATESYN) ref --top $(1) $(addprefix --lib ,$(2)) \
   $(addprefix --remove-port ,$(3)) $(addprefix --blackbox ,$(7)) --findings $(5) -o $(4) $(6)
 
-# $(call equiv_job,top,liberty files,clocks,inputs held as name=value,threads,budget in s[,several clocks])
+# $(call equiv_job,top,liberty files,clocks,inputs held as name=value,threads,budget in s[,several clocks[,template]])
+# tools/equiv_netlists.yaml compares two netlists of library cells, with no hints
 comma = ,
 empty =
 space = $(empty) $(empty)
@@ -37,7 +38,7 @@ yaml_list = $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(strip $(1))))
 equiv_job = { sed -e "s|@TOP@|$(1)|" -e "s|@LIBERTY@|$(call yaml_list,$(2))|" \
   -e "s|@CLOCKS@|$(call yaml_list,$(3))|" \
   -e "s|@CONSTANTS@|$(subst =,: ,$(subst $(space),$(comma)$(space),$(strip $(4))))|" \
-  -e "s|@THREADS@|$(5)|" -e "s|@BUDGET@|$(6)|" tools/equiv.yaml; $(if $(7),echo 'control_rule: off';) }
+  -e "s|@THREADS@|$(5)|" -e "s|@BUDGET@|$(6)|" $(or $(8),tools/equiv.yaml); $(if $(7),echo 'control_rule: off';) }
 
 # programs that the flow and its checks run
 TOOL_PROGRAMS = $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK) $(OPENROAD)
