@@ -1,6 +1,8 @@
 # release 2.0's RTL against release 1.2's shipped RTL, in functional mode
-# each level is proved both ways: the synthesized netlist of either RTL against
-# the other RTL as reference, so every behaviour of each is one of the other's
+# the checker takes no RTL as the candidate, and release 1.2's RTL against
+# release 2.0's netlist left the partition's sums undecided after 1,200 s, so
+# each level is proved in three steps: each release's synthesized netlist
+# against its own RTL, then the two netlists against each other both ways
 
 RELEASE12_RTL = checks/formal/release12/rtl
 RELEASE12_PART_RTL = $(sort $(wildcard $(RELEASE12_RTL)/common/*.sv)) $(sort $(wildcard $(RELEASE12_RTL)/part/*.sv))
@@ -11,55 +13,90 @@ EQUIV_RELEASE_BUDGET ?= 1200
 EQUIV_RELEASE_THREADS ?= 2
 
 # bad case: one address bit of the model memory's configuration port inverted
-# in a copy of the candidate's register unit
+# in a copy of release 2.0's register unit
 RELEASE_CASE_UNIT = part/mpc_part_regs.sv
 RELEASE_CASE_EDIT = s/assign ms_cfg_addr = addr_q\[7:0\];/assign ms_cfg_addr = addr_q[7:0] ^ 8'd1;/
 RELEASE_CASE_RTL = $(patsubst $(RTL_DIR)/%,$(EQUIV_RELEASE)/case_rtl/%,$(PART_RTL))
 
-# $(call release_proof,name,design,netlist rtl,reference rtl,sdc,macros,black boxes,clocks[,several clocks[,reader flags]])
-# synthesis writes the netlist and its stages, the reference comes from the other
-# RTL, and the check runs in the real folder with its inputs one below
-define release_proof
+# $(call release_rtl_proof,name,rtl,design,sdc,macros,black boxes,clocks,several clocks)
+# synthesis writes the netlist and its stages, and the check runs in the real
+# folder with its inputs one below
+define release_rtl_proof
 	@rm -rf $(EQUIV_RELEASE)/$(1)
 	@mkdir -p $(EQUIV_RELEASE)/$(1)/in
 	@start=$$(date +%s); folder=$(EQUIV_RELEASE)/$(1); \
-	{ NUM_THREADS=$(EQUIV_RELEASE_THREADS) TOP=$(2) RESULT_DIR=$$folder/synth REPORT_DIR=$$folder/synth STAGES_DIR=$$folder/in/stages \
-	  RTL_FILES="$(3)" SDC_FILE=$(5) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
-	  MACRO_LIBS_SLOW="$(call macro_libs_slow,$(6))" MACRO_LEFS="$(call macro_lefs,$(6))" \
-	  DONT_USE_CELLS="$(DONT_USE_CELLS)" BLACKBOXES="$(7)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	{ NUM_THREADS=$(EQUIV_RELEASE_THREADS) TOP=$(3) RESULT_DIR=$$folder/synth REPORT_DIR=$$folder/synth STAGES_DIR=$$folder/in/stages \
+	  RTL_FILES="$(2)" SDC_FILE=$(4) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
+	  MACRO_LIBS_SLOW="$(call macro_libs_slow,$(5))" MACRO_LEFS="$(call macro_lefs,$(5))" \
+	  DONT_USE_CELLS="$(DONT_USE_CELLS)" BLACKBOXES="$(6)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	  $(SYNTH_STAGES) > $$folder/synth.log 2>&1 && \
-	  cp $$folder/synth/$(2).v $$folder/in/net.v && \
-	  $(call equiv_reference,$(2),$(LIB_SLOW) $(call macro_libs_slow,$(6)),,$$folder/in/ref.v,$$folder/ref_findings.txt,$(4),$(7)) \
+	  cp $$folder/synth/$(3).v $$folder/in/net.v && \
+	  $(call equiv_reference,$(3),$(LIB_SLOW) $(call macro_libs_slow,$(5)),,$$folder/in/ref.v,$$folder/ref_findings.txt,$(2),$(6)) \
 	    > $$folder/ref.log 2>&1 && \
-	  $(call equiv_job,$(2),$(LIB_SLOW) $(call macro_libs_slow,$(6)),$(8),scan_en=0 test_mode=0,$(EQUIV_RELEASE_THREADS),$(EQUIV_RELEASE_BUDGET),$(9)) \
+	  $(call equiv_job,$(3),$(LIB_SLOW) $(call macro_libs_slow,$(5)),$(7),scan_en=0 test_mode=0,$(EQUIV_RELEASE_THREADS),$(EQUIV_RELEASE_BUDGET),$(8)) \
 	    > $$folder/job.yaml && \
 	  ( cd $$(realpath $$folder) && $(EQUIV) job.yaml > check.log 2>&1 ); echo $$? > $$folder/exit; }; \
-	python3 tools/equiv_report.py --folder $$folder --name $(1) --seconds $$(( $$(date +%s) - start )) $(10)
+	python3 tools/equiv_report.py --folder $$folder --name $(1) --seconds $$(( $$(date +%s) - start ))
 endef
 
-RELEASE_PROOFS = release-part-new release-part-old release-top-new release-top-old
+# $(call release_netlist_proof,name,golden proof,candidate proof,design,sdc,macros,black boxes,clocks,several clocks[,reader flags])
+# the netlists of two earlier proofs, the golden's black boxes for both
+define release_netlist_proof
+	@rm -rf $(EQUIV_RELEASE)/$(1)
+	@mkdir -p $(EQUIV_RELEASE)/$(1)/in
+	@start=$$(date +%s); folder=$(EQUIV_RELEASE)/$(1); \
+	{ cp $(EQUIV_RELEASE)/$(2)/in/net.v $$folder/in/golden.v && \
+	  cp $(EQUIV_RELEASE)/$(2)/in/ref.v.boxes $$folder/in/ref.v.boxes && \
+	  cp $(EQUIV_RELEASE)/$(3)/in/net.v $$folder/in/net.v && \
+	  $(call equiv_job,$(4),$(LIB_SLOW) $(call macro_libs_slow,$(6)),$(8),scan_en=0 test_mode=0,$(EQUIV_RELEASE_THREADS),$(EQUIV_RELEASE_BUDGET),$(9),tools/equiv_netlists.yaml) \
+	    > $$folder/job.yaml && \
+	  ( cd $$(realpath $$folder) && $(EQUIV) job.yaml > check.log 2>&1 ); echo $$? > $$folder/exit; }; \
+	python3 tools/equiv_report.py --folder $$folder --name $(1) --golden golden.v --seconds $$(( $$(date +%s) - start )) $(10)
+endef
 
-.PHONY: check-equiv-release check-equiv-release-part check-equiv-release-top check-equiv-release-case check-release12-copy check-release12-copy-case $(RELEASE_PROOFS)
+# $(call release_level,level)
+# every step runs, and any failure fails the level
+define release_level
+	@start=$$(date +%s); failed=0; \
+	$(MAKE) --no-print-directory release-rtl-$(1)-12 release-rtl-$(1)-20 || failed=1; \
+	$(MAKE) --no-print-directory -k release-netlists-$(1)-20 release-netlists-$(1)-12 || failed=1; \
+	echo "equivalence with release 1.2, $(1): $$( [ $$failed -eq 0 ] && echo PASS || echo FAIL ) in $$(( $$(date +%s) - start )) s"; \
+	exit $$failed
+endef
 
-# netlist of release 2.0 against release 1.2's RTL, and the other way round
-release-part-new:
-	$(call release_proof,$@,mpc_part,$(PART_RTL),$(RELEASE12_PART_RTL),$(SDC_PART),$(PART_MACROS),,clk_core)
+RELEASE_STEPS = $(foreach level,part top,release-rtl-$(level)-12 release-rtl-$(level)-20 release-netlists-$(level)-20 release-netlists-$(level)-12)
 
-release-part-old:
-	$(call release_proof,$@,mpc_part,$(RELEASE12_PART_RTL),$(PART_RTL),$(SDC_PART),$(PART_MACROS),,clk_core)
+.PHONY: check-equiv-release check-equiv-release-part check-equiv-release-top check-equiv-release-case \
+  check-release12-copy check-release12-copy-case $(RELEASE_STEPS)
 
-release-top-new:
-	$(call release_proof,$@,muang_mpc,$(TOP_RTL),$(RELEASE12_TOP_RTL),$(SDC_TOP),$(TOP_MACROS),mpc_part,clk_core clk_ring tck,several)
+# each release's netlist against its own RTL
+release-rtl-part-12:
+	$(call release_rtl_proof,$@,$(RELEASE12_PART_RTL),mpc_part,$(SDC_PART),$(PART_MACROS),,clk_core,)
 
-release-top-old:
-	$(call release_proof,$@,muang_mpc,$(RELEASE12_TOP_RTL),$(TOP_RTL),$(SDC_TOP),$(TOP_MACROS),mpc_part,clk_core clk_ring tck,several)
+release-rtl-part-20:
+	$(call release_rtl_proof,$@,$(PART_RTL),mpc_part,$(SDC_PART),$(PART_MACROS),,clk_core,)
 
-# every proof runs, one after the other, and any failure fails the level
+release-rtl-top-12:
+	$(call release_rtl_proof,$@,$(RELEASE12_TOP_RTL),muang_mpc,$(SDC_TOP),$(TOP_MACROS),mpc_part,clk_core clk_ring tck,several)
+
+release-rtl-top-20:
+	$(call release_rtl_proof,$@,$(TOP_RTL),muang_mpc,$(SDC_TOP),$(TOP_MACROS),mpc_part,clk_core clk_ring tck,several)
+
+# release 2.0's netlist against release 1.2's, and the other way round
+release-netlists-part-20:
+	$(call release_netlist_proof,$@,release-rtl-part-12,release-rtl-part-20,mpc_part,$(SDC_PART),$(PART_MACROS),,clk_core,)
+
+release-netlists-part-12:
+	$(call release_netlist_proof,$@,release-rtl-part-20,release-rtl-part-12,mpc_part,$(SDC_PART),$(PART_MACROS),,clk_core,)
+
+release-netlists-top-20:
+	$(call release_netlist_proof,$@,release-rtl-top-12,release-rtl-top-20,muang_mpc,$(SDC_TOP),$(TOP_MACROS),mpc_part,clk_core clk_ring tck,several)
+
+release-netlists-top-12:
+	$(call release_netlist_proof,$@,release-rtl-top-20,release-rtl-top-12,muang_mpc,$(SDC_TOP),$(TOP_MACROS),mpc_part,clk_core clk_ring tck,several)
+
 check-equiv-release-part check-equiv-release-top: check-equiv-release-%:
-	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -k release-$*-new release-$*-old; status=$$?; \
-	echo "equivalence with release 1.2, $*: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL ) in $$(( $$(date +%s) - start )) s"; \
-	exit $$status
+	$(call release_level,$*)
 
 check-equiv-release:
 	@start=$$(date +%s); \
@@ -67,7 +104,8 @@ check-equiv-release:
 	echo "equivalence with release 1.2, both levels: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL ) in $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
-# the case must fail with a difference
+# the case must fail with a difference between the netlists, and its own
+# netlist must still match its RTL
 check-equiv-release-case:
 	@rm -rf $(EQUIV_RELEASE)/case_rtl
 	@mkdir -p $(EQUIV_RELEASE)/case_rtl
@@ -76,7 +114,9 @@ check-equiv-release-case:
 	@if cmp -s $(RTL_DIR)/$(RELEASE_CASE_UNIT) $(EQUIV_RELEASE)/case_rtl/$(RELEASE_CASE_UNIT); then \
 	  echo "release case: the edit no longer matches $(RELEASE_CASE_UNIT)"; exit 1; \
 	fi
-	$(call release_proof,release-case,mpc_part,$(RELEASE_CASE_RTL),$(RELEASE12_PART_RTL),$(SDC_PART),$(PART_MACROS),,clk_core,,--expect-difference)
+	$(call release_rtl_proof,release-rtl-case-12,$(RELEASE12_PART_RTL),mpc_part,$(SDC_PART),$(PART_MACROS),,clk_core,)
+	$(call release_rtl_proof,release-rtl-case,$(RELEASE_CASE_RTL),mpc_part,$(SDC_PART),$(PART_MACROS),,clk_core,)
+	$(call release_netlist_proof,release-netlists-case,release-rtl-case-12,release-rtl-case,mpc_part,$(SDC_PART),$(PART_MACROS),,clk_core,,--expect-difference)
 
 # the committed copy against the one that the release's commit and patches give
 # $(call release12_compare,folder): diff of a fresh copy and the folder
