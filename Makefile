@@ -14,6 +14,7 @@ include checks/netlist.mk
 include checks/static.mk
 include checks/timed.mk
 include checks/sdf_paths.mk
+include checks/budgets.mk
 include checks/timed_bist.mk
 include checks/timed_func.mk
 include checks/timed_scan.mk
@@ -239,8 +240,15 @@ ci-flow-top: back-top check-floorplan-top
 # the project's own checks on the routed levels, and on their bad inputs
 ci-checks: sim-netlist sim-netlist-cases check-static check-static-cases
 
-# the hand-off views with their read-back, and the generated documents' bad cases
-ci-handoff: handoff handoff-check-cases tap-doc-case
+# the hand-off views with their read-back, and the generated documents' bad
+# cases; CI runs no whole sign-off and no timed simulation, so sign-off's
+# parasitics check writes the SPEF of both levels and the timed runs' writer
+# the SDF that the hand-off copies
+ci-handoff:
+	signoff run signoff/mpc_part.toml --only parasitics -j $(NUM_THREADS) --out $(BUILD)/signoff/mpc_part
+	signoff run signoff/$(handoff_top_signoff_$(HANDOFF_TOP)).toml --only parasitics -j $(NUM_THREADS) --out $(HANDOFF_TOP_SIGNOFF)
+	$(MAKE) --no-print-directory sdf SDF_TOP_NETLIST=$(HANDOFF_TOP_LAYOUT)/final.v SDF_TOP_PARASITICS=$(HANDOFF_TOP_SIGNOFF)/parasitics
+	$(MAKE) --no-print-directory handoff handoff-check-cases tap-doc-case
 
 # sources and bench
 # the top's bench tests the partition too, so the partition's run leaves it out
@@ -335,16 +343,21 @@ layout-image: $(TOP)/final.gds $(PART)/final.gds flow/gds_picture.py
 	convert $(TOP)/layout.png -resize 720x720 -colors 64 doc/images/layout.png
 	convert $(PART)/layout.png -resize 720x720 -colors 64 doc/images/partition.png
 
-# a core reset with test_mode high during a BIST run (Design review, row E10),
-# which releases 1.0 to 1.3 fail; the sign-off bench runs it too
+# a core reset with test_mode high during a BIST run, started in test mode
+# and with test_mode rising during it (Design review, row E10), which
+# releases 1.0 to 1.3 fail; the sign-off bench runs it too, and here the
+# macro monitor watches the memory models' pins as well
 TOP_BENCH_FILES = $(RTL_COMMON) $(RTL_PART) $(RTL_TOP) tb/cells/*.v tb/memory/*.sv \
   $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v model/mpc_model_pkg.sv tb/mpc_tb_pkg.sv tb/muang_mpc_tb.sv
 .PHONY: sim-bist-test-mode
 sim-bist-test-mode:
 	@mkdir -p $(BUILD)/sim
-	$(call simulate,$(TOP_BENCH_FILES),muang_mpc_tb) +test=bist_test_mode > $(BUILD)/sim/bist_test_mode.log 2>&1; \
-	  status=$$?; grep -E 'Assertion|ERROR' $(BUILD)/sim/bist_test_mode.log | head -n 4; tail -n 1 $(BUILD)/sim/bist_test_mode.log; \
-	  if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(BUILD)/sim/bist_test_mode.log)" != "BENCH PASS" ]; then exit 1; fi
+	$(call simulate,$(SIM_RTL_OPTIONS) $(TOP_BENCH_FILES) $(MACRO_MONITOR),muang_mpc_tb) +test=bist_test_mode $(MACRO_MONITOR_PLUSARGS) \
+	  > $(BUILD)/sim/bist_test_mode.log 2>&1; \
+	  status=$$?; grep -E 'Assertion|ERROR' $(BUILD)/sim/bist_test_mode.log | head -n 4; \
+	  grep -E '^(BENCH|PASS|FAIL) ' $(BUILD)/sim/bist_test_mode.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS$$' $(BUILD)/sim/bist_test_mode.log || \
+	    ! grep -q '^PASS macro monitor:' $(BUILD)/sim/bist_test_mode.log; then exit 1; fi
 
 # the partition alone at its default two lanes, NCO buffer full through a core reset
 .PHONY: sim-part
@@ -374,14 +387,16 @@ sim-lanes3:
 SIGNOFF_JOBS ?= 8
 # --release for the release bars, --record to write the figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS = signoff-part signoff-top sim-netlist sim-netlist-cases check-static check-static-cases sim-timed-signoff
+SIGNOFF_STEPS = signoff-part signoff-top check-budgets check-budgets-case sim-netlist sim-netlist-cases sim-net-bist-test-mode \
+  check-static check-static-cases sim-timed-signoff
 
 # timed simulations of the final netlists at the slow and fast
 # corners, with SDF from the parasitics that sign-off just extracted; the
 # runs of a set go side by side, four threads each
 TIMED_JOBS ?= 3
-TIMED_SIGNOFF = sim-timed-scan-slow sim-timed-scan-fast sim-timed-capture sim-timed-func sim-timed-top \
-  sim-timed-scan-cases sim-timed-func-cases sim-timed-top-cases sim-timed-cases check-sdf-paths check-sdf-paths-case
+TIMED_SIGNOFF = sim-timed-scan-slow sim-timed-scan-fast sim-timed-capture sim-capture sim-timed-func sim-timed-top \
+  sim-timed-scan-cases sim-macro-monitor-case sim-timed-func-cases sim-timed-top-cases sim-timed-cases check-sdf-paths \
+  check-sdf-paths-case
 TIMED_ALL = $(TIMED_SIGNOFF)
 
 .PHONY: sim-timed-signoff sim-timed-all
@@ -417,3 +432,19 @@ signoff-part: back-part
 
 signoff-top: back-top
 	signoff run signoff/muang_mpc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/muang_mpc
+
+# mutants drawn only on the units whose logic changed since release 1.3, and
+# on the modules above them, at each level with the level's own benches and bars
+MUTANTS_SINCE ?= 8f2ab24
+.PHONY: mutants-changed mutants-changed-part mutants-changed-top
+mutants-changed: mutants-changed-part mutants-changed-top
+
+mutants-changed-part:
+	python3 checks/mutants_changed.py --design designs/mpc_part.json --base signoff/mpc_part.toml \
+	  --since $(MUTANTS_SINCE) --output $(BUILD)/mutants/mutants_part.toml
+	signoff run $(BUILD)/mutants/mutants_part.toml --only mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mutants_part
+
+mutants-changed-top:
+	python3 checks/mutants_changed.py --design design.json --base signoff/muang_mpc.toml \
+	  --since $(MUTANTS_SINCE) --output $(BUILD)/mutants/mutants_top.toml
+	signoff run $(BUILD)/mutants/mutants_top.toml --only mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mutants_top
