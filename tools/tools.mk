@@ -39,6 +39,11 @@ equiv_job = { sed -e "s|@TOP@|$(1)|" -e "s|@LIBERTY@|$(call yaml_list,$(2))|" \
   -e "s|@CONSTANTS@|$(subst =,: ,$(subst $(space),$(comma)$(space),$(strip $(4))))|" \
   -e "s|@THREADS@|$(5)|" -e "s|@BUDGET@|$(6)|" tools/equiv.yaml; $(if $(7),echo 'control_rule: off';) }
 
+# the synchronizer query: each instance of the wrapper in the elaborated RTL
+# with its registers and the driver of each data input, run as
+# $(SYNC_QUERY) TABLE TOP MODULE FILES
+SYNC_QUERY = $(GATESYN) tools/sync_query.tcl
+
 # programs that the flow and its checks run
 TOOL_PROGRAMS = $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK) $(OPENROAD)
 
