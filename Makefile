@@ -303,7 +303,7 @@ early-top: $(TOP)/place.odb
 
 # tools on the path, and the kit files that the flow reads
 
-CHECKED_TOOLS = $(TOOL_PROGRAMS) yosys verilator signoff klayout
+CHECKED_TOOLS = $(TOOL_PROGRAMS) verilator signoff klayout
 KIT_FILES = $(TECH_LEF) $(SC_LEF) $(LIB_SLOW) $(LIB_FAST) $(PLATFORM_DIR)/setRC.tcl \
   $(call macro_lefs,$(PART_MACROS) $(TOP_MACROS)) \
   $(call macro_libs_slow,$(PART_MACROS) $(TOP_MACROS)) \

@@ -1,7 +1,6 @@
 # timed simulations of the routed netlists, with SDF of each corner written
 # from sign-off's parasitics
 
-YOSYS ?= yosys
 TIMED = $(BUILD)/checks/timed
 TIMED_SDF = $(TIMED)/sdf
 TIMED_CASES = $(TIMED)/cases
@@ -74,8 +73,22 @@ $(TIMED_SDF)/muang_mpc_%.sdf: $(TIMED_SDF)/muang_mpc_%.stamp
 # first stages of the synchronizers, whose setup and hold checks fire by design
 $(SYNC_STAGES): FORCE
 	@mkdir -p $(@D)
-	@python3 checks/sim/sync_stages.py --yosys $(YOSYS) --top muang_mpc --wrapper $(TIMED_RTL)/common/mpc_sync2.sv \
+	@python3 checks/sim/sync_stages.py --query "$(SYNC_QUERY)" --top muang_mpc --wrapper $(TIMED_RTL)/common/mpc_sync2.sv \
 	  $(addprefix --model ,$(TIMED_MODELS)) --output $@.new $(TIMED_RTL_FILES) && mv $@.new $@
+
+# bad case: the wrapper without its two stages, so that no instance holds a
+# register; the query must fail and name every instance
+SYNC_CASE = $(TIMED_CASES)/sync_wrapper_empty
+.PHONY: sync-stages-case
+sync-stages-case:
+	@mkdir -p $(SYNC_CASE)
+	@python3 tests/cases/sync_wrapper_empty/make_case.py $(TIMED_RTL)/common/mpc_sync2.sv $(SYNC_CASE)/mpc_sync2.sv > $(SYNC_CASE).log
+	@if python3 checks/sim/sync_stages.py --query "$(SYNC_QUERY)" --top muang_mpc --wrapper $(SYNC_CASE)/mpc_sync2.sv \
+	  $(addprefix --model ,$(TIMED_MODELS)) --output $(SYNC_CASE)/first_stages.txt \
+	  $(filter-out %/common/mpc_sync2.sv,$(TIMED_RTL_FILES)) $(SYNC_CASE)/mpc_sync2.sv >> $(SYNC_CASE).log; then \
+	  cat $(SYNC_CASE).log; echo "sync_wrapper_empty: the query passed"; exit 1; \
+	fi
+	$(call expect_failure,sync_wrapper_empty,$(SYNC_CASE).log,^FAIL synchronizer query: no register in 8 instances of mpc_sync2: .*u_reset/u_ring_sync)
 
 # $(call timed_sim,name,log,inputs,files,bench top,scope,sdf,min|max,summary,plusargs[,filter options])
 # A run passes only if every input is there, the simulator ends normally
@@ -129,7 +142,7 @@ sim-timed-reset-part-slow sim-timed-reset-part-fast: sim-timed-reset-part-%: $(T
 # clock pulse-width limit raised past half the clock period; each passes only when its check fails
 # and names the fault
 .PHONY: sim-timed-cases sdf-annotation-case timing-check-case
-sim-timed-cases: sdf-annotation-case timing-check-case
+sim-timed-cases: sdf-annotation-case timing-check-case sync-stages-case
 
 SDF_CASE_INSTANCE = u_back/u_loop_mem/u_macro
 TIMING_CASE_INSTANCE = u_reset/stage2_q
