@@ -8,6 +8,9 @@ import shlex
 import subprocess
 import sys
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+from sdf_reader import SdfError, read_sdf, sdf_number, sdf_plain  # noqa: E402
+
 DESIGNS = {"part": "mpc_part", "top": "muang_mpc"}
 PARTITIONS = ["u_part0", "u_part1", "u_part2", "u_part3"]
 CORNERS = ["slow", "typ", "fast"]
@@ -497,141 +500,6 @@ class Check:
         if listed:
             detail += "; " + "; ".join(listed[:5]) + ("; %d more" % (len(listed) - 5) if len(listed) > 5 else "")
         self.result("sdf delays " + label, len(rows) > 0 and not problems, detail)
-
-
-class SdfError(Exception):
-    pass
-
-
-SDF_TOKEN = re.compile(r'\s*(?:(\()|(\))|("[^"]*")|((?:\\.|[^\s()"\\])+)|(\S))')
-
-
-def sdf_plain(name):
-    return name.replace("\\", "")
-
-
-def sdf_number(value):
-    try:
-        return max(float(part) for part in value.split(":") if part)
-    except (AttributeError, ValueError):
-        return None
-
-
-# rise and fall of a delay row, each a (min:typ:max) triple, by edge and side
-def sdf_values(entries):
-    values = {}
-    for edge, entry in zip(("rise", "fall"), entries):
-        if not isinstance(entry, list) or not entry:
-            continue
-        parts = entry[0].split(":")
-        if len(parts) == 1:
-            parts = parts * 3
-        if len(parts) != 3:
-            raise SdfError("delay value %s" % entry[0])
-        try:
-            values[(edge, "min")] = float(parts[0])
-            values[(edge, "max")] = float(parts[2])
-        except ValueError:
-            raise SdfError("delay value %s" % entry[0])
-    return values
-
-
-def sdf_merge(table, key, values):
-    known = table.setdefault(key, {})
-    for (edge, side), value in values.items():
-        if (edge, side) not in known:
-            known[(edge, side)] = value
-        else:
-            known[(edge, side)] = (min if side == "min" else max)(known[(edge, side)], value)
-
-
-def sdf_port(spec):
-    return spec[-1] if isinstance(spec, list) else spec
-
-
-# the whole file is tokenized and checked for balance; a CELL entry is read
-# and dropped as soon as it closes, and only the delays asked for are kept
-def read_sdf(path, cells, wires):
-    text = open(path).read()
-    stack = [[]]
-    result = {"header": {}, "instances": {}, "iopaths": {}, "interconnects": {},
-              "counts": {"IOPATH": 0, "INTERCONNECT": 0, "TIMINGCHECK": 0}}
-    for match in SDF_TOKEN.finditer(text):
-        opening, closing, string, word, bad = match.groups()
-        if bad is not None:
-            raise SdfError("unexpected %r at offset %d" % (bad, match.start(5)))
-        if opening:
-            entry = []
-            stack[-1].append(entry)
-            stack.append(entry)
-        elif closing:
-            if len(stack) == 1:
-                raise SdfError("unbalanced ) at offset %d" % match.start(2))
-            entry = stack.pop()
-            if len(stack) == 2 and stack[1] and stack[1][0] == "DELAYFILE":
-                if entry and entry[0] == "CELL":
-                    sdf_cell(entry, result, cells, wires)
-                    stack[-1].pop()
-                elif len(entry) >= 2 and isinstance(entry[1], str):
-                    result["header"][entry[0]] = entry[1].strip('"') + "".join(
-                        part for part in entry[2:] if isinstance(part, str))
-        elif string is not None:
-            stack[-1].append(string)
-        elif word is not None:
-            stack[-1].append(word)
-    if len(stack) != 1:
-        raise SdfError("%d entries left open at the end" % (len(stack) - 1))
-    if len(stack[0]) != 1 or not stack[0][0] or stack[0][0][0] != "DELAYFILE":
-        raise SdfError("the file is not one DELAYFILE entry")
-    if not result["instances"]:
-        raise SdfError("no CELL entry of an instance")
-    return result
-
-
-def sdf_cell(entry, result, cells, wires):
-    celltype = instance = None
-    for part in entry[1:]:
-        if not isinstance(part, list) or not part:
-            raise SdfError("CELL entry with %r" % (part,))
-        if part[0] == "CELLTYPE":
-            celltype = part[1].strip('"') if len(part) > 1 else None
-        elif part[0] == "INSTANCE":
-            instance = sdf_plain(" ".join(part[1:]))
-    if celltype is None or instance is None:
-        raise SdfError("CELL entry without CELLTYPE or INSTANCE")
-    if instance:
-        if instance in result["instances"]:
-            raise SdfError("instance %s twice" % instance)
-        result["instances"][instance] = celltype
-
-    def rows(items):
-        for item in items:
-            if not isinstance(item, list) or not item:
-                continue
-            if item[0] == "COND" or item[0] == "CONDELSE":
-                yield from rows(item[1:])
-            else:
-                yield item
-
-    for part in entry[1:]:
-        if part[0] == "DELAY":
-            for block in part[1:]:
-                if not isinstance(block, list) or not block or block[0] not in ("ABSOLUTE", "INCREMENT"):
-                    raise SdfError("DELAY of %s holds %r" % (instance, block[:1]))
-                for row in rows(block[1:]):
-                    if row[0] == "IOPATH":
-                        result["counts"]["IOPATH"] += 1
-                        key = (instance, sdf_port(row[1]), sdf_port(row[2]))
-                        if key in cells:
-                            sdf_merge(result["iopaths"], key, sdf_values(row[3:]))
-                    elif row[0] == "INTERCONNECT":
-                        result["counts"]["INTERCONNECT"] += 1
-                        prefix = instance + "/" if instance else ""
-                        key = (prefix + sdf_plain(row[1]), prefix + sdf_plain(row[2]))
-                        if key in wires:
-                            sdf_merge(result["interconnects"], key, sdf_values(row[3:]))
-        elif part[0] == "TIMINGCHECK":
-            result["counts"]["TIMINGCHECK"] += sum(1 for row in rows(part[1:]))
 
 
 def group_rows(rows):

@@ -4,7 +4,8 @@ import csv
 import os
 import sys
 
-from handoff_check import SdfError, read_sdf, sdf_plain
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+from sdf_reader import SdfError, read_sdf, sdf_plain  # noqa: E402
 
 DESIGNS = ["mpc_part", "muang_mpc"]
 CORNERS = ["slow", "typ", "fast"]

@@ -1,9 +1,13 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import sys
 import textwrap
 from dataclasses import dataclass, field
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+from sdf_reader import SdfError, lines, plain  # noqa: E402
 
 HEADER = re.compile(r"^path (.+?) \| (\w+) \| (\w+) \| (min|max) \| (\S+) \| (.+)$")
 PIN = re.compile(r"^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+) ([\^v]) (\S+) \((\S+)\)$")
@@ -12,10 +16,6 @@ LATENCY = re.compile(r"^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+clock source latency$")
 ARRIVAL = re.compile(r"^\s*(-?\d+\.\d+)\s+data arrival time$")
 FRAME = re.compile(r"^(Startpoint: |Endpoint: |Path Group: |Path Type: |\s+\(.*\)$|\s*Delay\s+Time\s+Description$|-+$|$)")
 
-INSTANCE = re.compile(r"^\s*\(INSTANCE\s*(.*?)\)\s*$")
-INTERCONNECT = re.compile(r"^\s*\(INTERCONNECT (\S+) (\S+) (.*)$")
-IOPATH = re.compile(r"^\s*\(IOPATH (?:\((posedge|negedge) (\S+)\)|(\S+)) (\S+) (.*)$")
-VALUE = re.compile(r"\(([-0-9.:]*)\)")
 
 # The SDF holds 4 decimals of a nanosecond and the reports 6, so each SDF
 # value may be off by half a unit of its last place, and each of the timer's
@@ -67,10 +67,6 @@ class Path:
     @property
     def name(self):
         return f"{self.kind} {self.mode} {self.corner}: {self.start} to {self.end}"
-
-
-def plain(name):
-    return re.sub(r"\\(.)", r"\1", name)
 
 
 def split_pin(pin):
@@ -164,26 +160,18 @@ def read_sdf(name, instances, wires):
     iopaths = {}
     found = {}
     instance = None
-    with open(name) as handle:
-        for line in handle:
-            if "(INTERCONNECT" in line:
-                match = INTERCONNECT.match(line)
-                if not match:
-                    raise Unread(f"{name}: unread INTERCONNECT {line.strip()!r}")
-                key = (plain(match.group(1)), plain(match.group(2)))
+    try:
+        for line in lines(name):
+            if line.kind == "INTERCONNECT":
+                key = (plain(line.pin), plain(line.target))
                 if key in wires:
-                    found.setdefault(key, []).append(VALUE.findall(match.group(3)))
-                continue
-            if "(INSTANCE" in line:
-                match = INSTANCE.match(line)
-                instance = plain(match.group(1)) if match else None
-                continue
-            if instance in instances and "(IOPATH" in line:
-                match = IOPATH.match(line)
-                if not match:
-                    raise Unread(f"{name}: unread IOPATH {line.strip()!r}")
-                qualifier, qualified, pin, output, rest = match.groups()
-                iopaths.setdefault(instance, []).append((qualifier, qualified or pin, output, VALUE.findall(rest)))
+                    found.setdefault(key, []).append(line.values)
+            elif line.kind == "INSTANCE":
+                instance = plain(line.instance)
+            elif line.kind == "IOPATH" and instance in instances:
+                iopaths.setdefault(instance, []).append((line.edge, line.pin, line.target, line.values))
+    except SdfError as error:
+        raise Unread(str(error))
     return iopaths, found
 
 

@@ -41,7 +41,7 @@ sync-stages: $(SYNC_STAGES)
 # $(call sdf_inputs,level,corner)
 sdf_inputs = $(SDF_PART_NETLIST) $(SDF_PART_PARASITICS)/$(signoff_corner_$(2)).spef \
   $(if $(filter top,$(1)),$(SDF_TOP_NETLIST) $(SDF_TOP_PARASITICS)/$(signoff_corner_$(2)).spef $(SDC_TOP),$(SDC_PART)) \
-  flow/sdf.tcl flow/sdf_bist_arcs.py $(LIB_$(call corner_key,$(2)))
+  flow/sdf.tcl flow/sdf_bist_arcs.py flow/sdf_reader.py $(LIB_$(call corner_key,$(2)))
 
 # a corner's SDF is written again when the content of its inputs changes
 $(TIMED_SDF)/%.stamp: FORCE

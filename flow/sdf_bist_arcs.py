@@ -3,14 +3,14 @@ import argparse
 import re
 import sys
 
+from sdf_reader import SdfError, lines
+
 # The memories' timing views give the read delay only from A_CLK. Every
 # macro's A_CLK and A_BIST_CLK hang on one leaf net, and static timing takes
 # BIST reads through the A_CLK arc, so the BIST port's read gets the same
 # delay here. Without it the simulation model keeps its own 1 ns for that
 # path.
-READ = re.compile(r"^(\s*)\(IOPATH A_CLK (A_DOUT\[\d+\]) (.*)$")
-CELLTYPE = re.compile(r'^\s*\(CELLTYPE "([^"]+)"\)')
-INSTANCE = re.compile(r"^\s*\(INSTANCE (.*)\)")
+READ = re.compile(r"A_DOUT\[\d+\]$")
 
 
 def main():
@@ -22,28 +22,19 @@ def main():
 
     macros = set(args.macro)
     added = {}
-    cell = None
-    instance = None
-    with open(args.input) as source, open(args.output, "w") as target:
-        for line in source:
-            target.write(line)
-            match = CELLTYPE.match(line)
-            if match:
-                cell = match.group(1)
-                instance = None
-                continue
-            match = INSTANCE.match(line)
-            if match:
-                instance = match.group(1)
-                if cell in macros:
-                    added[instance] = 0
-                continue
-            if cell in macros:
-                match = READ.match(line)
-                if match:
-                    indent, pin, values = match.groups()
-                    target.write(f"{indent}(IOPATH A_BIST_CLK {pin} {values}\n")
-                    added[instance] += 1
+    try:
+        with open(args.output, "w") as target:
+            for line in lines(args.input):
+                target.write(line.text)
+                if line.celltype not in macros:
+                    continue
+                if line.kind == "INSTANCE":
+                    added[line.instance] = 0
+                elif line.kind == "IOPATH" and line.edge is None and line.pin == "A_CLK" and READ.match(line.target):
+                    target.write(f"{line.indent}(IOPATH A_BIST_CLK {line.target} {line.rest}\n")
+                    added[line.instance] += 1
+    except SdfError as error:
+        sys.exit(f"FAIL sdf: {error}")
 
     if not added:
         sys.exit(f"FAIL sdf: no instance of {', '.join(sorted(macros))} in {args.input}")

@@ -8,14 +8,11 @@ the netlist (fill, decap, antenna and tie cells have no timing arcs and are
 not listed). Every FAIL line names the first items it found."""
 import argparse
 import json
-import re
+import os
 import sys
 
-CELL = re.compile(r'^\s*\(CELLTYPE "([^"]+)"\)')
-INSTANCE = re.compile(r"^\s*\(INSTANCE\s*(.*?)\)\s*$")
-ROW = re.compile(r"^\s*\((IOPATH|SETUPHOLD|SETUP|HOLD|RECREM|RECOVERY|REMOVAL|WIDTH|PERIOD)\b")
-INTERCONNECT = re.compile(r"^\s*\(INTERCONNECT\s+(\S+)\s+(\S+)\s+(.*)$")
-VALUE = re.compile(r"[-0-9.]+")
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "flow"))
+from sdf_reader import CHECKS, SdfError, lines, numbers, plain  # noqa: E402
 
 # the wire from an output buffer to the level's own output pin; the
 # simulator can leave a few of these stubs unapplied, which is tolerated only
@@ -24,10 +21,6 @@ VALUE = re.compile(r"[-0-9.]+")
 # The stubs that were seen unapplied are all under 1 ps, which the simulator's
 # 1 ps precision takes as 0, and the top's longest stubs reach 0.2 ns.
 PORT_STUB_LIMIT_NS = 0.005
-
-
-def plain(name):
-    return name.replace("\\", "")
 
 
 def main():
@@ -73,28 +66,20 @@ def main():
     annotated = {}
     wired = set()
     stubs = []
-    cell = None
-    instance = None
-    for line in open(args.sdf, errors="replace"):
-        match = CELL.match(line)
-        if match:
-            cell = match.group(1)
-            instance = None
-            continue
-        match = INSTANCE.match(line)
-        if match:
-            instance = plain(match.group(1))
-            annotated.setdefault(instance, [cell, 0])
-            continue
-        match = INTERCONNECT.match(line)
-        if match:
-            wired.add((plain(match.group(1)), plain(match.group(2))))
-            if "/" not in plain(match.group(2)):
-                values = [float(value) for value in VALUE.findall(match.group(3))]
-                stubs.append(max(values, default=0.0))
-            continue
-        if instance is not None and ROW.match(line):
-            annotated[instance][1] += 1
+    try:
+        for line in lines(args.sdf):
+            if line.kind == "INSTANCE":
+                instance = plain(line.instance)
+                annotated.setdefault(instance, [line.celltype, 0])
+            elif line.kind == "INTERCONNECT":
+                wired.add((plain(line.pin), plain(line.target)))
+                if "/" not in plain(line.target):
+                    stubs.append(max(numbers(line.values), default=0.0))
+            elif line.instance is not None and (line.kind == "IOPATH" or line.kind in CHECKS):
+                annotated[instance][1] += 1
+    except SdfError as error:
+        print(f"FAIL {args.name} annotation: {error}")
+        sys.exit(1)
 
     unapplied = counts["interconnect"] - counts["interconnect_applied"]
     stub_note = ""

@@ -7,37 +7,31 @@ of the synchronizer wrapper (sync_stages.py), the latch-driven scan inputs
 from the SDF's list; the excepted violations are written out with the
 reason."""
 import argparse
-import re
+import os
 import sys
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "flow"))
+from sdf_reader import SdfError, lines, numbers, plain  # noqa: E402
+
 EXPECTED = ("setup", "hold", "setuphold")
+EXPECTED_ROWS = ("SETUP", "HOLD", "SETUPHOLD")
 REASON = "first stage of a synchronizer, which samples an asynchronous input"
 SCAN_REASON = ("scan input deselected while scan_en is low, driven by lockup latch {latch} of another clock, "
                "limit {limit} ps of its SCD check")
-CELL = re.compile(r'^\s*\(CELLTYPE "([^"]+)"\)')
-INSTANCE = re.compile(r"^\s*\(INSTANCE\s*(.*?)\)\s*$")
-CHECK = re.compile(r"^\s*\((SETUP|HOLD|SETUPHOLD)\s+\((?:posedge|negedge)\s+(\w+)\)\s+\([^)]*\)\s+(.*)$")
-VALUE = re.compile(r"-?[0-9]+\.?[0-9]*")
 
 
 def scan_limits(sdf, names):
     """The setup and hold limits in ps of each named register, by data pin."""
     limits = {name: {} for name in names}
     instance = None
-    for line in open(sdf, errors="replace"):
-        if CELL.match(line):
-            instance = None
-            continue
-        match = INSTANCE.match(line)
-        if match:
-            name = match.group(1).replace("\\", "")
+    for line in lines(sdf):
+        if line.kind == "INSTANCE":
+            name = plain(line.instance)
             instance = name if name in limits else None
-            continue
-        if instance is not None:
-            match = CHECK.match(line)
-            if match:
-                values = {round(float(value) * 1000) for value in VALUE.findall(match.group(3))}
-                limits[instance].setdefault(match.group(2), set()).update(values)
+        elif line.instance is not None and instance is not None and line.kind in EXPECTED_ROWS \
+                and line.edge is not None and line.reference.startswith("("):
+            values = {round(value * 1000) for value in numbers(line.values)}
+            limits[instance].setdefault(line.pin, set()).update(values)
     return limits
 
 
@@ -70,7 +64,11 @@ def main():
             fields = line.split()
             if fields[:1] == ["scan_input"] and len(fields) == 3:
                 fed[fields[1].replace("\\", "")] = fields[2]
-        limits = scan_limits(args.sdf, fed) if fed else {}
+        try:
+            limits = scan_limits(args.sdf, fed) if fed else {}
+        except SdfError as error:
+            print(f"FAIL {args.name} timing checks: {error}")
+            sys.exit(1)
         empty = sorted(name for name in fed if "SCD" not in limits[name])
         if empty:
             print(f"FAIL {args.name} timing checks: no SCD check of {', '.join(empty[:3])} in {args.sdf}")

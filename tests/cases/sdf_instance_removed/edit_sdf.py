@@ -1,14 +1,10 @@
 #!/usr/bin/env python3
 import argparse
-import re
+import os
 import sys
 
-INSTANCE = re.compile(r"^\s*\(INSTANCE\s*(.*?)\)\s*$")
-WIDTH = re.compile(r"^(\s*\(WIDTH \(posedge CLK\) )\(([-0-9.]+)::([-0-9.]+)\)\)")
-
-
-def plain(name):
-    return name.replace("\\", "")
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "flow"))
+from sdf_reader import cells, plain  # noqa: E402
 
 
 def named(instance, name):
@@ -25,38 +21,21 @@ def main():
     parser.add_argument("output")
     args = parser.parse_args()
 
-    lines = open(args.input).read().splitlines(keepends=True)
     out = []
     edited = []
-    index = 0
-    while index < len(lines):
-        line = lines[index]
-        # a CELL entry is its own lines from "(CELL" to the matching close
-        if line.strip() == "(CELL":
-            depth = 0
-            end = index
-            while True:
-                depth += lines[end].count("(") - lines[end].count(")")
-                end += 1
-                if depth == 0:
-                    break
-            block = lines[index:end]
-            name = next((plain(match.group(1)) for match in map(INSTANCE.match, block) if match), None)
-            if args.remove and name is not None and named(name, args.remove):
-                edited.append(f"removed {name}")
-            elif args.raise_width and name is not None and named(name, args.raise_width):
-                for row in block:
-                    match = WIDTH.match(row)
-                    if match:
-                        row = f"{match.group(1)}({args.width:.4f}::{args.width:.4f}))\n"
-                        edited.append(f"raised the clock pulse width of {name} to {args.width} ns")
-                    out.append(row)
-            else:
-                out.extend(block)
-            index = end
-            continue
-        out.append(line)
-        index += 1
+    for block in cells(args.input):
+        name = next((plain(line.instance) for line in block if line.kind == "INSTANCE"), None)
+        if args.remove and name is not None and named(name, args.remove):
+            edited.append(f"removed {name}")
+        elif args.raise_width and name is not None and named(name, args.raise_width):
+            for line in block:
+                if line.kind == "WIDTH" and line.edge == "posedge" and line.pin == "CLK":
+                    out.append(line.replace_values(lambda index, value: f"{args.width:.4f}::{args.width:.4f}"))
+                    edited.append(f"raised the clock pulse width of {name} to {args.width} ns")
+                else:
+                    out.append(line.text)
+        else:
+            out.extend(line.text for line in block)
 
     if len(edited) != 1:
         sys.exit(f"FAIL case: {len(edited)} edits in {args.input}, 1 expected: {edited}")

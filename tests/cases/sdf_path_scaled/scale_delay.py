@@ -5,9 +5,11 @@ import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "..", "checks"))
+sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "..", "flow"))
 import sdf_paths  # noqa: E402
+from sdf_reader import lines  # noqa: E402
 
-VALUE = re.compile(r"\(([-0-9.]*)(:[-0-9.]*:)([-0-9.]*)\)")
+VALUE = re.compile(r"([-0-9.]*)(:[-0-9.]*:)([-0-9.]*)$")
 
 
 def main():
@@ -36,28 +38,26 @@ def main():
     instance, pin, output = step.key
     position = 0 if step.target.edge == "^" else 1
 
-    lines = open(args.input).read().splitlines(keepends=True)
+    def scale(index, value):
+        if index != min(position, len(line.values) - 1):
+            return value
+        low, middle, high = VALUE.match(value).groups()
+        return f"{float(low) * args.factor:.4f}{middle}{float(high) * args.factor:.4f}"
+
+    written = []
     current = None
     edited = 0
-    for index, line in enumerate(lines):
-        match = sdf_paths.INSTANCE.match(line)
-        if match:
-            current = sdf_paths.plain(match.group(1))
+    for line in lines(args.input):
+        if line.kind == "INSTANCE":
+            current = sdf_paths.plain(line.instance)
+        elif current == instance and line.kind == "IOPATH" and line.pin == pin and line.target == output:
+            written.append(line.replace_values(scale))
+            edited += 1
             continue
-        if current != instance:
-            continue
-        match = sdf_paths.IOPATH.match(line)
-        if not match or (match.group(2) or match.group(3)) != pin or match.group(4) != output:
-            continue
-        values = list(VALUE.finditer(line))
-        entry = values[min(position, len(values) - 1)]
-        low, middle, high = entry.groups()
-        scaled = f"({float(low) * args.factor:.4f}{middle}{float(high) * args.factor:.4f})"
-        lines[index] = line[:entry.start()] + scaled + line[entry.end():]
-        edited += 1
+        written.append(line.text)
     if edited == 0:
         sys.exit(f"scale_delay: no IOPATH {pin} {output} of {instance} in {args.input}")
-    open(args.output, "w").writelines(lines)
+    open(args.output, "w").writelines(written)
     print(f"scale_delay: IOPATH {pin} {output} of {instance}, {'rising' if position == 0 else 'falling'}, "
           f"scaled by {args.factor} in {edited} entries on path {path.name}, written to {args.output}")
 

@@ -3,10 +3,12 @@
 those ports change inside the window in which they must hold."""
 
 import argparse
+import os
 import re
 import sys
 
-IOPATH = re.compile(r"^(\s*\(IOPATH A X )\(([-0-9.]+)::([-0-9.]+)\) \(([-0-9.]+)::([-0-9.]+)\)\)")
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "flow"))
+from sdf_reader import lines, plain  # noqa: E402
 
 
 def main():
@@ -34,19 +36,18 @@ def main():
 
     edited = set()
     instance = None
-    with open(arguments.sdf) as source, open(arguments.output, "w") as output:
-        for line in source:
-            found = re.match(r"\s*\(INSTANCE\s*(.*?)\)\s*$", line)
-            if found:
-                instance = found.group(1).replace("\\", "")
-            path = IOPATH.match(line)
-            if path and instance in added:
+    with open(arguments.output, "w") as output:
+        for line in lines(arguments.sdf):
+            text = line.text
+            if line.kind == "INSTANCE":
+                instance = plain(line.instance)
+            elif line.kind == "IOPATH" and line.pin == "A" and line.target == "X" and instance in added:
                 port, delay = added[instance]
-                values = [float(value) + delay for value in path.group(2, 3, 4, 5)]
-                line = (f"{path.group(1)}({values[0]:.4f}::{values[1]:.4f}) ({values[2]:.4f}::{values[3]:.4f}))\n")
+                text = line.replace_values(lambda index, value: ":".join(
+                    f"{float(figure) + delay:.4f}" if figure else figure for figure in value.split(":")))
                 edited.add(instance)
                 print(f"planted: {instance}, which drives {port}, {delay} ns slower")
-            output.write(line)
+            output.write(text)
     missing = set(added) - edited
     if missing:
         sys.exit(f"no IOPATH of {', '.join(sorted(missing))} in {arguments.sdf}")

@@ -3,20 +3,19 @@
 of one register, in both directions and at every corner of the triple."""
 
 import argparse
-import re
+import os
 import sys
 
-TRIPLE = re.compile(r"\(([-0-9.]*):([-0-9.]*):([-0-9.]*)\)")
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "flow"))
+from sdf_reader import escaped, lines  # noqa: E402
 
 
 def sdf_name(scope, instance):
-    escaped = re.sub(r"([/\[\]$])", r"\\\1", instance)
-    return f"{scope}/{escaped}" if scope else escaped
+    return f"{scope}/{escaped(instance)}" if scope else escaped(instance)
 
 
-def later(triple, delay):
-    values = [f"{float(value) + delay:.4f}" if value else value for value in triple.groups()]
-    return "(" + ":".join(values) + ")"
+def later(value, delay):
+    return ":".join(f"{float(figure) + delay:.4f}" if figure else figure for figure in value.split(":"))
 
 
 def main():
@@ -31,13 +30,13 @@ def main():
 
     target = sdf_name(arguments.scope, arguments.instance) + "/" + arguments.pin
     changed = []
-    with open(arguments.sdf) as sdf, open(arguments.output, "w") as output:
-        for line in sdf:
-            fields = line.split()
-            if len(fields) >= 3 and fields[0] == "(INTERCONNECT" and fields[2] == target:
-                line = TRIPLE.sub(lambda triple: later(triple, arguments.delay), line)
-                changed.append(line.strip())
-            output.write(line)
+    with open(arguments.output, "w") as output:
+        for line in lines(arguments.sdf):
+            text = line.text
+            if line.kind == "INTERCONNECT" and line.target == target:
+                text = line.replace_values(lambda index, value: later(value, arguments.delay))
+                changed.append(text.strip())
+            output.write(text)
     if len(changed) != 1:
         sys.exit(f"{arguments.sdf}: {len(changed)} interconnects end at {target}, expected one")
     print(f"late: {arguments.delay:g} ns more on the wire into {target}: {changed[0]}")

@@ -3,8 +3,12 @@
 longer, so that the port changes late."""
 
 import argparse
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "flow"))
+from sdf_reader import lines  # noqa: E402
 
 
 def main():
@@ -15,17 +19,16 @@ def main():
     parser.add_argument("output")
     arguments = parser.parse_args()
 
-    row = re.compile(r"^(\s*\(INTERCONNECT\s+\S+\s+)" + re.escape(arguments.port) + r"(\s+.*)$")
     changed = 0
-    with open(arguments.sdf) as source, open(arguments.output, "w") as target:
-        for line in source:
-            match = row.match(line)
-            if match:
-                values = re.sub(r"-?\d+\.\d+", lambda value: f"{float(value.group(0)) + arguments.add:.4f}", match.group(2))
-                line = f"{match.group(1)}{arguments.port}{values}\n"
+    with open(arguments.output, "w") as target:
+        for line in lines(arguments.sdf):
+            text = line.text
+            if line.kind == "INTERCONNECT" and line.target == arguments.port:
+                text = line.replace_values(lambda index, value: re.sub(
+                    r"-?\d+\.\d+", lambda figure: f"{float(figure.group(0)) + arguments.add:.4f}", value))
                 changed += 1
-                print(f"delayed {line.strip()}")
-            target.write(line)
+                print(f"delayed {text.strip()}")
+            target.write(text)
     if changed != 1:
         sys.exit(f"{changed} wire delays to {arguments.port} in {arguments.sdf}, expected one")
 

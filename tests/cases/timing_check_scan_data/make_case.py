@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
 import argparse
-import re
+import os
 import sys
 
-INSTANCE = re.compile(r"^\s*\(INSTANCE\s*(.*?)\)\s*$")
-SETUP = re.compile(r"^\s*\(SETUP\s+\((posedge|negedge)\s+D\)\s+\([^)]*\)\s+\(([-0-9.]+)")
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "flow"))
+from sdf_reader import lines, plain  # noqa: E402
 
 
 def main():
@@ -23,16 +23,13 @@ def main():
     # its setup limit on D, not on SCD
     limit = None
     inside = False
-    for line in open(args.sdf, errors="replace"):
-        match = INSTANCE.match(line)
-        if match:
-            inside = match.group(1).replace("\\", "") == register
-            continue
-        if inside:
-            match = SETUP.match(line)
-            if match:
-                limit = float(match.group(2)) * 1000
-                break
+    for line in lines(args.sdf):
+        if line.kind == "INSTANCE":
+            inside = plain(line.instance) == register
+        elif inside and line.kind == "SETUP" and line.edge is not None and line.pin == "D" \
+                and line.reference.startswith("(") and line.values and line.values[0].split(":")[0]:
+            limit = float(line.values[0].split(":")[0]) * 1000
+            break
     if limit is None:
         sys.exit(f"FAIL case: no setup check on D of {register} in {args.sdf}")
 
