@@ -38,7 +38,7 @@ TIMED_CAPTURE_BENCH = checks/sim/scan_capture.sv checks/sim/top_capture_tb.sv
 TIMED_CAPTURE_REFERENCE = $(TIMED_SCAN)/capture_reference.txt
 TIMED_CAPTURE_MASK = $(TIMED_SCAN)/memory_cone.txt
 TIMED_CAPTURE_FILES = $(TIMED_SCAN)/capture_chains_pkg.sv $(TIMED_SCAN)/capture_chains_names.sv $(TIMED_CAPTURE_BENCH)
-TIMED_CAPTURE_INPUTS = $(SDF_PART_NETLIST) $(SDF_TOP_NETLIST) $(TIMED_CHAIN_REPORTS)
+TIMED_CAPTURE_INPUTS = $(SDF_PART_NETLIST) $(SDF_TOP_NETLIST) $(TIMED_CHAIN_REPORTS) checks/sim/top_ports.svh
 
 # registers that the memories' read data reach within the two capture
 # edges, which the comparison leaves out

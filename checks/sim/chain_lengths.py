@@ -258,6 +258,18 @@ def write_timed(path, sources, ports, names):
     mean = (count > 0) ? total / count : 0.0;
   endtask
 
+  // the same on the third edge, which ends the run with a FAIL line of the
+  // check if a register sees no edge within 20 ns
+  task automatic third_edge(input string check, output int count, output realtime mean,
+                            output realtime earliest, output realtime latest);
+    repeat (2) @(posedge clock);
+    measure(20ns, count, mean, earliest, latest);
+    if (count != REGISTERS) begin
+      $display("FAIL %s: %0d of %0d clk_core registers saw the clock edge", check, count, REGISTERS);
+      $finish;
+    end
+  endtask
+
 endmodule
 """)
 

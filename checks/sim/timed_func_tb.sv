@@ -28,66 +28,22 @@ module timed_func_tb;
   localparam int TAP_RESET_CYCLES = 3;
   localparam longint SETTLE_CYCLES = 80;
 
-  logic clk_core = 1'b0;
-  logic clk_ring = 1'b0;
-  logic tck = 1'b0;
-  logic rst_core_n = 1'b0;
-  logic rst_ring_n = 1'b0;
-  logic trst_n = 1'b0;
+  `include "top_ports.svh"
 
+  initial {clk_core, clk_ring, tck, rst_core_n, rst_ring_n, trst_n} = '0;
+  initial {nco_ready, est_ready, ring_in_valid, ring_in_data} = {2'b11, 17'h0};
+
+  // the dump ports by antenna
   logic [3:0] dump_valid = '0;
   logic [95:0] dump_data [4] = '{default: '0};
   logic [3:0] dump_ready;
-  logic nco_valid;
-  logic [47:0] nco_data;
-  logic nco_ready = 1'b1;
-  logic est_valid;
-  logic [63:0] est_data;
-  logic est_ready = 1'b1;
-  logic ring_in_valid = 1'b0;
-  logic [15:0] ring_in_data = '0;
-  logic ring_out_valid;
-  logic [15:0] ring_out_data;
-  logic tdo;
-  logic [23:0] scan_out;
+  assign {dump3_valid, dump2_valid, dump1_valid, dump0_valid} = dump_valid;
+  assign {dump3_data, dump2_data, dump1_data, dump0_data} = {dump_data[3], dump_data[2], dump_data[1], dump_data[0]};
+  assign dump_ready = {dump3_ready, dump2_ready, dump1_ready, dump0_ready};
 
-  muang_mpc dut (
-    .clk_core(clk_core),
-    .rst_core_n(rst_core_n),
-    .clk_ring(clk_ring),
-    .rst_ring_n(rst_ring_n),
-    .tck(tck),
-    .trst_n(trst_n),
-    .dump0_valid(dump_valid[0]),
-    .dump0_data(dump_data[0]),
-    .dump0_ready(dump_ready[0]),
-    .dump1_valid(dump_valid[1]),
-    .dump1_data(dump_data[1]),
-    .dump1_ready(dump_ready[1]),
-    .dump2_valid(dump_valid[2]),
-    .dump2_data(dump_data[2]),
-    .dump2_ready(dump_ready[2]),
-    .dump3_valid(dump_valid[3]),
-    .dump3_data(dump_data[3]),
-    .dump3_ready(dump_ready[3]),
-    .nco_valid(nco_valid),
-    .nco_data(nco_data),
-    .nco_ready(nco_ready),
-    .est_valid(est_valid),
-    .est_data(est_data),
-    .est_ready(est_ready),
-    .ring_in_valid(ring_in_valid),
-    .ring_in_data(ring_in_data),
-    .ring_out_valid(ring_out_valid),
-    .ring_out_data(ring_out_data),
-    .tms(1'b1),
-    .tdi(1'b0),
-    .tdo(tdo),
-    .test_mode(1'b0),
-    .scan_en(1'b0),
-    .scan_in(24'h0),
-    .scan_out(scan_out)
-  );
+  // tms high holds the TAP in Test-Logic-Reset, and no scan
+  assign {tms, tdi} = 2'b10;
+  assign {test_mode, scan_en, scan_in} = '0;
 
   timed_probe probe ();
 

@@ -12,16 +12,16 @@ module top_bist_tb;
   localparam int POLL_LIMIT = 200;
   localparam int MACROS = 16;
 
-  logic        clk_core = 1'b0;
-  logic        clk_ring = 1'b0;
-  logic        tck = 1'b0;
-  logic        rst_core_n = 1'b0;
-  logic        rst_ring_n = 1'b0;
-  logic        trst_n;
-  logic        tms;
-  logic        tdi;
-  logic        tdo;
-  logic [23:0] scan_out;
+  `include "top_ports.svh"
+
+  initial {clk_core, clk_ring, tck, rst_core_n, rst_ring_n} = '0;
+
+  // no traffic, and no scan
+  assign {dump0_valid, dump1_valid, dump2_valid, dump3_valid} = '0;
+  assign {dump0_data, dump1_data, dump2_data, dump3_data} = '0;
+  assign {nco_ready, est_ready} = 2'b11;
+  assign {ring_in_valid, ring_in_data} = '0;
+  assign {test_mode, scan_en, scan_in} = '0;
 
   initial begin
     #(CORE_START);
@@ -49,44 +49,6 @@ module top_bist_tb;
       #(TCK_PERIOD / 2);
     end
   end
-
-  muang_mpc dut (
-    .clk_core      (clk_core),
-    .rst_core_n    (rst_core_n),
-    .clk_ring      (clk_ring),
-    .rst_ring_n    (rst_ring_n),
-    .tck           (tck),
-    .trst_n        (trst_n),
-    .dump0_valid   (1'b0),
-    .dump0_data    ('0),
-    .dump0_ready   (),
-    .dump1_valid   (1'b0),
-    .dump1_data    ('0),
-    .dump1_ready   (),
-    .dump2_valid   (1'b0),
-    .dump2_data    ('0),
-    .dump2_ready   (),
-    .dump3_valid   (1'b0),
-    .dump3_data    ('0),
-    .dump3_ready   (),
-    .nco_valid     (),
-    .nco_data      (),
-    .nco_ready     (1'b1),
-    .est_valid     (),
-    .est_data      (),
-    .est_ready     (1'b1),
-    .ring_in_valid (1'b0),
-    .ring_in_data  ('0),
-    .ring_out_valid(),
-    .ring_out_data (),
-    .tms           (tms),
-    .tdi           (tdi),
-    .tdo           (tdo),
-    .test_mode     (1'b0),
-    .scan_en       (1'b0),
-    .scan_in       ('0),
-    .scan_out      (scan_out)
-  );
 
   tap_driver u_tap (.tck(tck), .tdo(tdo), .trst_n(trst_n), .tms(tms), .tdi(tdi));
 
