@@ -41,7 +41,7 @@ sim-timed-scan-slow sim-timed-scan-fast: sim-timed-scan-%: $(TIMED_SDF)/muang_mp
 TIMED_CAPTURE_BENCH = checks/sim/scan_capture.sv checks/sim/top_capture_tb.sv
 TIMED_CAPTURE_REFERENCE = $(TIMED_SCAN)/capture_reference.txt
 TIMED_CAPTURE_FILES = $(TIMED_SCAN)/capture_chains_pkg.sv $(TIMED_SCAN)/capture_chains_names.sv $(TIMED_CAPTURE_BENCH)
-TIMED_CAPTURE_INPUTS = $(SDF_PART_NETLIST) $(SDF_TOP_NETLIST) $(TIMED_CHAIN_REPORTS)
+TIMED_CAPTURE_INPUTS = $(SDF_PART_NETLIST) $(SDF_TOP_NETLIST) $(TIMED_CHAIN_REPORTS) checks/sim/top_ports.svh
 
 # Registers whose bits the comparison leaves out, a file with one name a
 # line. None are left out: the memories hold still in scan test, so the
