@@ -73,7 +73,7 @@ set_output_delay {*}$outside -max 5.9 [get_ports dump_ready]
 set_output_delay {*}$outside -min 0.0 [get_ports dump_ready]
 set_input_delay {*}$outside -max 3.0 [get_ports nco_ready]
 set_input_delay {*}$outside -min 0.1 [get_ports nco_ready]
-set_output_delay {*}$outside -max 4.9 [get_ports {nco_valid nco_data[*]}]
+set_output_delay {*}$outside -max 5.8 [get_ports {nco_valid nco_data[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {nco_valid nco_data[*]}]
 
 # estimates
@@ -94,7 +94,7 @@ set_input_delay {*}$outside -max 4.2 [get_ports {cfg_valid cfg_write cfg_addr[*]
 set_input_delay {*}$outside -min 0.2 [get_ports {cfg_valid cfg_write cfg_addr[*]}]
 set_input_delay {*}$outside -max 6.5 [get_ports {cfg_wdata[*]}]
 set_input_delay {*}$outside -min 0.1 [get_ports {cfg_wdata[*]}]
-set_output_delay {*}$outside -max 3.0 [get_ports {cfg_done cfg_rdata[*]}]
+set_output_delay {*}$outside -max 3.6 [get_ports {cfg_done cfg_rdata[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {cfg_done cfg_rdata[*]}]
 
 # bist
@@ -117,8 +117,8 @@ set scan_en_budget 3.0
 set scan_out_budget 3.0
 if {$mode eq "shift"} {
   set scan_in_budget 23.0
-  set scan_en_budget 24.7
-  set scan_out_budget 18.0
+  set scan_en_budget 26.4
+  set scan_out_budget 18.9
 } elseif {$mode eq "capture"} {
   set scan_in_budget 7.3
 } elseif {$mode ni {func bist}} {

@@ -105,6 +105,13 @@ if {$mode ni {shift capture}} {
   set_false_path -to [get_ports {scan_out[*]}]
 }
 
+# partition budgets
+# the register access drives cfg_valid, cfg_write, cfg_addr and cfg_wdata to all four partitions, and the top's repair otherwise spends the partitions' slack on those long nets; the flow holds them to the partition's budget less 0.6 ns (0.3 ns of the budgets' margin and 0.3 ns for the top's registers clocked later than the partitions'), and sign-off times the whole path
+if {$mode eq "flow"} {
+  set_max_delay 3.6 -ignore_clock_latency -to [get_pins {u_part*/cfg_valid u_part*/cfg_write u_part*/cfg_addr[*]}]
+  set_max_delay 5.9 -ignore_clock_latency -to [get_pins {u_part*/cfg_wdata[*]}]
+}
+
 # crossings between clocks
 # every crossing is a synchronizer or a handshake whose data is held for several cycles; the bound keeps the held data ahead of the synchronized strobe
 set crossing_bound 8.0

@@ -333,7 +333,17 @@ instances, both tops and both corners, plus a margin of at least 0.3 ns,
 rounded up to 0.1 ns. Release 2.0's first top (run r8) took up to 0.23 ns
 more at four interfaces and 0.01 ns of hold at the model requests, so those
 budgets were derived again over all three tops with a margin of at least
-0.4 ns, and the model requests' hold budget with 0.05 ns. It is never below sign-off's least port budget of
+0.4 ns, and the model requests' hold budget with 0.05 ns. The top built
+against the partition with those budgets took more again, up to 1.1 ns at
+the register access (``cfg_addr`` 5.32 ns, ``cfg_wdata`` 7.28 ns), 0.9 ns at
+``nco_valid`` and 1.8 ns at ``scan_en`` in shift: the partition now registers
+its inputs closer to its pins, and the top's repair spent the slack that this
+left on the whole path. The top's flow therefore holds its side of the
+register access to the budget less 0.6 ns (a maximum delay from the top's
+registers to those partition pins, in the flow's own mode only), and the
+outputs and shift budgets that it still exceeded were derived again with a
+margin of at least 0.4 ns. The table gives the figures that the budgets come
+from; ``make check-budgets`` reports the final ones. It is never below sign-off's least port budget of
 3.0 ns (18 ns for the scan ports in shift). One budget serves each interface
 and direction, except ``cfg_wdata``, which one register of the top drives to
 all four partitions. The margin covers the late or early clock arrival at
@@ -398,10 +408,10 @@ clock edge.
    * - NCO words
      - ``nco_valid``, ``nco_data`` out
      - all
-     - 4.51
-     - 0.39
-     - 4.9
-     - 3.80
+     - 5.38
+     - 0.42
+     - 5.8
+     - 2.90
      - 0.11
      - 0
    * - estimates
@@ -461,10 +471,10 @@ clock edge.
    * - register access
      - ``cfg_done``, ``cfg_rdata`` out
      - all
-     - 2.29
-     - 0.71
-     - 3.0
-     - 5.70
+     - 3.13
+     - 0.47
+     - 3.6
+     - 5.10
      - 0.07
      - 0
    * - BIST
@@ -524,19 +534,19 @@ clock edge.
    * - scan
      - ``scan_en`` in
      - shift
-     - 24.23
-     - 0.47
-     - 24.7
-     - 15.30
+     - 25.99
+     - 0.41
+     - 26.4
+     - 13.60
      - 1.05
      - 0
    * - scan
      - ``scan_out`` out
      - shift
-     - 17.29
-     - 0.71
-     - 18.0
-     - 22.00
+     - 18.47
+     - 0.43
+     - 18.9
+     - 21.10
      - 0.19
      - 0
 

@@ -14,6 +14,10 @@ set model_gap 40.0
 # a routing channel along the partition's edge, outside each model's strip, so
 # that the strip's wires leave along it and not only round the macro's ends
 set model_channel 40.0
+# the model strips are taller than the partition's, since each holds two gated
+# clock branches for its read-data registers besides its drivers, and at 50 um
+# the horizontal tracks past the east end of the centre models overflowed
+set macro_strip 56.0
 set models {
   {*u_model0/u_macro u_part0 west}
   {*u_model2/u_macro u_part2 east}
