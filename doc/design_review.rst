@@ -11,7 +11,9 @@ Size), which worked from the requirements, the plan, the budget and the
 changed RTL; E1 to E10 from the review of the engineering change of release
 1.2 (Muang-MPC engineering change of release 1.2), which worked from the
 requirements, the interface, the change record and its patches, and from
-the repaired testbench. The status
+the repaired testbench; A1 to A4 are the changes of release 2.0 (Muang-MPC
+release 2.0 change record), and V1 to V5 come from the review of its plan
+(section Release 2.0 plan of the review). The status
 column gives the latest result and the run that gave it; "open" means that
 the covering test or run has not passed yet.
 
@@ -472,10 +474,108 @@ the covering test or run has not passed yet.
        before and after ``A_BIST_EN`` changes. The memory wrappers'
        assertions fire on all 16 macros. Releases 1.0 to 1.2 alike.
      - moderate
-     - Not fixed: the order would need the test-mode bypass of the core
-       reset changed, which spare cells cannot do. The BIST procedure runs
-       with ``test_mode`` low, and a run must end, or be cut by a core reset
-       with ``test_mode`` low, before ``test_mode`` rises; the words that the
-       run was reaching are then undefined.
-     - ``make sim-bist-test-mode`` (run ``test=bist_test_mode``), outside
-       sign-off. Open: it fails on every release.
+     - Release 2.0 (row A3): no macro operates while ``test_mode`` is
+       high, so the order of the clears no longer matters. Releases 1.0 to
+       1.3 were not changed: the spare cells could not make the fix.
+     - ``make sim-bist-test-mode`` (run ``test=bist_test_mode``) fails on
+       releases 1.0 to 1.3 and passes on release 2.0 (row A3).
+   * - A1
+     - Release 1.2's BIST start after a core reset exists only as a patch
+       and a layout change on release 1.1's routed top; ``rtl/`` still
+       loses a start that comes up to 2.5 ``clk_core`` cycles after the
+       reset's release at 40 MHz.
+     - serious
+     - The change moves into ``rtl/`` (``mpc_bist_seq``, ``mpc_tap``), and
+       release 2.0 is built from it with no ECO stage.
+     - Run ``test=bist`` with the BIST-start cases of release 1.2's bench,
+       now in the bench: fails on ``rtl/`` of release 1.3 (39 errors),
+       passes on release 2.0's RTL; sign-off bench of release 2.0.
+   * - A2
+     - A scan load drives the macros' enables and ``A_BIST_EN`` from the
+       chains, so shifting reads and writes the 16 macros at random
+       addresses against their port-switch rule, and the read data after a
+       load are undefined; release 1.3's timed capture leaves out the
+       4,624 registers that read data reach.
+     - serious
+     - No macro operates while ``test_mode`` is high: every enable of both
+       ports is gated at the macros' pins, and the 1,792 read-data
+       registers hold their value in capture through their clock gates.
+     - The macro monitor in the scan and capture runs (``make sim-capture``,
+       ``make sim-timed-capture``, ``make sim-timed-scan``) fails on
+       release 1.3 (runs/scan_monitor.rst) and passes on release 2.0; the
+       capture compares every register.
+   * - A3
+     - Row E10: a core reset with ``test_mode`` high during a BIST run
+       breaks the macros' port-switch rule on all 16 macros.
+     - moderate
+     - No RTL of its own: with A2 no macro operates in test mode. No flop
+       orders the reset, and the interface's test-mode reset rules are
+       derived again (Muang-MPC interface, section Resets).
+     - ``make sim-bist-test-mode`` on the RTL and ``make
+       sim-net-bist-test-mode`` on the final netlists with the macro
+       monitor, each with a run started in test mode and one in which
+       ``test_mode`` rises: fail on release 1.3, pass on release 2.0.
+   * - A4
+     - The partition's port budgets are kinder than the top's arrivals
+       (``cfg_wdata``, ``dump_ready``, the scan inputs, ``scan_en`` and
+       ``rst_core_n`` in shift), so the partition's own sign-off does not
+       hold in its real context.
+     - moderate
+     - Every budget is derived from the top's flat timing with at least
+       0.3 ns of margin (Muang-MPC plan, section Budgets), and the top's
+       flow holds its side of the register access within the budget. No
+       RTL change at the top was needed, and both levels route with no
+       overflow beyond the flow's limits.
+     - ``make check-budgets`` fails with release 1.3's budgets and passes
+       on release 2.0's layouts in every mode and corner; its two bad
+       cases fail.
+   * - V1
+     - With the enables and ``A_BIST_EN`` held only while ``scan_en`` is
+       high, an all-ones capture pattern raises ``A_BIST_EN`` as
+       ``scan_en`` falls with both ports enabled.
+     - serious
+     - No macro operates while ``test_mode`` is high, shift and capture
+       alike (row A2).
+     - The macro monitor in the capture runs with the all-ones pattern
+       (``make sim-capture``, ``make sim-timed-capture``).
+   * - V2
+     - With writes held only in shift, an all-ones capture writes all
+       ones at the last address, and a later pattern reads a word that
+       test generation took as the BIST background.
+     - serious
+     - No write on either port for the whole scan test (row A2).
+     - The macro monitor, which fails on any operation while
+       ``test_mode`` is high.
+   * - V3
+     - A test-mode multiplexer in front of the shape memory's read-data
+       register lengthens the path that leaves about 1.4 ns for wire and
+       setup.
+     - serious
+     - Nothing on the read-data path; the read-data registers hold in
+       capture through their clock-gate enables (row A2).
+     - Sign-off setup at the slow corner in functional mode; the capture
+       comparison with no register left out.
+   * - V4
+     - The chains are inserted by the layout flow, so a scan test of the
+       RTL moves no register and cannot fail on release 1.3, and the final
+       netlist has no memory wrappers and none of their assertions.
+     - moderate
+     - The scan and capture tests run on the scan-inserted netlist without
+       delays and on the final netlist with a monitor bound to every macro
+       instance's pins; the wrappers assert that no enable is active while
+       ``test_mode`` is high.
+     - ``make sim-capture-scan``, ``make sim-capture-final`` and the timed
+       scan and capture runs, all failing on release 1.3's netlists with
+       the monitor (runs/scan_monitor.rst); ``make sim-macro-monitor-case``.
+   * - V5
+     - Flops that order the core reset in test mode would, if scanned,
+       fire the top's resets when shifted, and the test-mode reset lengths
+       would no longer hold.
+     - moderate
+     - No flop is added (row A3); the partitions' four retiming flops stay
+       out of the chains, and the reset lengths are derived again (five
+       cycles low with ``scan_en`` low, four high before the next shift,
+       ``test_mode`` steady a cycle before).
+     - ``make sim-bist-test-mode`` and ``make sim-net-bist-test-mode``;
+       the scan benches run at the minimum lengths (``SCAN_RESET_LOW`` 5,
+       ``SCAN_RESET_HIGH`` 4).
