@@ -402,11 +402,11 @@ TIMED_ALL = $(TIMED_SIGNOFF)
 
 .PHONY: sim-timed-signoff sim-timed-all
 sim-timed-signoff:
-	$(MAKE) --no-print-directory sdf sync-stages
+	$(MAKE) --no-print-directory sdf sync-stages core-reset-registers
 	$(MAKE) --no-print-directory -j$(TIMED_JOBS) --output-sync=target $(TIMED_SIGNOFF)
 
 sim-timed-all:
-	$(MAKE) --no-print-directory sdf sync-stages
+	$(MAKE) --no-print-directory sdf sync-stages core-reset-registers
 	$(MAKE) --no-print-directory -j$(TIMED_JOBS) --output-sync=target $(TIMED_ALL)
 
 .PHONY: signoff signoff-part signoff-top

@@ -76,6 +76,15 @@ $(SYNC_STAGES): FORCE
 	@python3 checks/sim/sync_stages.py --query "$(SYNC_QUERY)" --top muang_mpc --wrapper $(TIMED_RTL)/common/mpc_sync2.sv \
 	  $(addprefix --model ,$(TIMED_MODELS)) --output $@.new $(TIMED_RTL_FILES) && mv $@.new $@
 
+# registers that the core reset clears, whose checks before its first
+# release the filter excepts: they hold no value that outlives the reset
+CORE_RESET_REGISTERS = $(TIMED)/core_reset_registers.txt
+.PHONY: core-reset-registers
+core-reset-registers: $(CORE_RESET_REGISTERS)
+$(CORE_RESET_REGISTERS): FORCE
+	@mkdir -p $(@D)
+	@python3 checks/sim/core_reset_registers.py --top $(SDF_TOP_NETLIST) --part $(SDF_PART_NETLIST) --output $@.new && mv $@.new $@
+
 # bad case: the wrapper without its two stages, so that no instance holds a
 # register; the query must fail and name every instance
 SYNC_CASE = $(TIMED_CASES)/sync_wrapper_empty
@@ -122,9 +131,9 @@ endef
 # $(call timed_top,name,corner,log,inputs,bench files,bench top,summary,plusargs[,filter options])
 # the partition's netlist inside the top, the bench's instance named dut;
 # a bench that holds scan_en low throughout passes --scan-disabled
-timed_top = $(call timed_sim,$(1),$(3),$(SDF_PART_NETLIST) $(SDF_TOP_NETLIST) $(4),\
+timed_top = $(call timed_sim,$(1),$(3),$(SDF_PART_NETLIST) $(SDF_TOP_NETLIST) $(CORE_RESET_REGISTERS) $(4),\
   $(SIM_TOP_MODELS) $(SDF_PART_NETLIST) $(SDF_TOP_NETLIST) $(5),$(6),$(6).dut,\
-  $(TIMED_SDF)/muang_mpc_$(2).sdf,$(sdf_values_$(2)),$(7),$(8),$(9))
+  $(TIMED_SDF)/muang_mpc_$(2).sdf,$(sdf_values_$(2)),$(7),$(8),$(9) --held $(CORE_RESET_REGISTERS) --log $(3))
 
 # $(call timed_part,name,corner,log,inputs,bench files,bench top,summary,plusargs[,sdf])
 timed_part = $(call timed_sim,$(1),$(3),$(SDF_PART_NETLIST) $(4),\
@@ -166,6 +175,28 @@ timing-check-case: $(TIMED_SDF)/mpc_part_slow.sdf $(SYNC_STAGES)
 	  checks/sim/output_watch.sv checks/sim/part_reset_tb.sv,part_reset_tb,reset,+clock_start_ns=100,$(TIMED_CASES)/timing_check_raised.sdf) \
 	  >> $(TIMED_CASES)/timing_check_raised.out || true
 	$(call timed_case_verdict,timing_check_raised,timing+checks:,$(TIMING_CASE_INSTANCE),$(TIMED_CASES)/timing_check_raised.out)
+
+# a setup violation at a register that the core reset clears, one clock
+# period after the reset's first release, must still fail a run
+.PHONY: timing-check-reset-case
+sim-timed-cases: timing-check-reset-case
+TIMING_RESET_CASE = $(TIMED_CASES)/timing_check_after_reset
+timing-check-reset-case: $(CORE_RESET_REGISTERS) $(SYNC_STAGES)
+	@mkdir -p $(TIMED_CASES)
+	@register=$$(head -n 1 $(CORE_RESET_REGISTERS)); \
+	printf 'time_ps\tinstance\tcell\tcheck\tlimit_ps\tshort_by_ps\n%s\t%s\t%s\tsetup\t382.0\t34.0\n' \
+	  141322.0 "$$register" sg13g2_sdfrbpq_1 > $(TIMING_RESET_CASE).before.tsv; \
+	printf 'time_ps\tinstance\tcell\tcheck\tlimit_ps\tshort_by_ps\n%s\t%s\t%s\tsetup\t382.0\t34.0\n' \
+	  565000.0 "$$register" sg13g2_sdfrbpq_1 > $(TIMING_RESET_CASE).tsv; \
+	echo "note: rst_core_n first released at 556295.0 ps" > $(TIMING_RESET_CASE).log
+	@python3 checks/sim/timing_checks.py --name sim-timed-case --violations $(TIMING_RESET_CASE).before.tsv \
+	  --first-stages $(SYNC_STAGES) --excepted $(TIMING_RESET_CASE).before.excepted.tsv \
+	  --held $(CORE_RESET_REGISTERS) --log $(TIMING_RESET_CASE).log > $(TIMING_RESET_CASE).out || \
+	  { cat $(TIMING_RESET_CASE).out; echo "timing_check_after_reset: the same violation before the release was not excepted"; exit 1; }
+	@python3 checks/sim/timing_checks.py --name sim-timed-case --violations $(TIMING_RESET_CASE).tsv \
+	  --first-stages $(SYNC_STAGES) --excepted $(TIMING_RESET_CASE).excepted.tsv \
+	  --held $(CORE_RESET_REGISTERS) --log $(TIMING_RESET_CASE).log >> $(TIMING_RESET_CASE).out || true
+	$(call timed_case_verdict,timing_check_after_reset,timing+checks:,$(shell head -n 1 $(CORE_RESET_REGISTERS) 2>/dev/null | sed 's/[[$$].*//'),$(TIMING_RESET_CASE).out)
 
 # $(call timed_case_verdict,case,check,named instance,output)
 define timed_case_verdict

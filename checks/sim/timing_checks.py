@@ -1,13 +1,16 @@
 #!/usr/bin/env python3
 """Fails a timed simulation on every timing-check violation, except setup and
 hold at the first stage of a synchronizer, which samples an asynchronous
-input by design, and, in a run that holds scan_en low, setup and hold of a
-scan input that a lockup latch drives. The first stages come from the query
-of the synchronizer wrapper (sync_stages.py), the latch-driven scan inputs
-from the SDF's list; the excepted violations are written out with the
-reason."""
+input by design, in a run that holds scan_en low, setup and hold of a
+scan input that a lockup latch drives, and any check at a register that the
+core reset clears, before the bench first releases that reset. The first
+stages come from the query of the synchronizer wrapper (sync_stages.py), the
+latch-driven scan inputs from the SDF's list, the registers on the core
+reset from core_reset_registers.py and the release from the run's log; the
+excepted violations are written out with the reason."""
 import argparse
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "flow"))
@@ -16,6 +19,7 @@ from sdf_reader import SdfError, lines, numbers, plain  # noqa: E402
 EXPECTED = ("setup", "hold", "setuphold")
 EXPECTED_ROWS = ("SETUP", "HOLD", "SETUPHOLD")
 REASON = "first stage of a synchronizer, which samples an asynchronous input"
+HELD_REASON = "cleared by the core reset, which the bench first releases at {release} ps"
 SCAN_REASON = ("scan input deselected while scan_en is low, driven by lockup latch {latch} of another clock, "
                "limit {limit} ps of its SCD check")
 
@@ -45,6 +49,8 @@ def main():
     parser.add_argument("--scan-disabled", action="store_true", help="the run holds scan_en low throughout")
     parser.add_argument("--list", help="the SDF's list, with the scan inputs that lockup latches drive")
     parser.add_argument("--sdf", help="the run's SDF, for those registers' limits")
+    parser.add_argument("--held", help="the registers that the core reset clears")
+    parser.add_argument("--log", help="the run's log, with the core reset's first release")
     args = parser.parse_args()
 
     stages = [args.prefix + line.strip() for line in open(args.first_stages) if line.strip()]
@@ -88,6 +94,23 @@ def main():
                     return latch
         return None
 
+    held = set()
+    release = None
+    if args.held or args.log:
+        if not args.held or not args.log:
+            print(f"FAIL {args.name} timing checks: --held needs the run's log, and --log the registers")
+            sys.exit(1)
+        held = {line.strip().replace(".", "/") for line in open(args.held) if line.strip()}
+        for line in open(args.log, errors="replace"):
+            found = re.match(r"^note: rst_core_n first released at ([0-9.]+) ps", line)
+            if found:
+                release = float(found.group(1))
+                break
+        if not held or release is None:
+            print(f"FAIL {args.name} timing checks: no registers in {args.held} or no first release of "
+                  f"rst_core_n in {args.log}")
+            sys.exit(1)
+
     lines = open(args.violations).read().splitlines()
     if not lines or not lines[0].startswith("time_ps\tinstance"):
         print(f"FAIL {args.name} timing checks: {args.violations} is not understood")
@@ -99,6 +122,8 @@ def main():
         latch = deselected(instance, check, limit) if fed else None
         if check in EXPECTED and first_stage(instance):
             excepted.append((time, instance, cell, check, limit, short, REASON))
+        elif release is not None and float(time) < release and instance.replace(".", "/") in held:
+            excepted.append((time, instance, cell, check, limit, short, HELD_REASON.format(release=f"{release:.1f}")))
         elif latch is not None:
             excepted.append((time, instance, cell, check, limit, short,
                              SCAN_REASON.format(latch=latch, limit=limit)))
@@ -116,13 +141,16 @@ def main():
         print(f"FAIL {args.name} timing checks: {len(failed)} violations outside the synchronizers' first stages, "
               f"{len(excepted)} at them")
         sys.exit(1)
-    scan = sum(1 for row in excepted if row[6] != REASON)
-    synchronizers = len(excepted) - scan
+    reset = sum(1 for row in excepted if row[6].startswith("cleared by the core reset"))
+    scan = sum(1 for row in excepted if row[6] != REASON) - reset
+    synchronizers = len(excepted) - scan - reset
     stage_instances = len({row[1] for row in excepted if row[6] == REASON})
     scan_note = (f", and {scan} at scan inputs deselected with scan_en low, of the {len(fed)} that lockup latches drive"
                  if fed else "")
     print(f"PASS {args.name} timing checks: no violation outside the synchronizers' first stages{' and deselected scan inputs' if fed else ''}; "
-          f"{synchronizers} at {stage_instances} of the {len(stages)} first stages{scan_note}, written to {args.excepted}")
+          f"{synchronizers} at {stage_instances} of the {len(stages)} first stages{scan_note}"
+          f"{f', {reset} at registers held by the core reset before its first release at {release:.1f} ps' if release is not None else ''}"
+          f", written to {args.excepted}")
 
 
 if __name__ == "__main__":

@@ -38,3 +38,11 @@
   logic [23:0] scan_out;
 
   muang_mpc dut (.*);
+
+  // the first release of the core reset, for the timing-check filter
+  initial begin
+    $timeformat(-12, 1, " ps", 0);
+    wait (rst_core_n === 1'b0);
+    wait (rst_core_n === 1'b1);
+    $display("note: rst_core_n first released at %t", $realtime);
+  end
