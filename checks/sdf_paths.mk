@@ -19,7 +19,7 @@ $(FLAT_ENV) CORNER=$(2) SIGNOFF_MODE=$(1) CHECK_REPORT=$(3) \
   [ $$session -eq 0 ]
 endef
 
-sdf_paths_compare = python3 checks/sdf_paths.py $(foreach corner,$(TIMED_CORNERS),--sdf $(corner)=$(TIMED_SDF)/muang_mpc_$(corner).sdf)
+sdf_paths_compare = python3 checks/sdf_paths.py $(foreach lib,$(LIB_SLOW),--liberty $(lib)) $(foreach corner,$(TIMED_CORNERS),--sdf $(corner)=$(TIMED_SDF)/muang_mpc_$(corner).sdf)
 
 check-sdf-paths: $(foreach corner,$(TIMED_CORNERS),$(TIMED_SDF)/muang_mpc_$(corner).sdf)
 	@mkdir -p $(SDF_PATHS)
@@ -42,7 +42,7 @@ check-sdf-paths-case: $(TIMED_SDF)/muang_mpc_slow.sdf
 	@$(call sdf_paths_session,shift,slow,$(SDF_PATHS_CASE)/shift_slow.txt)
 	@python3 $(CASES)/sdf_path_scaled/scale_delay.py --report $(SDF_PATHS_CASE)/shift_slow.txt --path "$(SDF_PATHS_CASE_PATH)" \
 	  --factor 1.02 $(TIMED_SDF)/muang_mpc_slow.sdf $(SDF_PATHS_CASE)/muang_mpc_slow.sdf
-	@if python3 checks/sdf_paths.py --sdf slow=$(SDF_PATHS_CASE)/muang_mpc_slow.sdf --steps $(SDF_PATHS_CASE)/steps.txt \
+	@if python3 checks/sdf_paths.py $(foreach lib,$(LIB_SLOW),--liberty $(lib)) --sdf slow=$(SDF_PATHS_CASE)/muang_mpc_slow.sdf --steps $(SDF_PATHS_CASE)/steps.txt \
 	  $(SDF_PATHS_CASE)/shift_slow.txt > $(SDF_PATHS_CASE).log; then \
 	  echo "sdf_path_scaled: the comparison passed a scaled delay"; exit 1; \
 	fi

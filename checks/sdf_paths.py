@@ -9,6 +9,9 @@ from dataclasses import dataclass, field
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
 from sdf_reader import SdfError, lines, plain  # noqa: E402
 
+COND = re.compile(r"^\s*\(COND\s+\((.*)\)\s*$")
+FUNCTIONS = {}
+
 HEADER = re.compile(r"^path (.+?) \| (\w+) \| (\w+) \| (min|max) \| (\S+) \| (.+)$")
 PIN = re.compile(r"^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+) ([\^v]) (\S+) \((\S+)\)$")
 EDGE = re.compile(r"^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+clock (\S+) \((rise|fall) edge\)$")
@@ -156,10 +159,12 @@ def make_steps(path):
 
 def read_sdf(name, instances, wires):
     """IOPATH entries of the wanted instances and the wanted INTERCONNECT
-    entries, with names as the timer spells them."""
+    entries, with names as the timer spells them; each IOPATH keeps its cell
+    type and the condition written on the line before it, if any."""
     iopaths = {}
     found = {}
     instance = None
+    condition = None
     try:
         for line in lines(name):
             if line.kind == "INTERCONNECT":
@@ -169,10 +174,103 @@ def read_sdf(name, instances, wires):
             elif line.kind == "INSTANCE":
                 instance = plain(line.instance)
             elif line.kind == "IOPATH" and instance in instances:
-                iopaths.setdefault(instance, []).append((line.edge, line.pin, line.target, line.values))
+                iopaths.setdefault(instance, []).append(
+                    (line.edge, line.pin, line.target, line.values, condition, line.celltype))
+            match = COND.match(line.text)
+            condition = match.group(1) if match else None
     except SdfError as error:
         raise Unread(str(error))
     return iopaths, found
+
+
+def read_functions(names):
+    """The logic function of each output pin of the cells, by cell and pin."""
+    functions = {}
+    for name in names:
+        cell = pin = None
+        for text in open(name):
+            match = re.match(r'\s*cell\s*\(\s*"?([\w]+)"?\s*\)', text)
+            if match:
+                cell = match.group(1)
+                continue
+            match = re.match(r'\s*pin\s*\(\s*"?([\w]+)"?\s*\)', text)
+            if match:
+                pin = match.group(1)
+                continue
+            match = re.match(r'\s*function\s*:\s*"([^"]*)"', text)
+            if match and cell is not None and pin is not None:
+                functions[(cell, pin)] = match.group(1)
+    return functions
+
+
+def evaluate(function, values):
+    """The value of a Liberty function (! * + ^ and parentheses) for the
+    given pin values, or None where a pin has none."""
+    tokens = re.findall(r"[A-Za-z_]\w*|[!*+^()01]", function)
+    position = 0
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def primary():
+        token = take()
+        if token == "!":
+            value = primary()
+            return None if value is None else 1 - value
+        if token == "(":
+            value = either()
+            take()
+            return value
+        if token in ("0", "1"):
+            return int(token)
+        return values.get(token)
+
+    def combine(first, second, operator):
+        if first is None or second is None:
+            return None
+        return {"*": first & second, "^": first ^ second, "+": first | second}[operator]
+
+    def product():
+        value = primary()
+        while peek() == "*":
+            take()
+            value = combine(value, primary(), "*")
+        return value
+
+    def exclusive():
+        value = product()
+        while peek() == "^":
+            take()
+            value = combine(value, product(), "^")
+        return value
+
+    def either():
+        value = exclusive()
+        while peek() == "+":
+            take()
+            value = combine(value, exclusive(), "+")
+        return value
+
+    return either()
+
+
+def sense(function, pin, condition):
+    """+1 where the pin's rise makes the output rise under the condition, -1
+    where it makes it fall, 0 where the output does not follow it, None where
+    the condition leaves it open."""
+    values = {}
+    for name, value in re.findall(r"(\w+)\s*==\s*1'b([01])", condition):
+        values[name] = int(value)
+    low = evaluate(function, {**values, pin: 0})
+    high = evaluate(function, {**values, pin: 1})
+    if low is None or high is None:
+        return None
+    return high - low
 
 
 def pick(values, rise, delay):
@@ -202,11 +300,18 @@ def worst(figures, delay):
 
 def iopath_figure(entries, pin, output, rise_in, rise_out, delay):
     figures = []
-    for qualifier, source, target, values in entries:
+    for qualifier, source, target, values, condition, celltype in entries:
         if source != pin or target != output:
             continue
         if qualifier and (qualifier == "posedge") != rise_in:
             continue
+        # a conditional entry counts only where its condition lets this edge
+        # of the input give this edge of the output, as the timer's arc does
+        function = FUNCTIONS.get((celltype, output))
+        if condition and function:
+            direction = sense(function, pin, condition)
+            if direction == 0 or (direction is not None and (direction > 0) != (rise_in == rise_out)):
+                continue
         figures.append(pick(values, rise_out, delay))
     return worst(figures, delay)
 
@@ -265,7 +370,9 @@ INTRODUCTION = [
     "IOPATH and INTERCONNECT values along the path's pins and transitions, taking the maximum values "
     "at the slow corner and the minimum values at the fast corner, as the timed runs read them. Where "
     "conditional IOPATH entries join the same two pins, the largest (slow) or smallest (fast) is "
-    "taken, which is the arc that the timer takes when no constant rules one out.",
+    "taken, which is the arc that the timer takes when no constant rules one out. A conditional "
+    "entry counts only where the cell's function, with the condition's pin values, lets the input's "
+    "edge give the output's edge, as at an exclusive-or whose other input decides the sense.",
     "Every path starts at the ``clk_core`` port with its clock path expanded, and its arrival is "
     "counted from the clock edge. The timer puts the delay of the port's driving cell ahead of the "
     "port, and the SDF puts it into the port's INTERCONNECT, so both sums start at the edge.",
@@ -370,6 +477,7 @@ def write_table(paths, name, run, commit, folder):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sdf", action="append", required=True, help="corner=file")
+    parser.add_argument("--liberty", action="append", default=[], help="the cells' Liberty, for their functions")
     parser.add_argument("--steps", required=True, help="the step by step comparison to write")
     parser.add_argument("--table", help="the reStructuredText record to write")
     parser.add_argument("--run", default="", help="the run that the netlists and parasitics come from")
@@ -377,6 +485,10 @@ def main():
     parser.add_argument("--folder", default="", help="where the reports are kept, for the record")
     parser.add_argument("reports", nargs="+")
     args = parser.parse_args()
+    if not args.liberty:
+        print("FAIL sdf paths: no Liberty for the cells' functions")
+        sys.exit(1)
+    FUNCTIONS.update(read_functions(args.liberty))
 
     sdfs = dict(entry.split("=", 1) for entry in args.sdf)
     try:
