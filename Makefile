@@ -240,15 +240,15 @@ ci-flow-top: back-top check-floorplan-top
 # the project's own checks on the routed levels, and on their bad inputs
 ci-checks: sim-netlist sim-netlist-cases check-static check-static-cases
 
-# the hand-off views with their read-back, and the generated documents' bad
-# cases; CI runs no whole sign-off and no timed simulation, so sign-off's
+# the hand-off views with their read-back, the generated documents' bad
+# cases and the partition's budgets against the top; CI runs no whole sign-off and no timed simulation, so sign-off's
 # parasitics check writes the SPEF of both levels and the timed runs' writer
 # the SDF that the hand-off copies
 ci-handoff:
 	signoff run signoff/mpc_part.toml --only parasitics -j $(NUM_THREADS) --out $(BUILD)/signoff/mpc_part
 	signoff run signoff/$(handoff_top_signoff_$(HANDOFF_TOP)).toml --only parasitics -j $(NUM_THREADS) --out $(HANDOFF_TOP_SIGNOFF)
 	$(MAKE) --no-print-directory sdf SDF_TOP_NETLIST=$(HANDOFF_TOP_LAYOUT)/final.v SDF_TOP_PARASITICS=$(HANDOFF_TOP_SIGNOFF)/parasitics
-	$(MAKE) --no-print-directory handoff handoff-check-cases tap-doc-case
+	$(MAKE) --no-print-directory handoff handoff-check-cases tap-doc-case check-budgets check-budgets-case
 
 # sources and bench
 # the top's bench tests the partition too, so the partition's run leaves it out
