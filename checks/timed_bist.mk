@@ -63,9 +63,9 @@ sim-timed-reset-case: $(TIMED_SDF)/muang_mpc_slow.sdf $(SYNC_STAGES)
 	@mkdir -p $(TIMED_BIST_CASES)
 	@python3 tests/cases/sim_reset_value/make_case.py --netlist $(SDF_TOP_NETLIST) --port nco_valid \
 	  --output $(RESET_VALUE_CASE).v > $(RESET_VALUE_CASE).out
-	@$(call timed_sim,sim-timed-reset-case,$(RESET_VALUE_CASE).log,$(SDF_PART_NETLIST) $(RESET_VALUE_CASE).v,\
+	@$(call timed_sim,sim-timed-reset-case,$(RESET_VALUE_CASE).log,$(SDF_PART_NETLIST) $(RESET_VALUE_CASE).v $(CORE_RESET_REGISTERS),\
 	  $(SIM_TOP_MODELS) $(SDF_PART_NETLIST) $(RESET_VALUE_CASE).v $(TIMED_RESET_BENCH),top_reset_tb,top_reset_tb.dut,\
-	  $(TIMED_SDF)/muang_mpc_slow.sdf,$(sdf_values_slow),reset,+corner=slow) >> $(RESET_VALUE_CASE).out || true
+	  $(TIMED_SDF)/muang_mpc_slow.sdf,$(sdf_values_slow),reset,+corner=slow,--held $(CORE_RESET_REGISTERS) --log $(RESET_VALUE_CASE).log) >> $(RESET_VALUE_CASE).out || true
 	@python3 checks/sim/case_verdict.py --case sim_reset_value --output $(RESET_VALUE_CASE).out \
 	  --require 'FAIL nco_valid: [0-9]+ of [0-9]+ samples wrong' --require 'PASS est_valid:' \
 	  --allow 'FAIL reset: 1 failures' --allow 'FAIL sim-timed-reset-case: see'
@@ -90,9 +90,9 @@ sim-timed-window-case: $(TIMED_SDF)/muang_mpc_slow.sdf $(SYNC_STAGES)
 	@python3 tests/cases/sim_output_late/make_case.py --netlist $(SDF_TOP_NETLIST) --sdf $(TIMED_SDF)/muang_mpc_slow.sdf \
 	  --late tdo:10 --late 'ring_out_data[0]:30' --output $(WINDOW_CASE).sdf > $(WINDOW_CASE).out
 	@cp $(TIMED_SDF)/muang_mpc_slow.list $(WINDOW_CASE).list
-	@$(call timed_sim,sim-timed-window-case,$(WINDOW_CASE).log,$(SDF_PART_NETLIST) $(SDF_TOP_NETLIST),\
+	@$(call timed_sim,sim-timed-window-case,$(WINDOW_CASE).log,$(SDF_PART_NETLIST) $(SDF_TOP_NETLIST) $(CORE_RESET_REGISTERS),\
 	  $(SIM_TOP_MODELS) $(SDF_PART_NETLIST) $(SDF_TOP_NETLIST) $(TIMED_RESET_BENCH),top_reset_tb,top_reset_tb.dut,\
-	  $(WINDOW_CASE).sdf,$(sdf_values_slow),reset,+corner=slow) >> $(WINDOW_CASE).out || true
+	  $(WINDOW_CASE).sdf,$(sdf_values_slow),reset,+corner=slow,--held $(CORE_RESET_REGISTERS) --log $(WINDOW_CASE).log) >> $(WINDOW_CASE).out || true
 	@python3 checks/sim/case_verdict.py --case sim_output_late --output $(WINDOW_CASE).out \
 	  --require 'FAIL tdo window: [0-9]+ of [0-9]+ tck cycles' --require 'FAIL ring_out: [0-9]+ words not held' \
 	  --allow 'FAIL tdo: ' --allow 'FAIL reset: [0-9]+ failures' --allow 'FAIL sim-timed-window-case: see'

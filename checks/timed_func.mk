@@ -85,9 +85,9 @@ define timed_func_verdict
 endef
 
 # $(call timed_case_run,log,netlist,sdf,plusargs,summary)
-timed_case_run = $(call timed_sim,sim-timed-case,$(1),$(SDF_PART_NETLIST) $(2),\
+timed_case_run = $(call timed_sim,sim-timed-case,$(1),$(SDF_PART_NETLIST) $(2) $(CORE_RESET_REGISTERS),\
   $(SIM_TOP_MODELS) $(SDF_PART_NETLIST) $(2) $(TIMED_FUNC_BENCH) checks/sim/timed_probe.sv,timed_func_tb,timed_func_tb.dut,\
-  $(3),max,$(5),+corner=slow $(4),--scan-disabled)
+  $(3),max,$(5),+corner=slow $(4),--scan-disabled --held $(CORE_RESET_REGISTERS) --log $(1))
 
 .PHONY: sim-timed-func-cases timed-words-case timed-window-case timed-unknown-case timed-ring-case
 sim-timed-func-cases: timed-words-case timed-window-case timed-unknown-case timed-ring-case

@@ -127,9 +127,9 @@ define timed_scan_case
 	@python3 tests/cases/sim_timed_scan_skew/make_case.py --sdf $(TIMED_SDF)/muang_mpc_$(2).sdf --scope '$(7)' \
 	  --instance '$(8)' --pin $(9) --delay $(10) --output $(TIMED_CASES)/$(1).sdf > $(TIMED_CASES)/$(1).out
 	@cp $(TIMED_SDF)/muang_mpc_$(2).list $(TIMED_CASES)/$(1).list
-	@$(call timed_sim,sim-timed-case,$(TIMED_CASES)/$(1).log,$(TIMED_CAPTURE_INPUTS),\
+	@$(call timed_sim,sim-timed-case,$(TIMED_CASES)/$(1).log,$(TIMED_CAPTURE_INPUTS) $(CORE_RESET_REGISTERS),\
 	  $(SIM_TOP_MODELS) $(SDF_PART_NETLIST) $(SDF_TOP_NETLIST) $(4),$(3),$(3).dut,\
-	  $(TIMED_CASES)/$(1).sdf,$(sdf_values_$(2)),$(5),$(6)) >> $(TIMED_CASES)/$(1).out || true
+	  $(TIMED_CASES)/$(1).sdf,$(sdf_values_$(2)),$(5),$(6),--held $(CORE_RESET_REGISTERS) --log $(TIMED_CASES)/$(1).log) >> $(TIMED_CASES)/$(1).out || true
 endef
 
 # $(call timed_scan_verdict,case,failure lines,failure line that names the fault,fault,output), + for a space
