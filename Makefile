@@ -388,7 +388,7 @@ sim-lanes3:
 SIGNOFF_JOBS ?= 8
 # --release for the release bars, --record to write the figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS = signoff-part signoff-top check-budgets check-budgets-case sim-bist-test-mode sim-netlist sim-netlist-cases sim-net-bist-test-mode \
+SIGNOFF_STEPS = signoff-part signoff-top check-budgets check-budgets-case mutants-changed sim-bist-test-mode sim-netlist sim-netlist-cases sim-net-bist-test-mode \
   check-static check-static-cases sim-timed-signoff
 
 # timed simulations of the final netlists at the slow and fast

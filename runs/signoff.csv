@@ -2,18 +2,18 @@ name,figure,value
 mpc_part,bench_dump_cycles,512
 mpc_part,bench_traffic_end_ns,455640
 mpc_part,bench_traffic_start_ns,275683
-mpc_part,cell_area_um2,563536
+mpc_part,cell_area_um2,560027
 mpc_part,core_area_um2,1.62466e+06
 mpc_part,die_area_um2,1.65882e+06
 mpc_part,excepted_endpoints,6
 mpc_part,exceptions,6
-mpc_part,hold_slack_ns,0.057917
+mpc_part,hold_slack_ns,0.072009
 mpc_part,period_ns,8.695
-mpc_part,power_mw,19.0205
-mpc_part,setup_slack_ns,0.585864
-mpc_part,synth_cells,27499
-mpc_part,timed_endpoints,58811
-mpc_part,wire_length_um,2.22269e+06
+mpc_part,power_mw,18.8484
+mpc_part,setup_slack_ns,0.002759
+mpc_part,synth_cells,27387
+mpc_part,timed_endpoints,58799
+mpc_part,wire_length_um,2.25475e+06
 muang_mpc,bench_dump_cycles,512
 muang_mpc,bench_traffic_end_ns,455640
 muang_mpc,bench_traffic_start_ns,275683
