@@ -59,6 +59,44 @@ Plan
      - None beyond change 2.
      - None beyond change 2.
 
+Result
+------
+
+Run r8 built both levels from this RTL (runs/r8.rst). The changes cost 84
+cells at the partition's synthesis and 19 at the top's, and 207 and 786
+placed cells, most of the latter hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 2.0
+   * - synthesized cells, partition / top
+     - 27,306 / 14,947
+     - 27,390 / 14,966
+   * - placed cells, partition / top
+     - 32,708 / 22,806
+     - 32,915 / 23,592
+   * - power in scan shift, block
+     - 128.5 mW
+     - 114.6 mW
+   * - static IR drop in shift, partition / top
+     - 0.097% / 0.738%
+     - 0.094% / 0.675%
+
+Layout
+------
+
+The partition's budgets come from the top's flat timing (Muang-MPC plan,
+section Budgets). Built against them, the top's repair spent the slack that
+the partition left on the register access's long nets, so the top's flow
+holds its side of ``cfg_valid``, ``cfg_write``, ``cfg_addr`` and
+``cfg_wdata`` to the budget less 0.6 ns, in its own mode only. The gated
+read-data clocks of the model strips overflowed the top's global route
+past the centre models' east ends, so the top's model strips are 56 um tall
+instead of 50. The outlines and the spare cells are those of release 1.1.
+
 Review findings
 ---------------
 
