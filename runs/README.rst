@@ -232,3 +232,23 @@ A record of each run that decided something stands beside this table.
      - 0
      - 0 router markers
      - 562,867 with the tree, repair and spare cells (32,972 cells)
+   * - r8
+     - ec91e4b
+     - ``mpc_part``
+     - GDS, views; release 2.0 from RTL (runs/r8.rst)
+     - +0.091 (fast +0.725)
+     - 0.000
+     - +0.075 (fast), +0.168 (slow)
+     - 0
+     - 0 router markers
+     - 560,027 with the tree, repair and spare cells (32,915 cells)
+   * - r8
+     - ec91e4b
+     - ``muang_mpc``
+     - GDS; release 2.0 from RTL, no ECO (runs/r8.rst)
+     - +0.709 (fast +2.581)
+     - 0.000
+     - +0.068 (fast), +0.231 (slow)
+     - 10 tracks
+     - 0 router markers
+     - 356,584 with the tree, repair and spare cells (23,592 cells)

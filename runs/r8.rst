@@ -100,13 +100,17 @@ Final figures
 
 .. code-block:: text
 
-   partition  after repair on the routes, slow: setup 0.139 ns, hold 0.174 ns; fast: setup 0.750 ns, hold 0.100 ns
-   top        after repair on the routes, slow: setup 0.754 ns, hold 0.465 ns; fast: setup 2.526 ns, hold 0.200 ns
+   partition  final, slow: setup 0.091 ns, hold 0.168 ns; fast: setup 0.725 ns, hold 0.075 ns
+   top        final, slow: setup 0.709 ns, hold 0.231 ns; fast: setup 2.581 ns, hold 0.068 ns
    router check markers 0 at both levels
    check-budgets: every port within its budget in every mode and corner (least setup margin 0.017 ns at bist_bg, capture, slow)
    static: 11 passed, 0 failed (flat timing +0.538 ns setup, +0.055 ns hold; insertion 2.700 ns, block skew 0.495 ns)
 
 The least budget margins are small because the top was built against the
 budgets and the check compares the same layouts; the margin stated in the
-plan is that of the derivation. The flow's slack of the partition (+0.139
-ns) is below its usual few tenths, and sign-off's figure is in so_part12.
+plan is that of the derivation. Sign-off of the partition (so_part12) found
++0.003 ns of setup slack, in shift from the last chain's lockup latch to
+``scan_out[0]``, whose budget of 18.9 ns leaves the partition 1.1 ns after
+the latch opens at the half cycle; in capture the worst is +0.139 ns at
+``scan_in[0]``, and in func +0.741 ns. Hold is +0.072 ns. These margins are
+thin, and the partition's flow does not aim at the budgets' own figures.
