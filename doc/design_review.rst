@@ -478,7 +478,7 @@ the covering test or run has not passed yet.
        high, so the order of the clears no longer matters. Releases 1.0 to
        1.3 were not changed: the spare cells could not make the fix.
      - ``make sim-bist-test-mode`` (run ``test=bist_test_mode``) fails on
-       releases 1.0 to 1.3 and passes on release 2.0 (row A3).
+       releases 1.0 to 1.3 and passes on release 2.0 (row A3, run release20).
    * - A1
      - Release 1.2's BIST start after a core reset exists only as a patch
        and a layout change on release 1.1's routed top; ``rtl/`` still
@@ -489,7 +489,7 @@ the covering test or run has not passed yet.
        release 2.0 is built from it with no ECO stage.
      - Run ``test=bist`` with the BIST-start cases of release 1.2's bench,
        now in the bench: fails on ``rtl/`` of release 1.3 (39 errors),
-       passes on release 2.0's RTL; sign-off bench of release 2.0.
+       passes on release 2.0's RTL; sign-off bench of release 2.0 (release20).
    * - A2
      - A scan load drives the macros' enables and ``A_BIST_EN`` from the
        chains, so shifting reads and writes the 16 macros at random
@@ -502,7 +502,7 @@ the covering test or run has not passed yet.
        registers hold their value in capture through their clock gates.
      - The macro monitor in the scan and capture runs (``make sim-capture``,
        ``make sim-timed-capture``, ``make sim-timed-scan``) fails on
-       release 1.3 (runs/scan_monitor.rst) and passes on release 2.0; the
+       release 1.3 (runs/scan_monitor.rst) and passes on release 2.0 (release20); the
        capture compares every register.
    * - A3
      - Row E10: a core reset with ``test_mode`` high during a BIST run
@@ -514,7 +514,7 @@ the covering test or run has not passed yet.
      - ``make sim-bist-test-mode`` on the RTL and ``make
        sim-net-bist-test-mode`` on the final netlists with the macro
        monitor, each with a run started in test mode and one in which
-       ``test_mode`` rises: fail on release 1.3, pass on release 2.0.
+       ``test_mode`` rises: fail on release 1.3, pass on release 2.0 (release20).
    * - A4
      - The partition's port budgets are kinder than the top's arrivals
        (``cfg_wdata``, ``dump_ready``, the scan inputs, ``scan_en`` and
@@ -527,7 +527,7 @@ the covering test or run has not passed yet.
        RTL change at the top was needed, and both levels route with no
        overflow beyond the flow's limits.
      - ``make check-budgets`` fails with release 1.3's budgets and passes
-       on release 2.0's layouts in every mode and corner; its two bad
+       on release 2.0's layouts in every mode and corner (release20); its two bad
        cases fail.
    * - V1
      - With the enables and ``A_BIST_EN`` held only while ``scan_en`` is

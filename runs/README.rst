@@ -252,3 +252,26 @@ A record of each run that decided something stands beside this table.
      - 10 tracks
      - 0 router markers
      - 356,584 with the tree, repair and spare cells (23,592 cells)
+   * - release20
+     - dfea0d0
+     - ``mpc_part``, ``muang_mpc``
+     - GDS, views, sign-off with the release bars, budget check, changed-unit
+       mutants, timed simulations of both corners, hand-off of release 2.0
+       (runs/release.rst)
+     - as r8
+     - 0.000
+     - as r8
+     - 10 tracks (top)
+     - 0 router markers
+     - as r8; both final DEFs equal byte for byte
+   * - release20b
+     - 2d942c1
+     - ``mpc_part``, ``muang_mpc``
+     - GDS, views, sign-off of both levels with the release bars and the
+       top's record (runs/release.rst)
+     - as r8
+     - 0.000
+     - as r8
+     - 10 tracks (top)
+     - 0 router markers
+     - as r8; both final DEFs equal byte for byte
