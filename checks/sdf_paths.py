@@ -223,7 +223,7 @@ def evaluate(function, values):
             value = primary()
             return None if value is None else 1 - value
         if token == "(":
-            value = either()
+            value = level(0)
             take()
             return value
         if token in ("0", "1"):
@@ -235,28 +235,19 @@ def evaluate(function, values):
             return None
         return {"*": first & second, "^": first ^ second, "+": first | second}[operator]
 
-    def product():
-        value = primary()
-        while peek() == "*":
+    # operators from the loosest binding to the tightest
+    levels = ("+", "^", "*")
+
+    def level(depth):
+        if depth == len(levels):
+            return primary()
+        value = level(depth + 1)
+        while peek() == levels[depth]:
             take()
-            value = combine(value, primary(), "*")
+            value = combine(value, level(depth + 1), levels[depth])
         return value
 
-    def exclusive():
-        value = product()
-        while peek() == "^":
-            take()
-            value = combine(value, product(), "^")
-        return value
-
-    def either():
-        value = exclusive()
-        while peek() == "+":
-            take()
-            value = combine(value, exclusive(), "+")
-        return value
-
-    return either()
+    return level(0)
 
 
 def sense(function, pin, condition):

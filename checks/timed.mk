@@ -83,7 +83,7 @@ CORE_RESET_REGISTERS = $(TIMED)/core_reset_registers.txt
 core-reset-registers: $(CORE_RESET_REGISTERS)
 $(CORE_RESET_REGISTERS): FORCE
 	@mkdir -p $(@D)
-	@python3 checks/sim/core_reset_registers.py --top $(SDF_TOP_NETLIST) --part $(SDF_PART_NETLIST) --output $@.new && mv $@.new $@
+	@python3 checks/sim/core_reset_registers.py --top $(SDF_TOP_NETLIST) --part $(SDF_PART_NETLIST) --liberty $(firstword $(LIB_SLOW)) --output $@.new && mv $@.new $@
 
 # bad case: the wrapper without its two stages, so that no instance holds a
 # register; the query must fail and name every instance

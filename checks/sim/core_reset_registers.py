@@ -10,26 +10,23 @@ import argparse
 import re
 import sys
 
-INSTANCE = re.compile(r"^\s*(sg13g2_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.M | re.S)
-PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
-OUTPUTS = {"X", "Y", "Q"}
+from memory_cone import NetlistError, read_liberty, read_modules
+
 PASSING = re.compile(r"^sg13g2_(buf|inv|dlygate|dlymux)")
 
 
-def plain(name):
-    return name.strip().lstrip("\\")
-
-
-def read(path):
+def read(netlist, module, library):
+    """Each instance's cell and single-bit connections, and the instance
+    that drives each net, by the pin directions of the Liberty."""
     cells = {}
     drivers = {}
-    text = open(path).read()
-    for cell, name, body in INSTANCE.findall(text):
-        pins = {pin: plain(net) for pin, net in PIN.findall(body)}
-        cells[plain(name)] = (cell, pins)
-        for pin, net in pins.items():
-            if pin in OUTPUTS:
-                drivers[net] = plain(name)
+    for cell, instance, pins in read_modules([netlist])[module]["cells"]:
+        nets = {pin: bits[0] for pin, bits in pins.items() if len(bits) == 1 and bits[0] is not None}
+        cells[instance] = (cell, nets)
+        directions = library.get(cell, (None, {}))[1]
+        for pin, net in nets.items():
+            if directions.get(pin) == "output":
+                drivers[net] = instance
     return cells, drivers
 
 
@@ -45,8 +42,8 @@ def root(net, cells, drivers):
     return None, None, {}
 
 
-def cleared_by(netlist, source):
-    cells, drivers = read(netlist)
+def cleared_by(netlist, module, library, source):
+    cells, drivers = read(netlist, module, library)
     found = []
     for name, (cell, pins) in cells.items():
         if "RESET_B" not in pins:
@@ -61,14 +58,20 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True, help="the top's netlist")
     parser.add_argument("--part", required=True, help="the partition's netlist")
+    parser.add_argument("--liberty", required=True, help="the cells' Liberty, for their pin directions")
     parser.add_argument("--partitions", default="u_part0 u_part1 u_part2 u_part3")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
-    # at the top, the mux that bypasses the retiming in test mode drives the tree
-    top = cleared_by(args.top, lambda name, cell, pins: cell.startswith("sg13g2_mux2")
-                     and "u_reset/core_stage4_q" in pins.values())
-    part = cleared_by(args.part, lambda name, cell, pins: name.startswith("u_reset/stage4_q"))
+    library = read_liberty(args.liberty)
+    try:
+        # at the top, the mux that bypasses the retiming in test mode drives the tree
+        top = cleared_by(args.top, "muang_mpc", library, lambda name, cell, pins: cell.startswith("sg13g2_mux2")
+                         and "u_reset/core_stage4_q" in pins.values())
+        part = cleared_by(args.part, "mpc_part", library, lambda name, cell, pins: name.startswith("u_reset/stage4_q"))
+    except (NetlistError, KeyError) as error:
+        print(f"FAIL core reset registers: the netlists are not understood: {error}")
+        sys.exit(1)
     if not top or not part:
         print(f"FAIL core reset registers: {len(top)} at the top, {len(part)} in the partition; "
               "the core reset's tree was not found")
