@@ -15,6 +15,7 @@ include checks/static.mk
 include checks/timed.mk
 include checks/sdf_paths.mk
 include checks/budgets.mk
+include checks/flow_paths.mk
 include checks/timed_bist.mk
 include checks/timed_func.mk
 include checks/timed_scan.mk
