@@ -1,6 +1,217 @@
 Sign-off of the partition
 =========================
 
+Release 2.0, runs so_part11, so_part12, release20 and release20b
+-----------------------------------------------------------------
+
+so_part11 ran the whole sign-off command with ``-j 8 --record`` on the first
+build of run r8, before the budgets were closed, and passed every check in
+30 minutes (setup +0.586 ns, hold +0.058 ns). Its figures went into the
+record, which still held release 1.1's. so_part12 ran on r8's final layouts
+(commit ec91e4b) with ``-j 6 --record`` in 39 minutes and passed every
+check. The release runs release20 and release20b, each from a clean clone
+with ``--release``, built the same final DEF and netlist and passed again
+with the same figures (Release runs, section Release 2.0). The worst setup
+and hold slack of every mode and corner is the same in so_part12, release20
+and release20b. The figures below are from release20b.
+
+.. code-block:: text
+
+   PASS  slack        84 of 84 items passed, 318 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... synth_cells=27387 cell_area_um2=5.6003e+05 power_mw=18.848 period_ns=8.695
+            setup_slack_ns=0.002759 hold_slack_ns=0.072009 timed_endpoints=58799
+   SIGNOFF PASS mpc_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+A run without ``--record`` on an earlier build of r8 (not numbered) failed
+only its record check, whose figures were still release 1.1's
+(``fail timed_endpoints: 58797, recorded as 62904``).
+
+Worst paths by mode
+~~~~~~~~~~~~~~~~~~~
+
+Setup is at the slow corner (1.08 V, 125 C, max RC) and hold at the fast
+corner (1.32 V, -40 C, min RC), run release20b. Registers are named without
+the cell suffix that synthesis appends (``$_DFF_PN0_`` and the like), and
+the pin is given where a path ends on a scan data input.
+
+.. list-table:: Worst setup path of each mode, slow corner (release20b)
+   :header-rows: 1
+
+   * - mode
+     - slack (ns)
+     - startpoint
+     - endpoint
+   * - func
+     - +0.741
+     - ``u_back/u_post/u_cordic/step_q[2]``
+     - ``u_back/u_post/u_cordic/x_q[17]``
+   * - shift
+     - +0.003
+     - ``g_scan[0].u_lockup/u_latch``
+     - ``scan_out[0]``
+   * - capture
+     - +0.139
+     - ``scan_in[0]``
+     - ``u_front/u_fifo/beat_q[16]`` pin SCD
+   * - bist
+     - +0.741
+     - ``u_back/u_post/u_cordic/step_q[2]``
+     - ``u_back/u_post/u_cordic/x_q[17]``
+
+.. list-table:: Worst hold path of each mode, fast corner (release20b)
+   :header-rows: 1
+
+   * - mode
+     - slack (ns)
+     - startpoint
+     - endpoint
+   * - func
+     - +0.072
+     - ``u_front/u_shape_reader/din_q[48]``
+     - ``u_front/u_shape_reader/u_shape_mem/u_macro`` pin A_DIN[48]
+   * - shift
+     - +0.091
+     - ``u_back/post_ready_q``
+     - ``u_back/g_context[1].channel_q[2]`` pin SCD
+   * - capture
+     - +0.091
+     - ``u_back/post_ready_q``
+     - ``u_back/g_context[1].channel_q[2]`` pin SCD
+   * - bist
+     - +0.072
+     - ``u_front/u_shape_reader/din_q[48]``
+     - ``u_front/u_shape_reader/u_shape_mem/u_macro`` pin A_DIN[48]
+
+The partition's figure, +0.003 ns, is the shift path from the last lockup
+latch of chain 0 to its scan output. The latch opens on the falling edge at
+20 ns, and with the budget of 18.9 ns the scan output is due 1.1 ns after
+that edge, less the 0.26 ns of uncertainty, both counted from the clock's
+mean arrival. The latch, the scan output's gate and the port buffer use all
+of it but 2.8 ps:
+
+.. code-block:: text
+
+   Startpoint: g_scan[0].u_lockup/u_latch
+   Endpoint: scan_out[0] (output port clocked by clk_core)
+                       0.0481    0.0041   21.5896 v g_scan[0].u_lockup/u_latch/GATE_N (sg13g2_dllrq_1)
+        1   27.6556    0.1864    0.4911   22.0807 ^ g_scan[0].u_lockup/u_latch/Q (sg13g2_dllrq_1)
+        1    3.4275    0.0497    0.2046   22.2852 ^ _22936_/X (sg13g2_and2_1)
+        1   28.9978    0.1063    0.1750   22.4602 ^ port_buffer6743/X (sg13g2_buf_2)
+                               -18.9000   22.4668   output external delay
+                                           0.0028   slack (MET)
+
+In func and bist the worst path is a CORDIC step, from the step counter to
+the vector register:
+
+.. code-block:: text
+
+   Startpoint: u_back/u_post/u_cordic/step_q[2]$_DFFE_PN0P_
+   Endpoint: u_back/u_post/u_cordic/x_q[17]$_DFF_PN0_
+                       0.0859    0.0016    1.7336 ^ u_back/u_post/u_cordic/step_q[2]$_DFFE_PN0P_/CLK (sg13g2_sdfrbpq_2)
+                                           8.8416   data arrival time
+                       0.0699    0.0012   10.1277 ^ u_back/u_post/u_cordic/x_q[17]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+                                 0.0484    9.9162   clock reconvergence pessimism
+                                -0.3339    9.5822   library setup time
+                                           0.7406   slack (MET)
+
+.. list-table:: Five worst functional setup paths, slow corner
+   :header-rows: 1
+
+   * - startpoint
+     - endpoint
+     - sign-off, release20b (ns)
+     - flow, r8 (ns)
+   * - ``u_back/u_post/u_cordic/step_q[2]``
+     - ``u_back/u_post/u_cordic/x_q[17]``
+     - +0.741
+     - +0.750
+   * - ``u_back/u_fit_select/s1_phase_q[0]``
+     - ``u_back/u_fit_select/s2_y_re_q[30]``
+     - +0.742
+     - +0.817
+   * - ``u_back/u_post/weak_q``
+     - ``u_back/u_loop_filter/product_q[29]``
+     - +0.745
+     - +0.951
+   * - ``u_back/u_post/weak_q``
+     - ``u_back/u_loop_filter/product_q[30]``
+     - +0.759
+     - +0.967
+   * - ``cfg_wdata[14]``
+     - ``u_regs/data_q[14]``
+     - +0.760
+     - +0.745
+
+Correlation with the flow
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's final report gives +0.091 ns at the slow corner. It times the
+flow's own mode, in which ``test_mode`` is held at 0, ``scan_en`` is free
+and a scan input has the capture budget of 7.3 ns, with both corners in one
+session and one extraction at nominal RC. Sign-off times each mode and
+corner alone, on its own extraction at max RC (slow) and min RC (fast).
+Both read the same SDC, so both apply the same 5% early and late derates
+on cells and nets, and the derates account for none of the differences.
+Flow figures that its report does not list were read with ``make
+flow-paths`` on the r8 build (``FLOW_PATHS_RUN``), which gives the flow's
+summary again to the picosecond (setup +0.091 ns, hold +0.168 ns at slow).
+
+.. list-table:: The same paths in the flow (r8) and in sign-off (release20b)
+   :header-rows: 1
+
+   * - path
+     - flow (ns)
+     - sign-off (ns)
+     - cause of the difference
+   * - ``scan_in[3]`` to ``bist_sig_q[27]`` pin SCD, the flow's worst
+     - +0.091
+     - +0.147 capture, +4.445 func and bist
+     - in capture the budget is the same 7.3 ns, and sign-off's extraction
+       puts the capturing register's clock 0.110 ns later, the reference
+       register of the port budget 0.044 ns later and the data 0.009 ns
+       longer; func and bist give scan inputs 3.0 ns
+   * - ``g_scan[0].u_lockup/u_latch`` to ``scan_out[0]``, sign-off's worst
+     - not timed
+     - +0.003 shift
+     - with ``test_mode`` at 0 the gate before each scan output holds it at
+       0, so the flow's mode has no path to the scan outputs; only the
+       shift mode times them, with the shift budget at 40 ns
+   * - ``scan_in[0]`` to ``u_front/u_fifo/beat_q[16]`` pin SCD
+     - +0.132
+     - +0.139 capture
+     - extraction, as in the first row
+   * - ``u_back/u_post/u_cordic/step_q[2]`` to ``x_q[17]``
+     - +0.750
+     - +0.741 func and bist
+     - extraction: the launching clock arrives 0.128 ns later, the
+       capturing clock 0.121 ns later and the data takes 0.005 ns more
+   * - hold, ``u_front/u_shape_reader/din_q[48]`` to the shape memory's
+       A_DIN[48]
+     - +0.091
+     - +0.072 func and bist
+     - extraction: at the fast corner the memory's clock pin is reached
+       0.050 ns later and the launching register 0.037 ns later
+   * - hold, ``u_back/post_ready_q`` to ``g_context[1].channel_q[2]`` pin
+       SCD, the flow's worst hold
+     - +0.075
+     - +0.091 shift and capture
+     - extraction: the launching clock arrives 0.028 ns later and the
+       capturing clock 0.010 ns later
+
+The flow's slow figure and sign-off's therefore differ for two reasons
+besides extraction. The flow's worst path takes the capture mode's scan
+input budget, which sign-off applies only in capture, and sign-off's worst
+path is one that the flow does not time. Extraction moves the paths above by
+-0.019 to +0.056 ns, and the loop filter's products by up to 0.21 ns (+0.951
+ns in the flow, +0.745 ns in sign-off). In capture, as at the top (Sign-off
+of the top, section Scan inputs outside shift), ``scan_en`` is held at 0 by
+case analysis, so the paths from the scan inputs to the scan data pins, the
+capture mode's worst setup among them, carry no data in that mode, and
+neither does the shift path that gives its worst hold. They stay timed
+because the cells' setup and hold checks at SCD do not depend on the scan
+enable. No constraint changes in release 2.0.
+
 Release 1.1 with the repaired bench, run so_part10
 --------------------------------------------------
 

@@ -1,6 +1,289 @@
 Sign-off of the top
 ===================
 
+Release 2.0, runs so_top8, so_top9, release20 and release20b
+-------------------------------------------------------------
+
+so_top8 ran the whole sign-off command with ``-j 8 --record`` on the first
+build of run r8, against the partition's run so_part11, in 28 minutes.
+Every check passed but design, because the bench then held 13 runs:
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed, 4 s
+           fail bench/runs: 13 runs (at most 12)
+   figures: ... synth_cells=14958 power_mw=92.24 setup_slack_ns=0.33116 hold_slack_ns=0.034127
+   SIGNOFF FAIL muang_mpc (not signed off): 29 passed; failed: design; not applicable: frozen, rebuilt, faults, record
+
+Commit 1b9bc7a took the test-mode BIST case out of the sign-off bench into
+a step of its own in sign-off and CI, and so_top8's figures went into the
+record. so_top9, on r8's final layouts against so_part12, was stopped after
+24 minutes, once coverage had passed. Its timing sessions had written the
+worst slacks that release20b found at the slow and fast corners, bist at
+the fast corner apart, but its slack check never reported, so it judged
+nothing. release20 then passed every check but the record, which compared
+the final layouts with so_top8's figures (``fail wire_length_um:
+2.9656e+06, recorded as 2.9005e+06``). Commit 2d942c1 wrote release20's
+figures into the record, and release20b passed every check from a clean
+clone of it (Release runs, section Release 2.0). The worst setup and hold
+slack of every mode and corner is the same in release20 and release20b.
+The figures below are from release20b.
+
+.. code-block:: text
+
+   PASS  slack        93 of 93 items passed, 98 s
+           note: timed by the project's Liberty views as given, not flat: mpc_part
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... synth_cells=14958 cell_area_um2=3.5658e+05 power_mw=91.565 period_ns=8.695
+            setup_slack_ns=0.17897 hold_slack_ns=0.046172 timed_endpoints=35468
+   SIGNOFF PASS muang_mpc: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+Worst paths by mode
+~~~~~~~~~~~~~~~~~~~
+
+Setup is at the slow corner (1.08 V, 125 C, max RC) and hold at the fast
+corner (1.32 V, -40 C, min RC), run release20b. Registers are named without
+the cell suffix that synthesis appends, and a partition by its instance and
+pin.
+
+.. list-table:: Worst setup path of each mode, slow corner (release20b)
+   :header-rows: 1
+
+   * - mode
+     - slack (ns)
+     - startpoint
+     - endpoint
+   * - func
+     - +0.179
+     - ``scan_in[21]``
+     - ``u_ctrl/u_ring_node/addr_q[9]`` pin SCD
+   * - shift
+     - +1.659
+     - ``u_part1/scan_out[2]``
+     - ``scan_out[8]``
+   * - capture
+     - +0.183
+     - ``scan_in[21]``
+     - ``u_ctrl/u_ring_node/addr_q[9]`` pin SCD
+   * - bist
+     - +0.179
+     - ``scan_in[21]``
+     - ``u_ctrl/u_ring_node/addr_q[9]`` pin SCD
+
+.. list-table:: Worst hold path of each mode, fast corner (release20b)
+   :header-rows: 1
+
+   * - mode
+     - slack (ns)
+     - startpoint
+     - endpoint
+   * - func
+     - +0.063
+     - ``ring_in_data[15]``
+     - ``u_ctrl/u_ring_node/in_data_q[15]``
+   * - shift
+     - +0.046
+     - ``u_ctrl/u_ring_node/data_q[39]`` (``clk_ring``)
+     - ``u_ctrl/u_reg_access/wdata_q[39]`` (``clk_core``)
+   * - capture
+     - +0.063
+     - ``ring_in_data[15]``
+     - ``u_ctrl/u_ring_node/in_data_q[15]``
+   * - bist
+     - +0.063
+     - ``ring_in_data[15]``
+     - ``u_ctrl/u_ring_node/in_data_q[15]``
+
+The top's figure, +0.179 ns, is the scan input of chain 21 into the scan
+data pin of the ring node's first register in that chain. The register is
+clocked by ``clk_ring`` and the port's budget counts from ``clk_core``, so
+the path is a crossing, bound at 8 ns, and the port's long input net
+(306 fF) takes most of what the budget leaves:
+
+.. code-block:: text
+
+   Startpoint: scan_in[21] (input port clocked by clk_core)
+   Endpoint: u_ctrl/u_ring_node/addr_q[9]$_DFFE_PP_
+                       0.0720    0.0070    2.6693 ^ u_model_lookup/u_interp/amp_q3[14]$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
+                                 3.9000    6.5693 ^ input external delay
+        1  306.5524    0.4894    0.4141    6.9834 ^ scan_in[21] (in)
+        1   86.4340    0.1763    0.4511    7.4345 ^ max_length5100/X (sg13g2_buf_4)
+                       0.1808    0.0233    7.4578 ^ u_ctrl/u_ring_node/addr_q[9]$_DFFE_PP_/SCD (sg13g2_sdfrbpq_2)
+                                 8.0000    8.0000   max_delay
+                                -0.3633    7.6367   library setup time
+                                           0.1790   slack (MET)
+
+The worst hold, +0.046 ns in shift, crosses from the ring node to the
+register access, which shift alone times as one clock:
+
+.. code-block:: text
+
+   Startpoint: u_ctrl/u_ring_node/data_q[39]$_DFFE_PP_
+   Endpoint: u_ctrl/u_reg_access/wdata_q[39]$_DFFE_PP0P_
+                       0.0219    0.0012    0.9819 ^ u_ctrl/u_ring_node/data_q[39]$_DFFE_PP_/CLK (sg13g2_sdfrbpq_1)
+                       0.0174    0.0003    1.2357 v u_ctrl/u_reg_access/wdata_q[39]$_DFFE_PP0P_/D (sg13g2_sdfrbpq_1)
+                       0.0340    0.0024    1.2320 ^ u_ctrl/u_reg_access/wdata_q[39]$_DFFE_PP0P_/CLK (sg13g2_sdfrbpq_1)
+                                -0.0925    1.1895   library hold time
+                                           0.0462   slack (MET)
+
+The five worst setup paths in func all end on scan data pins, so the five
+worst that end on a register's data input follow them.
+
+.. list-table:: Five worst setup paths in func, slow corner
+   :header-rows: 1
+
+   * - startpoint
+     - endpoint
+     - sign-off, release20b (ns)
+     - flow, r8 (ns)
+   * - ``scan_in[21]``
+     - ``u_ctrl/u_ring_node/addr_q[9]`` pin SCD
+     - +0.179
+     - +3.393
+   * - ``scan_in[0]``
+     - ``u_dump_slice2/spare_data_q[84]`` pin SCD
+     - +0.232
+     - +3.485
+   * - ``scan_in[22]``
+     - ``u_ctrl/u_ring_node/data_q[26]`` pin SCD
+     - +0.355
+     - +3.525
+   * - ``scan_in[4]``
+     - ``u_nco_merge/u_merge/out_data_q[29]`` pin SCD
+     - +0.380
+     - +3.605
+   * - ``scan_in[23]``
+     - ``u_ctrl/u_ring_node/data_q[36]`` pin SCD
+     - +0.397
+     - +3.555
+
+.. list-table:: Five worst setup paths in func to a data input, slow corner
+   :header-rows: 1
+
+   * - startpoint
+     - endpoint
+     - sign-off, release20b (ns)
+     - flow, r8 (ns)
+   * - ``dump2_valid``
+     - ``u_dump_slice2/spare_data_q[35]``
+     - +0.628
+     - +0.709
+   * - ``dump2_valid``
+     - ``u_dump_slice2/spare_data_q[75]``
+     - +0.654
+     - +0.741
+   * - ``dump2_valid``
+     - ``u_dump_slice2/spare_data_q[53]``
+     - +0.667
+     - +0.744
+   * - ``dump2_valid``
+     - ``u_dump_slice2/spare_data_q[27]``
+     - +0.685
+     - +0.760
+   * - ``u_model_lookup/dout_q[77]``
+     - ``u_model_lookup/u_interp/delay_q4[11]``
+     - +0.700
+     - +0.970
+
+Scan inputs outside shift
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The paths from the scan inputs to the scan data pins carry no data in func,
+capture or bist. In all three modes the SDC holds ``scan_en`` at 0 by case
+analysis, so every scan flop takes its D input and a change at SCD never
+reaches Q. The timer still checks setup and hold at SCD, because the cells'
+Liberty gives those checks no condition on the scan enable (SCE), so the
+constant that case analysis puts on SCE removes neither. The SDC gives the
+scan inputs the west edge's budget of 3.9 ns outside shift, which the
+configuration's entry for every port also asks for there, and bounds the
+``clk_core`` to ``clk_ring`` crossing at 8 ns, so the scan inputs of chains
+21 to 23, which start in the ring node, are timed against that bound. The
+budget outside shift is there because the configuration asks for a budget at
+every port in every mode, not because a scan input is sampled at speed, so
+the constraints do not mean these as data paths. The figures +0.179, +0.183
+and +0.179 ns are margins of checks that the constraints leave timed, not of
+paths that the design uses in those modes. The ``[[inserted]]`` entry takes
+the scan ports as put in by the layout with ``scan_en`` and ``test_mode`` at
+0, which is how sign-off's equivalence and RTL checks compare the levels.
+The only mode in which these paths carry data is shift, where the same path
+has +22.109 ns of setup slack and +0.312 ns of hold slack at the fast
+corner. Release 2.0 keeps its constraints. The worst path that carries data
+in func is ``dump2_valid`` to ``u_dump_slice2/spare_data_q[35]``, at +0.628
+ns.
+
+Correlation with the flow
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's final report gives +0.709 ns at the slow corner, on
+``dump2_valid`` to ``u_dump_slice2/spare_data_q[35]``. The flow times its
+own mode, in which ``test_mode`` is held at 0, ``scan_en`` is free and the
+scan ports have a budget of 1.0 ns, with both corners in one session and one
+extraction at nominal RC. It reads the partition's timing views as sign-off
+does, and the same SDC sets the same 5% early and late derates on cells and
+nets, so the derates account for none of the differences. Flow figures that
+its report does not list were read with ``make flow-paths`` on the r8 build
+(``FLOW_PATHS_RUN``), which gives the flow's summary again
+(setup +0.709 ns and hold +0.231 ns at slow, +2.581 and +0.068 ns at fast).
+
+.. list-table:: The same paths in the flow (r8) and in sign-off (release20b)
+   :header-rows: 1
+
+   * - path
+     - flow (ns)
+     - sign-off (ns)
+     - cause of the difference
+   * - ``scan_in[21]`` to ``u_ctrl/u_ring_node/addr_q[9]`` pin SCD,
+       sign-off's worst
+     - +3.393
+     - +0.179 func and bist, +0.183 capture, +22.109 shift
+     - 2.900 ns is the port budget (1.0 ns in the flow's mode, 3.9 ns in
+       func, capture and bist); of the rest, the reference register of the
+       budget is reached 0.180 ns later in sign-off's extraction, the
+       port's net takes 0.888 ns against 0.764 ns and the setup time is
+       0.008 ns longer
+   * - ``dump2_valid`` to ``u_dump_slice2/spare_data_q[35]``, the flow's
+       worst
+     - +0.709
+     - +0.628 func and bist
+     - extraction: the reference register 0.180 ns later and the data
+       0.050 ns longer, against a capturing clock 0.149 ns later
+   * - ``u_model_lookup/dout_q[77]`` to ``u_interp/delay_q4[11]``
+     - +0.970
+     - +0.700 func and bist
+     - extraction: the data takes 0.276 ns more on the long nets from the
+       model's read data register, and both clocks are about 0.15 ns later
+   * - ``u_ctrl/u_reg_access/cfg_valid_q[3]`` to ``u_part3/cfg_valid``
+     - +0.936
+     - +3.937 func
+     - the flow holds the register access's nets to the partitions to a
+       maximum delay of 3.6 ns of its own; sign-off times the whole path
+       into the partition's slow view
+   * - ``u_part1/scan_out[2]`` to ``scan_out[8]``, worst in shift
+     - not timed
+     - +1.659 shift
+     - the flow's mode cuts the paths to the scan outputs, which are held
+       at 0 inside the partitions while ``test_mode`` is 0
+   * - hold, ``ring_in_data[15]`` to ``u_ctrl/u_ring_node/in_data_q[15]``
+     - +0.068
+     - +0.063 func, capture and bist
+     - extraction: the reference register 0.015 ns later and the capturing
+       clock 0.016 ns later, with the data 0.005 ns shorter
+   * - hold, ``u_ctrl/u_ring_node/data_q[39]`` to
+       ``u_ctrl/u_reg_access/wdata_q[39]``, sign-off's worst hold
+     - not timed
+     - +0.046 shift
+     - outside shift the SDC drops the hold checks between ``clk_ring``
+       and ``clk_core``, and the flow's mode is not shift
+
+The top's flow figure and sign-off's differ mostly by the port budgets of
+the scan inputs, which make sign-off's worst path one that the flow reads at
++3.393 ns, and by extraction, which takes 0.081 ns off the flow's worst path
+and 0.270 ns off the model lookup's. The top's sign-off times no path inside
+the partitions: it reads each partition by its timing views, so a
+partition's internal paths are judged by its own sign-off (Sign-off of the
+partition) and the ports between them by the budgets that ``make
+check-budgets`` compares.
+
 Release 1.2, the ECO's top, run so_eco1
 ---------------------------------------
 
