@@ -661,7 +661,10 @@ cycle later, so that no access is cut short and no macro input changes under
 an access. Each partition retimes the top's copy of the reset through its own
 flops, so all four leave reset on the same cycle, four cycles after the top's
 synchronizer releases. The ring reset is asserted at once and released through a
-synchronizer.
+synchronizer. The ring node takes its first word from ``ring_in`` on the third
+rising edge of ``clk_ring`` that sees ``rst_ring_n`` high. A word that arrives
+earlier is dropped, valid or idle, and ``ring_out_valid`` and
+``ring_out_data`` stay 0 until the first word taken leaves, two cycles later.
 
 The first cycle after a reset's minimum length ends, plus two cycles of its
 clock, a port of that domain may be used: a dump beat may be offered, a ring
