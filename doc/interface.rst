@@ -295,6 +295,24 @@ incremented. NCO words keep flowing while ``est_ready`` is low. A testbench
 sees the estimates of one antenna as an in-order subsequence of the model's,
 and the drop count equals the number missing.
 
+Latency
+-------
+
+A dump that finds the block idle is processed in a fixed time. Counted from
+the rising edge of ``clk_core`` that takes its last tap beat, ``nco_valid``
+rises on exactly the 673rd rising edge after it and ``est_valid`` on exactly
+the 677th. This holds for every such dump, the first after a core reset
+included, whatever its data, signal type, channel or antenna and whatever
+the gaps between its beats. The bench's arith run measures both on eight such
+dumps of all four types, a weak one and one with no fit among them, and its
+random_start run on the first dump of each antenna after the resets.
+
+The block counts as idle when the dump's partition holds no other dump and
+no output waiting, no other antenna has a word waiting in the merges,
+``nco_ready`` and ``est_ready`` stay high, and neither a register access to
+that partition's memories nor a BIST run is in progress. Otherwise the dump
+waits for that work, and its NCO word and estimate come later.
+
 Model lookups
 -------------
 
