@@ -1013,9 +1013,16 @@ registered rule.
      - out
      - 3, 64, 1
      - pass flag of each macro, the selected signature, and no dump in
-       progress and no output waiting
+       progress, no output waiting and no register access at a memory
 
 A request appears at ``mdl_req_valid`` two cycles after a cycle with
 ``mdl_slot`` high, because the partition registers ``mdl_slot`` and then loads
 its request register. The top answers 8 cycles after the request appears,
 and the partition's response register loads on the following edge.
+
+A register access to the shape memory, the multipath state or the
+loop-filter state holds ``bist_idle`` low from the fourth cycle after the one
+with ``cfg_valid`` until at least the cycle before ``cfg_done``. A BIST run
+that waits for it therefore never switches a macro's port select under a
+register access, since the macros allow no access in the cycle before, of
+and after a switch.
