@@ -20,6 +20,8 @@ include checks/timed_func.mk
 include checks/timed_scan.mk
 include checks/formal/formal.mk
 include checks/equiv_release.mk
+include tools/mutant_proofs.mk
+include checks/formal/mutants/mutants.mk
 include checks/fit/fit_compare.mk
 include checks/seeds.mk
 include flow/handoff.mk
