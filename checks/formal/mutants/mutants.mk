@@ -1,5 +1,7 @@
 # proofs that a surviving mutant changes no output of its level, and the same
 # proofs on caught mutants of the same units, which must fail
+# the table's expect column holds each proof's recorded verdict: equal,
+# different, or open where the checker gave no answer
 
 MUTANT_TABLE = checks/formal/mutants/mutant_rtl.py
 MUTANT_PROOFS = $(BUILD)/mutant_proofs
@@ -45,17 +47,23 @@ endef
 MUTANT_ROWS = $(shell python3 $(MUTANT_TABLE) --list all --long)
 $(foreach row,$(MUTANT_ROWS),$(eval $(call mutant_target,$(word 1,$(subst :, ,$(row))),$(word 2,$(subst :, ,$(row))),$(word 3,$(subst :, ,$(row))))))
 
-# proofs that pass and the cases that must fail, two at a time
+# every proof with a recorded verdict: a survivor proved equal must pass, and
+# a survivor shown to differ and every case must fail with a difference; the
+# survivors left open are listed, not run, since none of them passes
 .PHONY: mutant-proofs mutant-proofs-cases mutant-proofs-open
 mutant-proofs:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -k -j $(MUTANT_PROOF_JOBS) $(addprefix mutant-proof-,$(call mutant_names,equal) $(call mutant_names,different)); status=$$?; \
-	echo "mutant proofs: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL ) in $$(( $$(date +%s) - start )) s"; \
+	echo "mutant proofs: $$( [ $$status -eq 0 ] && echo "every verdict as recorded" || echo FAIL ) in $$(( $$(date +%s) - start )) s"; \
+	echo "survivors proved equal: $(or $(call mutant_names,equal),none)"; \
+	echo "survivors without a proof (make mutant-proofs-open): $(or $(call mutant_names,open),none)"; \
 	exit $$status
 
+# the caught mutants alone, whose proofs must fail
 mutant-proofs-cases:
-	@$(MAKE) --no-print-directory -k -j $(MUTANT_PROOF_JOBS) $(addprefix mutant-proof-,$(call mutant_names,different))
+	@$(MAKE) --no-print-directory -k -j $(MUTANT_PROOF_JOBS) $(addprefix mutant-proof-,$(call mutant_names,different --role control))
 
-# survivors without a proof: each runs to its verdict and the target fails
+# survivors without a proof: each runs to the budget or its verdict, and the
+# target fails while any of them does not pass
 mutant-proofs-open:
 	@$(MAKE) --no-print-directory -k -j $(MUTANT_PROOF_JOBS) $(addprefix mutant-proof-,$(call mutant_names,open))
