@@ -72,7 +72,7 @@ def main():
     parser.add_argument("--table", type=Path, default=TABLE)
     parser.add_argument("--list", choices=["equal", "different", "open", "all"])
     parser.add_argument("--role", choices=["survivor", "control"])
-    parser.add_argument("--long", action="store_true", help="name:level:expect")
+    parser.add_argument("--long", action="store_true", help="name:level:expect:role")
     parser.add_argument("--name")
     parser.add_argument("--rtl", type=Path, default=Path("rtl"))
     parser.add_argument("--out", type=Path)
@@ -83,7 +83,7 @@ def main():
     if args.list:
         for name, rows in named.items():
             if args.list in ("all", rows[0]["expect"]) and args.role in (None, rows[0]["role"]):
-                print(f"{name}:{rows[0]['level']}:{rows[0]['expect']}" if args.long else name)
+                print(f"{name}:{rows[0]['level']}:{rows[0]['expect']}:{rows[0]['role']}" if args.long else name)
         return 0
 
     if args.name not in named:
