@@ -441,7 +441,12 @@ signoff-top: back-top
 # on the modules above them, at each level with the level's own benches and bars
 MUTANTS_SINCE ?= 8f2ab24
 .PHONY: mutants-changed mutants-changed-part mutants-changed-top
-mutants-changed: mutants-changed-part mutants-changed-top
+# both draws run whatever the first gives, and either failing fails the target
+mutants-changed:
+	@failed=; \
+	$(MAKE) --no-print-directory mutants-changed-part || failed="$$failed part"; \
+	$(MAKE) --no-print-directory mutants-changed-top || failed="$$failed top"; \
+	if [ -n "$$failed" ]; then echo "mutants-changed: failed:$$failed"; exit 1; fi
 
 mutants-changed-part:
 	python3 checks/mutants_changed.py --design designs/mpc_part.json --base signoff/mpc_part.toml \
