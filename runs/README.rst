@@ -275,3 +275,26 @@ A record of each run that decided something stands beside this table.
      - 10 tracks (top)
      - 0 router markers
      - as r8; both final DEFs equal byte for byte
+   * - pre21
+     - 6647e22
+     - ``mpc_part``, ``muang_mpc``
+     - sign-off's lock, design, bench, coverage and mutant checks of both
+       levels with release 2.1's bench, no layout (runs/mutants_21.rst)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - release21
+     - cfe20ec
+     - ``mpc_part``, ``muang_mpc``
+     - GDS, views, sign-off with the release bars, budget check, changed-unit
+       mutants, timed simulations of both corners, hand-off of release 2.1
+       (runs/release.rst)
+     - as r8
+     - 0.000
+     - as r8
+     - 10 tracks (top)
+     - 0 router markers
+     - as r8; both final DEFs and netlists equal byte for byte

@@ -1,6 +1,56 @@
 Release runs
 ============
 
+Release 2.1, run release21
+--------------------------
+
+Release 2.1 was judged from a clean clone of commit cfe20ec with an empty
+home folder, with the same commands and threads as release 2.0:
+
+.. code-block:: text
+
+   make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12
+   make handoff HANDOFF_RUN=release21
+
+Both levels were built again from the RTL to final DEFs and netlists equal
+byte for byte to run r8's. Every step passed but the draw on the changed
+units, whose partition half missed its bar:
+
+.. code-block:: text
+
+   SIGNOFF PASS mpc_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS muang_mpc: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   check-budgets: every port within its budget in every mode and corner
+   mutants_part: FAIL all: 83.333 % (at least 85), 25 of 30 caught; control 95%
+   PASS sdf paths: 52 of 52 paths agree
+   PASS sim-timed-scan-slow: in 327 s      PASS sim-timed-scan-fast: in 318 s
+   PASS sim-timed-capture-slow: in 323 s   PASS sim-timed-capture-fast: in 340 s
+   PASS sim-timed-func-slow: in 227 s      PASS sim-timed-func-fast: in 193 s
+   PASS sim-timed-ring-slow: in 43 s       PASS sim-timed-ring-fast: in 40 s
+   PASS sim-timed-bist-slow: in 58 s       PASS sim-timed-bist-fast: in 54 s
+   PASS sim-timed-reset-slow: in 32 s      PASS sim-timed-reset-fast: in 20 s
+   PASS sim-timed-tap-slow: in 51 s        PASS sim-timed-tap-fast: in 42 s
+   signoff: 4574 s
+   signoff: failed: mutants-changed
+
+Every bad case of the budget check, the netlist and static checks, the SDF
+path check and the timed runs failed on its own fault. The partition's
+failed draw stopped ``make mutants-changed`` before the top's draw, so that
+draw was run afterwards in the same clone with ``make mutants-changed-top
+SIGNOFF_JOBS=4`` (676 s):
+
+.. code-block:: text
+
+   PASS  mutants      24 of 24 items passed, 676 s
+   survivors 18, 24, 25 (all), 92 (control): 27 of 30 and 19 of 20
+
+Commit dca91d7 makes ``make mutants-changed`` run the top's draw whatever
+the partition's gives. The sign-off figures equal release 2.0's (release20b)
+in every recorded figure, and the record check of both levels passed.
+``make handoff`` then wrote every view of both levels from sign-off's
+parasitics and the timed runs' SDF and read them back (165 passed, 0
+failed, 149 s).
+
 Release 2.0, runs release20 and release20b
 ------------------------------------------
 
