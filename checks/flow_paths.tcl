@@ -3,44 +3,32 @@
 # the port budgets take the same reference register as in the flow
 set level $::env(LEVEL)
 set run $::env(RUN)
-set kit $::env(PLATFORM_DIR)/lib
-set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
-# libraries by corner
+# libraries and views by corner, as the flow's stages read them
 if {$level eq "part"} {
   set design mpc_part
-  set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 } else {
   set design muang_mpc
-  set macros {RM_IHPSG13_1P_512x32_c2_bm_bist}
 }
 define_corners slow fast
-read_liberty -corner slow $kit/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $kit/sg13g2_stdcell_fast_1p32V_m40C.lib
-foreach macro $macros {
-  read_liberty -corner slow $sram/${macro}_slow_1p08V_125C.lib
-  read_liberty -corner fast $sram/${macro}_fast_1p32V_m55C.lib
-}
-if {$level eq "top"} {
-  read_liberty -corner slow $run/part/views/mpc_part_slow.lib
-  read_liberty -corner fast $run/part/views/mpc_part_fast.lib
+foreach corner {slow fast} {
+  set key [string toupper $corner]
+  foreach lib [concat $::env(LIB_$key) $::env(MACRO_LIBS_$key) $::env(BLOCK_LIBS_$key)] {
+    read_liberty -corner $corner $lib
+  }
 }
 
 # netlist, constraints, then the flow's extraction
-read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
-read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
-foreach macro $macros {
-  read_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$macro.lef
-}
-if {$level eq "top"} {
-  read_lef $run/part/views/mpc_part.lef
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(MACRO_LEFS) $::env(BLOCK_LEFS)] {
+  read_lef $lef
 }
 read_verilog $run/$level/final.v
 link_design $design
 unset -nocomplain ::env(SIGNOFF_MODE)
 set ::env(MODE) flow
 set clock_tree_built 1
-read_sdc constraints/$design.sdc
+read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 read_spef -corner slow $run/$level/final.spef
 read_spef -corner fast $run/$level/final.spef
