@@ -49,8 +49,8 @@ the partition's gives. The sign-off figures equal release 2.0's (release20b)
 in every recorded figure, and the record check of both levels passed.
 ``make handoff`` then wrote every view of both levels from sign-off's
 parasitics and the timed runs' SDF and read them back (165 passed, 0
-failed, 149 s). ``make ci`` passed from a clean clone of commit 9afbd5b
-with an empty home folder, 7 steps in 1745 s.
+failed, 149 s). ``make ci`` passed from clean clones of commits 9afbd5b
+(1745 s) and 9b59243 (1603 s) with an empty home folder, 7 steps each.
 
 Release 2.0, runs release20 and release20b
 ------------------------------------------
