@@ -147,6 +147,9 @@ inside the block.
 
 The ring ports have no ready. The ring is a pipeline and never stalls.
 
+Each clock may run at its rate or slower, with ``clk_core`` at least as fast
+as ``clk_ring``.
+
 Scan chain 6p + i runs through a segment of the top's own flops and then
 through chain i of partition p, so every chain holds a share of both levels.
 The chain description for test is written by the flow (``scan_chains.txt`` of
@@ -209,14 +212,15 @@ its header and two tap beats adds three. A dump whose channel is disabled, as
 ``CHAN_EN`` reads when its last beat is accepted, is discarded with no output
 and no frame error.
 
-Each partition has two dump banks, which are filled in turn. A header waits
-at the partition's input while both banks hold complete dumps, and the beats
-behind it wait with it. A bank is freed when the projection of its dump
-ends, and a dump of a disabled channel frees its bank when its last beat is
-taken. A tap beat never waits for a bank. The tap beats of a dump go into
-the bank that its header took, a tap beat that will be discarded is taken at
-once even while both banks are full, and a header that cuts a dump short
-takes the bank of the dump that it ends.
+Each partition has two dump banks, which are filled in turn. A header waits at
+the partition's input while both banks hold complete dumps, and the beats
+behind it wait with it. The block may take the waiting header and some of its
+tap beats before ``dumpN_ready`` falls; the number is free. A bank is freed
+when the projection of its dump ends, and a dump of a disabled channel frees
+its bank when its last beat is taken. A tap beat never waits for a bank. The
+tap beats of a dump go into the bank that its header took, a tap beat that
+will be discarded is taken at once even while both banks are full, and a
+header that cuts a dump short takes the bank of the dump that it ends.
 
 A stalled NCO output stalls the partition and then its dump input. A stalled
 estimate output never stalls it (see Estimate drops).
@@ -269,7 +273,8 @@ merge does.
    * - 33:18
      - measured multipath phase error, 16-bit binary angle
    * - 49:34
-     - smoothed multipath phase error, 16-bit binary angle
+     - smoothed multipath phase error after this dump's update, 16-bit
+       binary angle
    * - 56:50
      - channel
    * - 58:57
@@ -392,11 +397,15 @@ accepted bit clear, and the ring's master retries it.
 A collect is always accepted. The node sets the accepted bit, writes the
 status of the last accepted access into bits 3:2, its address into word 1 and
 its data into words 2 to 5 (for a read, the data read; for a write, the data
-written). The status is pending from acceptance until the access ends in the
-core domain, then done. A core reset while an access is pending makes it lost;
-a write that is lost may or may not have landed. A ring reset returns the
-status to none and ends any pending access as seen from the ring; an access
-already carried into the core domain still completes there.
+written). With status none, words 1 to 5 pass unchanged. The status is pending
+from acceptance until the access ends in the core domain, then done. A core
+reset while an access is pending makes it lost; a write that is lost may have
+landed before the reset ends, and never lands after it. A ring reset returns
+the status to none and ends any pending access as seen from the ring; an
+access already carried into the core domain still completes there. An access
+is carried into the core domain once a ``clk_core`` edge has followed the
+second rising edge of ``clk_ring`` after the one that takes its last word; a
+ring reset before then may drop it.
 
 Register map
 ------------
@@ -446,7 +455,8 @@ registers are ignored.
    * - 0x404
      - ``BLEND``
      - read, write
-     - 7:0 measurement weight, 15:8 model weight, 35:16 weak threshold
+     - 7:0 measurement weight, 15:8 model weight, both unsigned, 35:16 weak
+       threshold
    * - 0x405
      - ``FOLD``
      - read, write
@@ -518,6 +528,9 @@ Races on one resource
        packet is not accepted
    * - a ring packet and a pending access
      - not accepted; the master retries
+   * - a register write to ``GAIN``, ``BLEND`` or ``FOLD`` and a dump of
+       that type in progress
+     - the dump may take each field old or new (order free)
    * - a BIST start and traffic
      - the BIST sequencer holds every ``dumpN_ready`` low, waits until each
        partition has no complete dump waiting or in progress and no output
@@ -531,11 +544,10 @@ Test access port
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. TDO changes on
 the falling edge of ``tck``. ``trst_n`` clears the TAP controller and the
 instruction register directly. ``tms`` must be held high while ``trst_n``
-rises. The start word that the TAP carries to ``clk_core`` (start,
-background and select) has no reset, so ``trst_n`` during a transfer leaves
-it as the core may take it (release 1.2; in release 1.1 ``trst_n`` cleared
-it, and a start that the core took as it cleared could leave the sequencer
-busy and the dumps held until a core reset). The instruction register captures 0b0001.
+rises. Test-Logic-Reset reached through ``tms`` keeps MBIST_CTRL. The start
+word that the TAP carries to ``clk_core`` (start, background and select) has
+no reset, so ``trst_n`` during a transfer leaves it as the core may take it.
+The instruction register captures 0b0001.
 
 .. list-table::
    :header-rows: 1
@@ -652,10 +664,13 @@ Resets
    * - ``rst_core_n``
      - 32 ``clk_core`` cycles, with ``clk_core`` running
      - clears the datapath, the partitions' registers, the top registers
-       and counts, the merges, the model arbiter and the BIST sequencer; memories keep their contents;
+       and counts, the merges, the model arbiter and the BIST sequencer,
+       MBIST_STATUS and the signatures; memories keep their contents;
        every ``dumpN_ready`` is low from the first edge that sees the reset
        until the partition of that antenna is out of reset; a pending ring
-       access becomes lost; a BIST start that is pending is dropped
+       access becomes lost; a BIST start that is pending is dropped; a
+       channel whose update the reset meets may keep each of its four state
+       words from before or after that update
    * - ``rst_ring_n``
      - 8 ``clk_ring`` cycles
      - clears the ring node; ``ring_out_valid`` is low during it; the
@@ -680,7 +695,8 @@ an access. Each partition retimes the top's copy of the reset through its own
 flops, so all four leave reset on the same cycle, four cycles after the top's
 synchronizer releases. The ring reset is asserted at once and released through a
 synchronizer. The ring node takes its first word from ``ring_in`` on the third
-rising edge of ``clk_ring`` that sees ``rst_ring_n`` high. A word that arrives
+rising edge of ``clk_ring`` that sees ``rst_ring_n`` high. A write or read
+whose header is that first word is passed on not accepted. A word that arrives
 earlier is dropped, valid or idle, and ``ring_out_valid`` and
 ``ring_out_data`` stay 0 until the first word taken leaves, two cycles later.
 
@@ -709,18 +725,6 @@ capture the macro enables' reset follows ``rst_core_n`` directly, so the
 armed flag is cleared on every edge that sees ``rst_core_n`` low, and a start
 is taken when its request rises after the last edge but one that sees it
 low.
-
-Release 1.1 armed only once the sequencer had left reset and its start
-synchronizer, which left reset at 1, had shown the request low, five
-``clk_core`` edges after ``rst_core_n`` rose. The TAP raises the request one
-``tck`` cycle after Update-DR, so a start whose Update-DR came less than five
-``clk_core`` cycles minus one ``tck`` cycle after the rise was lost. At
-115 MHz and a 20 MHz ``tck`` that bound lies before the rise. Release 1.1
-also acknowledged for two ``clk_core`` cycles after every core reset, with no
-request up. A request that the TAP raised as that acknowledge reached it was
-dropped after one ``tck`` cycle, and with ``tck`` faster than ``clk_core`` the
-core could miss it, so a start up to about 40 ns past the bound could also
-be lost (Muang-MPC engineering change of release 1.2).
 
 In shift and capture (``test_mode`` high) the top bypasses its
 synchronizers, so the ring reset and the core reset act on the top's own

@@ -177,10 +177,11 @@ Multipath state
      - 59:48
      - last relative amplitude
 
-Other bits are written as 0. For each dump the channel's two words are read,
-updated and written back as one atomic step. Word 2c + 1 always counts the
-dump and takes the last measurement. Word 2c changes only when the dump is
-not weak: with w_m and w_p the weights in ``BLEND``, each field becomes
+Other bits of an updated word are written as 0. For each dump the channel's
+two words are read, updated and written back as one atomic step. Word 2c + 1
+always counts the dump and takes the last measurement. Word 2c changes only
+when the dump is not weak: with w_m and w_p the weights in ``BLEND``, each
+field becomes
 
 ``s' = s + ((w_m (meas - s) + w_p (prior - s)) >>> 8)``
 
@@ -234,7 +235,8 @@ correction is err_s after this dump's update, or 0 when the dump is weak.
 The corrected phase is phi = theta_P - correction. If the signal type's
 ``FOLD`` bit is set and bits 15 and 14 of phi differ (phi at least a quarter
 turn from 0), bit 15 of phi is inverted, so data bits of either sign give the
-same phase. With the type's signed gains Kp and Ki:
+same phase. With the type's signed gains Kp and Ki, and with phi as a signed
+16-bit value:
 
 * F' = F + ((Ki phi) >>> 6), modulo 2^32
 * NCO word = N0 + F' + ((Kp phi) >>> 2), modulo 2^32

@@ -39,25 +39,23 @@ effect in Update-IR or Update-DR, on the last cycle of the scan.
 Reading results
 ---------------
 
-MBIST_STATUS bits 0 (busy) and 1 (done) are the core's flags after a
-two-flop synchronizer on ``tck``. The all-pass bit, the 16 pass flags and
-MBIST_SIG read 0 until a run has ended. They also read 0 while an update of
-MBIST_CTRL is being carried to ``clk_core``, which happens after every update,
-with or without the start bit, and once after ``trst_n``. The signature
-select of MBIST_CTRL takes effect at the end of that transfer, so a
-MBIST_SIG capture must come after it. The step table below states how long
-the transfer took and how much later the procedure captures.
+MBIST_STATUS bits 0 (busy) and 1 (done) are the core's flags after a two-flop
+synchronizer on ``tck``. The all-pass bit, the 16 pass flags and MBIST_SIG
+read 0 from a start until that run has ended. They also read 0 while an update
+of MBIST_CTRL is being carried to ``clk_core``, which happens after every
+update, with or without the start bit, and once after ``trst_n``. The
+signature select of MBIST_CTRL takes effect at the end of that transfer, so a
+MBIST_SIG capture must come after it. The step table below states how long the
+transfer took and how much later the procedure captures.
 
 A start needs the core domain out of reset, and a core reset drops a start
 that is still pending. A start whose Update-DR comes after the first
 ``clk_core`` edge that sees ``rst_core_n`` high is taken (Muang-MPC interface,
-section Resets). Release 1.1 needs the Update-DR at least five ``clk_core``
-cycles minus one ``tck`` cycle after that rise, which at 115 MHz and a 20 MHz
-``tck`` holds for every start after it. Where a start may have met a core
-reset, read MBIST_STATUS after the start and repeat the update of MBIST_CTRL
-if neither busy nor done is set. With dumps in progress the run waits until the
-partitions are idle (Muang-MPC interface, section Races on one resource),
-and ``dumpN_ready`` stays low until it ends. A run overwrites every memory.
+section Resets). Where a start may have met a core reset, read MBIST_STATUS
+after the start and repeat the update of MBIST_CTRL if neither busy nor done
+is set. With dumps in progress the run waits until the partitions are idle
+(Muang-MPC interface, section Races on one resource), and ``dumpN_ready``
+stays low until it ends. A run overwrites every memory.
 
 Memory BIST procedure
 ---------------------
