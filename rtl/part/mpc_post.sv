@@ -81,6 +81,9 @@ module mpc_post (
   logic signed [12:0] rk_re_q;
   logic signed [12:0] rk_im_q;
   logic               weak_q;
+  logic [31:0]        gain_q;
+  logic               fold_q;
+  logic [15:0]        weights_q;
   logic [17:0]        c0_re_size;
   logic [17:0]        c0_im_size;
 
@@ -109,6 +112,9 @@ module mpc_post (
       rk_re_q <= '0;
       rk_im_q <= '0;
       weak_q <= 1'b0;
+      gain_q <= '0;
+      fold_q <= 1'b0;
+      weights_q <= '0;
     end else begin
       none_q <= fit_none;
       shape_q <= fit_shape;
@@ -121,6 +127,12 @@ module mpc_post (
       rk_re_q <= fit_none ? 13'sd0 : fit_rk_re;
       rk_im_q <= fit_none ? 13'sd0 : fit_rk_im;
       weak_q <= ({2'b00, c0_re_size} < blend[35:16]) && ({2'b00, c0_im_size} < blend[35:16]);
+
+      // The update units read these over many cycles, so they are taken once
+      // here, and a write that meets the update gives each field old or new.
+      gain_q <= gains[32*context_type +: 32];
+      fold_q <= fold[context_type];
+      weights_q <= blend[15:0];
     end
   end
 
@@ -449,7 +461,7 @@ module mpc_post (
   assign ms_delay = shape_q;
   assign ms_error = error_q;
   assign ms_prior = context_prior;
-  assign ms_weights = blend[15:0];
+  assign ms_weights = weights_q;
 
   // The loop filter starts only into an empty NCO register, which then takes
   // the word straight from the filter's data pins.
@@ -457,8 +469,8 @@ module mpc_post (
   assign lf_channel = context_channel;
   assign lf_phase = theta_p_q;
   assign lf_correction = weak_q ? 16'd0 : ms_smoothed;
-  assign lf_fold = fold[context_type];
-  assign lf_gain = gains[32*context_type +: 32];
+  assign lf_fold = fold_q;
+  assign lf_gain = gain_q;
 
   // The estimate leaves at the end of the dump and is dropped when its buffer
   // is full.
