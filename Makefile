@@ -230,7 +230,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-ci-function: function-top function-part sim-lanes3 sim-part sim-bist-test-mode
+ci-function: function-top function-part sim-lanes3 sim-part sim-races sim-bist-test-mode
 
 ci-flow-part: back-part check-floorplan-part
 
@@ -383,6 +383,31 @@ sim-lanes3:
 	  status=$$?; tail -n 2 $(BUILD)/sim/lanes3.log; \
 	  if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(BUILD)/sim/lanes3.log)" != "BENCH PASS" ]; then exit 1; fi
 
+# register writes to GAIN, BLEND and FOLD in every cycle around one dump, at
+# two and at three lanes; each run prints a line a register, and both run
+# whatever the first gives
+PART_BENCH_FILES = rtl/common/*.sv rtl/part/*.sv tb/cells/*.v $(SRAM_MODELS) model/mpc_model_pkg.sv tb/mpc_tb_pkg.sv
+.PHONY: sim-races sim-part-races sim-lanes3-races
+sim-races:
+	@failed=; \
+	$(MAKE) --no-print-directory sim-part-races || failed="$$failed part"; \
+	$(MAKE) --no-print-directory sim-lanes3-races || failed="$$failed lanes3"; \
+	if [ -n "$$failed" ]; then echo "sim-races: failed:$$failed"; exit 1; fi
+
+sim-part-races:
+	@mkdir -p $(BUILD)/sim
+	$(call simulate,$(PART_BENCH_FILES) tb/mpc_part_tb.sv,mpc_part_tb) +seed=5 +test=register_races \
+	  > $(BUILD)/sim/part_races.log 2>&1; \
+	  status=$$?; grep -E '^(GAIN|BLEND|FOLD|a lone dump|writes at)' $(BUILD)/sim/part_races.log; tail -n 1 $(BUILD)/sim/part_races.log; \
+	  if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(BUILD)/sim/part_races.log)" != "BENCH PASS" ]; then exit 1; fi
+
+sim-lanes3-races:
+	@mkdir -p $(BUILD)/sim
+	$(call simulate,$(PART_BENCH_FILES) tb/mpc_part_lanes3_tb.sv,mpc_part_lanes3_tb) +test=register_races \
+	  > $(BUILD)/sim/lanes3_races.log 2>&1; \
+	  status=$$?; grep -E '^(GAIN|BLEND|FOLD|a lone dump|writes at)' $(BUILD)/sim/lanes3_races.log; tail -n 1 $(BUILD)/sim/lanes3_races.log; \
+	  if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(BUILD)/sim/lanes3_races.log)" != "BENCH PASS" ]; then exit 1; fi
+
 # sign-off: both levels from the RTL to GDS, the sign-off command on each, and
 # the project's own checks on the routed levels; every step runs, and any
 # failure fails the target
@@ -391,7 +416,7 @@ sim-lanes3:
 SIGNOFF_JOBS ?= 8
 # --release for the release bars, --record to write the figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS = signoff-part signoff-top check-budgets check-budgets-case mutants-changed sim-bist-test-mode sim-netlist sim-netlist-cases sim-net-bist-test-mode \
+SIGNOFF_STEPS = signoff-part signoff-top check-budgets check-budgets-case mutants-changed sim-races sim-bist-test-mode sim-netlist sim-netlist-cases sim-net-bist-test-mode \
   check-static check-static-cases sim-timed-signoff
 
 # timed simulations of the final netlists at the slow and fast
