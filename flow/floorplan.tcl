@@ -99,6 +99,13 @@ if {$level eq "part"} {
   set die_height [expr {($rows + 2 * $core_margin_rows) * $row_height}]
   puts [format "outline %.2f x %.2f um, standard cells %.0f um2, macros %.0f um2" $die_width $die_height $std_area $macro_area]
 
+  # a hardened outline stays put once the top is planned round it
+  if {[info exists held_outline]} {
+    lassign $held_outline die_width die_height
+    puts [format "outline held at %.2f x %.2f um, %.1f%% of the core in cells and macros before placement" $die_width $die_height \
+      [expr {100.0 * ($std_area + $macro_area) / (($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin_rows * $row_height))}]]
+  }
+
   initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin [expr {$core_margin_rows * $row_height}] [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin_rows * $row_height}]]

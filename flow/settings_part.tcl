@@ -7,6 +7,10 @@ set aspect_ratio 1.5
 set placement_growth 1.06
 set core_margin 4.8
 set core_margin_rows 2
+# release 1.1's outline, which the top's floorplan follows; release 2.2's
+# cells would give one row more (1,047.1 um), and the partition is held at
+# this size so that the top stays as it was planned
+set held_outline {1590.0 1043.28}
 
 # macro column from the north edge, pins facing south
 # the strips are 60 um here: on the 1,039.5 um outline of release 1.1 the
