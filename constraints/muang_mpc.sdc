@@ -84,11 +84,13 @@ set_output_delay {*}$tap_outside -max 20.0 [get_ports tdo]
 set_output_delay {*}$tap_outside -min 0.0 [get_ports tdo]
 
 # scan ports, south edge: 16 ns in shift, the west-edge budget otherwise
+# the flow takes the west-edge budget too, because sign-off times the scan
+# inputs into the scan data pins at speed in func, capture and bist, and with
+# 1.0 ns the flow left buf_1 drivers on a long scan_in[0] net that missed
+# there by 0.116 ns
 set scan_budget 3.9
 if {$mode eq "shift"} {
   set scan_budget 16.0
-} elseif {$mode ni {func bist capture}} {
-  set scan_budget 1.0
 }
 set_input_delay {*}$core_outside -max $scan_budget [get_ports {scan_in[*] scan_en}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[*] scan_en}]
@@ -141,7 +143,7 @@ if {$mode eq "shift"} {
   # the shift mode's timed reset gets its hold repair in the flow; the flow's
   # two corners put the mean clock arrival up to 0.13 ns later than the fast
   # corner alone does, so the minimum is taken that much earlier
-  set_input_delay {*}$core_outside -max $scan_budget [get_ports rst_core_n]
+  set_input_delay {*}$core_outside -max 1.0 [get_ports rst_core_n]
   set_input_delay {*}$core_outside -min -0.15 [get_ports rst_core_n]
 } else {
   set async_resets [get_ports {rst_core_n rst_ring_n trst_n}]
