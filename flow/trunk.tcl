@@ -89,6 +89,15 @@ while {$gap > $step / 2 && $delays < $trunk_delay_limit} {
   set gap [latency_gap]
   set step [expr {$last - $gap}]
 }
+
+# the last cell comes out again if it leaves the means further apart
+if {$delays > 0 && abs($gap) > abs($last)} {
+  remove_buffers $delay
+  incr delays -1
+  detailed_placement
+  estimate_parasitics -placement
+  set gap [latency_gap]
+}
 puts [format "trunk: %d delay cells ahead of the top's root, %.3f ns left between the means" $delays $gap]
 if {abs($gap) > $step / 2} {
   puts "ERROR: the top's registers could not be brought to the partitions' latency"
