@@ -772,6 +772,10 @@ Partition
 
 The partition's outline follows its placed cell area at 54% utilization with
 its macros, kept at 1.5:1 (section Size): 1,590.0 x 1,043.3 um in run r7.
+The outline is held at that size, because the top's floorplan is planned
+round it. Release 2.2's cells would give one row more (1,047.1 um), and on
+the held outline they stand at 54.0% after placement (``make
+check-floorplan``).
 Its ports stand on the south edge: dump and NCO ports on the west part,
 estimate ports on the east part, and clock, configuration, model, BIST, scan
 and test ports in the middle, with free stretches between the groups for the
