@@ -298,3 +298,36 @@ A record of each run that decided something stands beside this table.
      - 10 tracks (top)
      - 0 router markers
      - as r8; both final DEFs and netlists equal byte for byte
+   * - rel22a
+     - a51aa39
+     - ``mpc_part``, ``muang_mpc``
+     - partition GDS and views on an outline derived from its cells
+       (1,590.0 x 1,047.06 um); top stopped at global routing (runs/r9.rst)
+     - not timed at sign-off
+     - 0.000
+     - not timed at sign-off
+     - 23 tracks (top, limit 12)
+     - not run
+     - partition 33,128 cells; top not finished
+   * - r9
+     - 370180d
+     - ``mpc_part``
+     - GDS, views, sign-off writing the record; release 2.2 on release
+       1.1's outline (runs/r9.rst)
+     - +0.193 (fast +0.740); sign-off +0.201
+     - 0.000
+     - +0.043 (fast), +0.143 (slow); sign-off +0.025
+     - 0
+     - 0 router markers
+     - 567,466 with the tree, repair and spare cells (33,128 cells)
+   * - r9
+     - e958fea
+     - ``muang_mpc``
+     - GDS, sign-off writing the record, with the scan inputs' budget in
+       the flow's mode and the trunk's last delay cell rule (runs/r9.rst)
+     - +0.696 (fast +2.654); sign-off +0.454
+     - 0.000
+     - +0.072 (fast), +0.250 (slow); sign-off +0.068
+     - 5 tracks
+     - 0 router markers
+     - 350,747 with the tree, repair and spare cells (22,859 cells)
