@@ -343,7 +343,7 @@ simulations read. Sign-off extracts each level once with the kit's rules
 and writes that extraction for each corner with its capacitance scaled,
 by 1.12 at the slow corner and 0.88 at the fast one.
 
-The top is release 2.0's, from build/top and its sign-off in
+The top is release 2.2's, from build/top and its sign-off in
 build/signoff/muang_mpc. ``make handoff HANDOFF_TOP=eco`` hands over the
 ECO's top of releases 1.2 and 1.3 instead, from build/eco and
 build/signoff/muang_mpc_eco. The partition comes from build/part and

@@ -921,8 +921,8 @@ Scan
 Every flop is scanned except those of the TAP and the partitions' reset
 retiming. Each of the 24 chains of the block starts with a segment of the
 top's own flops, about 110, and passes a lockup latch into one of six chains
-of a partition, about 767 flops (run r7), so that every chain holds 877 to
-879 flops and lies within 5% of the others. Release 1.0 had five chains a
+of a partition, about 776 flops (run r9), so that every chain holds 885 to
+887 flops and lies within 5% of the others. Release 1.0 had five chains a
 partition and four of the top's own, about 1,230 flops each; release 1.1
 keeps 2,651 scanned flops at the top against 4,604 in a partition, which
 four chains of the top could no longer match. Chains are ordered by
