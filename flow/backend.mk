@@ -42,7 +42,8 @@ TOP_BACK_INPUTS = $(ROUTED_VIEWS) flow/trunk.tcl
 $(eval $(call back_stage,top,cts,$(BACK_TOP)/place.odb,$(TOP_BACK_INPUTS),$(BACK_TOP)/cts.odb))
 $(eval $(call back_stage,top,groute,$(BACK_TOP)/cts.odb,$(TOP_BACK_INPUTS),$(BACK_TOP)/groute.odb))
 $(eval $(call back_stage,top,route,$(BACK_TOP)/groute.odb,$(TOP_BACK_INPUTS),$(BACK_TOP)/route.odb))
-$(eval $(call back_stage,top,finish,$(BACK_TOP)/route.odb,$(TOP_BACK_INPUTS),$(BACK_TOP)/final.odb))
+$(eval $(call back_stage,top,eco,$(BACK_TOP)/route.odb,$(TOP_BACK_INPUTS),$(BACK_TOP)/eco.odb))
+$(eval $(call back_stage,top,finish,$(BACK_TOP)/eco.odb,$(TOP_BACK_INPUTS),$(BACK_TOP)/final.odb))
 
 $(BACK_PART)/final.def $(BACK_PART)/final.v: $(BACK_PART)/final.odb
 $(BACK_TOP)/final.def $(BACK_TOP)/final.v: $(BACK_TOP)/final.odb
@@ -97,7 +98,7 @@ $(BACK_TOP)/final.png: $(BACK_TOP)/final.odb flow/picture.tcl
 	$(TOP_ENV) $(ROUTED_VIEWS_ENV) PICTURE_DEF=$(BACK_TOP)/final.def PICTURE=$@ $(VIEWER) flow/picture.tcl
 
 .PHONY: cts-part groute-part route-part finish-part gds-part views-part back-part
-.PHONY: cts-top groute-top route-top finish-top gds-top back-top picture-final
+.PHONY: cts-top groute-top route-top eco-top finish-top gds-top back-top picture-final
 
 cts-part: $(BACK_PART)/cts.odb
 groute-part: $(BACK_PART)/groute.odb
@@ -110,6 +111,7 @@ back-part: gds-part views-part
 cts-top: $(BACK_TOP)/cts.odb
 groute-top: $(BACK_TOP)/groute.odb
 route-top: $(BACK_TOP)/route.odb
+eco-top: $(BACK_TOP)/eco.odb
 finish-top: $(BACK_TOP)/final.odb
 gds-top: $(BACK_TOP)/final.gds
 back-top: gds-top

@@ -91,6 +91,32 @@ set route_adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.15 Metal5 0.15}
 # single tracks over at the model macros' corners, which the detailed router clears
 set overflow_limit 12
 
+# ECO on the routed top
+# the path from u_part2's est_valid to the estimate merge took 5.358 ns of its
+# 5.0 ns budget in run release22, through a buf_2 on 259 fF and a nand2_1 on
+# 93 fF; est_ready and cfg_valid of u_part1 and u_part3 arrived up to 0.014 ns
+# before their hold budgets at the fast corner, and scan_in[21] to scan_in[23]
+# reached the ring node's first registers up to 0.027 ns early in shift there,
+# crossings whose hold the flow's own mode does not time
+set eco_resize {
+  rebuffer4201 sg13g2_buf_8
+  _13486_ sg13g2_nand2_2
+  _13487_ sg13g2_inv_2
+  rebuffer2807 sg13g2_buf_2
+  rebuffer2808 sg13g2_buf_2
+  rebuffer2877 sg13g2_buf_2
+}
+set eco_hold_cell sg13g2_dlygate4sd1_1
+set eco_hold_pins {
+  u_part1/est_ready
+  u_part3/est_ready
+  u_part1/cfg_valid
+  u_part3/cfg_valid
+  u_ctrl/u_ring_node/data_q[60]$_DFFE_PP_/SCD
+  u_ctrl/u_ring_node/data_q[30]$_DFFE_PP_/SCD
+  u_ctrl/u_ring_node/data_q[63]$_DFFE_PP_/SCD
+}
+
 # slew and capacitance kept this far under their limits on the routes, in percent
 set limit_margin 20
 
