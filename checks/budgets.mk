@@ -34,7 +34,7 @@ check-budgets:
 	exit $$status
 
 # bad cases, each a copy of the partition's constraints that differs by one
-# line: the write data's budget cut by 1 ns, which the top's arrival must
+# line: the write data's budget cut by 1.5 ns, which the top's arrival must
 # exceed, and a budget on the rising edge alone, which the check cannot read
 # $(call budget_case,case,sed script,FAIL line pattern)
 define budget_case
@@ -49,5 +49,5 @@ define budget_case
 endef
 
 check-budgets-case:
-	$(call budget_case,budget_cut,cut_wdata.sed,^FAIL setup func slow cfg_wdata: the top takes [0-9.]+ ns at u_part[0-3]/cfg_wdata\[[0-9]+\] against a budget of 5.5 ns)
+	$(call budget_case,budget_cut,cut_wdata.sed,^FAIL setup func slow cfg_wdata: the top takes [0-9.]+ ns at u_part[0-3]/cfg_wdata\[[0-9]+\] against a budget of 5.0 ns)
 	$(call budget_case,budget_unread,rise_only.sed,^FAIL budgets func slow: .*cannot read: option -rise)

@@ -154,7 +154,7 @@ sim-timed-scan-case: $(TIMED_SDF)/muang_mpc_fast.sdf $(SYNC_STAGES)
 	@$(call timed_chains,top_scan_timed_tb,$(TIMED_SCAN)/shift_case_chains)
 	$(call timed_scan_case,sim_timed_scan_skew,fast,top_scan_timed_tb,$(call timed_shift_files,case),scan shift,\
 	  $(call timed_shift_plusargs,fast),u_part1,$(SKEW_CASE_REGISTER),CLK,3)
-	$(call timed_scan_verdict,sim_timed_scan_skew,scan+shift:,scan+port+8:+length+878,first+at+position+511,\
+	$(call timed_scan_verdict,sim_timed_scan_skew,scan+shift:,scan+port+8:+length+885,first+at+position+513,\
 	  $(TIMED_CASES)/sim_timed_scan_skew.out)
 
 # A data wire 10 ns late at one register of chain 2, at the slow corner: in
