@@ -13,7 +13,11 @@ them. Release 1.2 is the same block with a metal-only change of nine nets in
 the top (Muang-MPC engineering change of release 1.2): its outline, pins,
 placement, clock tree and partitions are those of run r7, its top is signed
 off in run so_eco1, and the figures below hold for both releases unless a
-line names so_eco1.
+line names so_eco1. Release 2.2 was laid out again from its RTL on release
+1.1's outlines (run r9, with an ECO stage at the top) and signed off in run
+release22b. Its pins are those of doc/pins, from run r9. A figure below
+that names r7, so_part9, so_top6 or so_eco1 is release 1.1's or 1.2's and
+was not measured again on release 2.2.
 
 Outline and placement
 ---------------------

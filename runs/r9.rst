@@ -59,10 +59,54 @@ ns, and the rule allows half a cell's step. The trunk now takes the last
 cell out again when it leaves the means further apart (commit e958fea),
 which leaves six cells and +0.050 ns.
 
+Budgets and shift holds at the top
+----------------------------------
+
+The first release run of release 2.2 (release22, commit 18c4a14) rebuilt
+these layouts byte for byte and signed off both levels, but two of the
+project's own checks failed on the top:
+
+.. code-block:: text
+
+   FAIL setup func slow est_valid: the top takes 5.358 ns at u_part2/est_valid against a budget of 5.0 ns, 1 of 4 pins over
+   FAIL hold func fast est_ready: the top's hold figure is 0.136 ns at u_part1/est_ready, under the hold budget of 0.15 ns, 2 of 4 pins over
+   FAIL hold func fast cfg_valid: the top's hold figure is 0.192 ns at u_part1/cfg_valid, under the hold budget of 0.2 ns, 2 of 4 pins over
+   FAIL hold shift fast: worst slack -0.027 ns at u_ctrl/u_ring_node/data_q[60]$_DFFE_PP_/SCD
+
+The top's flow times its side of the partition ports through the
+partitions' views, whose arcs leave these paths room (sign-off's slack
+check passed them), and its own mode holds only the register access to the
+partition's budgets. The path from ``u_part2/est_valid`` crosses the block
+to the estimate merge through a buf_2 on 259 fF and a nand2_1 on 93 fF. The
+flow's mode also leaves untimed the hold of the crossings between
+``clk_core`` and ``clk_ring``, which shift times as one clock, so the scan
+inputs of chains 21 to 23, which reach the ring node's registers without a
+delay cell, had no hold repair.
+
+Two changes of the flow's mode were tried on this build first. Budgets at
+the partition ports that failed (``est_valid`` and ``est_data`` 0.6 ns
+under their budget, minimum delays at ``est_ready`` and the register
+access) left ``dump_ready`` 0.100 ns over its budget and a hold of the ring
+bridge's synchronizer 0.021 ns short in shift. Budgets at every partition
+port and the crossings' hold timed as in shift left sign-off's setup 0.026
+ns short in the model interpolation, ``cfg_done`` 0.066 ns under its hold
+budget and ``est_ready`` still 0.013 ns short. Neither was kept. Commit
+06da565 instead adds an ECO stage on the routed top (flow/eco.tcl, with its
+edits in settings_top.tcl): six drivers of the ``est_valid`` path are
+resized and a dlygate4sd1 goes in front of the four partition pins and the
+three ring-node scan data pins, after which the touched nets are routed
+again incrementally with no violation. On this build the ECO gives:
+
+.. code-block:: text
+
+   check-budgets: every port within its budget, least margin 0.014 ns (bist_addr[3] setup at u_part2)
+   PASS hold shift fast: worst slack +0.062 ns at u_ctrl/u_ring_node/data_q[60]$_DFFE_PP_/SCD
+   PASS  slack        93 of 93 items passed (setup +0.454 ns, hold +0.068 ns)
+
 Result
 ------
 
-.. list-table:: Release 2.1 (release21) against release 2.2 (r9)
+.. list-table:: Release 2.1 (release21) against release 2.2 before the ECO stage (r9)
    :header-rows: 1
 
    * - figure
