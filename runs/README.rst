@@ -331,3 +331,37 @@ A record of each run that decided something stands beside this table.
      - 5 tracks
      - 0 router markers
      - 350,747 with the tree, repair and spare cells (22,859 cells)
+   * - release22
+     - 18c4a14
+     - ``mpc_part``, ``muang_mpc``
+     - GDS, views, sign-off with the release bars, budget check, changed-unit
+       mutants, own checks, timed simulations until a bad case stopped them
+       (runs/release.rst)
+     - as r9 (370180d and e958fea)
+     - 0.000
+     - as r9
+     - 5 tracks (top)
+     - 0 router markers
+     - as r9; both final DEFs equal byte for byte
+   * - r9
+     - 06da565
+     - ``muang_mpc``
+     - the top's ECO stage on the routed database (runs/r9.rst)
+     - sign-off +0.454
+     - 0.000
+     - sign-off +0.068; flat +0.062 (fast)
+     - 5 tracks
+     - 0 router markers
+     - 350,874 with the ECO's resized and delay cells (22,866 cells)
+   * - release22b
+     - 686b645
+     - ``mpc_part``, ``muang_mpc``
+     - GDS, views, sign-off with the release bars, budget check, changed-unit
+       mutants, register races, own checks, timed simulations of both
+       corners, hand-off of release 2.2 (runs/release.rst)
+     - as r9 with the ECO
+     - 0.000
+     - as r9 with the ECO
+     - 5 tracks (top)
+     - 0 router markers
+     - as r9 with the ECO; both final DEFs equal byte for byte

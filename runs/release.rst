@@ -1,6 +1,101 @@
 Release runs
 ============
 
+Release 2.2, runs release22 and release22b
+------------------------------------------
+
+Release 2.2 takes the dump's ``GAIN`` word, its ``FOLD`` bit and the
+``BLEND`` weights once, at the take (commit a51aa39), and both levels were
+laid out again from RTL (run r9). It was judged twice from clean clones
+with an empty home folder and the same commands and threads as release
+2.1:
+
+.. code-block:: text
+
+   make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12
+   make handoff HANDOFF_RUN=release22b
+
+Run release22, on commit 18c4a14, rebuilt run r9's layouts byte for byte
+and signed off both levels, with every recorded figure found again, but
+four steps failed (4,474 s):
+
+.. code-block:: text
+
+   SIGNOFF PASS mpc_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS muang_mpc: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   FAIL setup func slow est_valid: the top takes 5.358 ns at u_part2/est_valid against a budget of 5.0 ns, 1 of 4 pins over
+   FAIL hold shift fast: worst slack -0.027 ns at u_ctrl/u_ring_node/data_q[60]$_DFFE_PP_/SCD
+   budget_cut: the check passed a bad budget
+   FAIL sdf paths: 51 of 52 paths agree
+   sim_timed_scan_skew: no line 'FAIL scan port 8: length 878' names first at position 511
+   signoff: failed: check-budgets check-budgets-case check-static sim-timed-signoff
+
+The budget and flat timing misses at the top led to the ECO stage of
+commit 06da565 (runs/r9.rst, section Budgets and shift holds at the top).
+The two bad cases named figures of release 1.3's layouts, a write data
+arrival above 5.5 ns and a chain of 879 registers, and commit 686b645 sets
+them for release 2.2's (5.374 ns, 886 registers). The failed bad case of
+the timed scan shift stopped the timed set: the slow scan shift, the
+functional, ring, BIST, reset and TAP runs at both corners passed, and the
+fast scan shift and the capture runs did not run.
+
+The SDF path check fails on one of 52 paths, the lockup latch of
+``u_part0``'s chain 0 to ``scan_out[0]`` in shift at the slow corner, by
+4.1 ps at one cell:
+
+.. code-block:: text
+
+   IOPATH u_part0/port_buffer6520/A ^ u_part0/port_buffer6520/X ^  timer 0.432107 SDF 0.4362 +4.093 ps
+
+The SDF is written once for every mode, with ``test_mode`` and ``scan_en``
+free, so a pin's slew is the worst over every arc that reaches it. The
+buffer's input comes from the scan output's gate, an and2 whose other
+input is ``test_mode``, and in release 2.2's partition that input's slow
+edge raises the gate's output slew from 0.0432 to 0.0503 ns, which the
+timer, holding ``test_mode`` at 1 in shift, does not see. A session with
+the same netlists and parasitics gives the buffer 0.4321 ns with shift's
+case analysis and 0.4362 ns with the test controls free. The SDF is so
+4.1 ps late on a path with more than 1.3 ns to spare. The check was not
+changed, and the step stays failed (open items in the README).
+
+Run release22b, on commit 686b645 with the top's ECO stage and the two bad
+cases set for release 2.2, rebuilt r9's layouts and the ECO byte for byte
+(6,076 s):
+
+.. code-block:: text
+
+   SIGNOFF PASS mpc_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS muang_mpc: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   check-budgets: every port within its budget, least margin 0.014 ns (bist_addr[3] setup at u_part2)
+   mutants_part: 28 of 30 caught, control 20 of 20; mutants_top: 28 of 30, control 18 of 20
+   sim-races: 0 of 725 (two lanes) and 0 of 561 (three lanes) offsets failed for each register
+   PASS hold shift fast: worst slack +0.062 ns at u_ctrl/u_ring_node/data_q[60]$_DFFE_PP_/SCD
+   FAIL sdf paths: 51 of 52 paths agree
+   signoff: failed: sim-timed-signoff
+
+The SDF path check failed as in release22. Its failure stopped the timed
+set after the scan shift, BIST, reset, TAP, functional and ring runs of
+both corners, all of which passed. The rest of the set then ran in the same
+clone:
+
+.. code-block:: text
+
+   make -k -j3 sim-timed-capture sim-capture sim-timed-scan-cases sim-macro-monitor-case \
+     sim-timed-func-cases sim-timed-top-cases sim-timed-cases check-sdf-paths-case
+   PASS sim-timed-capture-slow: in 508 s      PASS sim-timed-capture-fast: in 503 s
+   PASS capture: 4 patterns into 24 chains, 85052 bits equal to the zero-delay run, 0 unknown in both
+   FAIL scan port 8: length 885, report 886, ... (first at position 513)
+   sim_timed_scan_skew: failed as expected
+
+Every target of it passed, each bad case failing on its fault, and ``make
+handoff HANDOFF_RUN=release22b`` wrote every view of both levels and read
+them back (165 passed, 0 failed, 245 s). A CI run (``make ci`` from a clean
+clone of commit f6a0911 with an empty home folder) ran beside the timed
+simulations, so their times are longer than release22's; it passed its 7
+steps in 2,220 s. The sign-off figures equal run r9's where the ECO did not
+touch them; the top's cell area grew from 350,747 to 350,874 um2 and its
+wire length from 2,913,450 to 2,913,570 um, within the record's 2%.
+
 Release 2.1, run release21
 --------------------------
 
