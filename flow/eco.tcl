@@ -40,24 +40,7 @@ check_placement -verbose
 filler_placement $fill_cells
 global_route -end_incremental
 
-set start [clock seconds]
-detailed_route -output_drc $report_dir/eco_drc.rpt -droute_time_limit $route_time_limit -verbose 1
-set violations [detailed_route_num_drvs]
-puts "eco route: [expr {[clock seconds] - $start}] s, $violations violations"
-if {$violations > 0} {
-  lappend failures "detailed routing left $violations violations, see $report_dir/eco_drc.rpt"
-}
-set antennas [check_antennas -report_file $report_dir/eco_antennas.txt]
-if {$antennas > 0} {
-  lappend failures "$antennas nets break the antenna rules"
-}
-set opens [check_wiring]
-if {$opens > 0} {
-  lappend failures "$opens wiring faults"
-}
-if {![design_is_routed -verbose]} {
-  lappend failures "nets are left unrouted"
-}
+route_and_check $report_dir/eco
 
 write_db $::env(STAGE_OUTPUT)
 write_def [file rootname $::env(STAGE_OUTPUT)].def

@@ -141,3 +141,27 @@ proc report_blocks {channel clock} {
   }
   return $figures
 }
+
+# detailed routing of what is left unrouted, and the checks of the routed
+# database; a failure joins the stage's list, and the counts come back
+proc route_and_check {report_stem} {
+  set start [clock seconds]
+  detailed_route -output_drc ${report_stem}_drc.rpt -droute_time_limit $::route_time_limit -verbose 1
+  set violations [detailed_route_num_drvs]
+  puts "detailed route: [expr {[clock seconds] - $start}] s, $violations violations"
+  if {$violations > 0} {
+    lappend ::failures "detailed routing left $violations violations, see ${report_stem}_drc.rpt"
+  }
+  set antennas [check_antennas -report_file ${report_stem}_antennas.txt]
+  if {$antennas > 0} {
+    lappend ::failures "$antennas nets break the antenna rules"
+  }
+  set opens [check_wiring]
+  if {$opens > 0} {
+    lappend ::failures "$opens wiring faults"
+  }
+  if {![design_is_routed -verbose]} {
+    lappend ::failures "nets are left unrouted"
+  }
+  return [list $violations $antennas $opens]
+}

@@ -5,25 +5,7 @@ set report_dir $::env(REPORT_DIR)
 set failures {}
 
 # a route that has not closed within the limit stops with its violations left
-set start [clock seconds]
-detailed_route -output_drc $report_dir/route_drc.rpt -droute_time_limit $route_time_limit -verbose 1
-set violations [detailed_route_num_drvs]
-puts "detailed route: [expr {[clock seconds] - $start}] s, $violations violations"
-if {$violations > 0} {
-  lappend failures "detailed routing left $violations violations, see $report_dir/route_drc.rpt"
-}
-
-set antennas [check_antennas -report_file $report_dir/route_antennas.txt]
-if {$antennas > 0} {
-  lappend failures "$antennas nets break the antenna rules"
-}
-set opens [check_wiring]
-if {$opens > 0} {
-  lappend failures "$opens wiring faults"
-}
-if {![design_is_routed -verbose]} {
-  lappend failures "nets are left unrouted"
-}
+lassign [route_and_check $report_dir/route] violations antennas opens
 
 set report [open $report_dir/route_summary.txt w]
 puts $report "router violations $violations"
