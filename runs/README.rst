@@ -365,3 +365,14 @@ A record of each run that decided something stands beside this table.
      - 5 tracks (top)
      - 0 router markers
      - as r9 with the ECO; both final DEFs equal byte for byte
+   * - rel21x
+     - 8e961ec
+     - ``mpc_part``, ``muang_mpc``
+     - release 2.1 rebuilt from a clean clone to the top's GDS, beside run
+       rel22a, to compare the top's global route (runs/r9.rst)
+     - as r8
+     - 0.000
+     - as r8
+     - 10 tracks (top)
+     - 0 router markers
+     - as r8
